@@ -1,0 +1,483 @@
+Arkansas-EQT interface
+======================
+
+This document gives what you see at the ports and registers of ``eqt``. It is
+complete enough to write a testbench or a host driver from. The number formats,
+the schedule and the training algorithm are in the specification (the plan).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 144 MHz (6.944 ns), 20 cycles per symbol.
+   * - ``rst_n``
+     - in
+     - async
+     - Chip reset, active low. Resets every domain.
+   * - ``ring_clk``
+     - in
+     -
+     - Register ring clock, 50 MHz, asynchronous.
+   * - ``ring_in[7:0]``, ``ring_in_frame``
+     - in
+     - ``ring_clk``
+     - Ring bytes from the previous node.
+   * - ``ring_out[7:0]``, ``ring_out_frame``
+     - out
+     - ``ring_clk``
+     - Ring bytes to the next node, one register stage after ``ring_in``.
+   * - ``rx_clk0`` to ``rx_clk3``
+     - in
+     -
+     - Recovered clock of each pair, 14.4 MHz, asynchronous.
+   * - ``rx_sample0[11:0]`` to ``rx_sample3[11:0]``
+     - in
+     - ``rx_clkP``
+     - ADC sample of pair P, two's complement, one per rising edge.
+   * - ``tx_symbol[15:0]``
+     - in
+     - ``core_clk``
+     - Transmit symbols of the current symbol time, pair P in bits 4P+3:4P
+       (PAM-16 index, 0 to 15). Valid in the cycle of ``tx_strobe``.
+   * - ``tx_strobe``
+     - in
+     - ``core_clk``
+     - High for one cycle, in the first cycle of every symbol (every 20 cycles).
+   * - ``coef_wr_en``
+     - out
+     - ``core_clk``
+     - Export word valid.
+   * - ``coef_wr_addr[7:0]``
+     - out
+     - ``core_clk``
+     - Export address: pair [7:6], bank [5], word [4:0].
+   * - ``coef_wr_data[31:0]``
+     - out
+     - ``core_clk``
+     - Export word.
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in every test mode. Bypasses the reset synchronizers and gates off
+       the pair restarts.
+   * - ``scan_en``
+     - in
+     - static in a mode
+     - Scan shift enable, also the test enable of every clock gate.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - chain's clock
+     - Scan chains 0 to 15. The RTL drives ``scan_out`` low; the chains are
+       stitched in the layout.
+
+Every east port is registered in a flop at the east edge, so ``tx_symbol`` and
+``tx_strobe`` are sampled at the rising edge that ends their cycle, and the
+export ports change only at rising edges.
+
+Symbol timing
+-------------
+
+The core runs a free-running slot counter from 0 to 19. The cycle in which
+``tx_strobe`` is high at the port is slot 0 of a pass. After reset the counter
+takes its phase from the first strobe that the port register samples while the
+core is out of reset, and that pass has symbol number 0. The 16-bit symbol
+number then increases by one at every slot 0 and wraps.
+
+Outside the idle phase a strobe must arrive in slot 0 of every pass. A strobe
+in any other slot, or a slot 0 without a strobe, stops the sequence with status
+``STROBE`` (6), and the counter keeps its phase until the sequence is idle
+again, when it takes its phase from the next strobe.
+
+The transmit symbols sampled with the strobe of pass n are t(n), the transmit
+symbols of symbol n. They are written to word n mod 256 of the transmit
+history in the same pass.
+
+Sample ports
+------------
+
+Each pair writes one sample per rising edge of its ``rx_clkP`` into its
+64-entry elastic buffer. After the pair's reset input rises (``rst_n``, or the
+end of a pair restart), the pair's domain leaves reset at the second rising
+edge of ``rx_clkP``. Sample r = 0 of the pair's stream is the value that
+``rx_sampleP`` holds at that second edge; sample r + 1 is the value at the next
+edge, and so on. Samples before that are not written.
+
+The core reads samples two per pass. A pair starts reading in the first pass
+in which its synchronized fill is at least 16 samples, and reads samples 0 and
+1 in that pass. The symbol number of that pass is readable as ``READ_START``
+of the pair. The buffer keeps a fill between 5 and 53 samples when the pair
+skew is within 8 symbols and the wander within plus or minus 4 samples, so no
+sample is lost or read twice (no slip).
+
+A slip is counted when the core sees a fill below 2 at a read, or above 61.
+Each slip increments the pair's 8-bit ``SLIPS`` counter (saturating) and,
+outside the idle phase, stops the sequence with status ``EB_SLIP`` (5).
+
+Register ring
+-------------
+
+The ring carries frames of five bytes. ``ring_in_frame`` is high for exactly
+the five bytes of a frame and low between frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Host sends
+     - Addressed node returns
+   * - 0
+     - node address
+     - unchanged
+   * - 1
+     - bit 7: 1 read, 0 write; bits 6:0 register address
+     - unchanged
+   * - 2
+     - write data [15:8], or any value for a read
+     - read data [15:8] for a read, else unchanged
+   * - 3
+     - write data [7:0], or any value for a read
+     - read data [7:0] for a read, else unchanged
+   * - 4
+     - 0x00
+     - status byte
+
+Every byte passes through one register stage, so ``ring_out`` and
+``ring_out_frame`` equal ``ring_in`` and ``ring_in_frame`` one ``ring_clk``
+cycle later, except for the bytes that the addressed node replaces. The node
+address of ``eqt`` is 0x2C. A frame for another address passes unchanged, so a
+status byte of 0x00 on return means that no node took the frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status byte
+     - Meaning
+   * - 0x01
+     - Accepted. A read returns the register; a write is taken.
+   * - 0x02
+     - Refused: the register is a core register and the core is not ready.
+   * - 0x03
+     - Refused: no register at this address.
+   * - 0x04
+     - Refused: the previous write is still moving to the core. Send it again.
+   * - 0x05
+     - Refused: write to a read-only register.
+
+A refused frame changes nothing. A write to a control register (0x10 to 0x22)
+is held in the ring domain and moved to the core by a toggle handshake, which
+takes about five ``ring_clk`` cycles. A second write during that time is
+refused with 0x04. Status registers (0x40 and above) are snapshots that the
+core sends to the ring continuously, each at most about 200 ns old.
+
+Registers
+---------
+
+All registers are 16 bits wide. Bits not listed read as 0 and are ignored on
+write. Control registers read back their last written value. Registers 0x00
+and 0x01 are ring registers and can always be read; all others are core
+registers and are refused with 0x02 while the core is not ready.
+
+.. list-table:: Control registers
+   :header-rows: 1
+   :widths: 8 18 12 62
+
+   * - Addr
+     - Name
+     - Reset
+     - Fields
+   * - 0x10
+     - ``CMD``
+     - 0
+     - [3:0] command, [7:4] set number. Commands: 1 START, 2 ABORT, 3 SAVE,
+       4 RESTORE, 5 EXPORT. Each write issues the command once.
+   * - 0x11
+     - ``PAIR_RESTART``
+     - 0
+     - [3:0] one bit per pair. Each 1 written restarts that pair once.
+   * - 0x12
+     - ``MAIN_TAP``
+     - 8
+     - [4:0] FFE main-tap index, 0 to 6·LANES − 1.
+   * - 0x13
+     - ``MAIN_VALUE``
+     - 0x4000
+     - [15:0] initial value of the FFE main tap (1.0 is 0x4000).
+   * - 0x14
+     - ``MU_NEXT``
+     - 12
+     - [4:0] step shift of the NEXT taps in the NEXT phase.
+   * - 0x15
+     - ``MU_TRAIN2``
+     - 0x318C
+     - [4:0] FFE, [9:5] DFE, [14:10] NEXT step shifts in TRAIN2 (12 each).
+   * - 0x16
+     - ``MU_TRAIN16``
+     - 0x39CE
+     - [4:0] FFE, [9:5] DFE, [14:10] NEXT step shifts in TRAIN16 (14 each).
+   * - 0x17
+     - ``SEARCH_LAST``
+     - 230
+     - [7:0] last trial delay of the search; values above 230 act as 230.
+   * - 0x18
+     - ``SEARCH_LEN``
+     - 32
+     - [7:0] symbols per trial delay; 0 acts as 1.
+   * - 0x19
+     - ``SEARCH_LEAD``
+     - 2
+     - [7:0] lead subtracted from the best delay.
+   * - 0x1A
+     - ``NEXT_LEN``
+     - 4096
+     - NEXT phase length in symbols; 0 acts as 1.
+   * - 0x1B
+     - ``ALIGN_TIMEOUT``
+     - 4096
+     - ALIGN time-out in symbols; 0 acts as 1.
+   * - 0x1C
+     - ``ONSET_THR``
+     - 768
+     - Onset threshold on the magnitude of the filter output.
+   * - 0x1D
+     - ``TRAIN2_LEN``
+     - 8192
+     - TRAIN2 length in symbols; 0 acts as 1.
+   * - 0x1E
+     - ``TRAIN16_LEN``
+     - 16384
+     - TRAIN16 length in symbols; 0 acts as 1.
+   * - 0x1F
+     - ``ENERGY_THR``
+     - 0
+     - Error-energy threshold that ends a training phase early; 0 disables.
+   * - 0x20
+     - ``SAVE_SET``
+     - 1
+     - [3:0] set that the end of a training run saves and exports.
+   * - 0x21
+     - ``PAM2_LEVEL``
+     - 1152
+     - [11:0] magnitude of the PAM-2 decision.
+   * - 0x22
+     - ``RB_REQ``
+     - 0
+     - Readback request: [15:14] pair, [13] bank, [11:8] set, [4:0] word.
+       Each write issues one request.
+
+.. list-table:: Status registers (read only)
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Addr
+     - Name
+     - Fields
+   * - 0x00
+     - ``ID``
+     - 0xE071.
+   * - 0x01
+     - ``READY``
+     - [0] core ready; [4:1] pair P ready (from the last snapshot).
+   * - 0x40
+     - ``PHASE``
+     - [3:0] phase, [7:4] last status code, [8] alignment valid.
+   * - 0x41
+     - ``SYMBOL``
+     - Symbol number of the pass when the snapshot was taken.
+   * - 0x42
+     - ``START_SYM``
+     - Symbol number of the first INIT pass of the last START.
+   * - 0x43
+     - ``SEARCH_SYM``
+     - Symbol number of the first SEARCH pass of the last START.
+   * - 0x44
+     - ``CTRL_COUNT``
+     - [7:0] number of control-register writes taken by the core (wraps).
+   * - 0x45
+     - ``CTRL_SYM``
+     - Symbol number of the first pass whose slot-0 latch saw the last
+       control-register write.
+   * - 0x46
+     - ``SET_VALID``
+     - [12:1] valid bit of saved sets 1 to 12.
+   * - 0x47
+     - ``RB_STATUS``
+     - [15:8] answer sequence count, [3:0] answer code of the last readback.
+   * - 0x48
+     - ``RB_DATA_LO``
+     - Last readback word [15:0].
+   * - 0x49
+     - ``RB_DATA_HI``
+     - Last readback word [31:16].
+   * - 0x50 + 8P
+     - ``READ_START``
+     - Symbol number of the pass in which pair P read samples 0 and 1.
+   * - 0x51 + 8P
+     - ``ONSET``
+     - Onset of pair P, in symbols after the first ALIGN pass.
+   * - 0x52 + 8P
+     - ``ALIGN``
+     - [11:8] deskew k_P in symbols, [7:0] window start D_P.
+   * - 0x53 + 8P
+     - ``ENERGY``
+     - Error energy of pair P's last complete block (see the specification).
+   * - 0x54 + 8P
+     - ``BUFFER``
+     - [15] pair ready, [14] reading, [6:0] fill as seen by the core.
+   * - 0x55 + 8P
+     - ``SLIPS``
+     - [7:0] slips of pair P since its last reset or restart.
+
+Phases: 0 IDLE, 1 INIT, 2 SEARCH, 3 NEXT, 4 ALIGN, 5 DESKEW, 6 TRAIN2,
+7 TRAIN16, 8 SAVE, 9 RESTORE, 10 EXPORT.
+
+.. list-table:: Status codes
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Code
+     - Name
+     - Set when
+   * - 1
+     - ``DONE``
+     - A training run or an EXPORT command finished.
+   * - 2
+     - ``ABORTED``
+     - ABORT was written outside IDLE.
+   * - 3
+     - ``SKEW``
+     - The measured skew exceeded 13 symbols.
+   * - 4
+     - ``ONSET_TIMEOUT``
+     - ALIGN reached its time-out before every pair saw its onset.
+   * - 5
+     - ``EB_SLIP``
+     - A slip occurred outside IDLE.
+   * - 6
+     - ``STROBE``
+     - A strobe was misplaced or missing outside IDLE.
+   * - 7
+     - ``RX_NOT_READY``
+     - A pair was not reading 64 passes after START.
+   * - 8
+     - ``SET_INVALID``
+     - SAVE, RESTORE or EXPORT named a set outside 1 to 12, or the training
+       run's ``SAVE_SET`` was outside 1 to 12.
+   * - 9
+     - ``SET_EMPTY``
+     - RESTORE or EXPORT named a set whose valid bit is 0.
+   * - 10
+     - ``ALIGN_MISMATCH``
+     - RESTORE named a set whose alignment differs from the current one, or
+       the current alignment is not valid.
+   * - 11
+     - ``BUSY``
+     - A command other than ABORT arrived outside IDLE.
+   * - 12
+     - ``PAIR_RESTART``
+     - A pair was restarted outside IDLE.
+   * - 13
+     - ``NOT_ALIGNED``
+     - SAVE found the current alignment invalid.
+   * - 14
+     - ``SAVED``
+     - A SAVE command finished.
+   * - 15
+     - ``RESTORED``
+     - A RESTORE command finished.
+
+A refused command changes nothing but the status code.
+
+Coefficient export
+------------------
+
+EXPORT streams one saved set on ``coef_wr_*``, one word per cycle with
+``coef_wr_en`` high, 156 words without a gap, in this order: for pair 0 to 3,
+bank 0 words 0 to 18, bank 1 words 0 to 18, then bank 0 word 19. Word g of a
+bank is the set's word g (tap group g). Word 19 carries the alignment that the
+set was trained with: [7:0] window start D_P, [11:8] deskew k_P, other bits 0.
+
+Readback
+--------
+
+A write to ``RB_REQ`` asks for one word of one bank. The core answers in slot
+19 of a later pass. It checks the request again in that slot and refuses it
+with a code when a copy (INIT, SAVE, RESTORE or EXPORT) is running (code 2),
+when it names set 0 while a training phase adapts (code 3), or when the set
+is above 12 or the word above 18 (code 4). Otherwise it reads the word and
+answers with code 1. Every answer, served or refused, increments the sequence
+count in ``RB_STATUS``, so you read ``RB_STATUS`` until the count moves and
+then the data. The answer normally arrives within about 300 ns.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` low
+     - Every domain resets: the phase returns to IDLE, saved-set valid bits
+       clear, control registers take their reset values, buffers empty,
+       ``ring_out`` and ``ring_out_frame`` are 0, ``coef_wr_en`` is 0. The
+       SRAM contents are not cleared. Each domain leaves reset at the second
+       rising edge of its clock after ``rst_n`` rises.
+   * - Pair restart
+     - Both sides of the pair's buffer reset together. The pair's deskew, ``SLIPS``,
+       ``READ_START`` and reading flag clear, and the pair starts reading again
+       at a fill of 16. Other pairs, the ring and the core keep running. The
+       alignment is no longer valid. Outside IDLE the sequence stops with
+       ``PAIR_RESTART``. Gated off while ``test_mode`` is 1.
+   * - Clock absent
+     - A domain whose clock is absent stays in reset. The ``READY`` bit of a
+       pair stays 0, START then stops with ``RX_NOT_READY``. Without
+       ``core_clk`` the ring refuses core registers with 0x02.
+   * - ``test_mode`` high
+     - Every domain's reset is ``rst_n`` alone.
+
+There is no reset of the core alone. ABORT returns the sequence to IDLE. No
+port takes a transfer while the logic behind it is in reset: a ring frame
+during the ring's reset is lost (``ring_out`` stays 0), samples before the
+pair leaves reset are not written, and strobes before the core leaves reset are
+not seen. The first ring frame after the ring leaves reset, the first sample
+after a pair leaves reset, and the first strobe after the core leaves reset are
+all taken.
+
+Requests on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests that meet
+     - Outcome
+   * - SRAM port A and port B on one address in one cycle
+     - Never happens: writes land five slots after their read, the readback
+       reads saved sets or a frozen live set, and copies read and write
+       different sets. Each SRAM wrapper asserts it.
+   * - Readback against a copy in slot 19
+     - The copy wins; the readback is refused with code 2.
+   * - Readback of set 0 while adapting
+     - Refused with code 3 in the slot that would read.
+   * - Control write against the slot-0 latch
+     - The write is staged; the first slot-0 latch after it takes it, and
+       ``CTRL_SYM`` names that pass. Settings never change inside a pass.
+   * - Command against a running copy or phase
+     - ABORT wins everywhere; other commands outside IDLE are refused with
+       ``BUSY``.
+   * - Two ring writes in quick succession
+     - The second is refused with 0x04 until the first has reached the core.
+   * - Pair restart against reading
+     - The restart wins; the pair reads again from a fill of 16.

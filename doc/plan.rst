@@ -1,0 +1,482 @@
+Arkansas-EQT specification
+==========================
+
+Arkansas-EQT is the training engine of a four-pair long-reach Ethernet
+extender. The chip carries a 100 Mb/s E-Line service over four legacy copper
+pairs with PAM-16 at 7.2 MBd per pair, and the remote end loop-times to the
+local one. During cold-start the engine adapts, for every pair, a T/2-spaced
+feedforward equalizer (FFE), a decision-feedback filter (DFE) and three NEXT
+cancellers by joint LMS. It then exports the converged coefficients to the
+showtime filters.
+
+The block ``eqt`` is flat, in IHP SG13G2, with nine two-port SRAMs and a
+144 MHz core clock. The ports and registers are in the interface document
+(Arkansas-EQT interface). This document gives the function, the number
+formats, the schedule, the memories, the clocks and the floorplan.
+
+Rates and sizes
+---------------
+
+One symbol lasts exactly 20 core cycles (6.944 ns each), and two 12-bit
+samples arrive per symbol on the pair's ``rx_clk``. A pass is the 20 cycles
+of one symbol, slots 0 to 19.
+
+Each pair has ``LANES`` multiply lanes (4 in this design; the parameter also
+builds with 3). A pair has 6·LANES FFE taps on samples, 4·LANES DFE taps on
+its own past decisions and 3·LANES NEXT taps on each of the other three pairs'
+transmit symbols, 19·LANES taps in all (76). Taps are read in 19 groups of
+LANES taps, one group per slot.
+
+.. list-table:: Tap groups
+   :header-rows: 1
+
+   * - Group g
+     - Taps of lane l
+   * - 0 to 5
+     - FFE tap i = LANES·g + l
+   * - 6 to 9
+     - DFE tap j = LANES·(g − 6) + l
+   * - 10 to 18
+     - NEXT tap k = LANES·m + l of aggressor a, with g = 10 + 3a + m
+
+The aggressors of pair P are the other three pairs in increasing order, so
+aggressor a of pair 1 is pair 0, 2 and 3 for a = 0, 1 and 2.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - sample s
+     - 12-bit two's complement
+   * - symbol level
+     - a PAM-16 index q (0 to 15) stands for (2q − 15)·128, so −1920 to 1920
+   * - decision d, regressor of a DFE or NEXT tap
+     - 12-bit two's complement, in symbol levels
+   * - coefficient c
+     - 16-bit two's complement, 1.0 = 2^14
+   * - accumulator
+     - 36-bit two's complement, exact
+   * - filter output y
+     - 16-bit two's complement
+   * - error e
+     - 12-bit two's complement
+   * - step shift mu
+     - 5-bit unsigned, per tap class and phase
+
+Here sat_N(v) limits v to the range of an N-bit two's-complement number and
+v >>> k is an arithmetic shift right (rounding towards minus infinity).
+
+Filter, slicer and error
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For symbol n of pair P, with C_n the coefficient values that pass n reads and
+X_n the regressors of symbol n:
+
+* acc(n) = sum over all taps of C_n[i]·X_n[i], exact
+* y(n) = sat_16((acc(n) + 2^13) >>> 14)
+* d(n) = slicer(y(n)) in the slicer mode of pass n
+* e(n) = sat_12(y(n) − d(n))
+
+The slicer modes are:
+
+* zero: d = 0
+* PAM-2: d = +L if y ≥ 0, else −L, with L = ``PAM2_LEVEL``
+* PAM-16: q = min(15, max(0, (y + 2048) >>> 8)), d = (2q − 15)·128
+
+Update
+~~~~~~
+
+Pass n reads every coefficient once, and writes back, for each tap class
+that pass n adapts, c ← sat_16(c − r) with p = e(n − 1)·U_n[i] (24-bit
+product, with the update regressors U_n below) and r = (p + 2^(mu − 1)) >>> mu, or r = p when mu = 0. Port B writes a
+group only when pass n adapts its class, so C_(n+1) =
+update(C_n, e(n − 1), U_n). This is LMS with one symbol of update delay:
+the filter sum of pass n uses the coefficients before the update that pass n
+applies.
+
+Regressors
+~~~~~~~~~~
+
+* FFE tap i: X_n[i] = h_n[i], where h_n is the pair's sample history during
+  pass n, newest sample first. The samples that the pair reads in a pass enter
+  the history at the end of that pass's slots 12 and 13, so h_n holds the
+  samples read up to pass n − 1. In steady reading (two samples a pass) h_n[0]
+  and h_n[1] are the two samples read in pass n − 1, the later one first.
+  A pass that reads no sample leaves the history unchanged, and a pass that
+  reads four samples enters only the last two.
+* DFE tap j: X_n[j] = d(n − 1 − j).
+* NEXT tap k of aggressor pair q: X_n[k] = w_n[k] for that aggressor, where
+  w_n[0] = level(t_q(n − D_P(n))) is the word that pass n read from the
+  transmit history with the window start D_P(n) in force in pass n, and
+  w_n[k] = w_(n−k)[0].
+
+The update of pass n uses the update regressors U_n: h_n[i + 2] for FFE tap
+i, d(n − 2 − j) for DFE tap j and w_n[k + 1] for NEXT tap k. While the pair
+reads two samples in every pass, which holds in every adapting phase, U_n
+equals X_(n−1). So the sample history holds 6·LANES + 2 samples, the decision
+history 4·LANES + 1 decisions and each window 3·LANES + 1 words.
+
+The histories and the window are reset to zero by ``rst_n``. The sample
+history is also cleared by a pair restart.
+
+Schedule and pipeline
+---------------------
+
+All four tap processors follow one schedule. Group g is read on port A in
+slot g (the SRAM latches the address at the rising edge that ends slot g).
+Relative to that edge R:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - R
+     - port A latches the address of group g
+   * - R+1
+     - read data captured in a flop at the SRAM pins
+   * - R+2
+     - filter products C·X registered (filter regressors of group g)
+   * - R+3
+     - lane sum added into the accumulator
+   * - R+4
+     - (group 18 only) y, d and e registered; the decision enters the DFE history
+   * - R+5
+     - (group 18 only) one copy of e registered per lane
+   * - g+4
+     - update products e·X registered for group g (update regressors of group g)
+   * - g+5
+     - port B latches the updated word of group g
+
+For group 18, R+4 is the edge that ends slot 2 of the next pass, so the error
+of symbol n is in the lane copies from the end of slot 3 of pass n+1, in time
+for the update product of group 0 at the end of slot 4. The loop latency,
+from the last coefficient read of a symbol (end of slot 18) to the first
+write that uses its error (end of slot 5 of the next pass), is 7 core cycles,
+against the limit of 8. The coefficient read at R+1 waits four cycles in a
+per-lane delay line to meet its update product.
+
+Every group is written five slots after its read and fifteen slots before the
+next pass reads it, so the two ports of a bank never meet on one address.
+The writes of groups 15 to 18 land in slots 0 to 3 of the next pass, and the
+write of group 14 in slot 19.
+
+In each slot every lane multiplies the filter regressor of the group read two
+slots earlier and the update regressor of the group read four slots earlier,
+so each lane reads its histories through two multiplexers. In slot 8, for
+example, the filter uses DFE group 0 (group 6) and the update FFE group 4.
+
+History timing
+~~~~~~~~~~~~~~
+
+* Samples: the two samples of pass m are read in slots 10 and 11 and enter the
+  sample history at the ends of slots 12 and 13, after the last FFE update
+  product of pass m (end of slot 9) and before the first FFE filter product of
+  pass m+1 (end of slot 2).
+* Decisions: d(n) enters the decision history at the end of slot 2 of pass
+  n+1, before the first DFE filter product (end of slot 8).
+* Window: pass n reads its window word in slots 3 to 6 (pair 0 to 3) and it
+  enters the window at the end of slots 4 to 7, after the last NEXT update
+  product of pass n−1 (end of slot 2) and before the first NEXT filter
+  product of pass n (end of slot 12).
+
+Per-pass settings
+~~~~~~~~~~~~~~~~~
+
+A pass is not a pipeline boundary: symbol n is sliced in slot 2 of pass n+1,
+and the last four writes of pass n land in slots 0 to 3 of pass n+1. The
+sequencer therefore latches, at slot 0 of every pass, the phase, the slicer
+mode, the step shifts and the adapt enables, and these travel with that pass:
+the slicer of y(n) uses the mode of pass n, and every write of pass n uses the
+step shifts and enables of pass n. Control-register writes are staged and only
+the slot-0 latch takes them.
+
+Pass n adapts a tap class when its phase adapts that class and pass n−1 was
+in the same phase. The first pass of a phase therefore writes no update,
+because the error that it would apply belongs to the previous phase.
+
+.. list-table:: Phase settings
+   :header-rows: 1
+
+   * - Phase
+     - Slicer
+     - Adapts (step shift)
+   * - NEXT
+     - zero
+     - NEXT taps (``MU_NEXT``)
+   * - TRAIN2
+     - PAM-2
+     - all taps (``MU_TRAIN2``)
+   * - TRAIN16
+     - PAM-16
+     - all taps (``MU_TRAIN16``)
+   * - others
+     - zero
+     - nothing
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``g_pair[P].u_tap_proc.u_bank0``, ``.u_bank1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - set s (0 live, 1 to 12 saved) at word 19·s + g; bank 0 holds lane 0 in
+       [15:0] and lane 1 in [31:16], bank 1 lanes 2 and 3 (with three lanes,
+       lane 2 and a zero half-word). Words 247 to 252 hold set alignments.
+   * - ``u_tx_history.u_sram``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - word n mod 256 holds t(n), pair 0 in bits 3:0
+
+Port A of every SRAM only reads and port B only writes. The alignment of saved
+set s (window start D_P in [7:0], deskew k_P in [11:8]) is kept in bank 0 of
+its pair at word 246 + s for s = 1 to 6 and in bank 1 at word 240 + s for s = 7
+to 12.
+
+The SRAM read takes about 5.3 ns of the 6.944 ns period at the slow corner,
+so every read data bit is captured by a flop placed at its pin. Hold into the
+SRAM inputs is up to 1.0 ns at the slow corner, so the flow adds hold delay on
+every driven address, data and control pin. The SRAMs have no view at
+fast_1p32V_m40C; the fast corner uses the cells at −40 C with the SRAMs'
+fast_1p32V_m55C view.
+
+Transmit history
+~~~~~~~~~~~~~~~~
+
+In pass n the writer writes t(n) at the end of slot 2 on port B. Port A reads
+pair P's window word n − D_P (mod 256) in slot 3 + P, and the search word
+n − δ in slot 7. A window start of zero therefore reads the word written in the
+same pass.
+
+Cold-start sequence
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - Phase
+     - Remote end
+     - Work
+     - Ends
+   * - IDLE
+     - any
+     - filter runs, nothing adapts
+     - a command
+   * - INIT
+     - any
+     - releases old holds, writes set 0, waits for the buffers
+     - all pairs reading, then 20 passes
+   * - SEARCH
+     - quiet
+     - bulk-delay search
+     - (``SEARCH_LAST`` + 1)·``SEARCH_LEN`` passes
+   * - NEXT
+     - quiet
+     - NEXT taps adapt, FFE at its main tap, target zero
+     - ``NEXT_LEN`` passes
+   * - ALIGN
+     - sends
+     - onset detection, nothing adapts
+     - all onsets, or time-out
+   * - DESKEW
+     - sends
+     - holds the early pairs, refills the histories
+     - 32 passes
+   * - TRAIN2
+     - PAM-2
+     - all taps, two-level slicer
+     - ``TRAIN2_LEN`` passes or energy
+   * - TRAIN16
+     - PAM-16
+     - all taps, sixteen-level slicer
+     - ``TRAIN16_LEN`` passes or energy
+   * - SAVE
+     - any
+     - copies set 0 to ``SAVE_SET``
+     - copy done
+   * - EXPORT
+     - any
+     - streams ``SAVE_SET``
+     - export done
+
+Phase changes take effect at slot 0. A phase of length L that starts in pass
+p0 covers passes p0 to p0 + L − 1.
+
+INIT
+~~~~
+
+START is taken only in IDLE. The first INIT pass is the first pass that
+begins after the command reaches the core, and its symbol number is
+``START_SYM``. In that pass every pair whose deskew k_P is not zero starts to
+release its hold: for k_P passes it reads four samples per pass (slots 10 to
+13) and keeps the last two, which undoes the hold of the previous training.
+The deskew and the window start of every pair are then set to zero, and the
+alignment is marked invalid. In slots 0 to 18 of the first INIT pass port B
+writes set 0 of every bank: zero in every tap except the FFE main tap
+(``MAIN_TAP``), which gets ``MAIN_VALUE``.
+
+Let p_r be the first INIT pass that begins with every pair reading (its first
+samples read in an earlier pass) and no release running. INIT ends after pass
+p_r + 19, so the first SEARCH pass is p_r + 20. The first SEARCH pass is ``SEARCH_SYM``. If a
+pair is still not reading 64 passes after START, the sequence stops with
+``RX_NOT_READY``.
+
+SEARCH
+~~~~~~
+
+The search takes trial delays δ = 0, 1, ... ``SEARCH_LAST`` (at most 230), each
+for ``SEARCH_LEN`` passes. For each pass n of trial δ it adds
+h_n[0]·level(t_q(n − δ)) into the correlator of pair P and aggressor q (12
+correlators of 32 bits), where h_n[0] is the newest sample of pass n.
+At the end of the trial the magnitude sum M_P(δ) = sum over the three
+aggressors of |correlator| is compared with the best so far (a strictly larger
+value wins, so the first maximum is kept) and the correlators clear.
+
+After the last trial, D_P = min(230, max(0, best_P − ``SEARCH_LEAD``)). The
+new window start is used from the first NEXT pass on. The limit of 230 leaves
+room for the 13-word window and 13 symbols of deskew in the 256-word history.
+
+ALIGN and DESKEW
+~~~~~~~~~~~~~~~~
+
+In ALIGN, pair P's onset is the first symbol n of the phase with |y(n)| >
+``ONSET_THR``. ``ONSET`` holds n − p0, with p0 the first ALIGN pass. The onsets
+of y(n) are evaluated in slot 2 of pass n+1. When every pair has its onset
+after the evaluation in pass n+1, the skew is the largest onset less the
+smallest. A skew above 13 stops the sequence with ``SKEW``. Otherwise pass
+n+2 is the first DESKEW pass: each pair gets k_P = (largest onset) − (its
+onset), reads no samples in its first k_P DESKEW passes, and adds k_P to its
+window start from pass n+2 on. If ``ALIGN_TIMEOUT`` passes of ALIGN end
+without all onsets (the last evaluation is the one in the last ALIGN pass),
+the sequence stops with ``ONSET_TIMEOUT``.
+
+DESKEW lasts 32 passes, which covers a hold of 13 symbols, the 26 samples of
+the FFE span, the 13 window words and the 17 decisions. The alignment is then
+marked valid.
+
+Training phases
+~~~~~~~~~~~~~~~
+
+TRAIN2 and TRAIN16 end after their length, or early on error energy. The
+energy of pair P over block b of a phase that started in pass p0 is E_P(b),
+the sum of e(n)² for n = p0 + 64b to p0 + 64b + 63, and the register shows
+E_P(b) >>> 14 (saturated to 16 bits). It is evaluated in pass p0 + 64b + 64.
+When ``ENERGY_THR`` is not zero and every pair's value is below it, the next
+pass, p0 + 64b + 65, starts the next phase.
+
+SAVE and EXPORT
+~~~~~~~~~~~~~~~
+
+After TRAIN16, SAVE copies set 0 to set ``SAVE_SET`` with its alignment, sets
+its valid bit, and EXPORT streams it; the phase then returns to IDLE with
+``DONE``. A ``SAVE_SET`` outside 1 to 12 stops the sequence with
+``SET_INVALID`` instead.
+
+The SAVE, RESTORE and EXPORT commands run the same copies from IDLE. A copy
+starts in slot 4 of its first pass, after the last writes of the previous
+pass, and then uses both ports of every bank. SAVE copies 19 words of every
+bank and the alignment word; RESTORE copies set s back to set 0 after checking
+that the set is valid and that its alignment equals the current one; EXPORT
+reads 156 words. The filter output is not used while a copy runs.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 6.944 ns
+     - the chip synthesizer
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 69.44 ns
+     - each pair's timing recovery, asynchronous
+   * - ``ring_clk``
+     - 20 ns
+     - the management controller, asynchronous
+   * - ``scan_clk`` (mode ``scan_shift``)
+     - 40 ns
+     - on all six clock ports
+
+The rx clocks are frequency-locked to ``core_clk`` through loop timing, but
+their phase wanders by up to plus or minus 4 samples. A buffer can start
+anywhere in its wander, so its fill later moves 8 samples either way from its
+start. The measured skew also contains the wander difference at start (up to
+8 samples) and the release spread, so 8 symbols of line skew can measure as
+12.5 symbols. Each buffer starts reading at a fill of 16 and accepts a deskew
+of up to 13 symbols (26 samples), so its fill stays between 16 − 8 − 3 = 5 and
+16 + 26 + 8 + 3 = 53 of its 64 entries, where 3 covers the two-sample read
+and the synchronizer lag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - buffer write pointer to the core, read pointer to the rx domain
+     - 7-bit Gray pointers, a two-flop ``eqt_sync`` per bit, at most 6.0 ns from
+       the source flop to the first synchronizer flop and 1.0 ns of skew
+       between the bits of a bus
+   * - buffer words into the core
+     - held data, qualified by the synchronized write pointer
+   * - ring control writes to the core, status snapshots to the ring
+     - toggle handshakes through ``eqt_sync``, data held while the toggle
+       crosses
+   * - pair ready and core ready flags
+     - ``eqt_sync``
+   * - ``rst_n`` into each of the six domains
+     - ``eqt_reset_sync``: asynchronous assert, release at the second edge,
+       bypassed by ``test_mode``
+
+A pair restart resets both sides of the pair's buffer: the core side clears its
+read logic and holds the rx domain's reset input low until the pair's ready
+flag, synchronized into the core, has fallen (at most 32 core cycles). While
+``test_mode`` is 1, every domain's reset is ``rst_n`` alone and the restart
+bits are gated off, so that shifting cannot fire them.
+
+Test and scan
+~~~~~~~~~~~~~
+
+The design has full scan in 16 chains, each within one clock tree: chains 0 to
+3 the rx domains, chain 4 the ring domain, chains 5 to 15 the core. No chain
+ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1``
+behind ``eqt_clock_gate``, whose test enable is ``scan_en``. In ``scan_shift``
+the trees differ in insertion by more than 1 ns, so the functional paths that
+cross between domains would fail hold in shift. Their D pins are not used while
+the scan input is selected, so the ``scan_shift`` constraints remove hold on
+exactly those crossing endpoints.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Use
+   * - slow
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+     - setup and hold, maximum RC
+   * - typical
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+     - power and IR drop
+   * - fast
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - hold, minimum RC
