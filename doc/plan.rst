@@ -480,3 +480,40 @@ Corners
      - fast_1p32V_m40C
      - fast_1p32V_m55C
      - hold, minimum RC
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, set at RTL freeze for 52% utilization,
+counting cells and macros over the core. Signals route on Metal1 to Metal5;
+the power grid uses Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
+
+.. code-block:: text
+
+    north: ring pins (west part), core_clk and rst_n (centre)
+   +------------------------------------------------------------------+
+   | sequencer, ring node, search                 [ TX HISTORY ]      |
+   | +--+-----+--+ +--+-----+--+ +--+-----+--+ +--+-----+--+  tx in   | east: tx_symbol, tx_strobe
+   | |B0|lanes|B1| |B0|lanes|B1| |B0|lanes|B1| |B0|lanes|B1|  writer  |
+   | |  | ch 0|  | |  | ch 1|  | |  | ch 2|  | |  | ch 3|  |  export  |
+   | +--+-----+--+ +--+-----+--+ +--+-----+--+ +--+-----+--+  coef out| east: coef_wr_*
+   | histories, adder tree, slicer, deskew (at the foot of each column)|
+   | EB0 rx_clk0     EB1 rx_clk1     EB2 rx_clk2     EB3 rx_clk3       |
+   +------------------------------------------------------------------+
+    south: rx_clk0 rx_sample0 | rx_clk1 rx_sample1 | ... (pair order)
+
+Each pair is a vertical column above its own sample pins. Its two banks are
+turned so that their pin edges face the lane channel between them: bank 0 at
+R90 with its pins east, bank 1 at R270 with its pins west. A turned
+256x32 macro is 136.97 um wide and 702.83 um tall. Neighbouring columns stand
+back to back, 10 um apart. Lanes 0 and 1 sit along bank 0 and lanes 2 and 3
+along bank 1, with the read capture flops at the data pins and the hold delay
+cells beside them. The 256x16 macro stands in the north band at its east end
+with its pins down toward the writer, so the east strip holds only the port
+registers, the writer and the export logic.
+
+The core height is the macro height plus the north and south bands, and the
+core width is four columns (two macros and a channel each), three 10 um gaps
+and the east strip. The channel width and the band heights take up a
+different area; the floorplan script derives them from the core size, and the
+sizes of the design as built are given in the run records.

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. Each finding below shows a
+failing case, and each has the test or run that covers it. Rows R1 to R13 are
+from the first review of the plan; rows S1 to S4 are from a second review of
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 8 symbols of skew, a pair that starts at −4 samples of wander and
+       swings to +4 fills a 32-entry buffer to 32 and overwrites an unread
+       entry; the latest pair empties. The wander at start also adds to the
+       measured skew (up to 12.5 symbols).
+     - serious
+     - 64 entries, 7-bit Gray pointers, reading starts at a fill of 16, and a
+       measured deskew of up to 13 symbols is accepted. The fill stays within
+       5 to 53.
+     - bench run ``workload`` (8 symbols of skew, wander from −4 and +4),
+       ``FIGURE eb_slips 0``
+   * - R2
+     - After reset, pass 0 reads set 0, which nobody wrote: X in simulation,
+       random taps in silicon, no FFE main tap.
+     - serious
+     - START writes set 0 of every bank (zero except the main tap from
+       ``MAIN_TAP`` and ``MAIN_VALUE``). Saved sets have valid bits; a restore
+       or export of an invalid set is refused.
+     - every gate-level bench run (random memory at start) against the model;
+       bench run ``sets`` (restore of an unwritten set gives ``SET_EMPTY``)
+   * - R3
+     - A setting taken at slot 0 applies to part of a pass, because symbol n
+       is sliced in slot 2 of the next pass and its last writes land in slots
+       0 to 3; a copy at slot 0 meets those writes, and the first pass of a
+       phase applies the previous phase's error.
+     - serious
+     - Settings are latched at slot 0 and travel with their pass; the first
+       pass of an adapting phase writes nothing; copies start at slot 4; the
+       slot counter takes its phase from ``tx_strobe`` only in IDLE and stops
+       the sequence on a misplaced or missing strobe.
+     - bench run ``settings`` (step-size and PAM-2 level writes during passes
+       and at phase changes, against the model); bench run ``strobe``
+   * - R4
+     - A core-only reset drops the read pointers while the rx writers run (a
+       false slip, then reads of overwritten words) and leaves the ring's
+       toggles out of step.
+     - serious
+     - No core-only reset. ABORT returns to IDLE. A pair restart resets both
+       sides of its buffer. The ring refuses core registers while the core is
+       not ready.
+     - bench runs ``resets`` (rst_n in mid-traffic, first sample, strobe and
+       ring frame after release), ``pair_restart``, ``clocks_absent``
+   * - R5
+     - The window start wraps at the ends of its range (1 − 3 = 254) and
+       saved-set arithmetic wraps onto the live set (set 13, set 14).
+     - serious
+     - D_P is clamped to 0 and 230. Set numbers outside 1 to 12 are refused.
+     - bench run ``window_edges`` (NEXT response at delay 0 and at the top of
+       the range); bench run ``sets`` (sets 0, 13 and 15)
+   * - R6
+     - The lane channels cannot hold a pair's cells beside its macro pins,
+       while the north band and east strip stand nearly empty.
+     - serious
+     - The transmit-history macro moves to the north band, the east strip
+       narrows to about 120 um, columns stand 10 um apart, the histories, tree
+       and slicer move to the south band. Each channel stays below 65%.
+     - placement density report per channel and south band, and global
+       route overflow (runs/)
+   * - R7
+     - With ``scan_clk`` on all six ports the crossing paths fail hold in
+       shift by about 1.1 ns, and the functional hold exception does not
+       apply in ``scan_shift``.
+     - serious
+     - The ``scan_shift`` constraints remove hold on exactly the functional D
+       pins of crossing endpoints, found by query, with the reason that shift
+       selects the scan input.
+     - sign-off timing in ``scan_shift`` at both corners; the exceptions check
+   * - R8
+     - Pair restart bits on chain 4 can fire the rx resets in mid-shift and
+       clear chains 0 to 3.
+     - serious
+     - While ``test_mode`` is 1 every domain's reset is ``rst_n`` alone and the
+       restart bits are gated off.
+     - scan shift simulation through every chain with all-zero, all-one and
+       alternating patterns
+   * - R9
+     - A readback takes about 12 ring cycles, so a host that reads at once gets
+       the previous word; copies also need port A in slot 19.
+     - minor
+     - ``RB_STATUS`` carries a sequence count; a request during a copy is
+       refused.
+     - bench run ``readback`` (back-to-back requests, a request during SAVE)
+   * - R10
+     - With D_P = 0 the window read must follow the write of the same word in
+       the same symbol; after the deskew hold the window is off for 12
+       symbols.
+     - minor
+     - Fixed slots: history write in slot 2, window reads in slots 3 to 6,
+       search read in slot 7. DESKEW refills the window before TRAIN2.
+     - bench run ``window_edges``; TRAIN2 after DESKEW in ``workload`` against
+       the model
+   * - R11
+     - The cell estimate did not add up for 64-entry buffers and the search.
+     - minor
+     - Estimate re-derived; ``LANES`` is set by the sizing rule.
+     - the per-unit cell count of the first synthesis (runs/)
+   * - R12
+     - The kit has no SRAM view at fast_1p32V_m40C.
+     - minor
+     - The fast corner uses the cells at −40 C with the SRAMs' −55 C view.
+     - the corner table of the specification and the sign-off configuration
+   * - R13
+     - One history multiplexer per lane cannot serve the filter and the update
+       regressor of different groups in one slot.
+     - minor
+     - Two multiplexers per lane: the filter's group is two slots old, the
+       update's four.
+     - bench run ``workload`` against the model
+   * - S1
+     - A second START without a reset measures the skew through the first
+       training's hold, finds 0, and exports a deskew of 0 in word 19.
+     - serious
+     - INIT releases every hold (the pair reads four samples a pass for k_P
+       passes) and clears the deskew and window starts before SEARCH.
+     - bench run ``retrain`` (two trainings, word 19 and the export against
+       the model both times)
+   * - S2
+     - Saved sets do not keep the deskew and window start they were trained
+       with, so an export of an older set carries the current alignment.
+     - serious
+     - SAVE stores the alignment in a spare word of the set's pair; EXPORT
+       sends it in word 19; RESTORE is refused with ``ALIGN_MISMATCH`` when it
+       differs from the current alignment.
+     - bench run ``retrain`` (sets 1 and 2 with different window starts)
+   * - S3
+     - A pair restart during training silently loses the pair's hold, and the
+       run still saves and exports a valid set.
+     - serious
+     - A pair restart outside IDLE stops the sequence with ``PAIR_RESTART``;
+       any pair restart invalidates the alignment, and SAVE is refused with
+       ``NOT_ALIGNED`` until a new START.
+     - bench run ``pair_restart``
+   * - S4
+     - A readback accepted before a copy starts is served in slot 19 while the
+       copy owns port A.
+     - serious
+     - The permission is checked again in the slot that issues the read:
+       refused during a copy (code 2) and for the live set while adapting
+       (code 3).
+     - bench run ``readback`` (requests just before SAVE; set 0 while
+       adapting)
