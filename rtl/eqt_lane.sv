@@ -1,0 +1,76 @@
+// Multiply lane of a tap processor
+
+module eqt_lane (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               error_clk,
+  input  logic [11:0]        error,
+  input  logic [15:0]        coefficient,
+  input  logic [11:0]        filter_regressor,
+  input  logic [11:0]        update_regressor,
+  input  logic [4:0]         mu,
+  output logic signed [27:0] filter_product,
+  output logic [15:0]        new_coefficient
+);
+
+  logic signed [11:0] error_copy;
+  logic signed [11:0] filter_operand;
+  logic signed [11:0] update_operand;
+  logic signed [23:0] update_product;
+  logic [15:0]        coefficient_delay [3];
+  logic signed [24:0] scaled_product;
+  logic signed [23:0] step;
+  logic signed [24:0] difference;
+
+  // lane copy of the error
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_copy <= '0;
+    end else begin
+      error_copy <= error;
+    end
+  end
+
+  // regressors of the next multiplies
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_operand <= '0;
+      update_operand <= '0;
+    end else begin
+      filter_operand <= filter_regressor;
+      update_operand <= update_regressor;
+    end
+  end
+
+  // filter and update products
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_product <= '0;
+      update_product <= '0;
+    end else begin
+      filter_product <= filter_operand * $signed(coefficient);
+      update_product <= error_copy * update_operand;
+    end
+  end
+
+  // hold the read coefficient until its update product is ready
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_delay <= '{default: '0};
+    end else begin
+      coefficient_delay[0] <= coefficient;
+      coefficient_delay[1] <= coefficient_delay[0];
+      coefficient_delay[2] <= coefficient_delay[1];
+    end
+  end
+
+  // Round the step as ((2p >>> mu) + 1) >>> 1, which equals (p + 2^(mu-1)) >>> mu
+  // for mu above 0 and p itself for mu = 0, without a 2^(mu-1) term wider than p.
+  assign scaled_product = $signed({update_product, 1'b0}) >>> mu;
+  assign step = 24'((scaled_product + ((mu != '0) ? 25'sd1 : 25'sd0)) >>> 1);
+
+  // subtract and saturate
+  assign difference = 25'($signed(coefficient_delay[2])) - 25'(step);
+  assign new_coefficient = (difference[24:15] == {10{difference[15]}}) ? difference[15:0] : {difference[24], {15{~difference[24]}}};
+
+endmodule

@@ -1,0 +1,1 @@
+tests/cases/reset_x_bad/eqt.sv
