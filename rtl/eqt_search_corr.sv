@@ -1,0 +1,112 @@
+// Bulk-delay search correlators
+
+module eqt_search_corr
+  import eqt_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [4:0]        slot,
+  input  logic              searching,
+  input  logic              search_begin,
+  input  logic [7:0]        search_delay,
+  input  logic              trial_first,
+  input  logic              trial_last,
+  input  logic [15:0]       history_word,
+  input  logic [3:0][11:0]  newest_sample,
+  output logic [3:0][7:0]   best_delay
+);
+
+  logic                  multiply;
+  logic [1:0]            multiply_pair;
+  logic [11:0]           pair_sample;
+  logic [2:0][3:0]       level_index;
+  logic [2:0][16:0]      product;
+  logic                  accumulate;
+  logic                  accumulate_clk;
+  logic [3:0][2:0][31:0] correlator;
+  logic                  measure;
+  logic [33:0]           magnitude;
+  logic                  compare;
+  logic [1:0]            compare_pair;
+  logic [3:0][33:0]      best_magnitude;
+
+  function automatic logic [31:0] absolute(input logic [31:0] value);
+    return value[31] ? -value : value;
+  endfunction
+
+  function automatic logic [16:0] scaled(input logic signed [11:0] sample, input logic signed [4:0] level);
+    logic signed [16:0] wide;
+    wide = sample * level;
+    return wide;
+  endfunction
+
+  // Pair P multiplies in slot 9 + P, adds in slot 10 + P, sums in slot 11 + P and compares in slot 12 + P.
+  assign multiply = searching && slot >= 5'd9 && slot <= 5'd12;
+  assign multiply_pair = 2'(slot - 5'd9);
+  assign accumulate = searching && slot >= 5'd10 && slot <= 5'd13;
+  assign measure = searching && trial_last && slot >= 5'd11 && slot <= 5'd14;
+  assign compare = searching && trial_last && slot >= 5'd12 && slot <= 5'd15;
+  assign compare_pair = 2'(slot - 5'd12);
+
+  // newest sample times (2q - 15) of each aggressor
+  assign pair_sample = newest_sample[multiply_pair];
+
+  for (genvar aggressor = 0; aggressor < 3; aggressor++) begin : g_aggressor
+    assign level_index[aggressor] = (multiply_pair > 2'(aggressor)) ? history_word[4 * aggressor +: 4]
+                                                                    : history_word[4 * (aggressor + 1) +: 4];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else if (multiply) begin
+      for (int aggressor = 0; aggressor < 3; aggressor++) begin
+        product[aggressor] <= scaled(pair_sample, {~level_index[aggressor][3], level_index[aggressor][2:0], 1'b1});
+      end
+    end
+  end
+
+  // Correlators rotate by one pair per add, so the head is always the pair being added
+  eqt_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correlator <= '0;
+    end else begin
+      correlator[2:0] <= correlator[3:1];
+      for (int aggressor = 0; aggressor < 3; aggressor++) begin
+        correlator[3][aggressor] <= (trial_first ? 32'd0 : correlator[0][aggressor])
+                                    + {{8{product[aggressor][16]}}, product[aggressor], 7'd0};
+      end
+    end
+  end
+
+  // Magnitude sum of the pair just added, then compare with its best
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude <= '0;
+    end else if (measure) begin
+      magnitude <= 34'(absolute(correlator[3][0])) + 34'(absolute(correlator[3][1])) + 34'(absolute(correlator[3][2]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_magnitude <= '0;
+      best_delay <= '0;
+    end else if (search_begin) begin
+      best_magnitude <= '0;
+      best_delay <= '0;
+    end else if (compare && magnitude > best_magnitude[compare_pair]) begin
+      best_magnitude[compare_pair] <= magnitude;
+      best_delay[compare_pair] <= search_delay;
+    end
+  end
+
+endmodule
