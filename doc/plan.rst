@@ -174,13 +174,15 @@ History timing
 ~~~~~~~~~~~~~~
 
 * Samples: the two samples of pass m are read in slots 10 and 11 and enter the
-  sample history at the ends of slots 12 and 13, after the last FFE update
-  product of pass m (end of slot 9) and before the first FFE filter product of
-  pass m+1 (end of slot 2).
+  sample history at the ends of slots 12 and 13 (13 and 14 in a release pass,
+  which reads in slots 10 to 13), after the last FFE update product of pass m
+  (end of slot 9) and before the first FFE filter product of pass m+1 (end of
+  slot 2).
 * Decisions: d(n) enters the decision history at the end of slot 2 of pass
   n+1, before the first DFE filter product (end of slot 8).
-* Window: pass n reads its window word in slots 3 to 6 (pair 0 to 3) and it
-  enters the window at the end of slots 4 to 7, after the last NEXT update
+* Window: pass n reads its window word in slots 3 to 6 (pair 0 to 3), captures
+  it at the pins one slot later, and it enters the window at the end of slots
+  5 to 8, after the last NEXT update
   product of pass n−1 (end of slot 2) and before the first NEXT filter
   product of pass n (end of slot 12).
 
