@@ -1,0 +1,71 @@
+# eqt placement
+
+source flow/eqt/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source scripts/channel_density.tcl
+
+load_stage pdn
+set_dont_use $::dont_use
+set dir [stage_dir place]
+
+# Place once for the flops' locations
+step "first global placement"
+global_placement -skip_io -density $::place_density
+
+# Stitch the chains by location
+step "stitching scan chains"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set chained 0
+dict for {port indexes} $::scan_plan {
+    set flops [clock_tree_flops $port]
+    if {[llength $flops] < [llength $indexes]} { fail "$port has [llength $flops] flops for [llength $indexes] chains" }
+    foreach index $indexes chain [order_chains $flops [llength $indexes] [expr {40 * $dbu}]] {
+        set chain [end_off_synchronizer $chain $::sync_first_stage]
+        stitch_chain $index $chain
+        step "chain $index on $port: [llength $chain] flops"
+        incr chained [llength $chain]
+    }
+}
+set scan_flops 0
+foreach inst [[ord::get_db_block] getInsts] { if {[is_scan_flop $inst]} { incr scan_flops } }
+if {$chained != $scan_flops} { fail "[expr {$scan_flops - $chained}] scan flops are on no chain" }
+
+# Place again with the chains and timing
+step "timing-driven global placement"
+global_placement -skip_io -incremental -timing_driven -density $::place_density
+
+# Buffer the ports and repair slew, load and fanout
+step "port buffers and design repair"
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Legalize
+step "detailed placement"
+detailed_placement
+if {[catch {check_placement -verbose} result]} { fail "illegal placement: $result" }
+require_constrained
+
+# Connect the supplies of added cells
+global_connect
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} result]} { fail "supply $net: $result" }
+}
+
+# Report area, density and slow-corner timing
+step "reports"
+estimate_parasitics -placement
+report_design_area
+report_design_area > $dir/$::design.place.area.rpt
+channel_density_report $::bank_master $dir/$::design.place.density.rpt
+set density [open $dir/$::design.place.density.rpt]
+puts [read $density]
+close $density
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} \
+    > $dir/$::design.place.timing.rpt
+report_checks -path_delay max -corner slow -format end -group_path_count 20 >> $dir/$::design.place.timing.rpt
+
+save_stage place 1

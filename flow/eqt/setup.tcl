@@ -1,0 +1,87 @@
+# eqt flow settings
+
+# Take a setting from the environment, else its default
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+# Design and folders
+set ::design eqt
+set ::build_dir [setting BUILD_DIR build/eqt]
+set ::sdc_func constraints/func.sdc
+
+# Kit views
+set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set ::tech_lef $::platform_dir/lef/sg13g2_tech.lef
+set ::cell_lef $::platform_dir/lef/sg13g2_stdcell.lef
+set ::sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set ::corners {slow fast typ}
+set ::cell_lib(slow) $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set ::cell_lib(fast) $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set ::cell_lib(typ) $::platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# The SRAMs ship one fast view, at -55 C
+set ::sram_corner(slow) slow_1p08V_125C
+set ::sram_corner(fast) fast_1p32V_m55C
+set ::sram_corner(typ) typ_1p20V_25C
+set ::rc_script $::platform_dir/setRC.tcl
+
+# Floorplan
+set ::site CoreSite
+set ::core_utilization [setting CORE_UTILIZATION 52]
+set ::die_margin_x 20.16
+set ::die_margin_y 22.68
+set ::east_strip 120.0
+set ::column_gap 10.0
+set ::south_share 0.61
+set ::macro_halo 10.0
+set ::history_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set ::bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set ::bank_orient {0 R90 1 R270}
+set ::history_orient R0
+
+# Pin edges, by port name
+set ::pin_edges {
+    core_clk north rst_n north ring_* north
+    rx_clk* south rx_sample* south
+    tx_* east coef_* east
+    test_mode west scan_en west scan_in* west scan_out* west
+}
+
+# Routing layers and tracks
+set ::signal_layers Metal2-Metal5
+set ::clock_layers Metal3-Metal5
+set ::pin_layer_vertical Metal2
+set ::pin_layer_horizontal Metal3
+set ::pin_pitch 4.8
+
+# Power grid
+set ::rail_width 0.44
+set ::strap_m5_width 1.8
+set ::strap_m5_pitch 75.6
+set ::strap_tm1_width 2.2
+set ::strap_tm1_pitch 37.8
+set ::macro_strap_pitch 20.16
+
+# Scan
+set ::scan_chains 16
+set ::scan_plan {
+    rx_clk0 {0}
+    rx_clk1 {1}
+    rx_clk2 {2}
+    rx_clk3 {3}
+    ring_clk {4}
+    core_clk {5 6 7 8 9 10 11 12 13 14 15}
+}
+set ::scan_twin {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set ::sync_first_stage {*meta_q*}
+
+# Placement
+set ::place_density [setting PLACE_DENSITY 0.60]
+set ::dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

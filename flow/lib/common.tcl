@@ -1,0 +1,108 @@
+# Shared flow procedures
+
+# Print a timed progress line
+proc step {text} {
+    puts "\[flow [clock format [clock seconds] -format %H:%M:%S]\] $text"
+    flush stdout
+}
+
+# Make a stage's folder
+proc stage_dir {name} {
+    set dir [file join $::build_dir $name]
+    file mkdir $dir
+    return $dir
+}
+
+# Name a stage's database
+proc stage_db {stage} {
+    return [file join $::build_dir $stage $::design.$stage.odb]
+}
+
+# Read timing views for every corner
+proc read_timing_views {} {
+    if {[llength $::corners] > 1} { define_corners {*}$::corners }
+    foreach corner $::corners {
+        set libs [list $::cell_lib($corner)]
+        foreach master $::sram_masters {
+            lappend libs $::sram_dir/lib/${master}_$::sram_corner($corner).lib
+        }
+        foreach lib $libs {
+            if {[llength $::corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+}
+
+# Read the technology, cell and SRAM views
+proc read_physical_views {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach master $::sram_masters { read_lef $::sram_dir/lef/$master.lef }
+}
+
+# Open the previous stage with its timing views and constraints
+proc load_stage {stage {sdc ""}} {
+    set db [stage_db $stage]
+    if {![file exists $db]} { error "missing database $db" }
+    step "reading $db"
+    read_db $db
+    read_timing_views
+    if {$sdc eq ""} { set sdc $::sdc_func }
+    read_sdc $sdc
+    source $::rc_script
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Save a stage's database, and its DEF where another tool reads it
+proc save_stage {stage {with_def 0}} {
+    set dir [stage_dir $stage]
+    step "writing $stage database"
+    write_db [stage_db $stage]
+    if {$with_def} { write_def [file join $dir $::design.$stage.def] }
+}
+
+# Stop the run with an error
+proc fail {text} {
+    puts "ERROR: $text"
+    exit 1
+}
+
+# Stop on anything left untimed or a constraint that cannot apply
+proc require_constrained {} {
+    with_output_to_variable text { check_setup -verbose }
+    if {[string trim $text] ne ""} {
+        puts $text
+        fail "check_setup is not clean"
+    }
+}
+
+# Find macro instances by their master
+proc macro_instances {{master_pattern *}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match $master_pattern [$master getName]]} { lappend found $inst }
+    }
+    return [lsort -command compare_inst_names $found]
+}
+
+# Order instances by name
+proc compare_inst_names {first second} {
+    string compare [$first getName] [$second getName]
+}
+
+# Sum the cell area, with or without macros
+proc cell_area_um2 {{include_macros 0}} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && !$include_macros} continue
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}

@@ -1,0 +1,194 @@
+# Scan flop swap and chain stitching, as database edits
+
+# Find a master by name
+proc find_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "master $name not found" }
+    return $master
+}
+
+# Find or make the net of a port
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "port $name not found" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Find or make the net of an output pin
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Tell scan flops by their scan input
+proc is_scan_flop {inst} {
+    return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+}
+
+# Replace each plain flop by its scan twin, with the enable on scan_en and the scan input on a tie
+proc swap_scan_flops {twins enable_port tie_master tie_pin {group 32}} {
+    set block [ord::get_db_block]
+    set enable [port_net $enable_port]
+    set tie [find_master $tie_master]
+    set swapped 0
+    set tie_net NULL
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![dict exists $twins $name]} continue
+        if {$swapped % $group == 0} {
+            set tie_inst [odb::dbInst_create $block $tie "scan_tie_$swapped"]
+            set tie_net [odb::dbNet_create $block "scan_tie_net_$swapped"]
+            [$tie_inst findITerm $tie_pin] connect $tie_net
+        }
+        set flop_name [$inst getName]
+        set twin [odb::dbInst_create $block [find_master [dict get $twins $name]] "${flop_name}__scan"]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            [$twin findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+        [$twin findITerm SCE] connect $enable
+        [$twin findITerm SCD] connect $tie_net
+        odb::dbInst_destroy $inst
+        $twin rename $flop_name
+        incr swapped
+    }
+    return $swapped
+}
+
+# Collect the flops on one clock port's tree, through buffers and clock gates
+proc clock_tree_flops {port} {
+    set start [port_net $port]
+    set queue [list $start]
+    set seen [dict create [$start getName] 1]
+    set flops {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[is_scan_flop $inst]} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} { lappend flops $inst }
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {![$out isOutputSignal]} continue
+                set next [$out getNet]
+                if {$next eq "NULL" || [dict exists $seen [$next getName]]} continue
+                dict set seen [$next getName] 1
+                lappend queue $next
+            }
+        }
+    }
+    return $flops
+}
+
+# Find the centre of an instance
+proc flop_location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split flops into count chains by x, each ordered in a serpentine over bands of y
+proc order_chains {flops count band} {
+    set located {}
+    foreach inst $flops { lappend located [concat [flop_location $inst] [list $inst]] }
+    set located [lsort -integer -index 0 $located]
+    set total [llength $located]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last [expr {($chain + 1) * $total / $count - 1}]
+        set keyed {}
+        foreach item [lrange $located $first $last] {
+            lassign $item x y inst
+            set row [expr {$y / $band}]
+            set along [expr {$row % 2 ? -$x : $x}]
+            lappend keyed [list $row $along $inst]
+        }
+        set keyed [lsort -integer -index 1 $keyed]
+        set keyed [lsort -integer -index 0 $keyed]
+        lappend chains [lmap item $keyed { lindex $item 2 }]
+    }
+    return $chains
+}
+
+# Move a flop that is no synchronizer first stage to the end of the chain
+proc end_off_synchronizer {chain pattern} {
+    if {![string match $pattern [[lindex $chain end] getName]]} { return $chain }
+    for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
+        if {![string match $pattern [[lindex $chain $index] getName]]} {
+            set keep [lindex $chain $index]
+            return [concat [lreplace $chain $index $index] [list $keep]]
+        }
+    }
+    error "every flop of a chain is a synchronizer first stage"
+}
+
+# Remove cells left with no load, walking back from a net
+proc remove_dead_drivers {net} {
+    set block [ord::get_db_block]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[llength [$net getBTerms]]} continue
+        set loads 0
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+        }
+        if {$loads} continue
+        foreach inst $drivers {
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+            }
+            set others 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} { incr others }
+            }
+            if {$others} continue
+            odb::dbInst_destroy $inst
+            set pending [concat $pending $inputs]
+        }
+        if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+    }
+}
+
+# Chain flops from scan_in to scan_out
+proc stitch_chain {index flops} {
+    set head [port_net "scan_in\[$index\]"]
+    set previous $head
+    foreach inst $flops {
+        set scan_input [$inst findITerm SCD]
+        set old [$scan_input getNet]
+        $scan_input disconnect
+        if {$old ne "NULL"} { remove_dead_drivers $old }
+        $scan_input connect $previous
+        set previous [output_net $inst Q]
+    }
+    set block [ord::get_db_block]
+    set tail [$block findBTerm "scan_out\[$index\]"]
+    if {$tail eq "NULL"} { error "port scan_out\[$index\] not found" }
+    set old [$tail getNet]
+    if {$old ne "NULL"} {
+        $tail disconnect
+        remove_dead_drivers $old
+    }
+    $tail connect $previous
+}
