@@ -189,6 +189,9 @@ proc stitch_chain {index flops} {
     if {$old ne "NULL"} {
         $tail disconnect
         remove_dead_drivers $old
+        # Rename a tie net that still drives other pins, or a netlist written later shorts the port to it
+        set left [$block findNet "scan_out\[$index\]"]
+        if {$left ne "NULL" && ![llength [$left getBTerms]]} { $left rename "scan_tie_out_$index" }
     }
     $tail connect $previous
 }
