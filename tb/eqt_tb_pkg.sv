@@ -1,0 +1,2110 @@
+// Arkansas-EQT testbench stimulus and checks
+
+`timescale 1ns/1ps
+
+// Ports of the design, driven and watched by the bench
+interface eqt_tb_if;
+  logic        core_clk = 0;
+  logic        ring_clk = 0;
+  logic        rst_n = 1;
+  logic        rx_clk0 = 0;
+  logic        rx_clk1 = 0;
+  logic        rx_clk2 = 0;
+  logic        rx_clk3 = 0;
+  logic [11:0] rx_sample0 = 0;
+  logic [11:0] rx_sample1 = 0;
+  logic [11:0] rx_sample2 = 0;
+  logic [11:0] rx_sample3 = 0;
+  logic [7:0]  ring_in = 0;
+  logic        ring_in_frame = 0;
+  logic [7:0]  ring_out;
+  logic        ring_out_frame;
+  logic [15:0] tx_symbol = 0;
+  logic        tx_strobe = 0;
+  logic        coef_wr_en;
+  logic [7:0]  coef_wr_addr;
+  logic [31:0] coef_wr_data;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [15:0] scan_in = 0;
+  logic [15:0] scan_out;
+endinterface
+
+package eqt_tb_pkg;
+
+  import eqt_pkg::*;
+  import eqt_model_pkg::*;
+
+  localparam int PAIRS = 4;
+  localparam int AGGRESSORS = 3;
+  localparam int NEXT_RESPONSE = 3;
+  localparam int EXPORT_WORDS = 156;
+  localparam int WORDS_PER_PAIR = 39;
+  localparam int Q14 = 16384;
+
+  // number formats
+  function automatic int symbol_level(int index);
+    return (2 * index - 15) * 128;
+  endfunction
+
+  function automatic int saturate(longint value, int bits);
+    longint top = (longint'(1) << (bits - 1)) - 1;
+    if (value > top) return int'(top);
+    if (value < -top - 1) return int'(-top - 1);
+    return int'(value);
+  endfunction
+
+  function automatic int sign_extend(int value, int bits);
+    int shift = 32 - bits;
+    return (value <<< shift) >>> shift;
+  endfunction
+
+  // Return the integer nearest to near that equals value modulo 2^16
+  function automatic int unwrap16(int value, int near);
+    int delta = (value - near) & 'hFFFF;
+    if (delta >= 'h8000) delta -= 'h10000;
+    return near + delta;
+  endfunction
+
+  function automatic int aggressor_pair(int pair, int index);
+    return index < pair ? index : index + 1;
+  endfunction
+
+  // stateless hashing
+  function automatic int unsigned mix(int unsigned x);
+    x ^= x >> 16;
+    x *= 32'h7feb352d;
+    x ^= x >> 15;
+    x *= 32'h846ca68b;
+    x ^= x >> 16;
+    return x;
+  endfunction
+
+  function automatic int unsigned hash3(int unsigned seed, int unsigned a, int unsigned b);
+    return mix(seed ^ mix(a ^ mix(b + 32'h9e3779b9)));
+  endfunction
+
+  class random_stream;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = mix(seed) | 1;
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return int'(next() % limit);
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+  endclass
+
+  // Transmit symbols by bench pass. A word is fixed when first asked for, so
+  // the coupling can look ahead of the strobe that sends it.
+  class transmit_source;
+    int unsigned seed;
+    int pattern_first = 1;
+    int pattern_last = 0;
+    int words[int];
+
+    function new(int unsigned seed);
+      this.seed = seed;
+    endfunction
+
+    // Send one binary symbol on every pair for these passes
+    function void search_pattern(int first, int last);
+      pattern_first = first;
+      pattern_last = last;
+    endfunction
+
+    function int word(int pass);
+      if (!words.exists(pass)) begin
+        int unsigned h = hash3(seed, pass, 32'h7A11);
+        if (pass >= pattern_first && pass <= pattern_last)
+          words[pass] = (h & 1) ? 'hFFFF : 'h0000;
+        else
+          words[pass] = int'(h & 'hFFFF);
+      end
+      return words[pass];
+    endfunction
+
+    function int nibble(int pass, int pair);
+      return (word(pass) >> (4 * pair)) & 15;
+    endfunction
+  endclass
+
+  // Line between the remote end and the samples of every pair: the remote
+  // signal through a short channel, line skew, NEXT from the local transmit
+  // symbols and a little noise. Indices are rx clock edge numbers, so the remote
+  // content stays locked to the recovered clock whatever its wander.
+  class line_model;
+    int unsigned seed;
+    int lag[PAIRS];
+    int center[2] = '{13107, 1638};
+    int between[2] = '{7373, 3277};
+    int noise = 4;
+
+    // NEXT as the core sees it, in passes and Q14 gains
+    int next_delay[PAIRS];
+    int next_gain[PAIRS][AGGRESSORS][NEXT_RESPONSE];
+
+    // remote bursts on edge numbers, before line delay
+    longint burst_first[$];
+    longint burst_last[$];
+    int burst_pam16[$];
+    int burst_top[$];
+
+    function new(int unsigned seed);
+      this.seed = seed;
+      foreach (lag[pair]) lag[pair] = 0;
+      foreach (next_delay[pair]) next_delay[pair] = 0;
+      foreach (next_gain[pair, aggressor, tap]) next_gain[pair][aggressor][tap] = 0;
+    endfunction
+
+    // A short response keeps the search peak clear of its neighbours
+    function void set_next(int pair, int delay, int gain, bit single = 0);
+      next_delay[pair] = delay;
+      for (int aggressor = 0; aggressor < AGGRESSORS; aggressor++) begin
+        int scaled = gain * (4 - aggressor) / 4;
+        next_gain[pair][aggressor][0] = scaled;
+        next_gain[pair][aggressor][1] = single ? 0 : scaled / 4;
+        next_gain[pair][aggressor][2] = single ? 0 : -scaled / 8;
+      end
+    endfunction
+
+    function bit remote_on();
+      return burst_first.size() > 0 && burst_last[$] == longint'(-1);
+    endfunction
+
+    function void remote_start(longint edge_number);
+      burst_first.push_back(edge_number);
+      burst_last.push_back(-1);
+      burst_pam16.push_back(32'h7FFF_FFFF);
+      burst_top.push_back(-1);
+    endfunction
+
+    function void remote_pam16();
+      if (remote_on()) burst_pam16[$] = burst_top[$] + 1;
+    endfunction
+
+    function void remote_stop(longint edge_number);
+      if (remote_on()) burst_last[$] = edge_number;
+    endfunction
+
+    function int remote_level(int pair, int burst, int symbol);
+      int unsigned h = hash3(seed + 32'h51 * burst, pair, symbol);
+      if (symbol > burst_top[burst]) burst_top[burst] = symbol;
+      if (symbol >= burst_pam16[burst]) return symbol_level(h & 15);
+      return symbol_level((h & 1) ? 12 : 3);
+    endfunction
+
+    function longint remote_part(int pair, longint edge_number);
+      longint position = edge_number - lag[pair];
+      for (int burst = burst_first.size() - 1; burst >= 0; burst--) begin
+        if (position >= burst_first[burst] &&
+            (burst_last[burst] < 0 || position <= burst_last[burst])) begin
+          longint offset = position - burst_first[burst];
+          int symbol = int'(offset >> 1);
+          int weight[2];
+          longint sum;
+          weight = offset[0] ? between : center;
+          sum = longint'(weight[0]) * remote_level(pair, burst, symbol);
+          if (symbol > 0) sum += longint'(weight[1]) * remote_level(pair, burst, symbol - 1);
+          return sum;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Sample of one edge, given the pass that will read it (bench numbering)
+    function int sample(int pair, longint edge_number, int read_pass, transmit_source tx);
+      longint sum = remote_part(pair, edge_number);
+      int value;
+      for (int aggressor = 0; aggressor < AGGRESSORS; aggressor++) begin
+        int other = aggressor_pair(pair, aggressor);
+        for (int tap = 0; tap < NEXT_RESPONSE; tap++) begin
+          int gain = next_gain[pair][aggressor][tap];
+          if (gain != 0)
+            sum += longint'(gain) *
+                   symbol_level(tx.nibble(read_pass - next_delay[pair] - tap, other));
+        end
+      end
+      value = int'((sum + Q14 / 2) >>> 14);
+      if (noise > 0)
+        value += int'(hash3(seed ^ 32'hC0FFEE, pair, int'(edge_number)) % (2 * noise + 1)) - noise;
+      return saturate(value, 12);
+    endfunction
+  endclass
+
+  // Export words of one set in export order, as captured or as modelled
+  typedef int unsigned export_set_t[EXPORT_WORDS];
+
+  // Position of a bank word in the export order
+  function automatic int export_index(int pair, int bank, int word);
+    if (word == 19) return pair * WORDS_PER_PAIR + 38;
+    return pair * WORDS_PER_PAIR + bank * 19 + word;
+  endfunction
+
+  // Export address expected at each position
+  function automatic int export_address(int index);
+    int pair = index / WORDS_PER_PAIR;
+    int position = index % WORDS_PER_PAIR;
+    if (position == 38) return (pair << 6) | 19;
+    return (pair << 6) | ((position / 19) << 5) | (position % 19);
+  endfunction
+
+  // The bench: clocks, drivers, monitors, register access and the runs.
+  // Loops that wait end on their own condition and never on break, because a
+  // loop left by break after a wait loses its local updates in Verilator.
+  class eqt_bench;
+
+    localparam real RING_PERIOD = 20.0;
+    localparam real TX_DELAY = 1.0;
+    localparam real RING_DELAY = 2.0;
+    localparam int PASS_CYCLES = 20;
+    localparam int RING_LOST = -1;
+
+    virtual eqt_tb_if bus;
+
+    // run options
+    string test_name = "workload";
+    int unsigned seed = 1;
+    real core_period = 6.944;
+    real rx_period = 69.44;
+    real watchdog_us = 800.0;
+    int lanes = 4;
+    int error_count = 0;
+
+    function new(virtual eqt_tb_if bus);
+      this.bus = bus;
+    endfunction
+
+    // stimulus sources
+    transmit_source tx;
+    line_model line;
+    random_stream timing;
+    random_stream junk;
+
+    // ------------------------------------------------------------------
+    // Reporting
+
+    function void fail(string message);
+      error_count++;
+      $error("%s", message);
+    endfunction
+
+    function void expect_equal(string what, longint observed, longint expected);
+      if (observed != expected)
+        fail($sformatf("%s: observed %0d (0x%0h), expected %0d (0x%0h)",
+                       what, observed, observed, expected, expected));
+    endfunction
+
+    function string phase_name(int phase);
+      case (phase)
+        0: return "IDLE";
+        1: return "INIT";
+        2: return "SEARCH";
+        3: return "NEXT";
+        4: return "ALIGN";
+        5: return "DESKEW";
+        6: return "TRAIN2";
+        7: return "TRAIN16";
+        8: return "SAVE";
+        9: return "RESTORE";
+        10: return "EXPORT";
+        default: return $sformatf("phase%0d", phase);
+      endcase
+    endfunction
+
+    function void note(string message);
+      $display("[%0t] pass %0d: %s", $realtime, dut_pass_now(), message);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Clocks
+
+    bit core_run = 1;
+    bit ring_run = 1;
+    bit rx_run [PAIRS] = '{1, 1, 1, 1};
+    longint core_edges = 0;
+    longint ring_edges = 0;
+    longint release_core_edge = 0;
+    int ring_after_release = 0;
+    realtime last_core_rise = 0;
+    realtime ring_last_rise = 0;
+
+    task core_clock();
+      forever begin
+        #(core_period / 2);
+        if (!bus.core_clk && core_run) begin
+          bus.core_clk = 1;
+          core_edges++;
+          last_core_rise = $realtime;
+        end else
+          bus.core_clk = 0;
+      end
+    endtask
+
+    task ring_clock();
+      #(RING_PERIOD * 0.37);
+      forever begin
+        #(RING_PERIOD / 2);
+        if (!bus.ring_clk && ring_run) begin
+          bus.ring_clk = 1;
+          ring_edges++;
+          ring_last_rise = $realtime;
+          if (bus.rst_n) ring_after_release++;
+        end else
+          bus.ring_clk = 0;
+      end
+    endtask
+
+    // Recovered clocks: the mean period is ten core periods, and the phase
+    // wanders linearly from its first to its last value over the sweep.
+    real rx_base [PAIRS] = '{11.0, 29.0, 47.0, 63.0};
+    real wander_first [PAIRS] = '{0.0, 0.0, 0.0, 0.0};
+    real wander_last [PAIRS] = '{0.0, 0.0, 0.0, 0.0};
+    longint wander_span = 1;
+    longint rx_edge [PAIRS] = '{0, 0, 0, 0};
+    realtime rx_next_rise [PAIRS] = '{0, 0, 0, 0};
+    realtime rx_last_rise [PAIRS] = '{-100, -100, -100, -100};
+
+    // Keep one interface signal per pair, because Verilator drops writes to array elements
+    // made through a virtual interface.
+    function void set_rx_clk(int pair, logic value);
+      case (pair)
+        0: bus.rx_clk0 = value;
+        1: bus.rx_clk1 = value;
+        2: bus.rx_clk2 = value;
+        default: bus.rx_clk3 = value;
+      endcase
+    endfunction
+
+    function void set_rx_sample(int pair, int value);
+      case (pair)
+        0: bus.rx_sample0 = 12'(value);
+        1: bus.rx_sample1 = 12'(value);
+        2: bus.rx_sample2 = 12'(value);
+        default: bus.rx_sample3 = 12'(value);
+      endcase
+    endfunction
+
+    function int rx_sample_value(int pair);
+      case (pair)
+        0: return int'(bus.rx_sample0);
+        1: return int'(bus.rx_sample1);
+        2: return int'(bus.rx_sample2);
+        default: return int'(bus.rx_sample3);
+      endcase
+    endfunction
+
+    function real rx_edge_time(int pair, longint edge_number);
+      real fraction = real'(edge_number) / real'(wander_span);
+      real wander;
+      if (fraction > 1.0) fraction = 1.0;
+      wander = wander_first[pair] + (wander_last[pair] - wander_first[pair]) * fraction;
+      return rx_base[pair] + (real'(edge_number) + wander) * rx_period;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Samples
+
+    int samples [PAIRS][$];
+    int rx_after_release [PAIRS] = '{0, 0, 0, 0};
+    longint stream_first_edge [PAIRS] = '{0, 0, 0, 0};
+    bit stream_known [PAIRS] = '{0, 0, 0, 0};
+    int read_start [PAIRS] = '{0, 0, 0, 0};
+    bit read_start_known [PAIRS] = '{0, 0, 0, 0};
+    int fill16_pass [PAIRS] = '{0, 0, 0, 0};
+    bit recording = 0;
+
+    // Pass (bench numbering) that will read the sample of this edge
+    function int sample_read_pass(int pair, longint edge_number);
+      if (stream_known[pair] && read_start_known[pair] && !sym0_pending)
+        return sym0 + read_start[pair] + int'((edge_number - stream_first_edge[pair]) >>> 1);
+      return bench_pass + 9;
+    endfunction
+
+    function void take_sample(int pair);
+      if (!bus.rst_n) return;
+      rx_after_release[pair]++;
+      if (rx_after_release[pair] == 2) begin
+        stream_first_edge[pair] = rx_edge[pair];
+        stream_known[pair] = recording;
+      end
+      if (rx_after_release[pair] == 17) fill16_pass[pair] = dut_pass_now();
+      if (recording && rx_after_release[pair] >= 2)
+        samples[pair].push_back(sign_extend(rx_sample_value(pair), 12));
+    endfunction
+
+    task rx_clock(int pair);
+      real settle;
+
+      // Skip edges before time zero
+      while (rx_edge_time(pair, rx_edge[pair]) < $realtime + 1.0) rx_edge[pair]++;
+      forever begin
+          rx_next_rise[pair] = rx_edge_time(pair, rx_edge[pair]);
+          #(rx_next_rise[pair] - $realtime);
+          if (rx_run[pair]) begin
+            set_rx_clk(pair, 1);
+            rx_last_rise[pair] = $realtime;
+            take_sample(pair);
+
+            // Drive the next sample
+            settle = 1.0 + 0.1 * timing.below(301);
+            #(settle);
+            set_rx_sample(pair, line.sample(pair, rx_edge[pair] + 1, sample_read_pass(pair, rx_edge[pair] + 1), tx));
+            #(rx_period / 2 - settle);
+            set_rx_clk(pair, 0);
+          end
+          rx_edge[pair]++;
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Transmit symbols and strobes
+
+    int bench_pass = -1;
+    longint next_strobe_edge = 20;
+    longint pass_edge [int];
+    int sym0 = 0;
+    bit sym0_pending = 1;
+    int omit_pass = -1;
+    longint extra_strobe_edge = -1;
+
+    task transmit_driver();
+      forever begin
+        @(posedge bus.core_clk);
+        #(TX_DELAY);
+        if (core_edges + 1 == next_strobe_edge) begin
+          bench_pass++;
+          pass_edge[bench_pass] = next_strobe_edge;
+          if (sym0_pending && bus.rst_n && next_strobe_edge >= release_core_edge + 3) begin
+            sym0 = bench_pass;
+            sym0_pending = 0;
+          end
+          next_strobe_edge += PASS_CYCLES;
+          bus.tx_symbol = 16'(tx.word(bench_pass));
+          bus.tx_strobe = bench_pass != omit_pass;
+        end else begin
+          bus.tx_symbol = 16'(junk.next());
+          bus.tx_strobe = core_edges + 1 == extra_strobe_edge;
+        end
+      end
+    endtask
+
+    // Pass in progress at the design, in its own numbering
+    function int dut_pass_now();
+      int pass = bench_pass;
+      if (pass >= 0 && pass_edge.exists(pass) && core_edges < pass_edge[pass]) pass--;
+      return pass - sym0;
+    endfunction
+
+    function realtime pass_time(int dut_pass);
+      int pass = dut_pass + sym0;
+      longint strobe_edge = pass_edge.exists(pass) ? pass_edge[pass]
+                                            : next_strobe_edge + longint'(pass - bench_pass - 1) * PASS_CYCLES;
+      return last_core_rise + real'(strobe_edge - core_edges) * core_period;
+    endfunction
+
+    task wait_pass(int dut_pass);
+      while (dut_pass_now() < dut_pass) @(posedge bus.core_clk);
+    endtask
+
+    task wait_passes(int count);
+      wait_pass(dut_pass_now() + count);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Output monitors
+
+    typedef struct {
+      longint core_edge;
+      int address;
+      int unsigned data;
+    } export_beat_t;
+
+    export_beat_t export_beats [$];
+    bit outputs_checked = 0;
+    bit ring_monitor_on = 0;
+
+    task export_monitor();
+      forever begin
+        @(posedge bus.core_clk);
+        #(TX_DELAY / 2);
+        if (outputs_checked) begin
+          if (!bus.rst_n && bus.coef_wr_en !== 1'b0)
+            fail($sformatf("coef_wr_en is %b during reset", bus.coef_wr_en));
+          else if (bus.coef_wr_en === 1'b1) begin
+            if ($isunknown(bus.coef_wr_addr) || $isunknown(bus.coef_wr_data))
+              fail("export word or address unknown");
+            export_beats.push_back('{core_edges, int'(bus.coef_wr_addr), bus.coef_wr_data});
+          end else if (bus.coef_wr_en !== 1'b0)
+            fail($sformatf("coef_wr_en is %b", bus.coef_wr_en));
+        end
+      end
+    endtask
+
+    task reset_monitor();
+      forever begin
+        @(negedge bus.rst_n);
+        #(0.5);
+        if (outputs_checked && (bus.coef_wr_en !== 1'b0 || bus.ring_out !== 8'h00 || bus.ring_out_frame !== 1'b0))
+          fail("outputs not cleared by rst_n");
+      end
+    endtask
+
+    // Ring bytes pass through one register stage except those that this node answers
+    task ring_monitor();
+      logic [7:0] captured;
+      logic captured_frame;
+      logic frame_before;
+      int position;
+      int node;
+      int control;
+      bit replaced;
+      frame_before = 0;
+      position = 0;
+      node = 0;
+      control = 0;
+      forever begin
+        @(posedge bus.ring_clk);
+        captured = bus.ring_in;
+        captured_frame = bus.ring_in_frame;
+        if (captured_frame) begin
+          position = frame_before ? position + 1 : 0;
+          if (position == 0) node = captured;
+          if (position == 1) control = captured;
+        end
+        frame_before = captured_frame;
+        #(1.0);
+        if (!outputs_checked) begin
+        end else if (!bus.rst_n || ring_after_release <= 2) begin
+          if (bus.ring_out !== 8'h00 || bus.ring_out_frame !== 1'b0)
+            fail($sformatf("ring output %h/%b while the ring is in reset", bus.ring_out, bus.ring_out_frame));
+        end else if (ring_monitor_on) begin
+          replaced = captured_frame && node == NODE_ADDRESS &&
+                     (position == 4 || (control[7] && (position == 2 || position == 3)));
+          if (bus.ring_out_frame !== captured_frame)
+            fail($sformatf("ring_out_frame %b, expected %b", bus.ring_out_frame, captured_frame));
+          else if (!replaced && bus.ring_out !== captured)
+            fail($sformatf("ring_out %h, expected %h passed through", bus.ring_out, captured));
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Register ring
+
+    bit ring_lock = 0;
+    int ring_frames = 0;
+    int busy_retries = 0;
+
+    // Idle bytes between frames carry junk
+    task ring_idle_driver();
+      forever begin
+        @(posedge bus.ring_clk);
+        #(RING_DELAY + 1.0);
+        if (!ring_lock) begin
+          bus.ring_in_frame = 0;
+          bus.ring_in = 8'(junk.next());
+        end
+      end
+    endtask
+
+    task ring_frame(input int node, input int control, input int data,
+                              output int answer, output int status);
+      int sent [5];
+      int back [5];
+      bit lost = 0;
+      sent = '{node & 255, control & 255, (data >> 8) & 255, data & 255, 0};
+      @(posedge bus.ring_clk);
+      while (ring_lock) @(posedge bus.ring_clk);
+      ring_lock = 1;
+      for (int cycle = 0; cycle <= 6; cycle++) begin
+        if (cycle > 0) @(posedge bus.ring_clk);
+        #(RING_DELAY);
+        if (cycle >= 1 && cycle <= 5) begin
+          if (bus.ring_out_frame !== 1'b1) lost = 1;
+          else if ($isunknown(bus.ring_out)) fail("ring_out unknown inside a frame");
+          back[cycle - 1] = int'(bus.ring_out);
+        end
+        if (cycle == 6 && !lost && bus.rst_n && bus.ring_out_frame !== 1'b0)
+          fail("ring_out_frame longer than five bytes");
+        if (cycle < 5) begin
+          bus.ring_in_frame = 1;
+          bus.ring_in = 8'(sent[cycle]);
+        end else if (cycle == 5) begin
+          bus.ring_in_frame = 0;
+          bus.ring_in = 8'(junk.next());
+        end
+      end
+      ring_lock = 0;
+      ring_frames++;
+      answer = 0;
+      if (lost) begin
+        status = RING_LOST;
+        return;
+      end
+      expect_equal("returned node byte", back[0], sent[0]);
+      expect_equal("returned control byte", back[1], sent[1]);
+      if (node != NODE_ADDRESS) begin
+        for (int index = 2; index < 5; index++)
+          expect_equal("byte of a frame for another node", back[index], sent[index]);
+      end else if (!control[7]) begin
+        expect_equal("returned write data [15:8]", back[2], sent[2]);
+        expect_equal("returned write data [7:0]", back[3], sent[3]);
+      end
+      answer = (back[2] << 8) | back[3];
+      status = back[4];
+    endtask
+
+    task reg_access(input bit read, input int address, input int data,
+                              output int value, output int status);
+      ring_frame(NODE_ADDRESS, (read ? 'h80 : 0) | address, read ? int'(junk.next() & 'hFFFF) : data,
+                 value, status);
+    endtask
+
+    task reg_read(input int address, output int value);
+      int status;
+      reg_access(1, address, 0, value, status);
+      if (status != RING_OK)
+        fail($sformatf("read of register 0x%02h answered with status %0d", address, status));
+    endtask
+
+    function int pair_register(int pair, int offset);
+      return REG_PAIR_BASE + PAIR_REG_STRIDE * pair + offset;
+    endfunction
+
+    task pair_read(input int pair, input int offset, output int value);
+      reg_read(pair_register(pair, offset), value);
+    endtask
+
+    task expect_register(input int address, input int expected, input string what);
+      int value;
+      reg_read(address, value);
+      expect_equal(what, value, expected);
+    endtask
+
+    task expect_status(input bit read, input int address, input int expected, input string what);
+      int value;
+      int status;
+      reg_access(read, address, 0, value, status);
+      expect_equal(what, status, expected);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Control registers
+
+    int control_value [int];
+    int ctrl_count = 0;
+    int write_latency = 200;
+
+    function int control_mask(int address);
+      case (address)
+        REG_CMD: return 'h00FF;
+        REG_PAIR_RESTART: return 'h000F;
+        REG_MAIN_TAP, REG_MU_NEXT: return 'h001F;
+        REG_MU_TRAIN2, REG_MU_TRAIN16: return 'h7FFF;
+        REG_SEARCH_LAST, REG_SEARCH_LEN, REG_SEARCH_LEAD: return 'h00FF;
+        REG_SAVE_SET: return 'h000F;
+        REG_PAM2_LEVEL: return 'h0FFF;
+        REG_RB_REQ: return 'hEF1F;
+        default: return 'hFFFF;
+      endcase
+    endfunction
+
+    function void control_defaults();
+      control_value.delete();
+      for (int address = REG_FIRST_CONTROL; address <= REG_LAST_CONTROL; address++)
+        control_value[address] = 0;
+      control_value[REG_MAIN_TAP] = 8;
+      control_value[REG_MAIN_VALUE] = 'h4000;
+      control_value[REG_MU_NEXT] = 12;
+      control_value[REG_MU_TRAIN2] = 'h318C;
+      control_value[REG_MU_TRAIN16] = 'h39CE;
+      control_value[REG_SEARCH_LAST] = 230;
+      control_value[REG_SEARCH_LEN] = 32;
+      control_value[REG_SEARCH_LEAD] = 2;
+      control_value[REG_NEXT_LEN] = 4096;
+      control_value[REG_ALIGN_TIMEOUT] = 4096;
+      control_value[REG_ONSET_THR] = 768;
+      control_value[REG_TRAIN2_LEN] = 8192;
+      control_value[REG_TRAIN16_LEN] = 16384;
+      control_value[REG_SAVE_SET] = 1;
+      control_value[REG_PAM2_LEVEL] = 1152;
+    endfunction
+
+    function bit model_setting(int address);
+      return address >= REG_MAIN_TAP && address <= REG_PAM2_LEVEL;
+    endfunction
+
+    // Send a control write, repeating it while the previous one is still crossing
+    task raw_write(input int address, input int value);
+      int status;
+      int dummy;
+      int attempts;
+      status = RING_BUSY;
+      for (attempts = 0; attempts <= 50 && status == RING_BUSY; attempts++) begin
+        reg_access(0, address, value, dummy, status);
+        if (status == RING_BUSY) busy_retries++;
+      end
+      if (status != RING_OK) begin
+        fail($sformatf("write of 0x%04h to register 0x%02h answered with status %0d", value, address, status));
+        return;
+      end
+      control_value[address] = value & control_mask(address);
+      ctrl_count = (ctrl_count + 1) & 255;
+    endtask
+
+    // Wait until the core has taken every write, and return the pass of the last
+    task settle_writes(output int pass);
+      int count = -1;
+      int symbol;
+      for (int poll = 0; poll < 100 && count != ctrl_count; poll++) begin
+        reg_read(REG_CTRL_COUNT, count);
+        count &= 255;
+      end
+      expect_equal("CTRL_COUNT", count, ctrl_count);
+
+      // CTRL_SYM follows at the next slot-0 latch, so let one more snapshot through
+      #(2.0 * PASS_CYCLES * core_period + 250.0);
+      reg_read(REG_CTRL_SYM, symbol);
+      pass = unwrap16(symbol, dut_pass_now());
+    endtask
+
+    // Write a control register and return the pass whose slot-0 latch took it
+    task ctrl_write(input int address, input int value, output int pass);
+      int sent_pass = dut_pass_now();
+      int errors = error_count;
+      pass = -1;
+      raw_write(address, value);
+      if (error_count != errors) return;
+      settle_writes(pass);
+      if (pass < sent_pass || pass > sent_pass + 4)
+        fail($sformatf("CTRL_SYM %0d for a write to 0x%02h sent in pass %0d", pass, address, sent_pass));
+      if (model_setting(address) && model_ok) model.write_ctrl(address, value, pass);
+    endtask
+
+    task set_control(input int address, input int value);
+      int pass;
+      if (control_value.exists(address) && control_value[address] == (value & control_mask(address))) return;
+      ctrl_write(address, value, pass);
+    endtask
+
+    // Write so that the slot-0 latch of the target pass takes it, and report the pass that did
+    task ctrl_write_at(input int address, input int value, input int target, output int pass);
+      realtime launch = pass_time(target) - 0.5 * PASS_CYCLES * core_period - real'(write_latency) - 10.0;
+      if (launch > $realtime) #(launch - $realtime);
+      ctrl_write(address, value, pass);
+      if (pass > target) write_latency += 30;
+      if (pass < target) write_latency -= 30;
+      note($sformatf("register 0x%02h = 0x%04h aimed at pass %0d, taken in pass %0d", address, value, target, pass));
+    endtask
+
+    task command(input int code, input int set, output int pass);
+      ctrl_write(REG_CMD, (set << 4) | code, pass);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Reset epochs and the model
+
+    eqt_model model;
+    bit model_ok = 0;
+    int fed_pass = 0;
+    int fed_samples [PAIRS] = '{0, 0, 0, 0};
+    int deskew_now [PAIRS] = '{0, 0, 0, 0};
+    int rb_sequence = 0;
+    bit remote_enabled = 1;
+    int seen_phase = -1;
+    int main_tap = 8;
+    int line_skew [PAIRS] = '{0, 0, 0, 0};
+
+    function void new_epoch();
+      model = new(lanes);
+      model_ok = 1;
+      fed_pass = 0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        samples[pair].delete();
+        fed_samples[pair] = 0;
+        rx_after_release[pair] = 0;
+        stream_known[pair] = 0;
+        read_start_known[pair] = 0;
+        deskew_now[pair] = 0;
+      end
+      control_defaults();
+      ctrl_count = 0;
+      rb_sequence = 0;
+      seen_phase = -1;
+      main_tap = 8;
+      recording = 1;
+    endfunction
+
+    function void feed_model();
+      int last = dut_pass_now() + 2;
+      if (!model_ok) return;
+      for (int pass = fed_pass; pass <= last; pass++) model.set_tx(pass, tx.word(pass + sym0));
+      fed_pass = last + 1;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        for (int r = fed_samples[pair]; r < samples[pair].size(); r++)
+          model.set_sample(pair, r, samples[pair][r]);
+        fed_samples[pair] = samples[pair].size();
+        if (read_start_known[pair]) model.set_read_start(pair, read_start[pair]);
+      end
+    endfunction
+
+    // Pick a release instant clear of every running clock's rising edge
+    function bit clear_of_edges(realtime moment);
+      realtime ring_next = ring_last_rise + RING_PERIOD;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        realtime rx_next = rx_next_rise[pair];
+        if (rx_next <= rx_last_rise[pair]) rx_next = rx_edge_time(pair, rx_edge[pair] + 1);
+        if (rx_run[pair] && (moment - rx_last_rise[pair] < 5.0 || rx_next - moment < 5.0)) return 0;
+      end
+      if (ring_run && (moment - ring_last_rise < 3.0 || ring_next - moment < 3.0)) return 0;
+      return 1;
+    endfunction
+
+    task release_reset();
+      if (core_run) begin
+        do
+          @(posedge bus.core_clk);
+        while (!clear_of_edges($realtime + 0.45 * core_period));
+        // Align a strobe with edge three
+        next_strobe_edge = core_edges + 3;
+        #(0.45 * core_period);
+      end else begin
+        while (!clear_of_edges($realtime)) #(1.0);
+      end
+      release_core_edge = core_edges;
+      sym0_pending = 1;
+      ring_after_release = 0;
+      new_epoch();
+      bus.rst_n = 1;
+    endtask
+
+    // First ring frame in the first cycle after the ring leaves reset
+    task first_frame_after_reset();
+      int value;
+      int status;
+      while (ring_after_release < 1) @(posedge bus.ring_clk);
+      #(0.1);
+      ring_frame(NODE_ADDRESS, 'h80 | REG_ID, 0, value, status);
+      expect_equal("status of the first frame after reset", status, RING_OK);
+      expect_equal("ID in the first frame after reset", value, BLOCK_ID);
+    endtask
+
+    task assert_reset(input real hold_ns);
+      bus.rst_n = 0;
+      recording = 0;
+      line.remote_stop(rx_edge[0]);
+      #(hold_ns);
+    endtask
+
+    task wait_ready(input int expected, input int limit_passes);
+      int value;
+      realtime deadline;
+      value = -1;
+      deadline = $realtime + limit_passes * PASS_CYCLES * core_period;
+      while ($realtime < deadline && value != expected) reg_read(REG_READY, value);
+      expect_equal("READY", value, expected);
+    endtask
+
+    // Learn the pass in which each pair read samples 0 and 1
+    task learn_read_start(input int pair);
+      int value;
+      realtime deadline;
+      value = 0;
+      deadline = $realtime + 60 * PASS_CYCLES * core_period;
+      while ($realtime < deadline && !value[14]) pair_read(pair, PAIR_REG_BUFFER, value);
+      if (!value[14]) begin
+        fail($sformatf("pair %0d not reading", pair));
+        return;
+      end
+      pair_read(pair, PAIR_REG_READ_START, value);
+      read_start[pair] = unwrap16(value, dut_pass_now());
+      read_start_known[pair] = 1;
+      if (stream_known[pair] && (read_start[pair] < fill16_pass[pair] || read_start[pair] > fill16_pass[pair] + 2))
+        fail($sformatf("pair %0d READ_START %0d, its 16th sample was written in pass %0d",
+                       pair, read_start[pair], fill16_pass[pair]));
+      note($sformatf("pair %0d reads from pass %0d", pair, read_start[pair]));
+    endtask
+
+    task power_up(input real hold_ns = 400.0);
+      assert_reset(hold_ns);
+      outputs_checked = 1;
+      release_reset();
+      note("rst_n released");
+      first_frame_after_reset();
+      ring_monitor_on = 1;
+      wait_ready('h1F, 40);
+      note("core and pairs ready");
+      for (int pair = 0; pair < PAIRS; pair++) learn_read_start(pair);
+      check_symbol_count();
+    endtask
+
+    task check_symbol_count();
+      int value;
+      int now;
+      reg_read(REG_SYMBOL, value);
+      now = dut_pass_now();
+      value = unwrap16(value, now);
+      if (value > now || value < now - 3)
+        fail($sformatf("SYMBOL %0d while the bench is in pass %0d", value, now));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Following the sequence
+
+    int fill_low [PAIRS] = '{99, 99, 99, 99};
+    int fill_high [PAIRS] = '{0, 0, 0, 0};
+    int poll_pair = 0;
+
+    function longint line_edge_now();
+      return (rx_edge[0] + 2) & ~longint'(1);
+    endfunction
+
+    // Put the main tap of every pair on the centre samples of the remote signal
+    function void remote_start();
+      longint first = line_edge_now() + 4;
+      int parity = (main_tap % 2 == 0) ? 1 : 0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        line.lag[pair] = 2 * line_skew[pair];
+        if (stream_known[pair] && (((line.lag[pair] + first - stream_first_edge[pair]) & 1) != parity))
+          line.lag[pair]++;
+      end
+      line.remote_start(first);
+    endfunction
+
+    function void observe(int value);
+      int phase = value & 15;
+      if (phase == seen_phase) return;
+      note($sformatf("phase %s, status %0d%s", phase_name(phase), (value >> 4) & 15,
+                     value[8] ? ", aligned" : ""));
+      if (phase == PHASE_ALIGN && remote_enabled && !line.remote_on()) remote_start();
+      if (phase == PHASE_TRAIN16) line.remote_pam16();
+      if (phase == PHASE_IDLE) line.remote_stop(line_edge_now());
+      seen_phase = phase;
+    endfunction
+
+    task poll_phase(output int value);
+      int fill;
+      reg_read(REG_PHASE, value);
+      observe(value);
+      pair_read(poll_pair, PAIR_REG_BUFFER, fill);
+      if (fill[14]) begin
+        if ((fill & 127) < fill_low[poll_pair]) fill_low[poll_pair] = fill & 127;
+        if ((fill & 127) > fill_high[poll_pair]) fill_high[poll_pair] = fill & 127;
+      end
+      poll_pair = (poll_pair + 1) % PAIRS;
+    endtask
+
+    task wait_phase(input int phase, input int limit_passes, output int value);
+      int deadline;
+      deadline = dut_pass_now() + limit_passes;
+      value = -1;
+      while (dut_pass_now() < deadline && (value & 15) != phase) poll_phase(value);
+      if ((value & 15) != phase)
+        fail($sformatf("phase %s not reached within %0d passes", phase_name(phase), limit_passes));
+    endtask
+
+    task wait_idle(input int limit_passes, output int code);
+      int value;
+      wait_phase(PHASE_IDLE, limit_passes, value);
+      code = (value >> 4) & 15;
+    endtask
+
+    task expect_code(input int expected, input string what);
+      int value;
+      reg_read(REG_PHASE, value);
+      observe(value);
+      expect_equal($sformatf("status code after %s", what), (value >> 4) & 15, expected);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Exports
+
+    task take_export(input int limit_passes, output export_set_t words, output bit complete);
+      realtime deadline = $realtime + limit_passes * PASS_CYCLES * core_period;
+      longint previous = 0;
+      complete = 0;
+      while (export_beats.size() < EXPORT_WORDS && $realtime < deadline) @(posedge bus.core_clk);
+      #(TX_DELAY);
+      if (export_beats.size() < EXPORT_WORDS) begin
+        fail($sformatf("export of %0d words, expected %0d", export_beats.size(), EXPORT_WORDS));
+        export_beats.delete();
+        return;
+      end
+      for (int index = 0; index < EXPORT_WORDS; index++) begin
+        export_beat_t beat = export_beats.pop_front();
+        words[index] = beat.data;
+        if (beat.address != export_address(index))
+          fail($sformatf("export word %0d at address 0x%02h, expected 0x%02h",
+                         index, beat.address, export_address(index)));
+        if (index > 0 && beat.core_edge != previous + 1)
+          fail($sformatf("gap of %0d cycles before export word %0d", beat.core_edge - previous - 1, index));
+        previous = beat.core_edge;
+      end
+      complete = 1;
+    endtask
+
+    task expect_no_export(input string what);
+      if (export_beats.size() != 0) begin
+        fail($sformatf("%0d export words %s", export_beats.size(), what));
+        export_beats.delete();
+      end
+    endtask
+
+    task compare_export(input export_set_t observed, input export_set_t expected, input string what);
+      int mismatches = 0;
+      for (int index = 0; index < EXPORT_WORDS; index++)
+        if (observed[index] != expected[index]) begin
+          mismatches++;
+          if (mismatches <= 8)
+            $display("  %s word %0d (pair %0d, address 0x%02h): observed %08h, model %08h", what, index,
+                     index / WORDS_PER_PAIR, export_address(index), observed[index], expected[index]);
+        end
+      if (mismatches > 0) fail($sformatf("%s: %0d of %0d words differ from the model", what, mismatches, EXPORT_WORDS));
+      else note($sformatf("%s: all %0d words equal the model", what, EXPORT_WORDS));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Training runs
+
+    typedef struct {
+      int search_last;
+      int search_len;
+      int search_lead;
+      int next_len;
+      int onset_thr;
+      int align_timeout;
+      int train2_len;
+      int train16_len;
+      int mu_next;
+      int mu_train2;
+      int mu_train16;
+      int save_set;
+    } profile_t;
+
+    function int shifts(int ffe, int dfe, int next);
+      return (next << 10) | (dfe << 5) | ffe;
+    endfunction
+
+    function profile_t quick_profile();
+      profile_t profile;
+      profile.search_last = 15;
+      profile.search_len = 16;
+      profile.search_lead = 2;
+      profile.next_len = 48;
+      profile.onset_thr = 500;
+      profile.align_timeout = 200;
+      profile.train2_len = 96;
+      profile.train16_len = 96;
+      profile.mu_next = 13;
+      profile.mu_train2 = shifts(14, 14, 14);
+      profile.mu_train16 = shifts(15, 15, 15);
+      profile.save_set = 1;
+      return profile;
+    endfunction
+
+    task apply_profile(input profile_t profile);
+      set_control(REG_SEARCH_LAST, profile.search_last);
+      set_control(REG_SEARCH_LEN, profile.search_len);
+      set_control(REG_SEARCH_LEAD, profile.search_lead);
+      set_control(REG_NEXT_LEN, profile.next_len);
+      set_control(REG_ONSET_THR, profile.onset_thr);
+      set_control(REG_ALIGN_TIMEOUT, profile.align_timeout);
+      set_control(REG_TRAIN2_LEN, profile.train2_len);
+      set_control(REG_TRAIN16_LEN, profile.train16_len);
+      set_control(REG_MU_NEXT, profile.mu_next);
+      set_control(REG_MU_TRAIN2, profile.mu_train2);
+      set_control(REG_MU_TRAIN16, profile.mu_train16);
+      set_control(REG_SAVE_SET, profile.save_set);
+    endtask
+
+    function int search_passes();
+      int last = control_value[REG_SEARCH_LAST] > 230 ? 230 : control_value[REG_SEARCH_LAST];
+      int length = control_value[REG_SEARCH_LEN] == 0 ? 1 : control_value[REG_SEARCH_LEN];
+      return (last + 1) * length;
+    endfunction
+
+    function int largest_deskew();
+      int largest = 0;
+      foreach (deskew_now[pair]) if (deskew_now[pair] > largest) largest = deskew_now[pair];
+      return largest;
+    endfunction
+
+    function int training_passes();
+      return 100 + search_passes() + control_value[REG_NEXT_LEN] + control_value[REG_ALIGN_TIMEOUT] +
+             control_value[REG_TRAIN2_LEN] + control_value[REG_TRAIN16_LEN];
+    endfunction
+
+    int start_sym = 0;
+    int search_sym = 0;
+
+    // Issue START, with the search pattern on the transmit symbols of the search
+    task start_training(output int pass);
+      int first = bench_pass + 12;
+      tx.search_pattern(first, bench_pass + 40 + largest_deskew() + search_passes());
+      command(CMD_START, 0, pass);
+    endtask
+
+    task read_start_registers(input int start_pass);
+      int value;
+      reg_read(REG_START_SYM, value);
+      start_sym = unwrap16(value, dut_pass_now());
+      reg_read(REG_SEARCH_SYM, value);
+      search_sym = unwrap16(value, dut_pass_now());
+      expect_equal("START_SYM", start_sym, start_pass);
+      note($sformatf("START_SYM %0d, SEARCH_SYM %0d", start_sym, search_sym));
+    endtask
+
+    // Results that the registers give after a run
+    int reg_onset [PAIRS];
+    int reg_deskew [PAIRS];
+    int reg_window [PAIRS];
+    int reg_energy [PAIRS];
+    int reg_slips [PAIRS];
+
+    task read_pair_results();
+      int value;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_read(pair, PAIR_REG_ONSET, reg_onset[pair]);
+        pair_read(pair, PAIR_REG_ALIGN, value);
+        reg_deskew[pair] = (value >> 8) & 15;
+        reg_window[pair] = value & 255;
+        pair_read(pair, PAIR_REG_ENERGY, reg_energy[pair]);
+        pair_read(pair, PAIR_REG_SLIPS, reg_slips[pair]);
+        deskew_now[pair] = reg_deskew[pair];
+      end
+      note($sformatf("onsets %0d %0d %0d %0d, deskews %0d %0d %0d %0d, window starts %0d %0d %0d %0d",
+                     reg_onset[0], reg_onset[1], reg_onset[2], reg_onset[3],
+                     reg_deskew[0], reg_deskew[1], reg_deskew[2], reg_deskew[3],
+                     reg_window[0], reg_window[1], reg_window[2], reg_window[3]));
+    endtask
+
+    // Run the model over the recorded training and compare every result
+    task check_training(input int code, input int save_set, input export_set_t words, input bit exported);
+      export_set_t expected;
+      if (!model_ok) begin
+        fail("model comparison asked for after the stimulus lost its alignment");
+        return;
+      end
+      feed_model();
+      model.start(start_sym, search_sym);
+      model.run(40000);
+      expect_equal("status code against the model", code, model.status_code());
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        expect_equal($sformatf("pair %0d ONSET against the model", pair), reg_onset[pair], model.onset(pair));
+        expect_equal($sformatf("pair %0d deskew against the model", pair), reg_deskew[pair], model.deskew(pair));
+        expect_equal($sformatf("pair %0d window start against the model", pair), reg_window[pair],
+                     model.window_start(pair));
+        expect_equal($sformatf("pair %0d ENERGY against the model", pair), reg_energy[pair], model.energy(pair));
+      end
+      if (exported) begin
+        model.export_words(save_set, expected);
+        compare_export(words, expected, $sformatf("export of set %0d", save_set));
+      end
+    endtask
+
+    // A whole training from START to IDLE, checked against the model when asked
+    task train(input bit compare, input int expected_code, output export_set_t words);
+      int pass;
+      int code;
+      bit exported = 0;
+      start_training(pass);
+      wait_idle(training_passes(), code);
+      expect_equal("status code of the training", code, expected_code);
+      if (code == STAT_DONE) take_export(4, words, exported);
+      expect_no_export("after the training");
+      read_start_registers(pass);
+      read_pair_results();
+      if (compare) check_training(code, control_value[REG_SAVE_SET], words, exported);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Readback
+
+    // Wait for this many more readback answers and return the last
+    task await_answers(input int answers, output int code, output int unsigned data);
+      int value;
+      int low;
+      int high;
+      rb_sequence = (rb_sequence + answers) & 255;
+      value = -1;
+      for (int poll = 0; poll < 60 && ((value >> 8) & 255) != rb_sequence; poll++)
+        reg_read(REG_RB_STATUS, value);
+      expect_equal("RB_STATUS sequence count", (value >> 8) & 255, rb_sequence);
+      code = value & 15;
+      reg_read(REG_RB_DATA_LO, low);
+      reg_read(REG_RB_DATA_HI, high);
+      data = (int'(high) << 16) | low;
+    endtask
+
+    function int rb_request(int pair, int bank, int set, int word);
+      return (pair << 14) | (bank << 13) | (set << 8) | word;
+    endfunction
+
+    task readback(input int pair, input int bank, input int set, input int word,
+                            output int code, output int unsigned data);
+      raw_write(REG_RB_REQ, rb_request(pair, bank, set, word));
+      await_answers(1, code, data);
+    endtask
+
+    // Read one bank word back and compare it with the model's copy of the set
+    task expect_readback(input int pair, input int bank, input int set, input int word);
+      export_set_t expected;
+      int code;
+      int unsigned data;
+      readback(pair, bank, set, word, code, data);
+      expect_equal($sformatf("readback code of pair %0d bank %0d set %0d word %0d", pair, bank, set, word),
+                   code, RB_OK);
+      model.export_words(set, expected);
+      expect_equal($sformatf("readback of pair %0d bank %0d set %0d word %0d", pair, bank, set, word),
+                   data, expected[export_index(pair, bank, word)]);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Line set-up
+
+    function void line_quiet();
+      for (int pair = 0; pair < PAIRS; pair++) line.set_next(pair, 0, 0);
+    endfunction
+
+    function void set_skew(int skew0, int skew1, int skew2, int skew3);
+      line_skew = '{skew0, skew1, skew2, skew3};
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Tests
+
+    // Run a command from IDLE and check its outcome against the expectation and the model
+    task run_command(input int code, input int set, input int expected,
+                               output export_set_t words);
+      int pass;
+      int status;
+      bit complete;
+      export_set_t modelled;
+      command(code, set, pass);
+      if (model_ok) model.command(code, set, pass);
+      wait_idle(40, status);
+      expect_equal($sformatf("status of command %0d with set %0d", code, set), status, expected);
+      if (model_ok) expect_equal("status of the command in the model", model.status_code(), expected);
+      if (expected == STAT_DONE && code == CMD_EXPORT) begin
+        take_export(12, words, complete);
+        if (complete && model_ok) begin
+          model.export_words(set, modelled);
+          compare_export(words, modelled, $sformatf("EXPORT of set %0d", set));
+        end
+      end
+      expect_no_export($sformatf("after command %0d with set %0d", code, set));
+    endtask
+
+    function int word19(export_set_t words, int pair);
+      return int'(words[export_index(pair, 0, 19)]);
+    endfunction
+
+    task expect_set_valid(input int expected);
+      int value;
+      reg_read(REG_SET_VALID, value);
+      expect_equal("SET_VALID", value, expected);
+    endtask
+
+    task expect_control_defaults(input string when);
+      int value;
+      for (int address = REG_FIRST_CONTROL; address <= REG_LAST_CONTROL; address++) begin
+        reg_read(address, value);
+        expect_equal($sformatf("register 0x%02h %s", address, when), value, control_value[address]);
+      end
+    endtask
+
+    function void configure_test();
+      case (test_name)
+        "workload": begin
+          watchdog_us = 700.0;
+          rx_base = '{5.0, 25.0, 60.0, 42.0};
+          wander_first = '{4.0, -1.0, -4.0, 2.0};
+          wander_last = '{-4.0, 2.0, 4.0, -1.0};
+          wander_span = 4400;
+        end
+        "window": watchdog_us = 1100.0;
+        "clocks": core_run = 0;
+        default: watchdog_us = 500.0;
+      endcase
+    endfunction
+
+    task run_test();
+      case (test_name)
+        "workload": test_workload();
+        "settings": test_settings();
+        "window": test_window();
+        "sets": test_sets();
+        "resets": test_resets();
+        "clocks": test_clocks();
+        "faults": test_faults();
+        "strobe": test_strobe();
+        default: fail($sformatf("no test named %s", test_name));
+      endcase
+    endtask
+
+    // Full training in short form, as the sign-off workload
+    task test_workload();
+      profile_t profile = quick_profile();
+      export_set_t words;
+      int value;
+      int slips = 0;
+      int adapted;
+      int next_first;
+      int next_len;
+      longint cycles = 0;
+      int missing = 0;
+      longint early;
+      longint late;
+
+      set_skew(8, 3, 0, 5);
+      line.set_next(0, 6, 819);
+      line.set_next(1, 10, 819);
+      line.set_next(2, 3, 819);
+      line.set_next(3, 12, 819);
+      power_up();
+      profile.next_len = 384;
+      profile.align_timeout = 256;
+      profile.train2_len = 512;
+      profile.train16_len = 768;
+      apply_profile(profile);
+      train(1, STAT_DONE, words);
+
+      // Read the run's registers
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_read(pair, PAIR_REG_READ_START, value);
+        expect_equal($sformatf("pair %0d READ_START after the run", pair), unwrap16(value, dut_pass_now()),
+                     read_start[pair]);
+        slips += reg_slips[pair];
+      end
+      reg_read(REG_CTRL_SYM, value);
+      note($sformatf("CTRL_SYM %0d, %0d ring frames, %0d writes repeated", unwrap16(value, dut_pass_now()),
+                     ring_frames, busy_retries));
+      for (int pair = 0; pair < PAIRS; pair++)
+        note($sformatf("pair %0d buffer fill seen between %0d and %0d", pair, fill_low[pair], fill_high[pair]));
+
+      // Check the NEXT error reduction
+      next_first = search_sym + search_passes();
+      next_len = control_value[REG_NEXT_LEN];
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        early = 0;
+        late = 0;
+        for (int offset = 1; offset <= 32; offset++) begin
+          early += longint'(model.e_of(pair, next_first + offset)) ** 2;
+          late += longint'(model.e_of(pair, next_first + next_len - offset)) ** 2;
+        end
+        note($sformatf("pair %0d NEXT phase error energy %0d at the start, %0d at the end", pair, early, late));
+        if (late * 4 > early) fail($sformatf("pair %0d NEXT canceller left %0d of %0d", pair, late, early));
+      end
+
+      // Count cycles per symbol
+      for (int pass = start_sym; pass < model.final_phase_pass(); pass++)
+        if (model.phase_of(pass) inside {PHASE_NEXT, PHASE_TRAIN2, PHASE_TRAIN16}) begin
+          if (pass_edge.exists(pass + 1 + sym0)) cycles += pass_edge[pass + 1 + sym0] - pass_edge[pass + sym0];
+          else missing++;
+        end
+      adapted = model.adapted_passes();
+      if (missing > 0) fail($sformatf("the model adapted %0d passes that the design never ran", missing));
+      else if (adapted == 0) fail("no adapted symbols");
+      else $display("FIGURE cycles_per_symbol %0.2f", real'(cycles) / real'(adapted));
+      $display("FIGURE eb_slips %0d", slips);
+    endtask
+
+    // Settings written during passes and at phase changes, checked through the exports
+    task test_settings();
+      profile_t profile = quick_profile();
+      export_set_t words;
+      int pass;
+      int start_pass;
+      int value;
+      int code;
+      int largest = 0;
+      int next_first;
+      int train2_first;
+      int train16_first;
+      bit exported;
+
+      set_skew(1, 0, 3, 5);
+      line.set_next(0, 0, 819);
+      line.set_next(1, 2, 819);
+      line.set_next(2, 9, 819);
+      line.set_next(3, 13, 819);
+      power_up();
+      main_tap = 9;
+      set_control(REG_MAIN_TAP, 9);
+      set_control(REG_MAIN_VALUE, 'h3800);
+      profile.search_lead = 4;
+      profile.next_len = 64;
+      profile.train2_len = 128;
+      profile.train16_len = 192;
+      apply_profile(profile);
+
+      start_training(start_pass);
+      wait_phase(PHASE_SEARCH, 80, value);
+      reg_read(REG_SEARCH_SYM, value);
+      next_first = unwrap16(value, dut_pass_now()) + search_passes();
+      wait_pass(next_first - 10);
+      ctrl_write_at(REG_MU_NEXT, 12, next_first, pass);
+      ctrl_write_at(REG_MU_NEXT, 13, next_first + 20, pass);
+      ctrl_write_at(REG_PAM2_LEVEL, 1000, next_first + 40, pass);
+
+      // Predict the TRAIN2 start
+      wait_phase(PHASE_DESKEW, 400, value);
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_read(pair, PAIR_REG_ONSET, value);
+        if (value > largest) largest = value;
+      end
+      train2_first = next_first + control_value[REG_NEXT_LEN] + largest + 2 + DESKEW_PASSES;
+      ctrl_write_at(REG_MU_TRAIN2, shifts(13, 14, 15), train2_first, pass);
+      ctrl_write_at(REG_PAM2_LEVEL, 1152, train2_first + 30, pass);
+      ctrl_write_at(REG_MU_TRAIN2, shifts(15, 13, 14), train2_first + 60, pass);
+
+      // Zero a shift, then end early
+      train16_first = train2_first + control_value[REG_TRAIN2_LEN];
+      ctrl_write_at(REG_MU_TRAIN16, shifts(14, 15, 15), train16_first, pass);
+      ctrl_write_at(REG_MU_TRAIN16, shifts(15, 0, 15), train16_first + 10, pass);
+      ctrl_write_at(REG_MU_TRAIN16, shifts(15, 15, 15), train16_first + 20, pass);
+      ctrl_write_at(REG_ENERGY_THR, 'hFFFF, train16_first + 30, pass);
+
+      wait_idle(400, code);
+      expect_equal("status code of the training", code, STAT_DONE);
+      take_export(4, words, exported);
+      read_start_registers(start_pass);
+      read_pair_results();
+      check_training(code, 1, words, exported);
+      if (model.final_phase_pass() >= train16_first + control_value[REG_TRAIN16_LEN])
+        fail("TRAIN16 did not end on the energy threshold");
+      for (int pair = 0; pair < 2; pair++)
+        expect_equal($sformatf("pair %0d window start clamped at zero", pair), reg_window[pair] - reg_deskew[pair], 0);
+    endtask
+
+    // Window starts at both ends of the range, and a second training without reset
+    task test_window();
+      profile_t profile = quick_profile();
+      export_set_t first_words;
+      export_set_t second_words;
+      int first_deskew [PAIRS];
+      int held;
+
+      set_skew(9, 0, 6, 3);
+      line.set_next(0, 0, 983);
+      line.set_next(1, 229, 983, 1);
+      line.set_next(2, 0, 0);
+      line.set_next(3, 0, 0);
+      power_up();
+      profile.search_last = 255;
+      profile.search_lead = 0;
+      apply_profile(profile);
+      train(1, STAT_DONE, first_words);
+      expect_equal("pair 1 window start at the top of the range", reg_window[1] - reg_deskew[1], WINDOW_MAX_START);
+      first_deskew = deskew_now;
+      held = largest_deskew();
+
+      // Search again, clamping pair 0
+      line.set_next(1, 5, 983);
+      line.set_next(2, 3, 983);
+      line.set_next(3, 6, 983);
+      profile.search_last = 7;
+      profile.search_lead = 2;
+      profile.save_set = 2;
+      apply_profile(profile);
+      train(1, STAT_DONE, second_words);
+      expect_equal("pair 0 window start clamped at zero", reg_window[0], 0);
+      expect_equal("SEARCH_SYM after releasing the holds", search_sym, start_sym + held + INIT_SETTLE_PASSES);
+      for (int pair = 0; pair < PAIRS; pair++)
+        expect_equal($sformatf("pair %0d deskew of the second training", pair),
+                     (word19(second_words, pair) >> 8) & 15, first_deskew[pair]);
+    endtask
+
+    // Saved sets, set commands and readback
+    task test_sets();
+      profile_t profile = quick_profile();
+      export_set_t first_words;
+      export_set_t second_words;
+      export_set_t words;
+      export_set_t expected;
+      int pass;
+      int code;
+      int value;
+      int held;
+      int refused = 0;
+      int unsigned data;
+      bit exported;
+
+      set_skew(0, 4, 2, 7);
+      line.set_next(0, 3, 819);
+      line.set_next(1, 7, 819);
+      line.set_next(2, 11, 819);
+      line.set_next(3, 5, 819);
+      power_up();
+      apply_profile(profile);
+      train(1, STAT_DONE, first_words);
+      held = largest_deskew();
+
+      // Train set 2, reading back
+      line.set_next(0, 9, 819);
+      line.set_next(1, 13, 819);
+      line.set_next(2, 4, 819);
+      line.set_next(3, 12, 819);
+      set_control(REG_SAVE_SET, 2);
+      start_training(pass);
+      wait_phase(PHASE_NEXT, 400, value);
+      wait_passes(4);
+      readback(1, 0, 0, 12, code, data);
+      expect_equal("readback of set 0 in NEXT", code, RB_REFUSED_ADAPTING);
+      readback(2, 1, 1, 5, code, data);
+      expect_equal("readback of set 1 in NEXT", code, RB_OK);
+      expect_equal("readback of set 1 in NEXT", data, first_words[export_index(2, 1, 5)]);
+      wait_phase(PHASE_TRAIN2, 400, value);
+      readback(0, 1, 0, 3, code, data);
+      expect_equal("readback of set 0 in TRAIN2", code, RB_REFUSED_ADAPTING);
+      wait_idle(training_passes(), code);
+      expect_equal("status code of the second training", code, STAT_DONE);
+      take_export(4, second_words, exported);
+      read_start_registers(pass);
+      read_pair_results();
+      check_training(code, 2, second_words, exported);
+
+      // Check the released holds
+      expect_equal("SEARCH_SYM after releasing the holds", search_sym, start_sym + held + INIT_SETTLE_PASSES);
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        expect_equal($sformatf("pair %0d deskew of the second training", pair),
+                     (word19(second_words, pair) >> 8) & 15, (word19(first_words, pair) >> 8) & 15);
+        if ((word19(second_words, pair) & 255) == (word19(first_words, pair) & 255))
+          fail($sformatf("pair %0d window start did not move with the NEXT delay", pair));
+      end
+
+      // Check the saved alignments
+      run_command(CMD_EXPORT, 1, STAT_DONE, words);
+      for (int index = 0; index < EXPORT_WORDS; index++)
+        expect_equal($sformatf("word %0d of set 1 exported again", index), words[index], first_words[index]);
+      run_command(CMD_RESTORE, 1, STAT_ALIGN_MISMATCH, words);
+      run_command(CMD_RESTORE, 2, STAT_RESTORED, words);
+      expect_readback(0, 0, 0, 0);
+      expect_readback(3, 1, 0, 18);
+      expect_readback(2, 0, 0, 11);
+
+      // Try invalid and empty sets
+      run_command(CMD_SAVE, 0, STAT_SET_INVALID, words);
+      run_command(CMD_SAVE, 13, STAT_SET_INVALID, words);
+      run_command(CMD_SAVE, 15, STAT_SET_INVALID, words);
+      run_command(CMD_RESTORE, 13, STAT_SET_INVALID, words);
+      run_command(CMD_EXPORT, 15, STAT_SET_INVALID, words);
+      run_command(CMD_RESTORE, 5, STAT_SET_EMPTY, words);
+      run_command(CMD_EXPORT, 5, STAT_SET_EMPTY, words);
+      expect_set_valid('h0006);
+
+      // Read back in quick succession
+      readback(0, 0, 13, 0, code, data);
+      expect_equal("readback of set 13", code, RB_REFUSED_RANGE);
+      readback(1, 1, 1, 19, code, data);
+      expect_equal("readback of word 19", code, RB_REFUSED_RANGE);
+      expect_readback(3, 1, 1, 18);
+      expect_readback(0, 0, 2, 0);
+      expect_readback(1, 1, 2, 9);
+      raw_write(REG_RB_REQ, rb_request(2, 0, 1, 4));
+      raw_write(REG_RB_REQ, rb_request(0, 1, 2, 17));
+      await_answers(2, code, data);
+      expect_equal("second of two quick readbacks", code, RB_OK);
+      expect_equal("second of two quick readbacks", data, second_words[export_index(0, 1, 17)]);
+
+      // Read back during EXPORT
+      raw_write(REG_CMD, (2 << 4) | CMD_EXPORT);
+      raw_write(REG_RB_REQ, rb_request(1, 0, 1, 3));
+      await_answers(1, code, data);
+      expect_equal("readback during EXPORT", code, RB_REFUSED_COPY);
+      take_export(12, words, exported);
+      for (int index = 0; index < EXPORT_WORDS; index++)
+        expect_equal($sformatf("word %0d of set 2 exported again", index), words[index], second_words[index]);
+      settle_writes(pass);
+
+      // Read back around SAVE
+      for (int variant = 0; variant < 6; variant++) begin
+        int pair = variant % PAIRS;
+        int bank = variant % 2;
+        int word = 2 + variant;
+        if (variant < 3) raw_write(REG_RB_REQ, rb_request(pair, bank, 1, word));
+        repeat (3 * (variant % 3)) @(posedge bus.ring_clk);
+        raw_write(REG_CMD, (3 << 4) | CMD_SAVE);
+        repeat (3 * (variant % 3)) @(posedge bus.ring_clk);
+        if (variant >= 3) raw_write(REG_RB_REQ, rb_request(pair, bank, 1, word));
+        await_answers(1, code, data);
+        if (code == RB_REFUSED_COPY) refused++;
+        else begin
+          expect_equal("readback next to SAVE", code, RB_OK);
+          expect_equal("readback next to SAVE", data, first_words[export_index(pair, bank, word)]);
+        end
+        note($sformatf("readback %s SAVE answered with code %0d", variant < 3 ? "before" : "after", code));
+        wait_idle(20, code);
+        expect_equal("status of SAVE next to a readback", code, STAT_SAVED);
+        settle_writes(pass);
+        model.command(CMD_SAVE, 3, pass);
+        run_command(CMD_EXPORT, 3, STAT_DONE, words);
+      end
+      if (refused == 0) fail("no readback met a running SAVE copy");
+
+      // Abort an EXPORT
+      raw_write(REG_CMD, (1 << 4) | CMD_EXPORT);
+      for (int wait_cycles = 0; wait_cycles < 2000 && export_beats.size() < 40; wait_cycles++) @(posedge bus.core_clk);
+      raw_write(REG_CMD, CMD_ABORT);
+      wait_idle(20, code);
+      expect_equal("status after ABORT of an EXPORT", code, STAT_ABORTED);
+      if (export_beats.size() >= EXPORT_WORDS) fail("ABORT did not cut the export short");
+      note($sformatf("ABORT cut the export after %0d words", export_beats.size()));
+      export_beats.delete();
+      settle_writes(pass);
+      model_ok = 0;
+      run_command(CMD_EXPORT, 1, STAT_DONE, words);
+      for (int index = 0; index < EXPORT_WORDS; index++)
+        expect_equal($sformatf("word %0d of set 1 after the ABORT", index), words[index], first_words[index]);
+      expect_set_valid('h000E);
+    endtask
+
+    // rst_n and pair restarts in mid-traffic
+    task test_resets();
+      profile_t profile = quick_profile();
+      export_set_t words;
+      int pass;
+      int code;
+      int value;
+      int old_start;
+      int align_before [PAIRS];
+      bit seen_idle_buffer;
+
+      set_skew(2, 0, 5, 3);
+      line.set_next(0, 4, 819);
+      line.set_next(1, 8, 819);
+      line.set_next(2, 2, 819);
+      line.set_next(3, 10, 819);
+      power_up();
+      apply_profile(profile);
+      train(1, STAT_DONE, words);
+
+      // Reset during an export
+      raw_write(REG_CMD, (1 << 4) | CMD_EXPORT);
+      for (int wait_cycles = 0; wait_cycles < 2000 && export_beats.size() < 60; wait_cycles++) @(posedge bus.core_clk);
+      fork
+        begin
+          int answer;
+          int status;
+          ring_frame(NODE_ADDRESS, 'h80 | REG_PHASE, 0, answer, status);
+          expect_equal("frame cut by rst_n", status, RING_LOST);
+        end
+      join_none
+      repeat (2) @(posedge bus.ring_clk);
+      #(7.0);
+      note("rst_n asserted");
+      assert_reset(500.0);
+      if (export_beats.size() >= EXPORT_WORDS) fail("rst_n did not stop the export");
+      note($sformatf("rst_n stopped the export after %0d words", export_beats.size()));
+      export_beats.delete();
+      release_reset();
+      first_frame_after_reset();
+      wait_ready('h1F, 40);
+      for (int pair = 0; pair < PAIRS; pair++) learn_read_start(pair);
+      check_symbol_count();
+
+      // Check the reset values
+      reg_read(REG_PHASE, value);
+      expect_equal("PHASE after rst_n", value, 0);
+      expect_set_valid(0);
+      expect_register(REG_CTRL_COUNT, 0, "CTRL_COUNT after rst_n");
+      expect_register(REG_RB_STATUS, 0, "RB_STATUS after rst_n");
+      expect_control_defaults("after rst_n");
+      for (int pair = 0; pair < PAIRS; pair++)
+        expect_register(pair_register(pair, PAIR_REG_SLIPS), 0, "SLIPS after rst_n");
+      run_command(CMD_EXPORT, 1, STAT_SET_EMPTY, words);
+
+      // Train right after reset
+      apply_profile(profile);
+      train(1, STAT_DONE, words);
+      reg_read(REG_PHASE, value);
+      if (!value[8]) fail("alignment not valid after a training");
+
+      // Restart pair 2 in IDLE
+      rx_run[2] = 0;
+      wait_passes(12);
+      rx_run[2] = 1;
+      wait_passes(4);
+      model_ok = 0;
+      pair_read(2, PAIR_REG_SLIPS, value);
+      if (value == 0) fail("no slip counted on pair 2 while its clock stood still");
+      for (int pair = 0; pair < PAIRS; pair++) pair_read(pair, PAIR_REG_ALIGN, align_before[pair]);
+      old_start = read_start[2];
+      raw_write(REG_PAIR_RESTART, 1 << 2);
+      read_start_known[2] = 0;
+      stream_known[2] = 0;
+      seen_idle_buffer = 0;
+      value = 0;
+      for (int poll = 0; poll < 100 && !(seen_idle_buffer && value[14]); poll++) begin
+        pair_read(2, PAIR_REG_BUFFER, value);
+        if (!value[14]) seen_idle_buffer = 1;
+      end
+      if (!seen_idle_buffer) fail("pair 2 kept reading through its restart");
+      pair_read(2, PAIR_REG_READ_START, value);
+      if (unwrap16(value, dut_pass_now()) <= old_start) fail("READ_START of pair 2 not renewed by the restart");
+      learn_read_start(2);
+      expect_register(pair_register(2, PAIR_REG_SLIPS), 0, "SLIPS of pair 2 after its restart");
+      expect_register(pair_register(2, PAIR_REG_ALIGN), align_before[2] & 255, "ALIGN of pair 2 after its restart");
+      for (int pair = 0; pair < PAIRS; pair++)
+        if (pair != 2) expect_register(pair_register(pair, PAIR_REG_ALIGN), align_before[pair], "ALIGN of another pair");
+      reg_read(REG_PHASE, value);
+      if (value[8]) fail("alignment still valid after a pair restart");
+      expect_equal("status after a pair restart in IDLE", (value >> 4) & 15, STAT_DONE);
+      run_command(CMD_SAVE, 3, STAT_NOT_ALIGNED, words);
+
+      // Restart pair 3 in TRAIN2
+      start_training(pass);
+      wait_phase(PHASE_TRAIN2, training_passes(), value);
+      raw_write(REG_PAIR_RESTART, 1 << 3);
+      read_start_known[3] = 0;
+      stream_known[3] = 0;
+      wait_idle(40, code);
+      expect_equal("status after a pair restart in TRAIN2", code, STAT_PAIR_RESTART);
+      learn_read_start(3);
+      run_command(CMD_SAVE, 3, STAT_NOT_ALIGNED, words);
+
+      // Train again, then save
+      profile.search_last = 0;
+      profile.search_len = 1;
+      profile.next_len = 1;
+      profile.train2_len = 1;
+      profile.train16_len = 1;
+      apply_profile(profile);
+      train(0, STAT_DONE, words);
+      run_command(CMD_SAVE, 4, STAT_SAVED, words);
+      expect_set_valid('h0012);
+    endtask
+
+    // Clocks absent at release, the register map and the write handshake
+    task test_clocks();
+      profile_t profile = quick_profile();
+      export_set_t words;
+      int value;
+      int status;
+      int pass;
+      int code;
+      int holes [] = '{'h02, 'h0F, 'h23, 'h3F, 'h4A, 'h4F, 'h56, 'h57, 'h6E, 'h6F, 'h70, 'h7F};
+      int read_only [] = '{REG_ID, REG_READY, REG_PHASE, REG_SYMBOL, REG_SET_VALID, REG_RB_DATA_HI,
+                           'h50, 'h55, 'h6A};
+
+      line_quiet();
+
+      // Release without core_clk
+      assert_reset(400.0);
+      outputs_checked = 1;
+      release_reset();
+      first_frame_after_reset();
+      ring_monitor_on = 1;
+      #(2000.0);
+      expect_register(REG_READY, 0, "READY without core_clk");
+      expect_status(1, REG_PHASE, RING_NOT_READY, "read of PHASE without core_clk");
+      expect_status(1, REG_MAIN_TAP, RING_NOT_READY, "read of MAIN_TAP without core_clk");
+      expect_status(0, REG_MAIN_TAP, RING_NOT_READY, "write of MAIN_TAP without core_clk");
+      expect_status(1, 'h50, RING_NOT_READY, "read of READ_START without core_clk");
+      expect_status(0, REG_ID, RING_READ_ONLY, "write of ID without core_clk");
+      expect_status(1, 'h05, RING_BAD_ADDRESS, "read of 0x05 without core_clk");
+
+      // Accept either refusal here
+      reg_access(1, 'h30, 0, value, status);
+      if (status != RING_BAD_ADDRESS && status != RING_NOT_READY)
+        fail($sformatf("read of 0x30 without core_clk answered with status %0d", status));
+      expect_register(REG_ID, BLOCK_ID, "ID without core_clk");
+      note("core_clk starts");
+      core_run = 1;
+      wait_ready('h1F, 40);
+      for (int pair = 0; pair < PAIRS; pair++) learn_read_start(pair);
+      check_symbol_count();
+
+      // Check the register map
+      expect_control_defaults("after reset");
+      for (int address = REG_MAIN_TAP; address <= REG_PAM2_LEVEL; address++) begin
+        raw_write(address, 'hFFFF);
+        expect_register(address, control_mask(address), $sformatf("register 0x%02h written with ones", address));
+      end
+      raw_write(REG_RB_REQ, 'hFFFF);
+      expect_register(REG_RB_REQ, 'hEF1F, "RB_REQ written with ones");
+      await_answers(1, code, value);
+      expect_equal("readback of set 15 word 31", code, RB_REFUSED_RANGE);
+      raw_write(REG_CMD, 'h00F0);
+      expect_register(REG_CMD, 'h00F0, "CMD with no command");
+      expect_code(STAT_NONE, "a write of command 0");
+      for (int index = 0; index < holes.size(); index++) begin
+        expect_status(1, holes[index], RING_BAD_ADDRESS, $sformatf("read of 0x%02h", holes[index]));
+        expect_status(0, holes[index], RING_BAD_ADDRESS, $sformatf("write of 0x%02h", holes[index]));
+      end
+      for (int index = 0; index < read_only.size(); index++)
+        expect_status(0, read_only[index], RING_READ_ONLY, $sformatf("write of 0x%02h", read_only[index]));
+      foreach (holes[index]) begin
+        int answer;
+        ring_frame(index % 2 ? 'h2D : 'hAC, 'h80 | REG_ID, 'h1234, answer, status);
+        expect_equal("status byte of a frame for another node", status, 0);
+      end
+      settle_writes(pass);
+      control_defaults();
+      for (int address = REG_MAIN_TAP; address <= REG_PAM2_LEVEL; address++) begin
+        raw_write(address, control_value[address]);
+      end
+      settle_writes(pass);
+
+      // Refuse a write while crossing
+      core_run = 0;
+      #(50.0);
+      expect_status(0, REG_ONSET_THR, RING_OK, "write with core_clk stopped");
+      ctrl_count = (ctrl_count + 1) & 255;
+      reg_access(0, REG_ONSET_THR, 700, value, status);
+      expect_equal("second write while the first is crossing", status, RING_BUSY);
+      core_run = 1;
+      raw_write(REG_ONSET_THR, 700);
+      settle_writes(pass);
+      expect_register(REG_ONSET_THR, 700, "ONSET_THR after the repeated write");
+
+      // Release without rx_clk2
+      rx_run[2] = 0;
+      assert_reset(400.0);
+      release_reset();
+      first_frame_after_reset();
+      wait_ready('h17, 40);
+      pair_read(2, PAIR_REG_BUFFER, value);
+      if (value[15] || value[14]) fail("pair 2 ready without its clock");
+      for (int pair = 0; pair < PAIRS; pair++) if (pair != 2) learn_read_start(pair);
+      command(CMD_START, 0, pass);
+      wait_idle(100, code);
+      expect_equal("START without rx_clk2", code, STAT_RX_NOT_READY);
+      if (dut_pass_now() < pass + INIT_TIMEOUT_PASSES - 1) fail("RX_NOT_READY before 64 passes");
+
+      // Try BUSY and ABORT
+      note("rx_clk2 starts");
+      rx_run[2] = 1;
+      wait_ready('h1F, 40);
+      learn_read_start(2);
+      apply_profile(profile);
+      start_training(pass);
+      wait_phase(PHASE_SEARCH, 80, value);
+      command(CMD_START, 0, pass);
+      reg_read(REG_PHASE, value);
+      expect_equal("phase after a second START", value & 15, PHASE_SEARCH);
+      expect_equal("status after a second START", (value >> 4) & 15, STAT_BUSY);
+      command(CMD_SAVE, 1, pass);
+      expect_code(STAT_BUSY, "SAVE outside IDLE");
+      command(CMD_ABORT, 0, pass);
+      wait_idle(10, code);
+      expect_equal("status after ABORT", code, STAT_ABORTED);
+      expect_no_export("after ABORT");
+    endtask
+
+    // Stops on skew, onset time-out, set number, slips; overflow in IDLE
+    task test_faults();
+      profile_t profile = quick_profile();
+      export_set_t words;
+      int pass;
+      int code;
+      int value;
+      int smallest = 'hFFFF;
+      int largest = 0;
+
+      line_quiet();
+      set_skew(0, 2, 4, 15);
+      power_up();
+      profile.search_last = 0;
+      profile.search_len = 1;
+      profile.next_len = 8;
+      profile.train2_len = 32;
+      profile.train16_len = 32;
+      apply_profile(profile);
+
+      // Exceed the skew limit
+      start_training(pass);
+      wait_idle(training_passes(), code);
+      expect_equal("status with 15 symbols of line skew", code, STAT_SKEW);
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_read(pair, PAIR_REG_ONSET, value);
+        if (value < smallest) smallest = value;
+        if (value > largest) largest = value;
+      end
+      if (largest - smallest <= MAX_DESKEW) fail($sformatf("SKEW with a measured skew of %0d", largest - smallest));
+
+      // Time out without a remote
+      remote_enabled = 0;
+      set_control(REG_ALIGN_TIMEOUT, 40);
+      start_training(pass);
+      wait_idle(training_passes(), code);
+      expect_equal("status without a remote signal", code, STAT_ONSET_TIMEOUT);
+      remote_enabled = 1;
+
+      // Train with SAVE_SET 13
+      set_skew(0, 2, 4, 6);
+      set_control(REG_ALIGN_TIMEOUT, 200);
+      set_control(REG_SAVE_SET, 13);
+      start_training(pass);
+      wait_idle(training_passes(), code);
+      expect_equal("status with SAVE_SET 13", code, STAT_SET_INVALID);
+      expect_no_export("after SET_INVALID");
+      expect_set_valid(0);
+
+      // Slip while NEXT adapts
+      set_control(REG_SAVE_SET, 1);
+      set_control(REG_NEXT_LEN, 400);
+      start_training(pass);
+      wait_phase(PHASE_NEXT, 100, value);
+      rx_run[1] = 0;
+      model_ok = 0;
+      wait_idle(60, code);
+      rx_run[1] = 1;
+      expect_equal("status after rx_clk1 stopped in NEXT", code, STAT_EB_SLIP);
+      pair_read(1, PAIR_REG_SLIPS, value);
+      if (value == 0) fail("no slip counted on pair 1");
+
+      // Overflow while core_clk stops
+      for (int pair = 0; pair < PAIRS; pair++)
+        if (pair != 1) expect_register(pair_register(pair, PAIR_REG_SLIPS), 0, "SLIPS before the overflow");
+      note("core_clk stops");
+      core_run = 0;
+      #(70.0 * rx_period);
+      core_run = 1;
+      note("core_clk starts");
+      wait_passes(10);
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_read(pair, PAIR_REG_SLIPS, value);
+        if (pair != 1 && value == 0) fail($sformatf("no overflow slip counted on pair %0d", pair));
+      end
+      expect_code(STAT_EB_SLIP, "slips in IDLE");
+
+      // Restart every pair
+      raw_write(REG_PAIR_RESTART, 'hF);
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        read_start_known[pair] = 0;
+        stream_known[pair] = 0;
+      end
+      wait_passes(20);
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        learn_read_start(pair);
+        expect_register(pair_register(pair, PAIR_REG_SLIPS), 0, "SLIPS after the restart");
+      end
+      start_training(pass);
+      wait_phase(PHASE_NEXT, 80, value);
+      command(CMD_ABORT, 0, pass);
+      wait_idle(10, code);
+      expect_equal("status after ABORT", code, STAT_ABORTED);
+    endtask
+
+    // Strobes out of place while the sequence runs
+    task test_strobe();
+      profile_t profile = quick_profile();
+      int pass;
+      int code;
+      int value;
+      int first;
+
+      line_quiet();
+      power_up();
+      profile.next_len = 200;
+      apply_profile(profile);
+
+      // Move the strobe grid
+      start_training(pass);
+      wait_phase(PHASE_SEARCH, 80, value);
+      note("strobe moves by 7 cycles");
+      next_strobe_edge += 7;
+      wait_idle(10, code);
+      expect_equal("status after a displaced strobe", code, STAT_STROBE);
+      model_ok = 0;
+
+      // Leave out one strobe
+      start_training(pass);
+      wait_phase(PHASE_NEXT, 400, value);
+      omit_pass = bench_pass + 2;
+      note("one strobe left out");
+      wait_idle(10, code);
+      expect_equal("status after a missing strobe", code, STAT_STROBE);
+
+      // Add a strobe in slot 11
+      start_training(pass);
+      wait_phase(PHASE_SEARCH, 80, value);
+      extra_strobe_edge = next_strobe_edge + 11;
+      note("extra strobe in slot 11");
+      wait_idle(10, code);
+      expect_equal("status after an extra strobe", code, STAT_STROBE);
+
+      // Check the symbol count
+      reg_read(REG_SYMBOL, first);
+      wait_passes(10);
+      reg_read(REG_SYMBOL, value);
+      if (((value - first) & 'hFFFF) < 9 || ((value - first) & 'hFFFF) > 11)
+        fail($sformatf("SYMBOL moved by %0d in 10 passes", (value - first) & 'hFFFF));
+      start_training(pass);
+      wait_phase(PHASE_NEXT, 400, value);
+      command(CMD_ABORT, 0, pass);
+      wait_idle(10, code);
+      expect_equal("status after ABORT", code, STAT_ABORTED);
+    endtask
+
+
+    // ------------------------------------------------------------------
+    // Run control
+
+    task watchdog();
+      #(watchdog_us * 1000.0);
+      $display("watchdog: %0d core, %0d ring and %0d rx_clk0 edges, pass %0d", core_edges, ring_edges,
+               rx_edge[0], dut_pass_now());
+      $display("BENCH FAIL: watchdog after %0.0f us in test %s", watchdog_us, test_name);
+      $finish;
+    endtask
+
+    task run();
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("period_ns=%f", core_period));
+      void'($value$plusargs("lanes=%d", lanes));
+      rx_period = 10.0 * core_period;
+      tx = new(seed);
+      line = new(seed ^ 32'h5EED_0001);
+      timing = new(seed ^ 32'h5EED_0002);
+      junk = new(seed ^ 32'h5EED_0003);
+      model = new(lanes);
+      control_defaults();
+      $display("eqt_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+      configure_test();
+
+      // Start clocks and monitors
+      fork
+        core_clock();
+        ring_clock();
+        transmit_driver();
+        export_monitor();
+        reset_monitor();
+        ring_monitor();
+        ring_idle_driver();
+        watchdog();
+      join_none
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        automatic int index = pair;
+        fork
+          rx_clock(index);
+        join_none
+      end
+
+      #(1.0);
+      run_test();
+      #(100.0);
+      expect_no_export("left over at the end");
+      if (error_count == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d errors", error_count);
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
