@@ -21,11 +21,13 @@ One symbol lasts exactly 20 core cycles (6.944 ns each), and two 12-bit
 samples arrive per symbol on the pair's ``rx_clk``. A pass is the 20 cycles
 of one symbol, slots 0 to 19.
 
-Each pair has ``LANES`` multiply lanes (4 in this design; the parameter also
-builds with 3). A pair has 6·LANES FFE taps on samples, 4·LANES DFE taps on
-its own past decisions and 3·LANES NEXT taps on each of the other three pairs'
-transmit symbols, 19·LANES taps in all (76). Taps are read in 19 groups of
-LANES taps, one group per slot.
+Each pair has ``LANES`` multiply lanes. The first synthesis counted 70,243
+cells with four lanes and 59,881 with three, and the sizing rule takes the
+count nearer the estimate of 31,000, so this design has three lanes (the
+parameter also builds with four). A pair has 6·LANES FFE taps on samples,
+4·LANES DFE taps on its own past decisions and 3·LANES NEXT taps on each of
+the other three pairs' transmit symbols, 19·LANES taps in all (57). Taps are
+read in 19 groups of LANES taps, one group per slot.
 
 .. list-table:: Tap groups
    :header-rows: 1

@@ -3,7 +3,7 @@
 module eqt
   import eqt_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

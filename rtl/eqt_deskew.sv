@@ -54,8 +54,23 @@ module eqt_deskew
     logic [7:0]  slips_q;
     logic [6:0]  fill_q;
 
+    // Register the fill
+    // The Gray decode and the subtraction take a cycle, so the checks below see the fill of the cycle
+    // before. A restart clears it, so that no stale pointer reaches the checks after the restart.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_q <= '0;
+      end else if (restart[pair]) begin
+        fill_q <= '0;
+      end else begin
+        fill_q <= fill[pair];
+      end
+    end
+
+    assign fill_seen[pair] = fill_q;
+
     // start reading at a fill of 16, checked in slot 9
-    assign starting = (slot == 5'd9) && !reading_q && !restart[pair] && (fill[pair] >= 7'(EB_START_FILL));
+    assign starting = (slot == 5'd9) && !reading_q && !restart[pair] && (fill_q >= 7'(EB_START_FILL));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -133,8 +148,9 @@ module eqt_deskew
     assign history_clear[pair] = restart[pair];
 
     // Slips, at most one a pass
-    assign low_fill = read_en[pair] && (fill[pair] < 7'd2);
-    assign high_fill = !restart[pair] && (fill[pair] > 7'(EB_HIGH_FILL));
+    // The registered fill misses the read of the slot before, so reads after the first need one sample more.
+    assign low_fill = read_en[pair] && (fill_q < ((slot == 5'd10) ? 7'd2 : 7'd3));
+    assign high_fill = !restart[pair] && (fill_q > 7'(EB_HIGH_FILL));
     assign overflow_rise = !restart[pair] && overflow[pair] && !overflow_q;
     assign slip_now = (low_fill || high_fill || overflow_rise) && !slipped;
 
@@ -159,17 +175,6 @@ module eqt_deskew
 
     assign slip_found[pair] = slip_now;
     assign slips[pair] = slips_q;
-
-    // fill for the status
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fill_q <= '0;
-      end else begin
-        fill_q <= fill[pair];
-      end
-    end
-
-    assign fill_seen[pair] = fill_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

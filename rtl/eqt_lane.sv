@@ -19,7 +19,7 @@ module eqt_lane (
   logic signed [23:0] update_product;
   logic [15:0]        coefficient_delay [3];
   logic signed [24:0] scaled_product;
-  logic signed [23:0] step;
+  logic [25:0]        twice_difference;
   logic signed [24:0] difference;
 
   // lane copy of the error
@@ -67,10 +67,14 @@ module eqt_lane (
   // Round the step as ((2p >>> mu) + 1) >>> 1, which equals (p + 2^(mu-1)) >>> mu
   // for mu above 0 and p itself for mu = 0, without a 2^(mu-1) term wider than p.
   assign scaled_product = $signed({update_product, 1'b0}) >>> mu;
-  assign step = 24'((scaled_product + ((mu != '0) ? 25'sd1 : 25'sd0)) >>> 1);
 
-  // subtract and saturate
-  assign difference = 25'($signed(coefficient_delay[2])) - 25'(step);
+  // Subtract the rounded step in one sum: c - ((s + r) >>> 1) equals (2c + 1 + ~s + 1 - r) >>> 1,
+  // so that the rounding needs no carry chain of its own before the subtraction.
+  assign twice_difference = {{9{coefficient_delay[2][15]}}, coefficient_delay[2], 1'b1}
+                            + {~scaled_product[24], ~scaled_product} + 26'(mu == '0);
+  assign difference = twice_difference[25:1];
+
+  // saturate
   assign new_coefficient = (difference[24:15] == {10{difference[15]}}) ? difference[15:0] : {difference[24], {15{~difference[24]}}};
 
 endmodule

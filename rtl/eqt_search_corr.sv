@@ -17,23 +17,23 @@ module eqt_search_corr
   output logic [3:0][7:0]   best_delay
 );
 
-  logic                  multiply;
-  logic [1:0]            multiply_pair;
-  logic [11:0]           pair_sample;
+  logic                  select;
+  logic [1:0]            select_pair;
   logic [2:0][3:0]       level_index;
+  logic [11:0]           sample_operand;
+  logic [2:0][3:0]       level_operand;
+  logic                  multiply;
   logic [2:0][16:0]      product;
   logic                  accumulate;
   logic                  accumulate_clk;
   logic [3:0][2:0][31:0] correlator;
   logic                  measure;
+  logic [2:0][31:0]      folded;
+  logic [2:0]            sign;
   logic [33:0]           magnitude;
   logic                  compare;
   logic [1:0]            compare_pair;
   logic [3:0][33:0]      best_magnitude;
-
-  function automatic logic [31:0] absolute(input logic [31:0] value);
-    return value[31] ? -value : value;
-  endfunction
 
   function automatic logic [16:0] scaled(input logic signed [11:0] sample, input logic signed [4:0] level);
     logic signed [16:0] wide;
@@ -41,28 +41,40 @@ module eqt_search_corr
     return wide;
   endfunction
 
-  // Pair P multiplies in slot 9 + P, adds in slot 10 + P, sums in slot 11 + P and compares in slot 12 + P.
-  assign multiply = searching && slot >= 5'd9 && slot <= 5'd12;
-  assign multiply_pair = 2'(slot - 5'd9);
-  assign accumulate = searching && slot >= 5'd10 && slot <= 5'd13;
-  assign measure = searching && trial_last && slot >= 5'd11 && slot <= 5'd14;
-  assign compare = searching && trial_last && slot >= 5'd12 && slot <= 5'd15;
-  assign compare_pair = 2'(slot - 5'd12);
+  // Pair P selects its operands in slot 9 + P, multiplies in slot 10 + P, adds in slot 11 + P,
+  // sums in slot 12 + P and compares in slot 13 + P. Pair 3 takes its sample at the edge that
+  // ends slot 12, which is the last edge before the pass's first push changes it.
+  assign select = searching && slot >= 5'd9 && slot <= 5'd12;
+  assign select_pair = 2'(slot - 5'd9);
+  assign multiply = searching && slot >= 5'd10 && slot <= 5'd13;
+  assign accumulate = searching && slot >= 5'd11 && slot <= 5'd14;
+  assign measure = searching && trial_last && slot >= 5'd12 && slot <= 5'd15;
+  assign compare = searching && trial_last && slot >= 5'd13 && slot <= 5'd16;
+  assign compare_pair = 2'(slot - 5'd13);
 
-  // newest sample times (2q - 15) of each aggressor
-  assign pair_sample = newest_sample[multiply_pair];
-
+  // Register the newest sample and the aggressors' indexes of one pair
   for (genvar aggressor = 0; aggressor < 3; aggressor++) begin : g_aggressor
-    assign level_index[aggressor] = (multiply_pair > 2'(aggressor)) ? history_word[4 * aggressor +: 4]
-                                                                    : history_word[4 * (aggressor + 1) +: 4];
+    assign level_index[aggressor] = (select_pair > 2'(aggressor)) ? history_word[4 * aggressor +: 4]
+                                                                  : history_word[4 * (aggressor + 1) +: 4];
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_operand <= '0;
+      level_operand <= '0;
+    end else if (select) begin
+      sample_operand <= newest_sample[select_pair];
+      level_operand <= level_index;
+    end
+  end
+
+  // newest sample times (2q - 15) of each aggressor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else if (multiply) begin
       for (int aggressor = 0; aggressor < 3; aggressor++) begin
-        product[aggressor] <= scaled(pair_sample, {~level_index[aggressor][3], level_index[aggressor][2:0], 1'b1});
+        product[aggressor] <= scaled(sample_operand, {~level_operand[aggressor][3], level_operand[aggressor][2:0], 1'b1});
       end
     end
   end
@@ -88,11 +100,17 @@ module eqt_search_corr
   end
 
   // Magnitude sum of the pair just added, then compare with its best
+  // Each |c| is taken as (c ^ s) + s with s the sign of c, so that the three signs enter the one sum.
+  for (genvar aggressor = 0; aggressor < 3; aggressor++) begin : g_fold
+    assign folded[aggressor] = correlator[3][aggressor] ^ {32{correlator[3][aggressor][31]}};
+    assign sign[aggressor] = correlator[3][aggressor][31];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude <= '0;
     end else if (measure) begin
-      magnitude <= 34'(absolute(correlator[3][0])) + 34'(absolute(correlator[3][1])) + 34'(absolute(correlator[3][2]));
+      magnitude <= 34'(folded[0]) + 34'(folded[1]) + 34'(folded[2]) + 34'(sign[0]) + 34'(sign[1]) + 34'(sign[2]);
     end
   end
 

@@ -93,7 +93,9 @@ module eqt_sequencer
   logic              stop_pending;
   status_code_t      stop_code;
   logic              stop_now;
-  status_code_t      stop_code_now;
+  logic              stop_anytime;
+  logic              stop_at_end;
+  status_code_t      stop_end_code;
 
   logic              phase_done;
   logic              copy_active;
@@ -130,6 +132,7 @@ module eqt_sequencer
   logic              energy_check;
   logic [3:0]        energy_below;
 
+  logic              alignment_equal;
   logic              restore_match;
   logic              copy_owned;
   logic              adapting;
@@ -142,27 +145,30 @@ module eqt_sequencer
   logic [1:0]        rb_answer_pair;
   logic [3:0]        rb_answer_code;
 
-  assign pass_end = (slot == LAST_SLOT);
   assign active = (cfg.phase != PHASE_IDLE);
 
   // Slot and symbol counters
-  // In IDLE a strobe outside slot 0 sets the phase, so the cycle after it is slot 1.
+  // In IDLE a strobe outside slot 0 sets the phase, so the cycle after it is slot 1. Slot 19 is
+  // flagged in a register of its own, because most of the sequencer waits for it.
   assign take_phase = tx_strobe && !active && (!phased || slot != 5'd1);
   assign symbol_next = phased ? symbol + 16'd1 : symbol;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;
+      pass_end <= 1'b0;
       symbol <= '0;
       phased <= 1'b0;
     end else if (take_phase) begin
       slot <= 5'd2;
+      pass_end <= 1'b0;
       phased <= 1'b1;
       if (slot != 5'd0) begin
         symbol <= symbol_next;
       end
     end else begin
       slot <= pass_end ? 5'd0 : slot + 5'd1;
+      pass_end <= (slot == LAST_SLOT - 5'd1);
       if (pass_end) begin
         symbol <= symbol_next;
       end
@@ -322,10 +328,28 @@ module eqt_sequencer
   end
 
   assign stop_now = stop_pending || stop_event;
-  assign stop_code_now = stop_pending ? stop_code : stop_event_code;
+
+  // Stops in slot 19
+  // The checks of other slots are kept in stop_pending by then, so the next phase and the end of a copy
+  // read only the stops that can come in any slot. Copies run only in SAVE and RESTORE, after the one
+  // check of those phases in slot 3.
+  assign stop_anytime = active && (|restart || slip || strobe_error);
+  assign stop_at_end = stop_pending || stop_anytime;
+
+  always_comb begin
+    if (stop_pending) begin
+      stop_end_code = stop_code;
+    end else if (|restart) begin
+      stop_end_code = STAT_PAIR_RESTART;
+    end else if (slip) begin
+      stop_end_code = STAT_EB_SLIP;
+    end else begin
+      stop_end_code = STAT_STROBE;
+    end
+  end
 
   // Phase of the next pass
-  assign copy_finished = copy_active && !(|copy_busy) && !stop_now && !abort_now
+  assign copy_finished = copy_active && !(|copy_busy) && !stop_at_end && !abort_now
                          && (cfg.phase == PHASE_SAVE || cfg.phase == PHASE_RESTORE);
   assign end_now = phase_done || copy_finished || (export_done && cfg.phase == PHASE_EXPORT);
   assign save_in_range = (ctrl_pass.save_set >= 4'd1) && (ctrl_pass.save_set <= 4'(LAST_SET));
@@ -338,10 +362,10 @@ module eqt_sequencer
       phase_next = PHASE_IDLE;
       boundary_code_valid = 1'b1;
       boundary_code = STAT_ABORTED;
-    end else if (stop_now) begin
+    end else if (stop_at_end) begin
       phase_next = PHASE_IDLE;
       boundary_code_valid = 1'b1;
-      boundary_code = stop_code_now;
+      boundary_code = stop_end_code;
     end else if (!active) begin
       if (command_now) begin
         phase_next = command_phase_now;
@@ -583,11 +607,11 @@ module eqt_sequencer
   end
 
   // SEARCH: trial delays and passes per trial
-  assign trial_first = (trial_count == '0);
-
+  // The first pass of a trial is flagged in a register, because the correlators add behind it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trial_count <= '0;
+      trial_first <= 1'b1;
       search_delay <= '0;
       trial_last <= 1'b0;
       delay_last <= 1'b0;
@@ -595,12 +619,15 @@ module eqt_sequencer
       if (pass_end) begin
         if (phase_next != PHASE_SEARCH || phase_change) begin
           trial_count <= '0;
+          trial_first <= 1'b1;
           search_delay <= '0;
         end else if (trial_last) begin
           trial_count <= '0;
+          trial_first <= 1'b1;
           search_delay <= search_delay + 8'd1;
         end else begin
           trial_count <= trial_count + 8'd1;
+          trial_first <= 1'b0;
         end
       end
       if (slot == 5'd0) begin
@@ -705,8 +732,9 @@ module eqt_sequencer
         energy_same <= !phase_change;
         energy_check <= 1'b0;
       end
-      energy_add <= energy_due && (slot == 5'd2);
-      energy_restart <= energy_due && energy_first && (slot == 5'd2);
+      // add the squared error in slot 4, a slot after the tap processors square it
+      energy_add <= energy_due && (slot == 5'd3);
+      energy_restart <= energy_due && energy_first && (slot == 5'd3);
       if (energy_due && energy_last && slot == 5'd6) begin
         for (int pair = 0; pair < 4; pair++) begin
           energy_level[pair] <= energy[pair][29:ENERGY_SHIFT];
@@ -721,12 +749,22 @@ module eqt_sequencer
   end
 
   // Copies: INIT in slot 0, SAVE and RESTORE in slot 4
+  // The saved alignments arrive from every column in slot 2, so the comparison is registered
+  // before slot 3 uses it.
   always_comb begin
-    restore_match = aligned;
+    alignment_equal = aligned;
     for (int pair = 0; pair < 4; pair++) begin
       if (read_word[pair][11:0] != {deskew[pair], window_start[pair]}) begin
-        restore_match = 1'b0;
+        alignment_equal = 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restore_match <= 1'b0;
+    end else begin
+      restore_match <= alignment_equal;
     end
   end
 
@@ -761,7 +799,7 @@ module eqt_sequencer
     end
   end
 
-  // Single reads: the RESTORE check in slot 1 and the readback in slot 19
+  // Single reads: the RESTORE check in slot 0 and the readback in slot 19
   assign copy_owned = (cfg.phase == PHASE_INIT) || schedule_off;
   assign adapting = cfg.adapt_ffe || cfg.adapt_dfe || cfg.adapt_next;
 
@@ -786,11 +824,11 @@ module eqt_sequencer
       read_bank <= 1'b0;
       read_addr <= '0;
 
-      // alignment words of the set to restore
-      if (cfg.phase == PHASE_RESTORE && phase_first && slot == 5'd0) begin
+      // alignment words of the set to restore, read in slot 0 of the first RESTORE pass
+      if (pass_end && phase_change && phase_next == PHASE_RESTORE) begin
         read_req <= 4'b1111;
-        read_bank <= (copy_set > 4'(META_SETS_PER_BANK));
-        read_addr <= ((copy_set > 4'(META_SETS_PER_BANK)) ? ALIGN_WORD_BANK1 : ALIGN_WORD_BANK0) + 8'(copy_set);
+        read_bank <= (command_set_now > 4'(META_SETS_PER_BANK));
+        read_addr <= ((command_set_now > 4'(META_SETS_PER_BANK)) ? ALIGN_WORD_BANK1 : ALIGN_WORD_BANK0) + 8'(command_set_now);
       end
 
       // decide the readback answer one slot ahead
@@ -835,5 +873,8 @@ module eqt_sequencer
   end
 
   assign export_stop = abort_now || stop_now;
+
+  // slot flag
+  a_pass_end: assert property (@(posedge clk) disable iff (!rst_n) pass_end == (slot == LAST_SLOT));
 
 endmodule

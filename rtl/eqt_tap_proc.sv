@@ -44,12 +44,18 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     return {~index[3], index[2:0], 8'h80};
   endfunction
 
+  // limit a difference to 12 bits
+  function automatic logic [11:0] saturate_error(input logic [16:0] difference);
+    return (difference[16:11] == {6{difference[11]}}) ? difference[11:0] : {difference[16], {11{~difference[16]}}};
+  endfunction
+
   logic                             decision_clk;
   logic                             error_clk;
   logic                             setting_clk;
   logic                             sample_clk;
   logic                             window_clk;
   logic                             energy_clk;
+  logic                             energy_high_clk;
   logic                             hold_clk;
 
   logic [4:0]                       filter_group;
@@ -76,13 +82,26 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
 
   slice_mode_t                      slice_mode_prev;
   logic [11:0]                      pam2_level_prev;
+  logic [11:0]                      pam2_negative_prev;
+  logic                             y_overflow;
   logic [15:0]                      y_next;
-  logic signed [8:0]                pam16_step;
+  logic signed [14:0]               pam16_step;
+  logic                             pam16_low;
+  logic                             pam16_high;
   logic [3:0]                       pam16_index;
+  logic [11:0]                      pam2_decision;
   logic [11:0]                      decision_next;
-  logic signed [16:0]               error_difference;
+  logic [16:0]                      pam2_positive_difference;
+  logic [16:0]                      pam2_negative_difference;
+  logic [16:0]                      pam16_low_difference;
+  logic [16:0]                      pam16_high_difference;
   logic [11:0]                      error_next;
   logic [23:0]                      error_square;
+  logic                             energy_carry;
+  logic [14:0]                      energy_low;
+  logic                             energy_high_add;
+  logic                             energy_high_restart;
+  logic [14:0]                      energy_high;
 
   logic                             schedule_read;
   logic                             read_adapts;
@@ -158,6 +177,13 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     .enable      (energy_add),
     .test_enable (scan_en),
     .gated_clk   (energy_clk)
+  );
+
+  eqt_clock_gate u_gate_energy_high (
+    .clk         (clk),
+    .enable      (energy_high_add),
+    .test_enable (scan_en),
+    .gated_clk   (energy_high_clk)
   );
 
   eqt_clock_gate u_gate_hold (
@@ -289,27 +315,36 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     end
   end
 
-  // slicer settings of the previous pass
+  // Slicer settings of the previous pass
+  // The PAM-2 level is also kept negated, so that neither the decision nor the error waits for
+  // a negation.
   always_ff @(posedge setting_clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_mode_prev <= SLICE_ZERO;
       pam2_level_prev <= '0;
+      pam2_negative_prev <= '0;
     end else begin
       slice_mode_prev <= cfg.slice_mode;
       pam2_level_prev <= cfg.pam2_level;
+      pam2_negative_prev <= -cfg.pam2_level;
     end
   end
 
   // filter output
-  assign y_next = (accumulator[35:29] == {7{accumulator[29]}}) ? accumulator[29:14] : {accumulator[35], {15{~accumulator[35]}}};
+  assign y_overflow = (accumulator[35:29] != {7{accumulator[29]}});
+  assign y_next = y_overflow ? {accumulator[35], {15{~accumulator[35]}}} : accumulator[29:14];
 
   // PAM-16 index, (y + 2048) >>> 8 limited to 0..15
-  assign pam16_step = $signed(y_next[15:8]) + 9'sd8;
+  // Saturating y never moves the index across a limit, so it is taken from the accumulator beside
+  // the saturation.
+  assign pam16_step = $signed(accumulator[35:22]) + 15'sd8;
+  assign pam16_low = (pam16_step < 0);
+  assign pam16_high = (pam16_step > 15);
 
   always_comb begin
-    if (pam16_step < 0) begin
+    if (pam16_low) begin
       pam16_index = 4'd0;
-    end else if (pam16_step > 15) begin
+    end else if (pam16_high) begin
       pam16_index = 4'd15;
     end else begin
       pam16_index = pam16_step[3:0];
@@ -317,17 +352,44 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   end
 
   // slice
+  assign pam2_decision = accumulator[35] ? pam2_negative_prev : pam2_level_prev;
+
   always_comb begin
     case (slice_mode_prev)
-      SLICE_PAM2: decision_next = y_next[15] ? -pam2_level_prev : pam2_level_prev;
+      SLICE_PAM2: decision_next = pam2_decision;
       SLICE_PAM16: decision_next = symbol_level(pam16_index);
       default: decision_next = '0;
     endcase
   end
 
-  // error, saturated to 12 bits
-  assign error_difference = 17'($signed(y_next)) - 17'($signed(decision_next));
-  assign error_next = (error_difference[16:11] == {6{error_difference[11]}}) ? error_difference[11:0] : {error_difference[16], {11{~error_difference[16]}}};
+  // Error, saturated to 12 bits
+  // Each slicer mode has its own difference beside the slicer, so no subtraction waits for the
+  // decision. Between the PAM-16 limits y - d is the low byte of y less 128. A saturated y
+  // saturates e in every mode.
+  assign pam2_positive_difference = 17'($signed(accumulator[29:14])) - 17'($signed(pam2_level_prev));
+  assign pam2_negative_difference = 17'($signed(accumulator[29:14])) - 17'($signed(pam2_negative_prev));
+  assign pam16_low_difference = 17'($signed(accumulator[29:14])) + 17'sd1920;
+  assign pam16_high_difference = 17'($signed(accumulator[29:14])) - 17'sd1920;
+
+  always_comb begin
+    if (y_overflow) begin
+      error_next = {accumulator[35], {11{~accumulator[35]}}};
+    end else begin
+      case (slice_mode_prev)
+        SLICE_PAM2: error_next = saturate_error(accumulator[35] ? pam2_negative_difference : pam2_positive_difference);
+        SLICE_PAM16: begin
+          if (pam16_low) begin
+            error_next = saturate_error(pam16_low_difference);
+          end else if (pam16_high) begin
+            error_next = saturate_error(pam16_high_difference);
+          end else begin
+            error_next = {{5{~accumulator[21]}}, accumulator[20:14]};
+          end
+        end
+        default: error_next = saturate_error(17'($signed(accumulator[29:14])));
+      endcase
+    end
+  end
 
   // y, e and the decision history at the end of slot 2
   always_ff @(posedge decision_clk or negedge rst_n) begin
@@ -342,18 +404,49 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     end
   end
 
-  // error energy
-  assign error_square = $signed(error) * $signed(error);
+  // Square the error in slot 3, add its low half in slot 4 and its high half with the carry in
+  // slot 5, because the square and a 30-bit sum do not fit in one cycle.
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_square <= '0;
+    end else begin
+      error_square <= $signed(error) * $signed(error);
+    end
+  end
 
   always_ff @(posedge energy_clk or negedge rst_n) begin
     if (!rst_n) begin
-      energy <= '0;
+      energy_carry <= 1'b0;
+      energy_low <= '0;
     end else if (energy_restart) begin
-      energy <= 30'(error_square);
+      energy_carry <= 1'b0;
+      energy_low <= error_square[14:0];
     end else begin
-      energy <= energy + 30'(error_square);
+      {energy_carry, energy_low} <= 16'(energy_low) + 16'(error_square[14:0]);
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_high_add <= 1'b0;
+      energy_high_restart <= 1'b0;
+    end else begin
+      energy_high_add <= energy_add;
+      energy_high_restart <= energy_restart;
+    end
+  end
+
+  always_ff @(posedge energy_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_high <= '0;
+    end else if (energy_high_restart) begin
+      energy_high <= 15'(error_square[23:15]);
+    end else begin
+      energy_high <= energy_high + 15'(error_square[23:15]) + 15'(energy_carry);
+    end
+  end
+
+  assign energy = {energy_high, energy_low};
 
   // scheduled reads, group g in slot g
   assign schedule_read = (slot < NO_GROUP) && !schedule_off && !copy_busy;

@@ -101,7 +101,7 @@ module eqt_tap_proc_tb;
   assign window_push = rst_n && slot == 5'd4;
   assign window_word = window_words[pass % PASSES];
   assign probe_window_word = window_word ^ ((pass == probe_pass) ? 12'h888 : 12'h000);
-  assign energy_add = rst_n && slot == 5'd3 && pass >= ENERGY_FIRST && pass <= RUN_PASSES;
+  assign energy_add = rst_n && slot == 5'd4 && pass >= ENERGY_FIRST && pass <= RUN_PASSES;
   assign energy_restart = (pass % ENERGY_BLOCK) == ENERGY_FIRST;
 
   eqt_tap_proc #(.LANES(LANES), .PAIR(0)) dut (
@@ -423,7 +423,7 @@ module eqt_tap_proc_tb;
 
   // error energy after its slot-3 add
   always @(posedge clk) begin
-    if (rst_n && slot == 5'd4 && pass >= ENERGY_FIRST && pass <= RUN_PASSES) begin
+    if (rst_n && slot == 5'd6 && pass >= ENERGY_FIRST && pass <= RUN_PASSES) begin
       checks++;
       if (int'(energy) != model_energy[pass]) begin
         fail($sformatf("energy %0d, expected %0d", energy, model_energy[pass]));

@@ -1,0 +1,8 @@
+rtl/eqt_pkg.sv
+rtl/eqt_sync.sv
+rtl/eqt_reset_sync.sv
+rtl/eqt_clock_gate.sv
+tb/cells/sg13g2_slgcp_1.v
+rtl/eqt_ring_node.sv
+rtl/eqt_regs_sync.sv
+tests/unit/eqt_ring_node_tb.sv

@@ -1,0 +1,7 @@
++define+FUNCTIONAL
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v
+rtl/eqt_sram_2p256x32.sv
+rtl/eqt_sram_2p256x16.sv
+tests/unit/eqt_sram_2p256x32_tb.sv
