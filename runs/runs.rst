@@ -1,0 +1,47 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at the slow
+corner in the functional mode (setup) and at the fast corner (hold), in ns;
+area is the standard-cell area without fill. A record of each run follows the
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - `001 <001-first-synthesis.rst>`_
+     - 4451db9
+     - synthesis
+     - −0.40 (estimate)
+     -
+     -
+     -
+     -
+     - 1.16 (LANES 4), 1.01 (LANES 3)
+   * - `002 <002-first-placement.rst>`_
+     - dece1e4
+     - global route
+     - −1.94
+     - −130
+     - not run
+     - 0
+     - not run
+     - 1.16
+   * - `003 <003-rtl-long-paths.rst>`_
+     - 61813fe
+     - placement with repair
+     - +0.17
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.01
