@@ -521,3 +521,50 @@ core width is four columns (two macros and a channel each), three 10 um gaps
 and the east strip. The channel width and the band heights take up a
 different area; the floorplan script derives them from the core size, and the
 sizes of the design as built are given in the run records.
+
+Size
+----
+
+The architecture estimated about 32,000 cells with four lanes and 27,500 with
+three: about 6,200 per pair, 4,600 for the elastic buffers, 900 for the
+transmit history and search, and 1,800 for the sequencer, ring, registers and
+export. The first synthesis of the full RTL counted far more, mostly in the
+tap processors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate (four lanes)
+     - Synthesis, four lanes
+     - Synthesis, three lanes
+   * - tap processor, each of four
+     - 6,200
+     - 12,731
+     - 10,137
+   * - elastic buffer, each of four
+     - 1,150
+     - about 1,100
+     - about 1,100
+   * - deskew unit
+     - (in the pairs)
+     - 3,973
+     - 3,977
+   * - transmit history and search
+     - 900
+     - 3,790
+     - 3,760
+   * - sequencer, ring node, register sync, export, top
+     - 1,800
+     - 7,126
+     - 7,153
+   * - total
+     - about 32,000
+     - 70,243
+     - 59,881
+
+A lane carries two 19-way regressor multiplexers, registered operands in front
+of both multipliers and a coefficient delay line, which the estimate left out,
+and the search keeps 12 correlators of 32 bits with their magnitude sums.
+Three lanes land nearer the estimate, so the design has three. The remaining
+gap is reported here; neither padding nor cutting function closes it.
