@@ -21,28 +21,87 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 6.944, "target_ns": 6.944},
-    {"port": "rx_clk0", "period_ns": 69.44, "target_ns": 69.44},
-    {"port": "rx_clk1", "period_ns": 69.44, "target_ns": 69.44},
-    {"port": "rx_clk2", "period_ns": 69.44, "target_ns": 69.44},
-    {"port": "rx_clk3", "period_ns": 69.44, "target_ns": 69.44},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 6.944,
+      "target_ns": 6.944
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 69.44,
+      "target_ns": 69.44
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 69.44,
+      "target_ns": 69.44
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 69.44,
+      "target_ns": 69.44
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 69.44,
+      "target_ns": 69.44
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "eqt_tb",
-    "files": ["tb/eqt_model_pkg.sv", "tb/eqt_tb_pkg.sv", "tb/eqt_tb.sv"],
+    "files": [
+      "tb/eqt_model_pkg.sv",
+      "tb/eqt_tb_pkg.sv",
+      "tb/eqt_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=settings",
+      "+test=window",
+      "+test=sets",
+      "+test=resets",
+      "+test=clocks",
+      "+test=faults",
+      "+test=strobe"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/eqt_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/eqt/setup.tcl", "sdc": ["constraints/func.sdc", "constraints/scan_shift.sdc"]},
-  "goal": {"figure": "bench_cycles_per_symbol", "claimed": 20.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/eqt/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/scan_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_symbol",
+    "claimed": 20.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

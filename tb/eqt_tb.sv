@@ -37,8 +37,64 @@ module eqt_tb;
 
   eqt_bench bench;
 
+  // Drive every clock from module scope, because Verilator misses the edges
+  // behind the clock gates when a class drives a clock through a virtual interface.
+  task automatic core_clock();
+    forever begin
+      #(bench.core_period / 2);
+      bus.core_clk = bench.core_level(bus.core_clk);
+    end
+  endtask
+
+  task automatic ring_clock();
+    #(bench.RING_PERIOD * 0.37);
+    forever begin
+      #(bench.RING_PERIOD / 2);
+      bus.ring_clk = bench.ring_level(bus.ring_clk);
+    end
+  endtask
+
+  function automatic void set_rx_clk(int pair, logic level);
+    case (pair)
+      0: bus.rx_clk0 = level;
+      1: bus.rx_clk1 = level;
+      2: bus.rx_clk2 = level;
+      default: bus.rx_clk3 = level;
+    endcase
+  endfunction
+
+  // Drive one pair's recovered clock and its samples
+  task automatic rx_clock(int pair);
+    real settle;
+    bench.rx_start(pair);
+    forever begin
+      #(bench.rx_wait(pair));
+      if (bench.rx_run[pair]) begin
+        set_rx_clk(pair, 1);
+        settle = bench.rx_rise(pair);
+        #(settle);
+        bench.rx_drive(pair);
+        #(bench.rx_period / 2 - settle);
+        set_rx_clk(pair, 0);
+      end
+      bench.rx_edge[pair]++;
+    end
+  endtask
+
   initial begin
     bench = new(bus);
+    bench.configure();
+
+    // Start the clocks
+    fork
+      core_clock();
+      ring_clock();
+      rx_clock(0);
+      rx_clock(1);
+      rx_clock(2);
+      rx_clock(3);
+    join_none
+
     bench.run();
   end
 

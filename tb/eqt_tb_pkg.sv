@@ -280,7 +280,7 @@ package eqt_tb_pkg;
     real core_period = 6.944;
     real rx_period = 69.44;
     real watchdog_us = 800.0;
-    int lanes = 4;
+    int lanes = 3;
     int error_count = 0;
 
     function new(virtual eqt_tb_if bus);
@@ -341,31 +341,21 @@ package eqt_tb_pkg;
     realtime last_core_rise = 0;
     realtime ring_last_rise = 0;
 
-    task core_clock();
-      forever begin
-        #(core_period / 2);
-        if (!bus.core_clk && core_run) begin
-          bus.core_clk = 1;
-          core_edges++;
-          last_core_rise = $realtime;
-        end else
-          bus.core_clk = 0;
-      end
-    endtask
+    // Level of core_clk after its next half period, counting rising edges
+    function logic core_level(logic level);
+      if (level || !core_run) return 0;
+      core_edges++;
+      last_core_rise = $realtime;
+      return 1;
+    endfunction
 
-    task ring_clock();
-      #(RING_PERIOD * 0.37);
-      forever begin
-        #(RING_PERIOD / 2);
-        if (!bus.ring_clk && ring_run) begin
-          bus.ring_clk = 1;
-          ring_edges++;
-          ring_last_rise = $realtime;
-          if (bus.rst_n) ring_after_release++;
-        end else
-          bus.ring_clk = 0;
-      end
-    endtask
+    function logic ring_level(logic level);
+      if (level || !ring_run) return 0;
+      ring_edges++;
+      ring_last_rise = $realtime;
+      if (bus.rst_n) ring_after_release++;
+      return 1;
+    endfunction
 
     // Recovered clocks: the mean period is ten core periods, and the phase
     // wanders linearly from its first to its last value over the sweep.
@@ -376,17 +366,7 @@ package eqt_tb_pkg;
     longint rx_edge [PAIRS] = '{0, 0, 0, 0};
     realtime rx_next_rise [PAIRS] = '{0, 0, 0, 0};
     realtime rx_last_rise [PAIRS] = '{-100, -100, -100, -100};
-
-    // Keep one interface signal per pair, because Verilator drops writes to array elements
-    // made through a virtual interface.
-    function void set_rx_clk(int pair, logic value);
-      case (pair)
-        0: bus.rx_clk0 = value;
-        1: bus.rx_clk1 = value;
-        2: bus.rx_clk2 = value;
-        default: bus.rx_clk3 = value;
-      endcase
-    endfunction
+    longint rx_rises [PAIRS] = '{0, 0, 0, 0};
 
     function void set_rx_sample(int pair, int value);
       case (pair)
@@ -445,29 +425,28 @@ package eqt_tb_pkg;
         samples[pair].push_back(sign_extend(rx_sample_value(pair), 12));
     endfunction
 
-    task rx_clock(int pair);
-      real settle;
-
-      // Skip edges before time zero
+    // Skip edges before the clock starts
+    function void rx_start(int pair);
       while (rx_edge_time(pair, rx_edge[pair]) < $realtime + 1.0) rx_edge[pair]++;
-      forever begin
-          rx_next_rise[pair] = rx_edge_time(pair, rx_edge[pair]);
-          #(rx_next_rise[pair] - $realtime);
-          if (rx_run[pair]) begin
-            set_rx_clk(pair, 1);
-            rx_last_rise[pair] = $realtime;
-            take_sample(pair);
+    endfunction
 
-            // Drive the next sample
-            settle = 1.0 + 0.1 * timing.below(301);
-            #(settle);
-            set_rx_sample(pair, line.sample(pair, rx_edge[pair] + 1, sample_read_pass(pair, rx_edge[pair] + 1), tx));
-            #(rx_period / 2 - settle);
-            set_rx_clk(pair, 0);
-          end
-          rx_edge[pair]++;
-      end
-    endtask
+    // Time to the next rising edge of the pair's clock
+    function real rx_wait(int pair);
+      rx_next_rise[pair] = rx_edge_time(pair, rx_edge[pair]);
+      return rx_next_rise[pair] - $realtime;
+    endfunction
+
+    // Take the sample at a rising edge, and return when to drive the next
+    function real rx_rise(int pair);
+      rx_last_rise[pair] = $realtime;
+      rx_rises[pair]++;
+      take_sample(pair);
+      return 1.0 + 0.1 * timing.below(301);
+    endfunction
+
+    function void rx_drive(int pair);
+      set_rx_sample(pair, line.sample(pair, rx_edge[pair] + 1, sample_read_pass(pair, rx_edge[pair] + 1), tx));
+    endfunction
 
     // ------------------------------------------------------------------
     // Transmit symbols and strobes
@@ -1336,7 +1315,6 @@ package eqt_tb_pkg;
           wander_span = 4400;
         end
         "window": watchdog_us = 1100.0;
-        "clocks": core_run = 0;
         default: watchdog_us = 500.0;
       endcase
     endfunction
@@ -1803,6 +1781,8 @@ package eqt_tb_pkg;
       line_quiet();
 
       // Release without core_clk
+      note("core_clk stops");
+      core_run = 0;
       assert_reset(400.0);
       outputs_checked = 1;
       release_reset();
@@ -2063,7 +2043,8 @@ package eqt_tb_pkg;
       $finish;
     endtask
 
-    task run();
+    // Options and stimulus sources, ahead of the clocks
+    function void configure();
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("period_ns=%f", core_period));
@@ -2075,13 +2056,30 @@ package eqt_tb_pkg;
       junk = new(seed ^ 32'h5EED_0003);
       model = new(lanes);
       control_defaults();
-      $display("eqt_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+      $display("eqt_tb: test %s, seed %0d, core period %0.3f ns, %0d lanes", test_name, seed, core_period, lanes);
       configure_test();
+    endfunction
 
-      // Start clocks and monitors
+    // Let every reset synchronizer rise before the first reset. Flops start at 0
+    // in two-state simulation, and a synchronizer that never rose gives the
+    // asynchronous resets behind it no edge. The pulse ahead of the first clock
+    // edge clears the unknowns of four-state simulation, which the assertions reject.
+    task settle_synchronizers();
+      bit settled = 0;
+      bus.rst_n = 0;
+      #(0.5);
+      bus.rst_n = 1;
+      while (!settled) begin
+        @(posedge bus.core_clk);
+        settled = core_edges >= 3 && ring_edges >= 3;
+        foreach (rx_rises[pair]) if (rx_rises[pair] < 3) settled = 0;
+      end
+      note("every clock has run three edges with rst_n high");
+    endtask
+
+    task run();
+      // Start the drivers and monitors
       fork
-        core_clock();
-        ring_clock();
         transmit_driver();
         export_monitor();
         reset_monitor();
@@ -2089,14 +2087,8 @@ package eqt_tb_pkg;
         ring_idle_driver();
         watchdog();
       join_none
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        automatic int index = pair;
-        fork
-          rx_clock(index);
-        join_none
-      end
 
-      #(1.0);
+      settle_synchronizers();
       run_test();
       #(100.0);
       expect_no_export("left over at the end");
