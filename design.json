@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=clocks",
       "+test=faults",
-      "+test=strobe"
+      "+test=strobe",
+      "+test=onsets"
     ],
     "defines": [
       "FUNCTIONAL"

@@ -152,6 +152,9 @@ package eqt_tb_pkg;
     int between[2] = '{7373, 3277};
     int noise = 4;
 
+    // Symbols of a burst that its amplitude takes to rise to full scale, 0 for none
+    int ramp = 0;
+
     // NEXT as the core sees it, in passes and Q14 gains
     int next_delay[PAIRS];
     int next_gain[PAIRS][AGGRESSORS][NEXT_RESPONSE];
@@ -201,9 +204,12 @@ package eqt_tb_pkg;
 
     function int remote_level(int pair, int burst, int symbol);
       int unsigned h = hash3(seed + 32'h51 * burst, pair, symbol);
+      int level;
       if (symbol > burst_top[burst]) burst_top[burst] = symbol;
-      if (symbol >= burst_pam16[burst]) return symbol_level(h & 15);
-      return symbol_level((h & 1) ? 12 : 3);
+      if (symbol >= burst_pam16[burst]) level = symbol_level(h & 15);
+      else level = symbol_level((h & 1) ? 12 : 3);
+      if (symbol < ramp) level = level * (symbol + 1) / ramp;
+      return level;
     endfunction
 
     function longint remote_part(int pair, longint edge_number);
@@ -404,6 +410,7 @@ package eqt_tb_pkg;
     int read_start [PAIRS] = '{0, 0, 0, 0};
     bit read_start_known [PAIRS] = '{0, 0, 0, 0};
     int fill16_pass [PAIRS] = '{0, 0, 0, 0};
+    longint restart_first_edge [PAIRS] = '{-1, -1, -1, -1};
     bit recording = 0;
 
     // Pass (bench numbering) that will read the sample of this edge
@@ -421,6 +428,17 @@ package eqt_tb_pkg;
         stream_known[pair] = recording;
       end
       if (rx_after_release[pair] == 17) fill16_pass[pair] = dut_pass_now();
+
+      // Start the stream again at the edge where a restarted pair leaves reset
+      if (rx_edge[pair] == restart_first_edge[pair]) begin
+        samples[pair].delete();
+        fed_samples[pair] = 0;
+        stream_first_edge[pair] = rx_edge[pair];
+        stream_known[pair] = recording;
+        restart_first_edge[pair] = -1;
+      end
+      if (stream_known[pair] && rx_edge[pair] == stream_first_edge[pair] + 15) fill16_pass[pair] = dut_pass_now();
+
       if (recording && rx_after_release[pair] >= 2)
         samples[pair].push_back(sign_extend(rx_sample_value(pair), 12));
     endfunction
@@ -494,6 +512,13 @@ package eqt_tb_pkg;
       return last_core_rise + real'(strobe_edge - core_edges) * core_period;
     endfunction
 
+    // Pass of the cycle in which a registered output shows the value of this core edge
+    function int beat_pass(longint core_edge);
+      int pass = bench_pass;
+      while (pass > 0 && pass_edge.exists(pass) && pass_edge[pass] > core_edge + 1) pass--;
+      return pass - sym0;
+    endfunction
+
     task wait_pass(int dut_pass);
       while (dut_pass_now() < dut_pass) @(posedge bus.core_clk);
     endtask
@@ -512,6 +537,8 @@ package eqt_tb_pkg;
     } export_beat_t;
 
     export_beat_t export_beats [$];
+    longint export_first_edge = 0;
+    longint export_last_edge = 0;
     bit outputs_checked = 0;
     bit ring_monitor_on = 0;
 
@@ -1009,6 +1036,76 @@ package eqt_tb_pkg;
     endtask
 
     // ------------------------------------------------------------------
+    // Slips
+
+    // A fill that stays above the limit slips exactly once in every pass
+    task expect_slip_every_pass(input int pair, input int passes);
+      int fill;
+      int first;
+      int last;
+      int first_pass;
+      int elapsed;
+      pair_read(pair, PAIR_REG_BUFFER, fill);
+      fill &= 127;
+      if (fill <= EB_HIGH_FILL) begin
+        fail($sformatf("pair %0d fill %0d is not above %0d, so its slip rate cannot be checked", pair, fill, EB_HIGH_FILL));
+        return;
+      end
+      pair_read(pair, PAIR_REG_SLIPS, first);
+      first_pass = dut_pass_now();
+      wait_passes(passes);
+      pair_read(pair, PAIR_REG_SLIPS, last);
+      elapsed = dut_pass_now() - first_pass;
+
+      // Allow two passes either way, because each read shows a snapshot up to two passes old
+      if (last - first < elapsed - 2 || last - first > elapsed + 2)
+        fail($sformatf("pair %0d counted %0d slips in %0d passes at a fill of %0d", pair, last - first, elapsed, fill));
+      else
+        note($sformatf("pair %0d counted %0d slips in %0d passes at a fill of %0d", pair, last - first, elapsed, fill));
+    endtask
+
+    // Stop core_clk for a number of rx periods
+    task pause_core(input real rx_periods);
+      note($sformatf("core_clk stops for %0.0f rx periods", rx_periods));
+      core_run = 0;
+      #(rx_periods * rx_period);
+      core_run = 1;
+      note("core_clk starts");
+    endtask
+
+    // Restart a pair while core_clk pauses, and bring core_clk back so that the end of the
+    // restart falls between two known rx edges
+    task restart_at_known_edge(input int pair);
+      realtime seen;
+      realtime resume;
+      longint edge_number;
+      note($sformatf("pair %0d restarts while core_clk pauses", pair));
+      core_run = 0;
+      #(core_period);
+      raw_write(REG_PAIR_RESTART, 1 << pair);
+      read_start_known[pair] = 0;
+      stream_known[pair] = 0;
+
+      // Wait for a rising edge of the pair's clock
+      seen = rx_last_rise[pair];
+      while (rx_last_rise[pair] == seen) #(1.0);
+      edge_number = rx_edge[pair];
+
+      // The restart reaches the pair within four core edges, and its hold ends when the
+      // synchronized ready flag has fallen, three edges later. With core_clk back 1.2 to 1.7
+      // periods before the next rx edge, the reset input rises between that edge and the one
+      // after it, so the stream starts at the third edge from here.
+      resume = rx_edge_time(pair, edge_number + 1) - 1.7 * core_period;
+      #(resume - $realtime);
+      restart_first_edge[pair] = edge_number + 3;
+      core_run = 1;
+
+      // Let the status snapshots catch up with the restart
+      while (restart_first_edge[pair] >= 0) @(posedge bus.core_clk);
+      wait_passes(2);
+    endtask
+
+    // ------------------------------------------------------------------
     // Exports
 
     task take_export(input int limit_passes, output export_set_t words, output bit complete);
@@ -1030,9 +1127,27 @@ package eqt_tb_pkg;
                          index, beat.address, export_address(index)));
         if (index > 0 && beat.core_edge != previous + 1)
           fail($sformatf("gap of %0d cycles before export word %0d", beat.core_edge - previous - 1, index));
+        if (index == 0) export_first_edge = beat.core_edge;
         previous = beat.core_edge;
       end
+      export_last_edge = previous;
       complete = 1;
+    endtask
+
+    // The stream must lie in the passes that the model spends in EXPORT, from the first to the last
+    task check_export_passes(input string what);
+      int last = model.final_phase_pass() - 1;
+      int first = last;
+      int start_pass = beat_pass(export_first_edge);
+      int end_pass = beat_pass(export_last_edge);
+      if (model.phase_of(last) != PHASE_EXPORT) begin
+        fail($sformatf("%s: the model has no EXPORT phase before pass %0d", what, last + 1));
+        return;
+      end
+      while (model.phase_of(first - 1) == PHASE_EXPORT) first--;
+      expect_equal($sformatf("%s: pass of the first export word", what), start_pass, first);
+      expect_equal($sformatf("%s: pass of the last export word", what), end_pass, last);
+      note($sformatf("%s streamed in passes %0d to %0d", what, start_pass, end_pass));
     endtask
 
     task expect_no_export(input string what);
@@ -1191,6 +1306,7 @@ package eqt_tb_pkg;
       if (exported) begin
         model.export_words(save_set, expected);
         compare_export(words, expected, $sformatf("export of set %0d", save_set));
+        check_export_passes($sformatf("export of set %0d", save_set));
       end
     endtask
 
@@ -1282,6 +1398,7 @@ package eqt_tb_pkg;
         if (complete && model_ok) begin
           model.export_words(set, modelled);
           compare_export(words, modelled, $sformatf("EXPORT of set %0d", set));
+          check_export_passes($sformatf("EXPORT of set %0d", set));
         end
       end
       expect_no_export($sformatf("after command %0d with set %0d", code, set));
@@ -1328,6 +1445,7 @@ package eqt_tb_pkg;
         "resets": test_resets();
         "clocks": test_clocks();
         "faults": test_faults();
+        "onsets": test_onsets();
         "strobe": test_strobe();
         default: fail($sformatf("no test named %s", test_name));
       endcase
@@ -1506,6 +1624,55 @@ package eqt_tb_pkg;
                      (word19(second_words, pair) >> 8) & 15, first_deskew[pair]);
     endtask
 
+    // Onsets of a remote signal that rises slowly through thresholds on single bits of |y|
+    task test_onsets();
+      profile_t profile = quick_profile();
+      export_set_t words;
+      // Bits 5, 4, 7 and 6 of |y| decide at these thresholds
+      int thresholds [] = '{'h21F, 'h2EF, 'h37F, 'h13F};
+      int threshold;
+      int band;
+      int first_align;
+      int magnitude;
+      int below;
+
+      line_quiet();
+      set_skew(0, 1, 3, 2);
+      line.center = '{Q14, 0};
+      line.ramp = 128;
+      power_up();
+      profile.search_last = 0;
+      profile.search_len = 1;
+      profile.next_len = 2;
+      profile.align_timeout = 250;
+      profile.train2_len = 2;
+      profile.train16_len = 2;
+      apply_profile(profile);
+
+      foreach (thresholds[index]) begin
+        threshold = thresholds[index];
+        set_control(REG_ONSET_THR, threshold);
+        train(1, STAT_DONE, words);
+
+        // Check that the ramp crossed the threshold inside the band that the lowest zero bit decides
+        band = 1;
+        while (threshold & band) band <<= 1;
+        first_align = search_sym + search_passes() + control_value[REG_NEXT_LEN];
+        if (model.phase_of(first_align) != PHASE_ALIGN || model.phase_of(first_align - 1) == PHASE_ALIGN)
+          fail($sformatf("pass %0d is not the first ALIGN pass of the model", first_align));
+        else for (int pair = 0; pair < PAIRS; pair++) begin
+          magnitude = model.y_of(pair, first_align + reg_onset[pair]);
+          if (magnitude < 0) magnitude = -magnitude;
+          below = model.y_of(pair, first_align + reg_onset[pair] - 1);
+          if (below < 0) below = -below;
+          note($sformatf("pair %0d onset at |y| %0d after %0d, threshold %0d", pair, magnitude, below, threshold));
+          if (magnitude <= threshold || magnitude > threshold + band || below <= threshold - band)
+            fail($sformatf("pair %0d crossed threshold %0d from %0d to %0d, outside its band of %0d",
+                           pair, threshold, below, magnitude, band));
+        end
+      end
+    endtask
+
     // Saved sets, set commands and readback
     task test_sets();
       profile_t profile = quick_profile();
@@ -1667,6 +1834,10 @@ package eqt_tb_pkg;
       line.set_next(2, 2, 819);
       line.set_next(3, 10, 819);
       power_up();
+
+      // Restart pair 2 at a known rx edge, and train on its new stream
+      restart_at_known_edge(2);
+      learn_read_start(2);
       apply_profile(profile);
       train(1, STAT_DONE, words);
 
@@ -1885,7 +2056,7 @@ package eqt_tb_pkg;
       expect_no_export("after ABORT");
     endtask
 
-    // Stops on skew, onset time-out, set number, slips; overflow in IDLE
+    // Stops on skew, onset time-out, set number and slips, and overflows in IDLE and across rst_n
     task test_faults();
       profile_t profile = quick_profile();
       export_set_t words;
@@ -1947,19 +2118,20 @@ package eqt_tb_pkg;
       pair_read(1, PAIR_REG_SLIPS, value);
       if (value == 0) fail("no slip counted on pair 1");
 
+      // Count the slips of the read pointer that ran past the writes
+      expect_slip_every_pass(1, 12);
+
       // Overflow while core_clk stops
       for (int pair = 0; pair < PAIRS; pair++)
         if (pair != 1) expect_register(pair_register(pair, PAIR_REG_SLIPS), 0, "SLIPS before the overflow");
-      note("core_clk stops");
-      core_run = 0;
-      #(70.0 * rx_period);
-      core_run = 1;
-      note("core_clk starts");
+      pause_core(70.0);
       wait_passes(10);
       for (int pair = 0; pair < PAIRS; pair++) begin
         pair_read(pair, PAIR_REG_SLIPS, value);
         if (pair != 1 && value == 0) fail($sformatf("no overflow slip counted on pair %0d", pair));
       end
+      for (int pair = 0; pair < PAIRS; pair++)
+        if (pair != 1) expect_slip_every_pass(pair, 12);
       expect_code(STAT_EB_SLIP, "slips in IDLE");
 
       // Restart every pair
@@ -1978,6 +2150,48 @@ package eqt_tb_pkg;
       command(CMD_ABORT, 0, pass);
       wait_idle(10, code);
       expect_equal("status after ABORT", code, STAT_ABORTED);
+
+      // Overflow by more than a turn of the pointers, which the core-side fill no longer shows
+      pause_core(134.0);
+      wait_passes(8);
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_read(pair, PAIR_REG_BUFFER, value);
+        if ((value & 127) < 2 || (value & 127) > EB_HIGH_FILL)
+          fail($sformatf("pair %0d fill %0d after the overflow, expected it back in range", pair, value & 127));
+        expect_register(pair_register(pair, PAIR_REG_SLIPS), 1, "SLIPS after an overflow hidden by the wrap");
+      end
+      expect_code(STAT_ABORTED, "an overflow in IDLE");
+
+      // Fill every buffer past the top, so that every pass slips
+      pause_core(70.0);
+      wait_passes(2);
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_read(pair, PAIR_REG_BUFFER, value);
+        if ((value & 127) <= EB_HIGH_FILL)
+          fail($sformatf("pair %0d fill %0d, expected it above %0d", pair, value & 127, EB_HIGH_FILL));
+      end
+
+      // Stop core_clk in the middle of a pass that has slipped, and reset
+      wait_passes(1);
+      repeat (8) @(posedge bus.core_clk);
+      core_run = 0;
+      note("core_clk stops after a slip, and rst_n is pulsed");
+      #(2.0 * core_period);
+      assert_reset(400.0);
+      release_reset();
+      recording = 0;
+      model_ok = 0;
+      first_frame_after_reset();
+
+      // Overflow every buffer before core_clk returns
+      #(134.0 * rx_period);
+      core_run = 1;
+      note("core_clk starts");
+      wait_ready('h1F, 40);
+      for (int pair = 0; pair < PAIRS; pair++) learn_read_start(pair);
+      for (int pair = 0; pair < PAIRS; pair++)
+        expect_register(pair_register(pair, PAIR_REG_SLIPS), 1, "SLIPS after an overflow while the core was in reset");
+      expect_code(STAT_NONE, "an overflow after rst_n");
     endtask
 
     // Strobes out of place while the sequence runs
