@@ -119,9 +119,13 @@ of the pair. The buffer keeps a fill between 5 and 53 samples when the pair
 skew is within 8 symbols and the wander within plus or minus 4 samples, so no
 sample is lost or read twice (no slip).
 
-A slip is counted when the core sees a fill below 2 at a read, or above 61.
-Each slip increments the pair's 8-bit ``SLIPS`` counter (saturating) and,
-outside the idle phase, stops the sequence with status ``EB_SLIP`` (5).
+A slip is counted when the core sees a fill below 2 at a read or above 61,
+or when the rx side finds the buffer full at a write. The rx side's flag
+stays set until the pair's next reset or restart, so of several overflows
+that the core does not see in the fill, only the first is counted. At most
+one slip is counted in a pass. Each slip increments the pair's 8-bit
+``SLIPS`` counter (saturating) and, outside the idle phase, stops the
+sequence with status ``EB_SLIP`` (5).
 
 Register ring
 -------------
@@ -177,7 +181,9 @@ A refused frame changes nothing. A write to a control register (0x10 to 0x22)
 is held in the ring domain and moved to the core by a toggle handshake, which
 takes about five ``ring_clk`` cycles. A second write during that time is
 refused with 0x04. Status registers (0x40 and above) are snapshots that the
-core sends to the ring continuously, each at most about 200 ns old.
+core sends to the ring continuously, each at most about 200 ns old while
+``core_clk`` runs. While it stops, they keep the last snapshot, and the first
+fresh one arrives about 200 ns after it starts again.
 
 Registers
 ---------

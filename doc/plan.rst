@@ -390,7 +390,11 @@ starts in slot 4 of its first pass, after the last writes of the previous
 pass, and then uses both ports of every bank. SAVE copies 19 words of every
 bank and the alignment word; RESTORE copies set s back to set 0 after checking
 that the set is valid and that its alignment equals the current one; EXPORT
-reads 156 words. The filter output is not used while a copy runs.
+reads 156 words. The filter output is not used while a copy runs. SAVE and
+RESTORE last two passes each (the copy of 22 cycles from slot 4 ends in the
+second pass), and EXPORT nine passes (its 156 words from slot 4 of the first
+pass, with the east port registers, end in the eighth), so a training run is
+idle again eleven passes after its last TRAIN16 pass.
 
 Clocks, resets and crossings
 ----------------------------
@@ -446,7 +450,11 @@ and the synchronizer lag.
 
 A pair restart resets both sides of the pair's buffer: the core side clears its
 read logic and holds the rx domain's reset input low until the pair's ready
-flag, synchronized into the core, has fallen (at most 32 core cycles). While
+flag, synchronized into the core, has fallen. The request reaches the pair
+within four core cycles of its arrival in the core, the ready flag falls two
+core cycles after the rx reset input, and the hold ends on the next cycle
+with the flag low and at least three cycles held; without an rx clock the
+flag still falls, and the hold ends after 32 cycles at most. While
 ``test_mode`` is 1, every domain's reset is ``rst_n`` alone and the restart
 bits are gated off, so that shifting cannot fire them.
 
