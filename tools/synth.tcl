@@ -68,7 +68,8 @@ read_rtl {*}$rtl_options {*}$files
 step "reading constraints"
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 step "synthesizing"
-synthesize
+# Keep the inner stages as hints for the equivalence check, which leave the netlist as it is
+synthesize -stages $out/stages
 report_results > $out/$top.synth.rpt
 report_checks -path_count 5 > $out/$top.paths.rpt
 report_cell_usage > $out/$top.cells_by_module.rpt
