@@ -47,7 +47,8 @@ elif [ "$1" = "--netlist" ]; then
     [ -f "$cells/sg13g2_stdcell.v" ] || fail "kit cell models are missing in $cells"
     list=$work/netlist.f
     echo "[reset_x] netlist $netlist with the kit cell models"
-    printf '%s\n' -nospecify "+define+FUNCTIONAL" "$netlist" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "${sram_models[@]}" > "$list"
+    netlist_option=--netlist
+    printf '%s\n' "+define+FUNCTIONAL" "$netlist" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "${sram_models[@]}" > "$list"
 else
     # Paths inside a list are taken from the top of the repository
     list=$(absolute "$1")
@@ -58,7 +59,7 @@ fi
 # Run the testbench
 log=$work/reset_x.log
 echo "[reset_x] simulating, log in $log"
-timeout 1800 $sim_run -f "$list" tests/reset_x/eqt_reset_x_tb.sv --top eqt_reset_x_tb > "$log" 2>&1
+timeout 1800 $sim_run ${netlist_option:-} --list "$list" --top eqt_reset_x_tb tests/reset_x/eqt_reset_x_tb.sv > "$log" 2>&1
 status=$?
 grep '^reset_x: ' "$log" | sed 's/^/[reset_x]   /'
 [ "$status" -ne 124 ] || fail "the simulation timed out"

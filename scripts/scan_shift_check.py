@@ -516,14 +516,14 @@ def simulate(netlist, chains, work, arguments):
 
     # List the sources and hand the traced chains to the bench
     file_list = work / "scan_shift.f"
-    lines = ["-nospecify", "+define+FUNCTIONAL", str(netlist)] + [str(model) for model in models] + [str(BENCH)]
+    lines = ["+define+FUNCTIONAL", str(netlist)] + [str(model) for model in models] + [str(BENCH)]
     for record in chains:
         length = 0 if record["broken"] else len(record["flops"])
         lines.append(f"+scan_length{record['index']}={length}")
         lines.append(f"+scan_invert{record['index']}={record['inversions'] % 2}")
     file_list.write_text("\n".join(lines) + "\n")
 
-    command = simulator_command() + ["-f", str(file_list), "--top", "eqt_scan_tb",
+    command = simulator_command() + ["--netlist", "--list", str(file_list), "--top", "eqt_scan_tb",
                                      "--seed", str(arguments.seed), "--threads", str(arguments.threads)]
     log = work / "scan_shift.log"
     say(f"simulating, log in {log}")
