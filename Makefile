@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 
-LANES ?= 4
+LANES ?= 3
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/eqt
@@ -28,11 +28,31 @@ PDN_DB = $(BUILD_DIR)/pdn/eqt.pdn.odb
 PLACE_DB = $(BUILD_DIR)/place/eqt.place.odb
 PLACE_DEF = $(BUILD_DIR)/place/eqt.place.def
 PLACE_PNG = $(BUILD_DIR)/place/eqt.place.png
+CTS_DB = $(BUILD_DIR)/cts/eqt.cts.odb
 GROUTE_DB = $(BUILD_DIR)/groute/eqt.groute.odb
+ROUTE_DB = $(BUILD_DIR)/route/eqt.route.odb
+FINAL_DIR = $(BUILD_DIR)/final
+FINAL_VIEWS = $(FINAL_DIR)/eqt.odb $(FINAL_DIR)/eqt.def $(FINAL_DIR)/eqt.v
+FINAL_GDS = $(FINAL_DIR)/eqt.gds
+FINAL_PNG = $(FINAL_DIR)/eqt.png
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = slow fast typ
+VIEW_MODES = func scan_shift
+
+# Kit layouts for the GDS, and the platform's layer files, read where they lie
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM_DIR)/lef/%.lef)
+GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_MASTERS:%=$(SRAM_DIR)/gds/%.gds)
+# The SRAMs' bit-cell kit has empty corner, edge and tap cells
+GDS_ALLOW_EMPTY = RM_IHPSG13_.P_BITKIT_.*
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+IMAGE_WIDTH = 1200
 
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) | grep -v '^+')
 
-.PHONY: synth floorplan floorplan-init scan pdn place place-image groute ci-flow \
+.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco gds views signoff ci-flow \
         check-floorplan check-floorplan-selftest
 
 # Synthesize the sources that design.json lists
@@ -48,21 +68,21 @@ synth:
 # Size the core, place macros and pins
 floorplan-init: synth
 	@$(STAGE) $(BUILD_DIR)/floorplan/floorplan.stamp --name floorplan --log $(BUILD_DIR)/floorplan/floorplan.log \
-	    --inputs $(NETLIST) $(FLOW_SETUP) flow/lib/floorplan.tcl flow/eqt/floorplan.tcl flow/eqt/tracks.tcl $(CONSTRAINTS) \
+	    --inputs $(NETLIST) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/floorplan.tcl flow/eqt/floorplan.tcl flow/eqt/tracks.tcl $(CONSTRAINTS) \
 	    --settings $(LAYOUT_SETTINGS) --outputs $(FLOORPLAN_DB) $(FLOORPLAN_DEF) \
 	    -- $(PNR_RUN) flow/eqt/floorplan.tcl
 
 # Swap in scan flops
 scan: floorplan-init
 	@$(STAGE) $(BUILD_DIR)/scan/scan.stamp --name scan --log $(BUILD_DIR)/scan/scan.log \
-	    --inputs $(FLOORPLAN_DB) $(FLOW_SETUP) flow/lib/scan.tcl flow/eqt/scan.tcl $(CONSTRAINTS) \
+	    --inputs $(FLOORPLAN_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/scan.tcl flow/eqt/scan.tcl $(CONSTRAINTS) \
 	    --settings $(LAYOUT_SETTINGS) --outputs $(SCAN_DB) \
 	    -- $(PNR_RUN) flow/eqt/scan.tcl
 
 # Build the power grid
 pdn: scan
 	@$(STAGE) $(BUILD_DIR)/pdn/pdn.stamp --name pdn --log $(BUILD_DIR)/pdn/pdn.log \
-	    --inputs $(SCAN_DB) $(FLOW_SETUP) flow/eqt/pdn.tcl $(CONSTRAINTS) \
+	    --inputs $(SCAN_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/eqt/pdn.tcl $(CONSTRAINTS) \
 	    --settings $(LAYOUT_SETTINGS) --outputs $(PDN_DB) \
 	    -- $(PNR_RUN) flow/eqt/pdn.tcl
 
@@ -72,7 +92,7 @@ floorplan: pdn
 # Place, stitch the chains and report
 place: pdn
 	@$(STAGE) $(BUILD_DIR)/place/place.stamp --name place --log $(BUILD_DIR)/place/place.log \
-	    --inputs $(PDN_DB) $(FLOW_SETUP) flow/lib/scan.tcl flow/eqt/place.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
+	    --inputs $(PDN_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/scan.tcl flow/lib/repair.tcl flow/eqt/place.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(PLACE_DB) $(PLACE_DEF) \
 	    -- $(PNR_RUN) flow/eqt/place.tcl
 	@$(MAKE) --no-print-directory place-image
@@ -83,12 +103,76 @@ place-image:
 	    --inputs $(PLACE_DEF) flow/lib/image.tcl --outputs $(PLACE_PNG) \
 	    -- env IMAGE_DEF=$(PLACE_DEF) IMAGE_PNG=$(PLACE_PNG) $(IMAGE_RUN) flow/lib/image.tcl
 
-# Route globally for congestion
-groute: place
+# Build the clock trees, then repair setup and hold
+cts: place
+	@$(STAGE) $(BUILD_DIR)/cts/cts.stamp --name cts --log $(BUILD_DIR)/cts/cts.log \
+	    --inputs $(PLACE_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/clock.tcl flow/eqt/clock.tcl $(CONSTRAINTS) \
+	    --settings $(PLACE_SETTINGS) --outputs $(CTS_DB) \
+	    -- $(PNR_RUN) flow/eqt/clock.tcl
+
+# Route globally, then repair on the routes
+groute: cts
 	@$(STAGE) $(BUILD_DIR)/groute/groute.stamp --name groute --log $(BUILD_DIR)/groute/groute.log \
-	    --inputs $(PLACE_DB) $(FLOW_SETUP) flow/eqt/groute.tcl $(CONSTRAINTS) \
+	    --inputs $(CTS_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/route.tcl flow/eqt/groute.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(GROUTE_DB) \
 	    -- $(PNR_RUN) flow/eqt/groute.tcl
+
+# Repair antennas and route in detail
+route: groute
+	@$(STAGE) $(BUILD_DIR)/route/route.stamp --name route --log $(BUILD_DIR)/route/route.log \
+	    --inputs $(GROUTE_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/eqt/route.tcl $(CONSTRAINTS) \
+	    --settings $(PLACE_SETTINGS) --outputs $(ROUTE_DB) \
+	    -- $(PNR_RUN) flow/eqt/route.tcl
+
+# Fill, write the final database, DEF and netlist, and time them
+final: route
+	@$(STAGE) $(BUILD_DIR)/final/final.stamp --name final --log $(BUILD_DIR)/final/final.log \
+	    --inputs $(ROUTE_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/route.tcl flow/lib/clock.tcl flow/eqt/final.tcl $(CONSTRAINTS) \
+	    --settings $(PLACE_SETTINGS) --outputs $(FINAL_VIEWS) \
+	    -- $(PNR_RUN) flow/eqt/final.tcl
+
+# Repair what the routed layout still misses, rewriting the final views
+eco: final
+	@$(STAGE) $(BUILD_DIR)/eco/eco.stamp --name eco --log $(BUILD_DIR)/eco/eco.log \
+	    --inputs $(FINAL_VIEWS) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/route.tcl flow/eqt/eco.tcl $(CONSTRAINTS) \
+	    --settings $(PLACE_SETTINGS) --outputs $(FINAL_VIEWS) \
+	    -- $(PNR_RUN) flow/eqt/eco.tcl
+
+# Merge the cell layouts into the GDS, and draw the routed layout
+gds: eco
+	@$(STAGE) $(FINAL_DIR)/gds.stamp --name gds --log $(FINAL_DIR)/gds.log \
+	    --inputs $(FINAL_DIR)/eqt.def flow/lib/merge_gds.py --settings "tools=$(TOOL_VERSIONS)" --outputs $(FINAL_GDS) \
+	    -- $(KLAYOUT_PYTHON) flow/lib/merge_gds.py --def $(FINAL_DIR)/eqt.def --top eqt \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(FINAL_GDS)
+	@$(STAGE) $(FINAL_DIR)/image.stamp --name final-image --log $(FINAL_DIR)/image.log \
+	    --inputs $(FINAL_DIR)/eqt.def flow/lib/image.tcl --settings "width=$(IMAGE_WIDTH)" --outputs $(FINAL_PNG) \
+	    -- env IMAGE_DEF=$(FINAL_DIR)/eqt.def IMAGE_PNG=$(FINAL_PNG) IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE_RUN) flow/lib/image.tcl
+
+# Write the abstract, the netlist, a timing model and SPEF per corner, and the constraints of each mode
+views: eco
+	@for corner in $(VIEW_CORNERS); do \
+	    $(STAGE) $(VIEWS_DIR)/$$corner.stamp --name views-$$corner --log $(VIEWS_DIR)/$$corner.log \
+	        --inputs $(FINAL_VIEWS) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/eqt/views.tcl $(CONSTRAINTS) \
+	        --settings $(LAYOUT_SETTINGS) --outputs $(VIEWS_DIR)/eqt.$$corner.lib $(VIEWS_DIR)/eqt.$$corner.spef \
+	        -- env VIEW_CORNER=$$corner $(PNR_RUN) flow/eqt/views.tcl || exit 1; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	    $(STAGE) $(VIEWS_DIR)/$$mode.stamp --name views-$$mode --log $(VIEWS_DIR)/$$mode.log \
+	        --inputs $(FINAL_VIEWS) $(FLOW_SETUP) $(PNR_INPUTS) flow/eqt/views_sdc.tcl $(CONSTRAINTS) \
+	        --settings $(LAYOUT_SETTINGS) --outputs $(VIEWS_DIR)/eqt.$$mode.sdc \
+	        -- env VIEW_MODE=$$mode $(PNR_RUN) flow/eqt/views_sdc.tcl || exit 1; \
+	done
+
+# Run the whole sign-off, then the project's own layout checks
+signoff: gds views
+	@$(STAGE) $(BUILD_DIR)/checks/signoff.stamp --name signoff --log $(BUILD_DIR)/checks/signoff_checks.log \
+	    --inputs $(FINAL_VIEWS) $(FINAL_GDS) $(NETLIST) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) $(DESIGN_JSON) $(RTL_FILES) \
+	        $(CONSTRAINTS) $(wildcard signoff/*.toml signoff/pending tb/pending tb/*.sv tb/*.f tb/cells/*.v) scripts/signoff_checks.sh \
+	        $(wildcard scripts/gray_report.tcl scripts/clock_report.tcl scripts/utilization.tcl scripts/layout_checks.tcl \
+	            scripts/scan_shift_check.py scripts/check_reset_x.sh) \
+	    --settings "tools=$(TOOL_VERSIONS)" \
+	    -- env PNR_RUN='$(PNR_RUN)' scripts/signoff_checks.sh
 
 # Check the floorplan and scan targets
 check-floorplan: place
@@ -103,3 +187,5 @@ check-floorplan-selftest: place
 
 # Run the flow through placement, with its checks
 ci-flow: check-floorplan check-floorplan-selftest
+
+include verify.mk

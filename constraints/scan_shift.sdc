@@ -11,6 +11,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # Hold scan shift and the test bypasses on
 set_case_analysis 1 [eqt_ports test_mode scan_en]
+# Shift runs with every reset released, since a reset would clear the chains that it shifts
+set_case_analysis 1 [eqt_ports rst_n]
 
 # Set drivers, loads and derates
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -26,23 +28,16 @@ source /opt/signoff/sdc.tcl
 set budget [expr {0.5 * $scan_period}]
 set data_inputs {}
 foreach port [all_inputs] {
-    if {[get_full_name $port] ni [concat $clock_ports rst_n]} { lappend data_inputs $port }
+    if {[get_full_name $port] ni $clock_ports} { lappend data_inputs $port }
 }
 set_input_delay {*}[at_mean_arrival scan_clk] -max $budget $data_inputs
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 $data_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max $budget [all_outputs]
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 [all_outputs]
 
-# Bound the asynchronous reset
-# The zero delay only gives rst_n a launch edge, since the bound below replaces its clocked checks
-set_input_delay 0.0 -clock scan_clk [eqt_ports rst_n]
-# rst_n is asynchronous to the shift clock too, so its delay is bounded instead of timed against the clock
-set_max_delay 6.0 -ignore_clock_latency -from [eqt_ports rst_n]
-# Hold has no meaning for an asynchronous input, and the bound above remains
-set_false_path -hold -from [eqt_ports rst_n]
-
 # Find the functional crossing endpoints
 set crossing_ends [eqt_crossing_ends $clock_ports]
 if {![llength $crossing_ends]} { error "eqt constraints: no crossing endpoint found" }
 # Shift selects the scan input of these flops, so their functional D paths from another clock tree never capture
-set_false_path -hold -to $crossing_ends
+# The scan shift check fails when a scan flop's enable is not driven from scan_en, which this mode holds at 1
+set_false_path -hold -to $crossing_ends -comment "shift selects the scan input, so the functional D paths from another tree never capture"

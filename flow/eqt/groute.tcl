@@ -1,25 +1,41 @@
-# eqt global route for congestion
+# eqt global route and repair on its wires
 
 source flow/eqt/setup.tcl
 source flow/lib/common.tcl
+source flow/lib/repair.tcl
+source flow/lib/route.tcl
 
-load_stage place
+set ::clock_tree_built 1
+load_stage cts
 set dir [stage_dir groute]
-
-# Derate Metal2 and Metal3 to leave room for pin access
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
-# Route globally and report congestion
-step "global route"
 set report $dir/$::design.groute.congestion.rpt
-file delete $report
-global_route -allow_congestion -congestion_report_file $report -verbose
+
+# Route globally and time on the routes
+step "global route"
+puts "FIGURE overflow_first_tracks [route_globally $report]"
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_checks -path_delay max -corner slow -group_path_count 5 > $dir/$::design.groute.timing.rpt
+report_stage_figures groute groute_first
+
+# Repair limits, setup and hold on the routes, rerouting what changed
+step "repair on global routes"
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::setup_margin
+repair_timing -hold -hold_margin $::hold_margin
+detailed_placement
+global_route -end_incremental
+if {[catch {check_placement -verbose} result]} { fail "illegal placement: $result" }
+global_connect
+
+# Route everything again, since an incremental route can leave edges that a full one clears, and report
+step "global route after repair"
+set overflow [route_globally $report]
+estimate_parasitics -global_routing
+report_stage_figures groute
+puts "FIGURE overflow_tracks $overflow"
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} > $dir/$::design.groute.timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 >> $dir/$::design.groute.timing.rpt
+report_checks -path_delay min -scene shift_fast -group_path_count 5 >> $dir/$::design.groute.timing.rpt
 
 save_stage groute
-if {[file exists $report] && [file size $report] > 0} { fail "global route left overflow, see $report" }
+if {$overflow} { fail "global route left an overflow of $overflow tracks, see $report" }

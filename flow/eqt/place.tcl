@@ -3,10 +3,10 @@
 source flow/eqt/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/repair.tcl
 source scripts/channel_density.tcl
 
 load_stage pdn
-set_dont_use $::dont_use
 set dir [stage_dir place]
 
 # Place once for the flops' locations
@@ -40,6 +40,25 @@ step "port buffers and design repair"
 estimate_parasitics -placement
 buffer_ports
 repair_design
+check_buffer_tree scan_en $::max_fanout
+
+# Legalize before timing repair
+step "detailed placement"
+detailed_placement
+
+# Repair setup at the slow corner
+step "setup repair"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+step "setup after repair: [format %.3f [worst_slack -max -corner slow]] ns"
+
+# Strip long series of repair buffers on side paths, then repair once more
+if {[remove_rebuffer_chains $::rebuffer_pattern $::rebuffer_chain_length]} {
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+    step "setup after the chains went: [format %.3f [worst_slack -max -corner slow]] ns"
+}
 
 # Legalize
 step "detailed placement"
@@ -62,8 +81,7 @@ channel_density_report $::bank_master $dir/$::design.place.density.rpt
 set density [open $dir/$::design.place.density.rpt]
 puts [read $density]
 close $density
-report_worst_slack -max
-report_tns -max
+report_stage_figures place
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} \
     > $dir/$::design.place.timing.rpt
 report_checks -path_delay max -corner slow -format end -group_path_count 20 >> $dir/$::design.place.timing.rpt

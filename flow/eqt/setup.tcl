@@ -10,6 +10,7 @@ proc setting {name default} {
 set ::design eqt
 set ::build_dir [setting BUILD_DIR build/eqt]
 set ::sdc_func constraints/func.sdc
+set ::sdc_shift constraints/scan_shift.sdc
 
 # Kit views
 set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -85,3 +86,32 @@ set ::sync_first_stage {*meta_q*}
 # Placement
 set ::place_density [setting PLACE_DENSITY 0.60]
 set ::dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Timing repair
+set ::max_fanout 8
+set ::setup_margin 0.05
+set ::rebuffer_pattern rebuffer*
+set ::rebuffer_chain_length 8
+set ::hold_margin 0.1
+
+# Clock trees
+set ::clock_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk}
+set ::cts_cluster_size 8
+set ::cts_cluster_diameter 60
+set ::cts_buffer_distance 300
+set ::cts_leaf_buffer sg13g2_buf_4
+set ::clock_insertion_limit 2.7
+set ::clock_skew_limits {core_clk 0.6 rx_clk0 0.5 rx_clk1 0.5 rx_clk2 0.5 rx_clk3 0.5}
+
+# Routing
+set ::groute_adjustments {Metal2 0.5 Metal3 0.5 Metal4-Metal5 0.15}
+set ::groute_iterations 100
+set ::rcx_rules $::platform_dir/rcx_patterns.rules
+set ::antenna_cell sg13g2_antennanp
+set ::antenna_margin 10
+set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Hand-off views
+set ::rcx_corner_rules(slow) $::rcx_rules
+set ::rcx_corner_rules(fast) $::rcx_rules
+set ::rcx_corner_rules(typ) $::rcx_rules

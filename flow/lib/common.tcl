@@ -6,6 +6,22 @@ proc step {text} {
     flush stdout
 }
 
+# Read the place-and-route tool's own settings, where the make include names a file of them
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
+# Give the tool's own options for a command, if its settings have any
+proc tool_options {command} {
+    if {[info exists ::tool_options($command)]} { return $::tool_options($command) }
+    return {}
+}
+
+# Run the tool's own step at a point of the flow, if its settings have one
+proc tool_hook {point} {
+    if {[llength [info commands ::hook_$point]]} { ::hook_$point }
+}
+
 # Make a stage's folder
 proc stage_dir {name} {
     set dir [file join $::build_dir $name]
@@ -18,15 +34,18 @@ proc stage_db {stage} {
     return [file join $::build_dir $stage $::design.$stage.odb]
 }
 
+# List a corner's cell and SRAM libraries
+proc corner_libraries {corner} {
+    set libs [list $::cell_lib($corner)]
+    foreach master $::sram_masters { lappend libs $::sram_dir/lib/${master}_$::sram_corner($corner).lib }
+    return $libs
+}
+
 # Read timing views for every corner
 proc read_timing_views {} {
     if {[llength $::corners] > 1} { define_corners {*}$::corners }
     foreach corner $::corners {
-        set libs [list $::cell_lib($corner)]
-        foreach master $::sram_masters {
-            lappend libs $::sram_dir/lib/${master}_$::sram_corner($corner).lib
-        }
-        foreach lib $libs {
+        foreach lib [corner_libraries $corner] {
             if {[llength $::corners] > 1} {
                 read_liberty -corner $corner $lib
             } else {
@@ -44,16 +63,38 @@ proc read_physical_views {} {
 }
 
 # Open the previous stage with its timing views and constraints
-proc load_stage {stage {sdc ""}} {
+proc load_stage {stage} {
     set db [stage_db $stage]
     if {![file exists $db]} { error "missing database $db" }
     step "reading $db"
     read_db $db
     read_timing_views
-    if {$sdc eq ""} { set sdc $::sdc_func }
-    read_sdc $sdc
+    read_flow_constraints
     source $::rc_script
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_dont_use $::dont_use
+    tool_hook loaded
+}
+
+# Read the functional constraints, and once the trees stand, propagate the clocks and time the shift mode too
+proc read_flow_constraints {} {
+    set_mode func
+    read_sdc $::sdc_func
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        add_shift_mode
+    }
+}
+
+# Time the shift mode beside the functional one, at the slow and fast corners
+# Its scenes must stand before its constraints are read, or the port budgets find no clock arrival to count from
+proc add_shift_mode {} {
+    step "adding the shift mode"
+    set_mode scan_shift
+    foreach corner {slow fast} { define_scene shift_$corner -mode scan_shift -liberty [corner_libraries $corner] }
+    read_sdc $::sdc_shift
+    set_propagated_clock [all_clocks]
+    set_mode func
 }
 
 # Save a stage's database, and its DEF where another tool reads it

@@ -188,10 +188,9 @@ proc stitch_chain {index flops} {
     set old [$tail getNet]
     if {$old ne "NULL"} {
         $tail disconnect
+        # Rename a tie net that still drives other pins once its last port is gone, or a netlist written later shorts the port that named it
+        if {![llength [$old getBTerms]] && [string match "scan_out*" [$old getName]]} { $old rename "scan_tie_out_$index" }
         remove_dead_drivers $old
-        # Rename a tie net that still drives other pins, or a netlist written later shorts the port to it
-        set left [$block findNet "scan_out\[$index\]"]
-        if {$left ne "NULL" && ![llength [$left getBTerms]]} { $left rename "scan_tie_out_$index" }
     }
     $tail connect $previous
 }

@@ -1,0 +1,76 @@
+# eqt repair of the routed layout
+
+source flow/eqt/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/repair.tcl
+source flow/lib/route.tcl
+
+set dir [stage_dir final]
+set db [file join $dir $::design.odb]
+if {![file exists $db]} { fail "missing database $db" }
+
+# Read the routed layout and time both modes on extracted wires
+step "reading $db"
+read_db $db
+read_timing_views
+set ::clock_tree_built 1
+read_flow_constraints
+source $::rc_script
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+set_dont_use $::dont_use
+tool_hook loaded
+extract_for_timing [file join [stage_dir eco] $::design.before.spef]
+report_stage_figures eco eco_before
+
+# Leave a clean layout as it is
+set misses [timing_misses]
+if {![llength $misses]} {
+    step "no setup, hold, slew or capacitance violation: the routed layout stays"
+    exit 0
+}
+step "repairing: [join $misses {, }]"
+
+# Take out the fill and open an incremental route
+remove_fillers
+set before [instance_states]
+global_route -start_incremental
+
+# Repair limits, setup and hold
+repair_design
+repair_timing -setup -setup_margin $::setup_margin
+repair_timing -hold -hold_margin $::hold_margin
+
+# Move only new and resized cells into legal places
+lock_instances $before
+detailed_placement
+unlock_instances $before
+if {[catch {check_placement -verbose} result]} { fail "illegal placement: $result" }
+
+# Tear up the wires of nets whose pins were added, changed or moved, and route them again
+set touched [touched_nets $before]
+step "[llength $touched] nets to route again"
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file [file join [stage_dir eco] $::design.eco.congestion.rpt]
+set_thread_count [setting THREADS 8]
+set drc_report [file join [stage_dir eco] $::design.eco.drc.rpt]
+set violations [route_in_detail $drc_report]
+set antennas [check_antennas -report_file [file join [stage_dir eco] $::design.eco.antenna.rpt]]
+puts "FIGURE router_violations $violations"
+puts "FIGURE antenna_violations $antennas"
+if {$violations} { fail "the router left $violations violations, see $drc_report" }
+if {$antennas} { fail "$antennas nets break the antenna rules after the repair" }
+
+# Fill again and write the final views
+filler_placement $::fill_cells
+global_connect
+if {[catch {check_placement -verbose} result]} { fail "illegal placement after fill: $result" }
+write_final_views $dir
+
+# Time the result
+extract_for_timing [file join $dir $::design.spef]
+report_stage_figures eco
+set left [timing_misses]
+if {[llength $left]} { step "still open after the repair: [join $left {, }]" }

@@ -1,0 +1,43 @@
+# eqt hand-off views, one corner a session
+
+source flow/eqt/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/route.tcl
+
+set corner [setting VIEW_CORNER slow]
+if {$corner ni [array names ::cell_lib]} { fail "no corner $corner" }
+set dir [stage_dir views]
+set db [file join $::build_dir final $::design.odb]
+if {![file exists $db]} { fail "missing database $db" }
+
+# Read the layout with this corner's views alone, since a session of several corners mixes their clock-to-output times
+step "reading $db at the $corner corner"
+read_db $db
+set ::corners [list $corner]
+read_timing_views
+
+# Read the constraints without their driving cells, which name the slow library and would count in every arc
+set sdc [file join $dir $::design.model.sdc]
+sdc_without_driving_cells $::sdc_func $sdc
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $::rc_script
+
+# Extract with this corner's rules
+step "extracting with $::rcx_corner_rules($corner)"
+set spef [file join $dir $::design.$corner.spef]
+extract_parasitics -ext_model_file $::rcx_corner_rules($corner)
+write_spef $spef
+read_spef $spef
+
+# Write the timing model
+step "timing model"
+write_timing_model -library_name ${::design}_$corner -cell_name $::design [file join $dir $::design.$corner.lib]
+
+# Write the abstract and the netlist once
+if {$corner eq "slow"} {
+    step "abstract and netlist"
+    write_abstract_lef [file join $dir $::design.lef]
+    write_verilog -remove_cells $::fill_cells [file join $dir $::design.v]
+}

@@ -1,0 +1,68 @@
+#!/bin/bash
+# Sign-off of eqt, then the project's own layout checks
+set -u
+cd "$(dirname "$0")/.." || exit 2
+
+build=${BUILD_DIR:-build/eqt}
+final=$build/final
+views=$build/views
+out=${SIGNOFF_CHECKS_DIR:-$build/checks}
+pnr_run=${PNR_RUN:?PNR_RUN names the place-and-route command}
+mkdir -p "$out"
+failed=()
+
+say() {
+    echo "[signoff $(date +%H:%M:%S)] $*"
+}
+
+# Run one check with its log, and note it if it fails or cannot run
+run_check() {
+    local name=$1
+    local script=$2
+    shift 2
+    if [ ! -f "$script" ]; then
+        say "FAIL $name: $script is missing"
+        failed+=("$name")
+        return
+    fi
+    say "running $name, log in $out/$name.log"
+    "$@" > "$out/$name.log" 2>&1
+    local status=$?
+    grep -E 'FIGURE|PASS|FAIL|ERROR' "$out/$name.log" | sed "s/^/[signoff]   /" | tail -n 40
+    if [ "$status" -ne 0 ]; then
+        say "FAIL $name exited with $status"
+        failed+=("$name")
+    else
+        say "$name passed"
+    fi
+}
+
+# Check the inputs, which must be the ones that signoff/eqt.toml names
+[ "$build" = build/eqt ] || { say "FAIL signoff/eqt.toml reads build/eqt, not $build"; exit 1; }
+for file in "$final/eqt.def" "$final/eqt.gds" "$final/eqt.v" "$views/eqt.slow.spef" "$views/eqt.fast.spef"; do
+    [ -f "$file" ] || { say "FAIL $file is missing"; exit 1; }
+done
+spef="slow=$views/eqt.slow.spef fast=$views/eqt.fast.spef"
+
+# Run the whole sign-off
+say "signoff run signoff/eqt.toml"
+signoff run signoff/eqt.toml > "$out/signoff.log" 2>&1
+status=$?
+tail -n 5 "$out/signoff.log" | sed "s/^/[signoff]   /"
+if [ "$status" -ne 0 ]; then
+    say "FAIL signoff exited with $status"
+    failed+=(signoff)
+fi
+
+# Run the project's layout checks on the final layout
+run_check gray scripts/gray_report.tcl env CHECK_DEF="$final/eqt.def" CHECK_SPEF="$spef" $pnr_run scripts/gray_report.tcl
+run_check clock scripts/clock_report.tcl env CHECK_DEF="$final/eqt.def" CHECK_SPEF="$spef" $pnr_run scripts/clock_report.tcl
+run_check utilization scripts/utilization.tcl env CHECK_DEF="$final/eqt.def" $pnr_run scripts/utilization.tcl
+run_check scan_shift scripts/scan_shift_check.py python3 scripts/scan_shift_check.py "$final/eqt.v" --work "$out/scan_shift"
+run_check reset_x scripts/check_reset_x.sh env RESET_X_DIR="$out/reset_x" scripts/check_reset_x.sh --netlist "$final/eqt.v"
+
+if [ ${#failed[@]} -gt 0 ]; then
+    say "FAILED: ${failed[*]}"
+    exit 1
+fi
+say "PASSED: sign-off and every layout check"
