@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Continuous integration steps of eqt
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+BUILD_DIR=${BUILD_DIR:-build/eqt}
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "ci: ${name} started"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: ${name} passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: ${name} FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Sign off the sources, the bench and its mutants
+step signoff-function signoff run signoff/eqt.toml --only lock,design,bench,mutants \
+    --out build/signoff/ci-function -j "$THREADS"
+
+# Unit benches and the model's self-test
+step unit make --no-print-directory unit THREADS="$THREADS"
+
+# Flow through global placement, with its checks
+step flow make --no-print-directory ci-flow THREADS="$THREADS" BUILD_DIR="$BUILD_DIR"
+step equivalence make --no-print-directory equiv THREADS="$THREADS" BUILD_DIR="$BUILD_DIR"
+step early signoff run signoff/eqt.toml --early "$BUILD_DIR/place/eqt.place.def" \
+    --out build/signoff/ci-early -j "$THREADS"
+step scan-shift make --no-print-directory check-scan BUILD_DIR="$BUILD_DIR"
+step reset-x make --no-print-directory check-reset-x
+
+# Each own check fails on its bad input
+step floorplan-selftest make --no-print-directory check-floorplan-selftest BUILD_DIR="$BUILD_DIR"
+step scan-selftest tests/cases/run_scan_selftest.sh
+step reset-x-selftest make --no-print-directory check-reset-x-selftest
+
+echo
+for name in "${failures[@]}"; do
+    echo "ci: failed step ${name}"
+done
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
