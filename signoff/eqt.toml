@@ -69,3 +69,43 @@ name = "test_mode"
 modes = ["func"]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# The block has over 10,000 cells, so the kit's extra rules are left out as at a release
+[decks]
+extra_rules = false
+
+# crossings between the six clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_pair[*].u_rx_align.write_gray_q", "g_pair[*].u_rx_align.read_gray_q", "g_pair[*].u_rx_align.overflow_q", "u_regs_sync.write_toggle_q", "u_regs_sync.write_ack_q", "u_regs_sync.snapshot_toggle_q", "u_regs_sync.snapshot_ack_q"]
+reason = "Gray buffer pointers, a sticky overflow flag, and the toggles and acknowledges of the register handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["g_pair[*].u_rx_reset.meta_q", "g_pair[*].u_rx_reset.sync_q", "u_core_reset.meta_q", "u_core_reset.sync_q", "u_ring_reset.meta_q", "u_ring_reset.sync_q"]
+reason = "the chip reset enters each domain through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["g_pair[*].hold_q", "g_pair[*].u_rx_reset.sync_q", "u_regs_sync.core_ready_q"]
+reason = "a pair restart asserts the rx reset synchronizer asynchronously; the released rx reset and the core-ready flag are taken into the other domain as levels through synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_sync.snapshot_q"]
+to = ["u_regs_sync.ring_status_q"]
+reason = "status snapshot held while its toggle crosses; the ring copies it when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_sync.hold_addr_q", "u_regs_sync.hold_data_q"]
+reason = "control write held while its toggle crosses; the core applies it when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_pair[*].u_rx_align.g_entry[*].word_q"]
+to = ["u_deskew.g_pair[*].first_sample", "u_deskew.g_pair[*].second_sample"]
+reason = "elastic-buffer words, read only below the synchronized write pointer"
