@@ -133,11 +133,11 @@ module eqt_reset_x_tb;
   end
 
   // Sample the outputs in the middle of their clock cycles
+  // scan_out is left out: in functional mode it carries the last flop of each chain, a data flop that may have no reset.
   always @(negedge ring_clk) begin
     if (armed[RING] && watching) begin
       watch("ring_out", 0, 8, 32'(ring_out));
       watch("ring_out_frame", 8, 1, 32'(ring_out_frame));
-      watch("scan_out[4]", 54, 1, 32'(scan_out[4]));
     end
   end
 
@@ -146,15 +146,6 @@ module eqt_reset_x_tb;
       watch("coef_wr_en", 9, 1, 32'(coef_wr_en));
       watch("coef_wr_addr", 10, 8, 32'(coef_wr_addr));
       watch("coef_wr_data", 18, 32, coef_wr_data);
-      watch("scan_out[15:5]", 55, 11, 32'(scan_out[15:5]));
-    end
-  end
-
-  for (genvar pair = 0; pair < 4; pair++) begin : g_rx_watch
-    always @(negedge rx_clk[pair]) begin
-      if (armed[pair] && watching) begin
-        watch($sformatf("scan_out[%0d]", pair), 50 + pair, 1, 32'(scan_out[pair]));
-      end
     end
   end
 
