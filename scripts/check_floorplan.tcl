@@ -56,7 +56,7 @@ proc chain_next {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD" && [is_scan_flop $inst]} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
                 }
