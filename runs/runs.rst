@@ -45,3 +45,21 @@ table.
      - not run
      - not run
      - 1.01
+   * - `004 <004-first-signoff.rst>`_ (first pass)
+     - 41c7c74
+     - GDS, sign-off
+     - −1.053 (shift recovery)
+     -
+     - +0.020
+     - 0
+     - 0
+     - 1.30
+   * - `004 <004-first-signoff.rst>`_ (second pass)
+     - b9b6a91
+     - GDS, sign-off: SIGNOFF PASS
+     - +0.266
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 1.32
