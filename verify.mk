@@ -45,7 +45,7 @@ early: place
 
 # Sources, bench and mutants against the limits
 signoff-function:
-	@signoff run signoff/eqt.toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	@signoff run signoff/eqt.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 # Everything that CI runs
 ci:

@@ -527,8 +527,41 @@ registers, the writer and the export logic.
 The core height is the macro height plus the north and south bands, and the
 core width is four columns (two macros and a channel each), three 10 um gaps
 and the east strip. The channel width and the band heights take up a
-different area; the floorplan script derives them from the core size, and the
-sizes of the design as built are given in the run records.
+different area; the floorplan script derives them from the core size.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The frozen netlist (three lanes) holds 1,015,454 um2 of standard cells and
+827,654 um2 of macros (eight of 702.83 x 136.97 um and one of 419.95 x
+136.97 um), 1,843,108 um2 in all. At 52% utilization the core needs
+3,544,438 um2. The die is the 2:1 rectangle around the core with margins of
+20.16 um east and west and 22.68 um north and south, so its height h solves
+(2h − 40.32)(h − 45.36) = 3,544,438, which gives h = 1364.1 um and a core of 2687.81 x 1318.71 um. The core is
+then snapped down to the 0.48 um site grid and to whole 3.78 um rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - core
+     - 2687.52
+     - 1315.44
+     - 3.535
+   * - die
+     - 2727.84
+     - 1360.80
+     - 3.712
+
+The floorplan then removes the 23,000 um2 of synthesis buffers, which
+placement builds anew where the cells land, so the floorplan check reads
+51.5%. With the cells that placement, the clock trees and repair add, the
+routed core stands at 60.7%. The lane channels come out 360 um wide (the
+plan's 320 um, grown with the cell area), the south band 370 um and the
+north band 242 um.
 
 Size
 ----

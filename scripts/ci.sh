@@ -25,8 +25,8 @@ step() {
     fi
 }
 
-# Sign off the sources, the bench and its mutants
-step signoff-function signoff run signoff/eqt.toml --only lock,design,bench,mutants \
+# Sign off the sources, the bench, its coverage and its mutants
+step signoff-function signoff run signoff/eqt.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function -j "$THREADS"
 
 # Unit benches and the model's self-test
