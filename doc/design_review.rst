@@ -57,14 +57,15 @@ the plan.
        sides of its buffer. The ring refuses core registers while the core is
        not ready.
      - bench runs ``resets`` (rst_n in mid-traffic, first sample, strobe and
-       ring frame after release), ``pair_restart``, ``clocks_absent``
+       ring frame after release, pair restarts in IDLE and in training) and
+       ``clocks`` (core and rx clocks absent at release)
    * - R5
      - The window start wraps at the ends of its range (1 − 3 = 254) and
        saved-set arithmetic wraps onto the live set (set 13, set 14).
      - serious
      - D_P is clamped to 0 and 230. Set numbers outside 1 to 12 are refused.
-     - bench run ``window_edges`` (NEXT response at delay 0 and at the top of
-       the range); bench run ``sets`` (sets 0, 13 and 15)
+     - bench run ``window`` (NEXT response at delay 0 and at the top of the
+       range); bench run ``sets`` (sets 0, 13 and 15)
    * - R6
      - The lane channels cannot hold a pair's cells beside its macro pins,
        while the north band and east strip stand nearly empty.
@@ -72,8 +73,8 @@ the plan.
      - The transmit-history macro moves to the north band, the east strip
        narrows to about 120 um, columns stand 10 um apart, the histories, tree
        and slicer move to the south band. Each channel stays below 65%.
-     - placement density report per channel and south band, and global
-       route overflow (runs/)
+     - placement density per channel (52.5% to 56.9%) and south band
+       (42.7%), and no global-route overflow (runs 002 and 004)
    * - R7
      - With ``scan_clk`` on all six ports the crossing paths fail hold in
        shift by about 1.1 ns, and the functional hold exception does not
@@ -82,7 +83,8 @@ the plan.
      - The ``scan_shift`` constraints remove hold on exactly the functional D
        pins of crossing endpoints, found by query, with the reason that shift
        selects the scan input.
-     - sign-off timing in ``scan_shift`` at both corners; the exceptions check
+     - sign-off timing in ``scan_shift`` at both corners, with no hold
+       violation (run 004); the exceptions check
    * - R8
      - Pair restart bits on chain 4 can fire the rx resets in mid-shift and
        clear chains 0 to 3.
@@ -97,7 +99,8 @@ the plan.
      - minor
      - ``RB_STATUS`` carries a sequence count; a request during a copy is
        refused.
-     - bench run ``readback`` (back-to-back requests, a request during SAVE)
+     - bench run ``sets`` (back-to-back requests, requests around SAVE and
+       during EXPORT)
    * - R10
      - With D_P = 0 the window read must follow the write of the same word in
        the same symbol; after the deskew hold the window is off for 12
@@ -105,8 +108,8 @@ the plan.
      - minor
      - Fixed slots: history write in slot 2, window reads in slots 3 to 6,
        search read in slot 7. DESKEW refills the window before TRAIN2.
-     - bench run ``window_edges``; TRAIN2 after DESKEW in ``workload`` against
-       the model
+     - bench run ``window``; TRAIN2 after DESKEW in ``workload`` against the
+       model
    * - R11
      - The cell estimate did not add up for 64-entry buffers and the search.
      - minor
@@ -130,8 +133,8 @@ the plan.
      - serious
      - INIT releases every hold (the pair reads four samples a pass for k_P
        passes) and clears the deskew and window starts before SEARCH.
-     - bench run ``retrain`` (two trainings, word 19 and the export against
-       the model both times)
+     - bench run ``window`` (a second training without reset, word 19 and
+       the export against the model)
    * - S2
      - Saved sets do not keep the deskew and window start they were trained
        with, so an export of an older set carries the current alignment.
@@ -139,7 +142,8 @@ the plan.
      - SAVE stores the alignment in a spare word of the set's pair; EXPORT
        sends it in word 19; RESTORE is refused with ``ALIGN_MISMATCH`` when it
        differs from the current alignment.
-     - bench run ``retrain`` (sets 1 and 2 with different window starts)
+     - bench run ``sets`` (sets 1 and 2 with different window starts, and a
+       RESTORE refused with ``ALIGN_MISMATCH``)
    * - S3
      - A pair restart during training silently loses the pair's hold, and the
        run still saves and exports a valid set.
@@ -147,7 +151,8 @@ the plan.
      - A pair restart outside IDLE stops the sequence with ``PAIR_RESTART``;
        any pair restart invalidates the alignment, and SAVE is refused with
        ``NOT_ALIGNED`` until a new START.
-     - bench run ``pair_restart``
+     - bench run ``resets`` (a restart in TRAIN2, then SAVE refused until a
+       new START)
    * - S4
      - A readback accepted before a copy starts is served in slot 19 while the
        copy owns port A.
@@ -155,5 +160,6 @@ the plan.
      - The permission is checked again in the slot that issues the read:
        refused during a copy (code 2) and for the live set while adapting
        (code 3).
-     - bench run ``readback`` (requests just before SAVE; set 0 while
-       adapting)
+     - bench run ``sets`` (requests just before SAVE, at least one refused
+       with code 2, and the saved set against the model; set 0 while
+       adapting refused with code 3)
