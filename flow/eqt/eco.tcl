@@ -73,4 +73,4 @@ write_final_views $dir
 extract_for_timing [file join $dir $::design.spef]
 report_stage_figures eco
 set left [timing_misses]
-if {[llength $left]} { step "still open after the repair: [join $left {, }]" }
+if {[llength $left]} { fail "still open after the repair: [join $left {, }]" }

@@ -14,7 +14,7 @@ set report $dir/$::design.route.congestion.rpt
 set overflow [route_globally $report]
 if {$overflow} { fail "global route left an overflow of $overflow tracks, see $report" }
 
-# Protect long nets with diodes
+# Repair antennas on the global routes
 step "antenna repair"
 repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
 if {[catch {check_placement -verbose} result]} { fail "illegal placement after antenna repair: $result" }

@@ -92,6 +92,7 @@ set ::max_fanout 8
 set ::setup_margin 0.05
 set ::rebuffer_pattern rebuffer*
 set ::rebuffer_chain_length 8
+# Hold into the SRAM inputs needs 0.1 ns in hand, and the same margin elsewhere costs few buffers
 set ::hold_margin 0.1
 
 # Clock trees
@@ -112,6 +113,7 @@ set ::antenna_margin 10
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Hand-off views
+# The kit's own min, nom and max extraction rules read 2.2 to 2.8 times the platform's capacitance, so every corner takes the platform's
 set ::rcx_corner_rules(slow) $::rcx_rules
 set ::rcx_corner_rules(fast) $::rcx_rules
 set ::rcx_corner_rules(typ) $::rcx_rules

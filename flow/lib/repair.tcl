@@ -73,8 +73,7 @@ proc rebuffer_chains {pattern min_length} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match $pattern [$inst getName]] && [is_repeater $inst]} { dict set members [$inst getName] $inst }
     }
-    # Count from each buffer the longest run of buffers behind it
-    set depth {}
+    # Mark each buffer that starts a run of min_length or more buffers
     set found {}
     foreach name [dict keys $members] {
         set stack [list [list [dict get $members $name] 1]]

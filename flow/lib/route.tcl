@@ -24,7 +24,7 @@ proc final_overflow {text} {
     return $total
 }
 
-# Extract the routed wires with the kit's rules and hand them to the timer
+# Extract the routed wires with the platform's rules and hand them to the timer
 proc extract_for_timing {spef} {
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef
