@@ -4,8 +4,10 @@ First full pass to GDS and sign-off
 Run: ``make gds views`` and ``signoff run signoff/eqt.toml`` at commit
 41c7c74 (flow) with the RTL of commit 61813fe, three lanes, the layout
 stages at 8 threads, the sign-off at ``-j 10``. A second pass followed with
-the fixes below, and its sign-off (``-j 8 --record``, 36 minutes) is the one
-whose figures the README gives; its inputs are those of commit b9b6a91.
+the fixes below, and its sign-off (``-j 8 --record``, 36 minutes) passed. The
+layout of that second pass was built from the flow as it stood while the
+last flow edits of commit 41c7c74 were still being made, so the committed
+flow rebuilds a slightly different layout; run 005 signs that one off.
 
 The first pass routed with no overflow and no router violation, and its
 sign-off passed 23 checks, DRC and LVS among them, and failed six:
