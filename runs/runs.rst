@@ -63,3 +63,12 @@ table.
      - 0
      - 0
      - 1.32
+   * - `005 <005-signoff-committed-flow.rst>`_
+     - 5915dfd
+     - GDS, sign-off: SIGNOFF PASS
+     - +0.224
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 1.30
