@@ -559,7 +559,7 @@ then snapped down to the 0.48 um site grid and to whole 3.78 um rows.
 The floorplan then removes the 23,000 um2 of synthesis buffers, which
 placement builds anew where the cells land, so the floorplan check reads
 51.5%. With the cells that placement, the clock trees and repair add, the
-routed core stands at 60.7%. The lane channels come out 360 um wide (the
+routed core stands at 60.2% (run 005). The lane channels come out 360 um wide (the
 plan's 320 um, grown with the cell area), the south band 374 um and the
 north band 239 um (run 004).
 
