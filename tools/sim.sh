@@ -27,4 +27,11 @@ done
 options=()
 [ "$netlist" -eq 1 ] && options+=(-nospecify)
 
-exec "$simulator" sim "${options[@]}" -f "$list" --top "$top" --seed "$seed" --threads "$threads" "${rest[@]}"
+# Give each failed assertion one line of its own, since poppy reports it over two
+# (the message, then its time and scope), and a check greps for "sim: assertion".
+"$simulator" sim "${options[@]}" -f "$list" --top "$top" --seed "$seed" --threads "$threads" "${rest[@]}" 2>&1 \
+    | awk '{ print; fflush() }
+           / \[ProcAssertFail\] (concurrent|immediate) assertion failed$/ { failed = 1; next }
+           failed && $1 == "Time:" && $3 == "Scope:" { print "sim: assertion " $4 " failed at " $2; fflush() }
+           { failed = 0 }'
+exit "${PIPESTATUS[0]}"
