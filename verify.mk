@@ -1,7 +1,7 @@
 # eqt verification targets, included by the Makefile
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
-        equiv equiv-selftest early signoff-function ci
+        equiv equiv-selftest early signoff-function ci unit-sim sim-check sim-check-selftest
 
 TEST ?= workload
 SEED ?= 1
@@ -15,6 +15,39 @@ sim:
 	@mkdir -p build/sim
 	@sed "s#\$$PDK_ROOT#$(PDK_ROOT)#g" tb/eqt_tb.f > build/sim/files.f
 	@$(call sim_command,build/sim/files.f,eqt_tb,$(SEED),+test=$(TEST) +period_ns=6.944)
+
+# The unit benches in the team simulator
+unit-sim:
+	@THREADS=$(THREADS) SIM_RUN='$(SIM_RUN)' scripts/run_unit.sh --simulator
+
+# One short run of the top-level bench with the RTL's assertions, and its bad case
+# The run fails on a failed assertion, on a missing BENCH PASS line (the watchdog
+# ends the run with exit 0) and on a list that lacks a source of design.json.
+SIM_CHECK_TEST ?= settings
+SIM_CHECK_LIST ?= tb/eqt_tb.f
+SIM_CHECK_DIR ?= build/sim/check
+SIM_CHECK_SECONDS ?= 180
+SIM_THREADS ?= 2
+
+sim-check:
+	@mkdir -p $(SIM_CHECK_DIR)
+	@sed "s#\$$PDK_ROOT#$(PDK_ROOT)#g" $(SIM_CHECK_LIST) > $(SIM_CHECK_DIR)/files.f
+	@sources=$$(python3 scripts/design_files.py design.json) || { echo "sim-check: FAIL cannot read design.json"; exit 1; }; \
+	missing=$$(grep -vxF -f $(SIM_CHECK_DIR)/files.f <<< "$$sources"); \
+	if [ -n "$$missing" ]; then echo "sim-check: FAIL $(SIM_CHECK_LIST) lacks" $$missing; exit 1; fi
+	@echo "sim-check: run $(SIM_CHECK_TEST) of eqt_tb from $(SIM_CHECK_LIST), log in $(SIM_CHECK_DIR)/sim.log"
+	@timeout $(SIM_CHECK_SECONDS) $(call sim_command,$(SIM_CHECK_DIR)/files.f,eqt_tb,$(SEED),\
+	    --threads $(SIM_THREADS) +test=$(SIM_CHECK_TEST) +period_ns=6.944) > $(SIM_CHECK_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E '^(sim: assertion|BENCH)' $(SIM_CHECK_DIR)/sim.log | sed 's/^/sim-check:   /'; \
+	if [ $$status -eq 124 ]; then echo "sim-check: FAIL the run took over $(SIM_CHECK_SECONDS) s"; exit 1; fi; \
+	if grep -q '^sim: assertion' $(SIM_CHECK_DIR)/sim.log; then echo "sim-check: FAIL an assertion failed"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then tail -n 10 $(SIM_CHECK_DIR)/sim.log; echo "sim-check: FAIL the simulator exited with $$status"; exit 1; fi; \
+	grep -q '^BENCH PASS$$' $(SIM_CHECK_DIR)/sim.log || { echo "sim-check: FAIL no BENCH PASS line"; exit 1; }; \
+	echo "sim-check: PASS"
+
+sim-check-selftest:
+	@tests/cases/run_sim_selftest.sh
 
 # Four-state check that no control output is unknown after reset, and its bad case
 check-reset-x:

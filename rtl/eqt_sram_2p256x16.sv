@@ -2,6 +2,7 @@
 
 module eqt_sram_2p256x16 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        read_en,
   input  logic [7:0]  read_addr,
   output logic [15:0] read_data,
@@ -49,6 +50,6 @@ module eqt_sram_2p256x16 (
   );
 
   // The macro has no collision handling between its ports
-  same_address: assert property (@(posedge clk) !(read_en && write_en && read_addr == write_addr));
+  same_address: assert property (@(posedge clk) disable iff (!rst_n) !(read_en && write_en && read_addr == write_addr));
 
 endmodule

@@ -225,6 +225,7 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   // SRAM banks
   eqt_sram_2p256x32 u_bank0 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read_en    (bank_read_en[0]),
     .read_addr  (bank_read_addr),
     .read_data  (bank_read_data[0]),
@@ -235,6 +236,7 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
 
   eqt_sram_2p256x32 u_bank1 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read_en    (bank_read_en[1]),
     .read_addr  (bank_read_addr),
     .read_data  (bank_read_data[1]),

@@ -70,6 +70,7 @@ module eqt_tx_history
 
   eqt_sram_2p256x16 u_sram (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read_en    (read_en),
     .read_addr  (read_addr),
     .read_data  (read_data),

@@ -29,8 +29,12 @@ step() {
 step signoff-function signoff run signoff/eqt.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function -j "$THREADS"
 
-# Unit benches and the model's self-test
+# Unit benches and the model's self-test, in Verilator and in the simulator
 step unit make --no-print-directory unit THREADS="$THREADS"
+step unit-sim make --no-print-directory unit-sim THREADS="$THREADS"
+
+# One bench run in the simulator, with the RTL's assertions
+step sim-check make --no-print-directory sim-check
 
 # Flow through global placement, with its checks
 step flow make --no-print-directory ci-flow THREADS="$THREADS" BUILD_DIR="$BUILD_DIR"
@@ -44,6 +48,7 @@ step reset-x make --no-print-directory check-reset-x
 step floorplan-selftest make --no-print-directory check-floorplan-selftest BUILD_DIR="$BUILD_DIR"
 step scan-selftest tests/cases/run_scan_selftest.sh
 step reset-x-selftest make --no-print-directory check-reset-x-selftest
+step sim-check-selftest make --no-print-directory sim-check-selftest
 
 echo
 for name in "${failures[@]}"; do

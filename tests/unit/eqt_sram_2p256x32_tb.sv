@@ -32,6 +32,7 @@ module eqt_sram_2p256x32_tb;
 
   eqt_sram_2p256x32 u_wide (
     .clk        (clk),
+    .rst_n      (1'b1),
     .read_en    (read_en),
     .read_addr  (read_addr),
     .read_data  (read_data_wide),
@@ -42,6 +43,7 @@ module eqt_sram_2p256x32_tb;
 
   eqt_sram_2p256x16 u_narrow (
     .clk        (clk),
+    .rst_n      (1'b1),
     .read_en    (read_en),
     .read_addr  (read_addr),
     .read_data  (read_data_narrow),
