@@ -86,4 +86,5 @@ ci:
 
 # The layout picture of the README, drawn from the final layout
 doc-image: gds
-	@IMAGE_DEF=$(BUILD_DIR)/final/eqt.def IMAGE_PNG=doc/images/eqt_layout.png $(IMAGE_RUN) flow/lib/doc_image.tcl
+	@$(KLAYOUT_PYTHON) flow/lib/doc_image.py --def $(FINAL_DIR)/eqt.def \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM_DIR)/lef/%.lef) --out doc/images/eqt_layout.png
