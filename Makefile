@@ -3,11 +3,12 @@
 SHELL := /bin/bash
 
 LANES ?= 3
-THREADS ?= 8
+# Runs repeat exactly only at one thread count, so the count is part of every stage's settings
+THREADS ?= 4
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/eqt
 PYTHON ?= python3
-export BUILD_DIR THREADS CORE_UTILIZATION PLACE_DENSITY
+export BUILD_DIR THREADS PLACE_DENSITY
 
 include tools/tools.mk
 
@@ -16,7 +17,7 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 CONSTRAINTS = constraints/func.sdc constraints/scan_shift.sdc constraints/eqt_common.tcl
 FLOW_SETUP = flow/eqt/setup.tcl flow/lib/common.tcl
-LAYOUT_SETTINGS = "util=$(CORE_UTILIZATION)" "tools=$(TOOL_VERSIONS)"
+LAYOUT_SETTINGS = "threads=$(THREADS)" "tools=$(TOOL_VERSIONS)"
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) "density=$(PLACE_DENSITY)"
 
 SYNTH_DIR = $(BUILD_DIR)/synth
@@ -62,7 +63,7 @@ synth:
 	@$(PYTHON) scripts/design_files.py $(DESIGN_JSON) > $(SYNTH_DIR)/sources.f
 	@$(STAGE) $(SYNTH_DIR)/synth.stamp --name synth --log $(SYNTH_DIR)/synth.log \
 	    --inputs $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_INPUTS) $(CONSTRAINTS) \
-	    --settings "lanes=$(LANES)" "tools=$(TOOL_VERSIONS)" --outputs $(NETLIST) \
+	    --settings "lanes=$(LANES)" "threads=$(THREADS)" "tools=$(TOOL_VERSIONS)" --outputs $(NETLIST) \
 	    -- $(call synth_command,$(SYNTH_DIR)/sources.f,$(SYNTH_DIR))
 
 # Size the core, place macros and pins

@@ -556,12 +556,14 @@ then snapped down to the 0.48 um site grid and to whole 3.78 um rows.
      - 1360.80
      - 3.712
 
-The floorplan then removes the 23,000 um2 of synthesis buffers, which
-placement builds anew where the cells land, so the floorplan check reads
-51.5%. With the cells that placement, the clock trees and repair add, the
-routed core stands at 60.2% (run 005). The lane channels come out 360 um wide (the
-plan's 320 um, grown with the cell area), the south band 374 um and the
-north band 239 um (run 004).
+These figures are fixed settings of the floorplan stage from RTL freeze on,
+so a later netlist (an ECO, a synthesis setting) keeps the outline, and the
+floorplan check holds the die and core to them. The floorplan stage reports
+the utilization of each netlist over this core as a figure. It then removes
+the synthesis buffers (about 23,000 um2), which placement builds anew where
+the cells land, so the floorplan check reads about 1.5 points less. The lane
+channels come out 360 um wide (the plan's 320 um, grown with the cell area),
+the south band 374 um and the north band 239 um.
 
 Size
 ----

@@ -74,24 +74,28 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
+set layout_die_width [um [$die dx]]
+set layout_die_height [um [$die dy]]
 
-# Check the outline
-verdict [expr {abs($die_width / $die_height - 2.0) < 0.02}] outline [format "die %.2f x %.2f um, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+# Check the outline against the frozen figures
+set frozen_die [expr {abs($layout_die_width - $::die_width) < 0.005 && abs($layout_die_height - $::die_height) < 0.005}]
+verdict $frozen_die outline [format "die %.2f x %.2f um against %.2f x %.2f um, ratio %.3f" \
+    $layout_die_width $layout_die_height $::die_width $::die_height [expr {$layout_die_width / $layout_die_height}]]
+set layout_core_width [um [$core dx]]
+set layout_core_height [um [$core dy]]
+set frozen_core [expr {abs($layout_core_width - $::core_width) < 0.005 && abs($layout_core_height - $::core_height) < 0.005}]
+verdict $frozen_core core [format "core %.2f x %.2f um against %.2f x %.2f um" \
+    $layout_core_width $layout_core_height $::core_width $::core_height]
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
     [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 verdict [expr {[tcl::mathfunc::min {*}$margins] >= 20.0}] core_margin "core to die [join [lmap m $margins {format %.2f $m}] {, }] um"
 
-# Check the core utilization by cells and macros
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+# Report the core utilization by cells and macros, which must leave room for the tree and repairs
+set core_area [expr {$layout_core_width * $layout_core_height}]
 set used [cell_area_um2 1]
 set utilization [expr {100.0 * $used / $core_area}]
-if {$stage eq "floorplan"} {
-    verdict [expr {abs($utilization - $::core_utilization) <= 1.5}] utilization [format "%.1f%% against %.0f%%" $utilization $::core_utilization]
-} else {
-    verdict [expr {$utilization >= $::core_utilization - 1.5 && $utilization <= 75.0}] utilization [format "%.1f%% after placement" $utilization]
-}
+puts [format "FIGURE %s_utilization_pct %.1f" $stage $utilization]
+verdict [expr {$utilization <= 75.0}] utilization [format "%.1f%% at the %s stage, at most 75%%" $utilization $stage]
 
 # Check the macros
 set banks [macro_instances $::bank_master]

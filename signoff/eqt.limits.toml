@@ -101,3 +101,8 @@ max = 20.0
 [[goal]]
 figure = "bench_eb_slips"
 max = 0
+
+# outline fixed at RTL freeze: 52% starting utilization, 2727.84 x 1360.80 um die
+[[goal]]
+figure = "die_area_um2"
+max = 3712045

@@ -13,22 +13,18 @@ link_design $::design
 read_sdc $::sdc_func
 require_constrained
 
-# Size the core from the netlist
+# Report the utilization of the frozen core
 set cell_area [cell_area_um2 0]
 set macro_area [expr {[cell_area_um2 1] - $cell_area}]
-set core_target [expr {($cell_area + $macro_area) / ($::core_utilization / 100.0)}]
 lassign [site_size] site_width row_height
+set core_width $::core_width
+set core_height $::core_height
 set margin_x $::die_margin_x
 set margin_y $::die_margin_y
-# Solve (2h - 2 margin_x)(h - 2 margin_y) = core area for the die height h of a 2:1 die
-set linear [expr {4.0 * $margin_y + 2.0 * $margin_x}]
-set die_height [expr {($linear + sqrt($linear * $linear - 8.0 * (4.0 * $margin_x * $margin_y - $core_target))) / 4.0}]
-set core_width [snap_down [expr {2.0 * $die_height - 2.0 * $margin_x}] 0 $site_width]
-set core_height [snap_down [expr {$die_height - 2.0 * $margin_y}] 0 $row_height]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-step [format "cells %.0f um2, macros %.0f um2, %.0f%% gives a core of %.2f x %.2f um" \
-    $cell_area $macro_area $::core_utilization $core_width $core_height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+step [format "cells %.0f um2, macros %.0f um2, %.1f%% of the %.2f x %.2f um core" \
+    $cell_area $macro_area $utilization $core_width $core_height]
+puts [format "FIGURE floorplan_utilization_pct %.1f" $utilization]
 
 # Drop synthesis buffers, which placement builds anew where the cells land
 remove_buffers
@@ -38,7 +34,7 @@ set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+initialize_floorplan -die_area [list 0 0 $::die_width $::die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $::site
 source flow/eqt/tracks.tcl
 
@@ -88,7 +84,7 @@ for {set pair 0} {$pair < 3} {incr pair} {
 cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo
 
 # Place the pins by edge
-set die_centre [expr {$die_width / 2.0}]
+set die_centre [expr {$::die_width / 2.0}]
 place_pin_group {core_clk rst_n} north $die_centre
 set ring_pins [concat ring_clk [bus_bits ring_in 7 0] ring_in_frame [bus_bits ring_out 7 0] ring_out_frame]
 place_pin_group $ring_pins north [expr {$core_x0 + $channel / 2.0 + $bank_depth}]

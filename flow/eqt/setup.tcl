@@ -30,9 +30,13 @@ set ::rc_script $::platform_dir/setRC.tcl
 
 # Floorplan
 set ::site CoreSite
-set ::core_utilization [setting CORE_UTILIZATION 52]
+# The outline was frozen with the RTL, from a 52% starting utilization of the netlist of that day
+set ::die_width 2727.84
+set ::die_height 1360.80
 set ::die_margin_x 20.16
 set ::die_margin_y 22.68
+set ::core_width 2687.52
+set ::core_height 1315.44
 set ::east_strip 120.0
 set ::column_gap 10.0
 set ::south_share 0.61
