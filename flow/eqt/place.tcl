@@ -35,6 +35,9 @@ if {$chained != $scan_flops} { fail "[expr {$scan_flops - $chained}] scan flops 
 step "timing-driven global placement"
 global_placement -skip_io -incremental -timing_driven -density $::place_density
 
+# Build the scan enable's tree
+build_fanout_tree scan_en {*}$::scan_enable_buffers $::max_fanout
+
 # Buffer the ports and repair slew, load and fanout
 step "port buffers and design repair"
 estimate_parasitics -placement

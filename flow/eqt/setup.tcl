@@ -86,6 +86,7 @@ set ::scan_twin {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set ::sync_first_stage {*meta_q*}
+set ::scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8}
 
 # Placement
 set ::place_density [setting PLACE_DENSITY 0.60]

@@ -194,3 +194,65 @@ proc stitch_chain {index flops} {
     }
     $tail connect $previous
 }
+
+# Split located pins into groups of at most size, by halving along the wider side
+proc split_by_location {items size} {
+    set count [llength $items]
+    set groups [expr {($count + $size - 1) / $size}]
+    if {$groups <= 1} { return [list $items] }
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set first_groups [expr {$groups / 2}]
+    set first [expr {($count * $first_groups + $groups / 2) / $groups}]
+    set first [expr {max($first, $count - ($groups - $first_groups) * $size)}]
+    set first [expr {min($first, $first_groups * $size)}]
+    return [concat [split_by_location [lrange $items 0 [expr {$first - 1}]] $size] \
+        [split_by_location [lrange $items $first end] $size]]
+}
+
+# Drive every load of a port through a tree of buffers, each at the centre of its loads
+# The fanout repair strings long series of buffers on a net of thousands of loads, so the tree is built here level by level.
+proc build_fanout_tree {port leaf_master trunk_master max_fanout} {
+    set block [ord::get_db_block]
+    set root [port_net $port]
+    set loads {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [concat [flop_location [$iterm getInst]] [list $iterm]] }
+    }
+    set levels 0
+    set buffers 0
+    while {[llength $loads] > $max_fanout} {
+        set master [find_master [expr {$levels == 0 ? $leaf_master : $trunk_master}]]
+        set next {}
+        foreach group [split_by_location $loads $max_fanout] {
+            set name "${port}_tree_${levels}_$buffers"
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block "${name}_net"]
+            set x 0
+            set y 0
+            foreach item $group {
+                lassign $item load_x load_y iterm
+                $iterm disconnect
+                $iterm connect $net
+                incr x $load_x
+                incr y $load_y
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm X] connect $net
+            set input [$buffer findITerm A]
+            $input connect $root
+            lappend next [list $x $y $input]
+            incr buffers
+        }
+        set loads $next
+        incr levels
+    }
+    step "$port: $buffers buffers in $levels levels"
+    return $levels
+}
