@@ -17,6 +17,12 @@ proc tool_options {command} {
     return {}
 }
 
+# Give the pattern of one of the tool's own messages, if its settings have one
+proc tool_pattern {name} {
+    if {[info exists ::tool_patterns($name)]} { return $::tool_patterns($name) }
+    return {}
+}
+
 # Run the tool's own step at a point of the flow, if its settings have one
 proc tool_hook {point} {
     if {[llength [info commands ::hook_$point]]} { ::hook_$point }

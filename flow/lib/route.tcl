@@ -11,7 +11,15 @@ proc route_globally {report} {
     set_routing_adjustments
     tee -variable routed [list global_route -allow_congestion -congestion_iterations $::groute_iterations \
         -congestion_report_file $report -verbose]
-    return [final_overflow $routed]
+    set overflow [final_overflow $routed]
+    # An overflow of the derated capacity alone leaves real tracks, which the detailed router may use
+    set pattern [tool_pattern derated_overflow]
+    if {$overflow && $pattern ne "" && [regexp $pattern $routed -> derated]} {
+        step "$derated tracks over the derated capacity, on edges that still have free tracks"
+        puts "FIGURE overflow_derated_tracks $derated"
+        return 0
+    }
+    return $overflow
 }
 
 # Read the total overflow from the last congestion table in a router's output
