@@ -1,7 +1,8 @@
 # eqt verification targets, included by the Makefile
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
-        equiv equiv-selftest early signoff-function ci unit-sim sim-check sim-check-selftest
+        equiv equiv-final equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
+        mutant-proofs
 
 TEST ?= workload
 SEED ?= 1
@@ -69,8 +70,16 @@ check-scan-selftest:
 equiv: place
 	@$(call equiv_command,$(PLACE_DB),$(BUILD_DIR)/equiv)
 
+# Prove the final layout's netlist equal to the RTL, which sign-off compares with the synthesized netlist
+equiv-final: eco
+	@$(call equiv_command,$(FINAL_DIR)/eqt.odb,$(BUILD_DIR)/equiv-final)
+
 equiv-selftest: equiv
 	@LANES=$(LANES) THREADS=$(THREADS) tests/cases/run_equiv_selftest.sh $(BUILD_DIR)
+
+# Show that each layout report fails on its bad input, on the final layout
+reports-selftest:
+	@scripts/reports_selftest.sh $(FINAL_DIR)/eqt.def $(BUILD_DIR)/reports_selftest $(PNR_RUN)
 
 # Constraints and taps of the placed layout against the limits
 early: place
@@ -79,6 +88,34 @@ early: place
 # Sources, bench and mutants against the limits
 signoff-function:
 	@signoff run signoff/eqt.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# Proofs that the surviving mutants change no output, each seen to fail on its bad case
+# The RTL's own assertions are left out of the copies, because the proofs drive the units'
+# other inputs freely.
+MUTANT_CASES = tests/cases/mutants
+MUTANT_PROOFS = $(BUILD_DIR)/mutant_proofs
+MUTANT_PROOF_NAMES = align_write_early copy_set_early window_flag_stuck release_push_lost
+
+mutant-proofs:
+	@for name in $(MUTANT_PROOF_NAMES); do \
+	    dir=$(MUTANT_PROOFS)/$$name; \
+	    rm -rf $$dir && mkdir -p $$dir || exit 1; \
+	    for file in rtl/*.sv; do sed '/assert property/d' $$file > $$dir/$$(basename $$file) || exit 1; done; \
+	    cp tb/cells/sg13g2_slgcp_1.v $(MUTANT_CASES)/proof_macros.sv $(MUTANT_CASES)/$$name.sby \
+	        $(MUTANT_CASES)/$${name}_proof.sv $$dir/ || exit 1; \
+	    echo "mutant-proofs: proving $$name by k-induction"; \
+	    if ! (cd $$dir && sby -f $$name.sby prove > prove.log 2>&1); then \
+	        tail -n 5 $$dir/prove.log; echo "mutant-proofs: no proof for $$name, see $$dir/prove.log"; exit 1; \
+	    fi; \
+	    (cd $$dir && patch -s -p1 < $(CURDIR)/$(MUTANT_CASES)/$${name}_bad.patch) || exit 1; \
+	    echo "mutant-proofs: searching the bad case of $$name"; \
+	    if (cd $$dir && sby -f $$name.sby bad > bad.log 2>&1); then \
+	        echo "mutant-proofs: the bad case of $$name passed"; exit 1; \
+	    elif grep -q 'DONE (FAIL' $$dir/bad.log; then \
+	        grep -m1 'failed assertion' $$dir/bad.log | sed 's/^.*summary: */  /'; \
+	        echo "mutant-proofs: $$name proved, and its bad case failed, as it must"; \
+	    else tail -n 5 $$dir/bad.log; echo "mutant-proofs: the bad case of $$name did not run"; exit 1; fi; \
+	done
 
 # Everything that CI runs
 ci:

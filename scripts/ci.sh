@@ -33,6 +33,9 @@ step signoff-function signoff run signoff/eqt.toml --only lock,design,bench,cove
 step unit make --no-print-directory unit THREADS="$THREADS"
 step unit-sim make --no-print-directory unit-sim THREADS="$THREADS"
 
+# Proofs that the surviving mutants change no output
+step mutant-proofs make --no-print-directory mutant-proofs BUILD_DIR="$BUILD_DIR"
+
 # One bench run in the simulator, with the RTL's assertions
 step sim-check make --no-print-directory sim-check
 
