@@ -39,6 +39,15 @@ FINAL_PNG = $(FINAL_DIR)/eqt.png
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow fast typ
 VIEW_MODES = func scan_shift
+VIEW_MODELS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.lib)
+VIEW_FILES = $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEW_MODELS) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) $(VIEW_MODES:%=$(VIEWS_DIR)/eqt.%.sdc)
+VIEW_CHECK = CHECK_DEF=$(FINAL_DIR)/eqt.def CHECK_NETLIST=$(VIEWS_DIR)/eqt.v tclsh scripts/check_views.tcl
+READBACK_DIR = $(VIEWS_DIR)/readback
+READBACK_SCRIPTS = scripts/readback_top.tcl scripts/readback_block.tcl scripts/readback_ports.tcl
+REPORTS_DIR = $(BUILD_DIR)/reports
+HANDOFF_REPORTS = $(addprefix $(REPORTS_DIR)/eqt.,gray.rpt clock.rpt scan_chains.rpt reset_tree.rpt worst_paths.rpt)
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+COMMIT := $(shell git rev-parse HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo ' with uncommitted changes')
 
 # Kit layouts for the GDS, and the platform's layer files, read where they lie
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -53,7 +62,7 @@ IMAGE_WIDTH = 1200
 
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) | grep -v '^+')
 
-.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco gds views signoff ci-flow \
+.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco gds views check-views handoff signoff reports ci-flow \
         check-floorplan check-floorplan-selftest
 
 # Synthesize the sources that design.json lists
@@ -150,30 +159,80 @@ gds: eco
 	    --inputs $(FINAL_DIR)/eqt.def flow/lib/image.tcl --settings "width=$(IMAGE_WIDTH)" --outputs $(FINAL_PNG) \
 	    -- env IMAGE_DEF=$(FINAL_DIR)/eqt.def IMAGE_PNG=$(FINAL_PNG) IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE_RUN) flow/lib/image.tcl
 
-# Write the abstract, the netlist, a timing model and SPEF per corner, and the constraints of each mode
+# Write the abstract, the netlist, a timing model and SPEF per corner, and the constraints of each mode, then check them
 views: eco
 	@for corner in $(VIEW_CORNERS); do \
 	    $(STAGE) $(VIEWS_DIR)/$$corner.stamp --name views-$$corner --log $(VIEWS_DIR)/$$corner.log \
 	        --inputs $(FINAL_VIEWS) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/eqt/views.tcl $(CONSTRAINTS) \
 	        --settings $(LAYOUT_SETTINGS) --outputs $(VIEWS_DIR)/eqt.$$corner.lib $(VIEWS_DIR)/eqt.$$corner.spef \
+	            $$(test $$corner = slow && echo $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v) \
 	        -- env VIEW_CORNER=$$corner $(PNR_RUN) flow/eqt/views.tcl || exit 1; \
 	done
 	@for mode in $(VIEW_MODES); do \
 	    $(STAGE) $(VIEWS_DIR)/$$mode.stamp --name views-$$mode --log $(VIEWS_DIR)/$$mode.log \
-	        --inputs $(FINAL_VIEWS) $(FLOW_SETUP) $(PNR_INPUTS) flow/eqt/views_sdc.tcl $(CONSTRAINTS) \
+	        --inputs $(FINAL_VIEWS) $(VIEWS_DIR)/eqt.slow.spef $(FLOW_SETUP) $(PNR_INPUTS) flow/eqt/views_sdc.tcl $(CONSTRAINTS) \
 	        --settings $(LAYOUT_SETTINGS) --outputs $(VIEWS_DIR)/eqt.$$mode.sdc \
 	        -- env VIEW_MODE=$$mode $(PNR_RUN) flow/eqt/views_sdc.tcl || exit 1; \
 	done
+	@$(STAGE) $(VIEWS_DIR)/check.stamp --name views-check --log $(VIEWS_DIR)/check.log \
+	    --inputs $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEW_MODELS) $(FINAL_DIR)/eqt.def flow/eqt/setup.tcl scripts/check_views.tcl \
+	    -- env CHECK_LEF=$(VIEWS_DIR)/eqt.lef CHECK_LIBS="$(VIEW_MODELS)" $(VIEW_CHECK)
+
+# Show that the view check fails on doctored views, then read the views back in a one-instance top at each corner and
+# in each mode, time the routed layout's own ports alike, and compare the two
+check-views: views
+	@$(STAGE) $(VIEWS_DIR)/selftest.stamp --name views-check-selftest --log $(VIEWS_DIR)/selftest.log \
+	    --inputs $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEW_MODELS) $(FINAL_DIR)/eqt.def flow/eqt/setup.tcl scripts/check_views.tcl \
+	        $(wildcard tests/cases/views/*.tcl) \
+	    -- env CHECK_LEF=$(VIEWS_DIR)/eqt.lef CHECK_LIBS="$(VIEW_MODELS)" CHECK_CASES=tests/cases/views CHECK_WORK=$(VIEWS_DIR)/selftest $(VIEW_CHECK)
+	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	    $(STAGE) $(READBACK_DIR)/top.$$corner.$$mode.stamp --name readback-top-$$corner-$$mode --log $(READBACK_DIR)/top.$$corner.$$mode.log \
+	        --inputs $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEWS_DIR)/eqt.$$corner.lib $(VIEWS_DIR)/eqt.$$mode.sdc \
+	            $(FLOW_SETUP) $(PNR_INPUTS) $(READBACK_SCRIPTS) \
+	        --settings "tools=$(TOOL_VERSIONS)" --outputs $(READBACK_DIR)/top.$$corner.$$mode.ports \
+	        -- env READBACK_CORNER=$$corner READBACK_MODE=$$mode $(PNR_RUN) scripts/readback_top.tcl || exit 1; \
+	    $(STAGE) $(READBACK_DIR)/block.$$corner.$$mode.stamp --name readback-block-$$corner-$$mode --log $(READBACK_DIR)/block.$$corner.$$mode.log \
+	        --inputs $(FINAL_DIR)/eqt.odb $(VIEWS_DIR)/eqt.$$corner.spef $(FLOW_SETUP) $(PNR_INPUTS) $(READBACK_SCRIPTS) $(CONSTRAINTS) \
+	        --settings "tools=$(TOOL_VERSIONS)" --outputs $(READBACK_DIR)/block.$$corner.$$mode.ports \
+	        -- env READBACK_CORNER=$$corner READBACK_MODE=$$mode $(PNR_RUN) scripts/readback_block.tcl || exit 1; \
+	done; done
+	@$(STAGE) $(READBACK_DIR)/compare.stamp --name readback-compare --log $(READBACK_DIR)/compare.log \
+	    --inputs $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(READBACK_DIR)/top.$(corner).$(mode).ports $(READBACK_DIR)/block.$(corner).$(mode).ports)) \
+	        scripts/readback_compare.tcl --outputs $(READBACK_DIR)/eqt.readback.rpt \
+	    -- env READBACK_DIR=$(READBACK_DIR) tclsh scripts/readback_compare.tcl
+
+# Collect the hand-off: the GDS, the views, the reports, and a manifest of them with the commit
+handoff: gds views reports
+	@missing=""; for report in $(HANDOFF_REPORTS); do test -f $$report || missing="$$missing $$report"; done; \
+	if [ -n "$$missing" ]; then echo "handoff: FAIL, reports missing (make reports writes them):$$missing"; exit 1; fi
+	@$(STAGE) $(VIEWS_DIR)/handoff.stamp --name handoff --log $(VIEWS_DIR)/handoff.log \
+	    --inputs $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) --settings "commit=$(COMMIT)" --outputs $(HANDOFF_DIR)/eqt.manifest \
+	    -- bash -c 'set -e; mkdir -p $(HANDOFF_DIR); rm -f $(HANDOFF_DIR)/eqt.manifest; \
+	        cp -f $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_DIR)/; \
+	        cd $(HANDOFF_DIR); \
+	        { echo "commit $(COMMIT)"; sha256sum $(notdir $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS)); } > eqt.manifest.new; \
+	        mv eqt.manifest.new eqt.manifest; echo "handoff: $(HANDOFF_DIR), $$(($$(wc -l < eqt.manifest) - 1)) files"'
 
 # Run the whole sign-off, then the project's own layout checks
-signoff: gds views
+signoff: gds views equiv-final
 	@$(STAGE) $(BUILD_DIR)/checks/signoff.stamp --name signoff --log $(BUILD_DIR)/checks/signoff_checks.log \
 	    --inputs $(FINAL_VIEWS) $(FINAL_GDS) $(NETLIST) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) $(DESIGN_JSON) $(RTL_FILES) \
 	        $(CONSTRAINTS) $(wildcard signoff/*.toml signoff/pending tb/pending tb/*.sv tb/*.f tb/cells/*.v) scripts/signoff_checks.sh \
 	        $(wildcard scripts/gray_report.tcl scripts/clock_report.tcl scripts/utilization.tcl scripts/layout_checks.tcl \
-	            scripts/scan_shift_check.py scripts/check_reset_x.sh) \
+	            scripts/scan_shift_check.py scripts/check_reset_x.sh scripts/layout_reports.sh scripts/reset_tree_report.tcl \
+	            scripts/scan_chain_report.tcl scripts/worst_paths.tcl scripts/scan_en_report.tcl) \
 	    --settings "tools=$(TOOL_VERSIONS)" \
 	    -- env PNR_RUN='$(PNR_RUN)' scripts/signoff_checks.sh
+
+# Write the layout reports of the final layout: clocks, Gray buses, reset and scan_en trees, scan chains, worst paths
+REPORT_NAMES = clock gray reset_tree scan_chains worst_paths scan_en
+reports: gds views
+	@$(STAGE) $(REPORTS_DIR)/reports.stamp --name reports --log $(REPORTS_DIR)/reports.log \
+	    --inputs $(FINAL_VIEWS) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/scan.tcl $(CONSTRAINTS) \
+	        scripts/layout_reports.sh scripts/layout_checks.tcl scripts/clock_report.tcl scripts/gray_report.tcl \
+	        scripts/reset_tree_report.tcl scripts/scan_chain_report.tcl scripts/worst_paths.tcl scripts/scan_en_report.tcl \
+	    --settings "tools=$(TOOL_VERSIONS)" --outputs $(REPORT_NAMES:%=$(REPORTS_DIR)/eqt.%.rpt) \
+	    -- env PNR_RUN='$(PNR_RUN)' BUILD_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORTS_DIR) scripts/layout_reports.sh
 
 # Check the floorplan and scan targets
 check-floorplan: place

@@ -6,14 +6,17 @@ source scripts/layout_checks.tcl
 
 set def_file [input_file CHECK_DEF]
 set clock_names [setting CHECK_CLOCKS {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk}]
-set insertion_limit 2.7
-set skew_limits {core_clk 0.6 rx_clk0 0.5 rx_clk1 0.5 rx_clk2 0.5 rx_clk3 0.5}
+set insertion_limit $::clock_insertion_limit
+set skew_limits $::clock_skew_limits
 
 read_layout $def_file
 read_corners
 read_constraints
 set parasitics [read_parasitics]
 set_propagated_clock [all_clocks]
+set sdc_name [file rootname [file tail [setting CHECK_SDC $::sdc_func]]]
+report_line "Clock trees, constraints $sdc_name, [join $::check_corners { and }] corner, late arrivals from the clock edge"
+report_line ""
 
 # Take the late arrival of a clock's rising edge at one pin
 # OpenSTA gives a pin's arrival at one corner only as report text, so that text is parsed and any other form stops the check.
@@ -79,23 +82,24 @@ if {![dict size $report]} {
     note "no clock has a tree to time"
     finish
 }
-puts ""
-puts [format "%-9s %-5s %9s %9s %8s  %s" clock corner "first ns" "last ns" "skew ns" "last register"]
+report_line ""
+report_line [format "%-9s %-5s %9s %9s %8s  %s" clock corner "first ns" "last ns" "skew ns" "last register"]
 dict for {clock_name corners} $report {
     foreach corner $::check_corners {
         lassign [dict get $corners $corner] earliest latest skew earliest_cell latest_cell
-        puts [format "%-9s %-5s %9.3f %9.3f %8.3f  %s" $clock_name $corner $earliest $latest $skew $latest_cell]
+        report_line [format "%-9s %-5s %9.3f %9.3f %8.3f  %s" $clock_name $corner $earliest $latest $skew $latest_cell]
     }
 }
-puts ""
+report_line ""
 if {[dict size $memory_arrivals]} {
-    puts "Memory clock pins, not counted in the skew"
-    puts [format "%-9s %9s %9s  %s" clock "slow ns" "fast ns" pin]
+    report_line "Memory clock pins, not counted in the skew"
+    report_line [format "%-9s %s  %s" clock [join [lmap corner $::check_corners { format "%9s" "$corner ns" }] " "] pin]
     dict for {key corners} $memory_arrivals {
         lassign $key clock_name pin
-        puts [format "%-9s %9.3f %9.3f  %s" $clock_name [dict get $corners slow] [dict get $corners fast] $pin]
+        set times [lmap corner $::check_corners { format "%9.3f" [dict get $corners $corner] }]
+        report_line [format "%-9s %s  %s" $clock_name [join $times " "] $pin]
     }
-    puts ""
+    report_line ""
 }
 
 # Check the limits
@@ -109,13 +113,14 @@ dict for {clock_name corners} $report {
             set limit [dict get $skew_limits $clock_name]
             verdict [expr {$skew <= $limit}] clock_skew [format "%s %s %.3f ns, limit %.1f" $clock_name $corner $skew $limit]
         } else {
-            puts [format "NOTE  %-24s %s %s %.3f ns, no limit" clock_skew $clock_name $corner $skew]
+            report_line [format "NOTE  %-24s %s %s %.3f ns, no limit" clock_skew $clock_name $corner $skew]
         }
         set worst_insertion [expr {max($worst_insertion, $latest)}]
         figure ${clock_name}_${corner}_insertion_ns [format %.3f $latest]
         figure ${clock_name}_${corner}_skew_ns [format %.3f $skew]
     }
 }
-note "parasitics from $parasitics"
+report_line ""
+report_line "Parasitics from $parasitics"
 figure clock_insertion_max_ns [format %.3f $worst_insertion]
 finish

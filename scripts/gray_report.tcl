@@ -88,7 +88,9 @@ dict for {bus bits} $links {
     }
 }
 
-# Time each bit at both corners
+# Time each bit at every corner
+report_line "Gray pointer buses, source flop to first synchronizer flop, [join $::check_corners { and }] corner"
+report_line "Limits: $delay_limit ns a bit, $skew_limit ns between the bits of a bus"
 set worst_delay 0.0
 set worst_skew 0.0
 set bus_count 0
@@ -115,12 +117,12 @@ dict for {bus bits} $links {
     }
 
     # Print the bus and check its limits
-    puts ""
-    puts "Bus $bus ($launch to $capture)"
-    puts [format "  %3s  %-62s %8s %8s" bit "first stage" "slow ns" "fast ns"]
+    report_line ""
+    report_line "Bus $bus ($launch to $capture)"
+    report_line [format "  %3s  %-62s %s" bit "first stage" [join [lmap corner $::check_corners { format "%8s" "$corner ns" }] " "]]
     foreach row $rows {
-        lassign $row bit stage slow fast
-        puts [format "  %3d  %-62s %8.3f %8.3f" $bit $stage $slow $fast]
+        set times [lmap delay [lrange $row 2 end] { format "%8.3f" $delay }]
+        report_line [format "  %3d  %-62s %s" [lindex $row 0] [lindex $row 1] [join $times " "]]
     }
 
     set found_bits [llength [lsort -unique [lmap link $bits { lindex $link 0 }]]]
@@ -137,9 +139,9 @@ dict for {bus bits} $links {
     incr bus_count
 }
 
-puts ""
+report_line ""
 verdict [expr {$bus_count >= $expected_buses}] gray_buses "$bus_count crossing buses, needs $expected_buses"
-note "clocks $clock_mode, parasitics from $parasitics"
+report_line "Clocks $clock_mode, parasitics from $parasitics"
 figure gray_buses $bus_count
 figure gray_max_delay_ns [format %.3f $worst_delay]
 figure gray_bit_skew_ns [format %.3f $worst_skew]

@@ -2,7 +2,10 @@
 
 source flow/eqt/setup.tcl
 
-set ::check_corners {slow fast}
+# Time one corner a session where each corner's own figures are wanted, since a session of several picks its port
+# budgets' reference pin over all of them
+set ::check_corners [setting CHECK_CORNERS {slow fast}]
+set ::report_lines {}
 
 proc note {text} {
     puts "\[$::check_name [clock format [clock seconds] -format %H:%M:%S]\] $text"
@@ -20,13 +23,27 @@ proc figure {name value} {
     puts "FIGURE $name $value"
 }
 
+# Print a line of the report, and keep it for the report file
+proc report_line {{text ""}} {
+    puts $text
+    lappend ::report_lines $text
+}
+
 proc verdict {ok item detail} {
-    puts [format "%s  %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+    report_line [format "%s  %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
     if {!$ok} { incr ::failures }
 }
 
+# Write the report file, if one is asked for, and end with the verdict
 proc finish {} {
-    puts "[expr {$::failures ? "FAILED" : "PASSED"}]: $::failures failed"
+    report_line "[expr {$::failures ? "FAILED" : "PASSED"}]: $::failures failed"
+    set path [setting CHECK_REPORT ""]
+    if {$path ne ""} {
+        file mkdir [file dirname $path]
+        set handle [open $path w]
+        puts $handle [join $::report_lines \n]
+        close $handle
+    }
     exit [expr {$::failures ? 1 : 0}]
 }
 
@@ -53,7 +70,10 @@ proc read_layout {def_file} {
 }
 
 proc read_corners {} {
-    note "reading the slow and fast views"
+    foreach corner $::check_corners {
+        if {![info exists ::cell_lib($corner)]} { stop "CHECK_CORNERS: no corner $corner" }
+    }
+    note "reading the [join $::check_corners { and }] views"
     define_corners {*}$::check_corners
     foreach corner $::check_corners {
         read_liberty -corner $corner [view_file $::cell_lib($corner)]
@@ -127,4 +147,25 @@ proc buffered_sinks {pins} {
         incr count [dict get $net_buffered $name]
     }
     return $count
+}
+
+# Time every path from a port to its endpoints at one corner, one path an endpoint
+# Each item holds the endpoint, its library pin, the arrival and slack in ns, and the cells on the way.
+proc port_paths {port path_delay corner} {
+    set items {}
+    set ends [find_timing_paths -from [get_ports $port] -path_delay $path_delay -group_path_count 1000000 \
+        -endpoint_path_count 1 -scenes $corner]
+    foreach path_end $ends {
+        set end [get_property $path_end endpoint]
+        set cells {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || $pin eq $end} continue
+            set name [get_full_name [$pin instance]]
+            if {[lindex $cells end] ne $name} { lappend cells $name }
+        }
+        lappend items [list [get_full_name $end] [get_property $end lib_pin_name] \
+            [get_property $path_end arrival] [get_property $path_end slack] $cells]
+    }
+    return $items
 }

@@ -42,7 +42,6 @@ run_check() {
 for file in "$final/eqt.def" "$final/eqt.gds" "$final/eqt.v" "$views/eqt.slow.spef" "$views/eqt.fast.spef"; do
     [ -f "$file" ] || { say "FAIL $file is missing"; exit 1; }
 done
-spef="slow=$views/eqt.slow.spef fast=$views/eqt.fast.spef"
 
 # Run the whole sign-off
 say "signoff run signoff/eqt.toml"
@@ -55,8 +54,14 @@ if [ "$status" -ne 0 ]; then
 fi
 
 # Run the project's layout checks on the final layout
-run_check gray scripts/gray_report.tcl env CHECK_DEF="$final/eqt.def" CHECK_SPEF="$spef" $pnr_run scripts/gray_report.tcl
-run_check clock scripts/clock_report.tcl env CHECK_DEF="$final/eqt.def" CHECK_SPEF="$spef" $pnr_run scripts/clock_report.tcl
+# Each report times one corner a session and writes its file into the reports folder
+reports=(env BUILD_DIR="$build" REPORTS_DIR="$out/reports" PNR_RUN="$pnr_run" scripts/layout_reports.sh)
+run_check gray scripts/gray_report.tcl "${reports[@]}" gray
+run_check clock scripts/clock_report.tcl "${reports[@]}" clock
+run_check reset_tree scripts/reset_tree_report.tcl "${reports[@]}" reset_tree
+run_check scan_chains scripts/scan_chain_report.tcl "${reports[@]}" scan_chains
+run_check worst_paths scripts/worst_paths.tcl "${reports[@]}" worst_paths
+run_check scan_en scripts/scan_en_report.tcl "${reports[@]}" scan_en
 run_check utilization scripts/utilization.tcl env CHECK_DEF="$final/eqt.def" $pnr_run scripts/utilization.tcl
 run_check scan_shift scripts/scan_shift_check.py python3 scripts/scan_shift_check.py "$final/eqt.v" --work "$out/scan_shift"
 run_check reset_x scripts/check_reset_x.sh env RESET_X_DIR="$out/reset_x" scripts/check_reset_x.sh --netlist "$final/eqt.v"

@@ -3,10 +3,13 @@
 include = "signoff/eqt.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/eqt"
+
 [files]
-synth = "build/eqt/synth/eqt.synth.v"
-def = "build/eqt/final/eqt.def"
-gds = "build/eqt/final/eqt.gds"
+synth = "$build/synth/eqt.synth.v"
+def = "$build/final/eqt.def"
+gds = "$build/final/eqt.gds"
 
 [[mode]]
 name = "func"

@@ -38,6 +38,33 @@ write_timing_model -library_name ${::design}_$corner -cell_name $::design [file 
 # Write the abstract and the netlist once
 if {$corner eq "slow"} {
     step "abstract and netlist"
-    write_abstract_lef [file join $dir $::design.lef]
+    set lef [file join $dir $::design.lef]
+    write_abstract_lef $lef.full
+
+    # Drop the TopMetal1 obstruction, which covers the straps and the gaps between them alike.
+    # The layer holds only the VDD and VSS straps, and those stand in the abstract as pins.
+    set in [open $lef.full]
+    set out [open $lef w]
+    set section ""
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set section obs
+        } elseif {$section ne "" && [regexp {^\s*END\s*$} $line]} {
+            set section ""
+        } elseif {$section ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set section [expr {$layer eq "TopMetal1" ? "drop" : "obs"}]
+        }
+        if {$section eq "drop"} {
+            incr dropped
+            continue
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    file delete $lef.full
+    step "dropped [expr {max($dropped - 1, 0)}] TopMetal1 obstruction shapes from the abstract"
+
     write_verilog -remove_cells $::fill_cells [file join $dir $::design.v]
 }
