@@ -77,7 +77,8 @@
       "+test=clocks",
       "+test=faults",
       "+test=strobe",
-      "+test=onsets"
+      "+test=onsets",
+      "+test=rephase"
     ],
     "defines": [
       "FUNCTIONAL"

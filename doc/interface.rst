@@ -98,6 +98,16 @@ in any other slot, or a slot 0 without a strobe, stops the sequence with status
 ``STROBE`` (6), and the counter keeps its phase until the sequence is idle
 again, when it takes its phase from the next strobe.
 
+In the idle phase every strobe outside slot 0 sets a new phase, and its pass
+takes the next symbol number. A strobe that arrives at the port in slot 18 is
+seen by the core in slot 19, the cycle in which the pass would end. That cycle
+ends no pass. A command or control write that was waiting for the end of the
+pass, or that arrives in that cycle, takes effect at the end of the strobe's
+own pass, the first pass end of the new phase. The first pass of the
+command's phase therefore starts at slot 0 and is the pass after the strobe's
+pass, and ``CTRL_SYM`` (and ``START_SYM`` for START) names it. No setting or
+phase takes effect in the pass that the strobe starts.
+
 The transmit symbols sampled with the strobe of pass n are t(n), the transmit
 symbols of symbol n. They are written to word n mod 256 of the transmit
 history in the same pass.

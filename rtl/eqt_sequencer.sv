@@ -58,6 +58,7 @@ module eqt_sequencer
   localparam logic [7:0] ALIGN_WORD_BANK1 = 8'(META_WORD_BASE - 1 - META_SETS_PER_BANK);
 
   logic              pass_end;
+  logic              pass_edge;
   logic              phased;
   logic              take_phase;
   logic [15:0]       symbol_next;
@@ -175,13 +176,17 @@ module eqt_sequencer
     end
   end
 
+  // End a pass, unless an idle strobe takes a new phase in its last slot
+  // That cycle is slot 1 of the new phase, so a command waits for the new phase's first pass end.
+  assign pass_edge = pass_end && !take_phase;
+
   // Strobe check outside IDLE
   assign strobe_error = active && (tx_strobe != (slot == 5'd1));
 
   // Stage the control registers at every slot-0 latch
   eqt_clock_gate u_ctrl_gate (
     .clk         (clk),
-    .enable      (pass_end),
+    .enable      (pass_edge),
     .test_enable (scan_en),
     .gated_clk   (ctrl_clk)
   );
@@ -204,7 +209,7 @@ module eqt_sequencer
       if (request.write) begin
         ctrl_count <= ctrl_count + 8'd1;
       end
-      if (pass_end) begin
+      if (pass_edge) begin
         ctrl_pending <= 1'b0;
         if (ctrl_pending || request.write) begin
           ctrl_sym <= symbol_next;
@@ -264,14 +269,14 @@ module eqt_sequencer
       pending_set <= '0;
       abort_pending <= 1'b0;
     end else begin
-      if (pass_end || abort_event) begin
+      if (pass_edge || abort_event) begin
         command_pending <= 1'b0;
       end else if (command_accept) begin
         command_pending <= 1'b1;
         pending_phase <= command_phase;
         pending_set <= request.command_set;
       end
-      if (pass_end) begin
+      if (pass_edge) begin
         abort_pending <= 1'b0;
       end else if (abort_event) begin
         abort_pending <= 1'b1;
@@ -319,7 +324,7 @@ module eqt_sequencer
     if (!rst_n) begin
       stop_pending <= 1'b0;
       stop_code <= STAT_NONE;
-    end else if (pass_end) begin
+    end else if (pass_edge) begin
       stop_pending <= 1'b0;
     end else if (stop_event && !stop_pending) begin
       stop_pending <= 1'b1;
@@ -476,7 +481,7 @@ module eqt_sequencer
       start_sym <= '0;
       search_sym <= '0;
     end else begin
-      if (pass_end) begin
+      if (pass_edge) begin
         cfg <= cfg_next;
         phase_first <= phase_change;
         if (phase_change || phase_next == PHASE_IDLE) begin
@@ -503,7 +508,7 @@ module eqt_sequencer
           search_sym <= symbol_next;
         end
       end
-      if (pass_end && boundary_code_valid) begin
+      if (pass_edge && boundary_code_valid) begin
         code <= boundary_code;
       end else if (command_refuse) begin
         code <= refuse_code;
@@ -542,7 +547,7 @@ module eqt_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_done <= 1'b0;
-    end else if (pass_end) begin
+    end else if (pass_edge) begin
       phase_done <= 1'b0;
     end else begin
       case (cfg.phase)
@@ -594,7 +599,7 @@ module eqt_sequencer
     if (!rst_n) begin
       init_found <= 1'b0;
       init_count <= '0;
-    end else if (pass_end) begin
+    end else if (pass_edge) begin
       if (phase_change) begin
         init_found <= 1'b0;
         init_count <= '0;
@@ -616,7 +621,7 @@ module eqt_sequencer
       trial_last <= 1'b0;
       delay_last <= 1'b0;
     end else begin
-      if (pass_end) begin
+      if (pass_edge) begin
         if (phase_next != PHASE_SEARCH || phase_change) begin
           trial_count <= '0;
           trial_first <= 1'b1;
@@ -654,7 +659,7 @@ module eqt_sequencer
       onset_latest <= '0;
       onset_earliest <= '0;
     end else begin
-      if (pass_end && phase_change && phase_next == PHASE_ALIGN) begin
+      if (pass_edge && phase_change && phase_next == PHASE_ALIGN) begin
         onset_found <= '0;
         onset <= '0;
       end
@@ -684,7 +689,7 @@ module eqt_sequencer
       hold <= '0;
       aligned <= 1'b0;
     end else begin
-      if (pass_end && phase_change && phase_next == PHASE_DESKEW) begin
+      if (pass_edge && phase_change && phase_next == PHASE_DESKEW) begin
         for (int pair = 0; pair < 4; pair++) begin
           deskew[pair] <= onset_latest[3:0] - onset[pair][3:0];
         end
@@ -705,9 +710,9 @@ module eqt_sequencer
       end
       if (|restart) begin
         aligned <= 1'b0;
-      end else if (pass_end && phase_change && phase_next == PHASE_INIT) begin
+      end else if (pass_edge && phase_change && phase_next == PHASE_INIT) begin
         aligned <= 1'b0;
-      end else if (pass_end && phase_change && cfg.phase == PHASE_DESKEW && phase_next == PHASE_TRAIN2) begin
+      end else if (pass_edge && phase_change && cfg.phase == PHASE_DESKEW && phase_next == PHASE_TRAIN2) begin
         aligned <= 1'b1;
       end
     end
@@ -725,7 +730,7 @@ module eqt_sequencer
       energy_restart <= 1'b0;
       energy_level <= '0;
     end else begin
-      if (pass_end) begin
+      if (pass_edge) begin
         energy_due <= (cfg.phase == PHASE_TRAIN2) || (cfg.phase == PHASE_TRAIN16);
         energy_first <= (phase_count[5:0] == 6'd0);
         energy_last <= (phase_count[5:0] == 6'(ENERGY_BLOCK - 1));
@@ -776,7 +781,7 @@ module eqt_sequencer
       set_valid <= '0;
     end else begin
       copy_start <= 1'b0;
-      if (pass_end && phase_change && phase_next == PHASE_INIT) begin
+      if (pass_edge && phase_change && phase_next == PHASE_INIT) begin
         copy_start <= 1'b1;
         copy_kind <= COPY_INIT;
       end else if (slot == 5'd3 && phase_first && !stop_now && !abort_now) begin
@@ -825,7 +830,7 @@ module eqt_sequencer
       read_addr <= '0;
 
       // alignment words of the set to restore, read in slot 0 of the first RESTORE pass
-      if (pass_end && phase_change && phase_next == PHASE_RESTORE) begin
+      if (pass_edge && phase_change && phase_next == PHASE_RESTORE) begin
         read_req <= 4'b1111;
         read_bank <= (command_set_now > 4'(META_SETS_PER_BANK));
         read_addr <= ((command_set_now > 4'(META_SETS_PER_BANK)) ? ALIGN_WORD_BANK1 : ALIGN_WORD_BANK0) + 8'(command_set_now);

@@ -475,6 +475,8 @@ package eqt_tb_pkg;
     int sym0 = 0;
     bit sym0_pending = 1;
     int omit_pass = -1;
+    int early_pass = -1;
+    int early_cycles = 0;
     longint extra_strobe_edge = -1;
 
     task transmit_driver();
@@ -489,6 +491,7 @@ package eqt_tb_pkg;
             sym0_pending = 0;
           end
           next_strobe_edge += PASS_CYCLES;
+          if (bench_pass + 1 == early_pass) next_strobe_edge -= early_cycles;
           bus.tx_symbol = 16'(tx.word(bench_pass));
           bus.tx_strobe = bench_pass != omit_pass;
         end else begin
@@ -1432,6 +1435,7 @@ package eqt_tb_pkg;
           wander_span = 4400;
         end
         "window": watchdog_us = 1100.0;
+        "rephase": watchdog_us = 900.0;
         default: watchdog_us = 500.0;
       endcase
     endfunction
@@ -1447,6 +1451,7 @@ package eqt_tb_pkg;
         "faults": test_faults();
         "onsets": test_onsets();
         "strobe": test_strobe();
+        "rephase": test_rephase();
         default: fail($sformatf("no test named %s", test_name));
       endcase
     endtask
@@ -2243,6 +2248,116 @@ package eqt_tb_pkg;
       command(CMD_ABORT, 0, pass);
       wait_idle(10, code);
       expect_equal("status after ABORT", code, STAT_ABORTED);
+    endtask
+
+    // Latest arrival of a control write at the core after the ring edge that takes its status byte,
+    // taken as the interface's five ring_clk cycles
+    localparam real WRITE_CROSSING = 5.0 * RING_PERIOD;
+
+    // Send a command whose status byte the ring takes about lead cycles ahead of the strobe of the
+    // target pass, and move that strobe two cycles early, so that the core sees it in slot 19.
+    // A hit is a command taken after the pass before the target and sent early enough to reach the
+    // core before the strobe, so that it waited for the pass end that the strobe cancels.
+    task command_at_rephase(input int code, input int set, input int lead,
+                            output int target, output int pass, output bit hit);
+      longint strobe_edge;
+      realtime strobe_time;
+      realtime launch;
+      realtime taken;
+      string outcome;
+
+      // Move the strobe of the target pass
+      target = dut_pass_now() + 5;
+      early_cycles = 2;
+      early_pass = target + sym0;
+      strobe_edge = next_strobe_edge + longint'(early_pass - bench_pass - 1) * PASS_CYCLES - early_cycles;
+      strobe_time = last_core_rise + real'(strobe_edge - core_edges) * core_period;
+
+      // Start the frame so that its status byte is taken up to one ring period before the aim
+      launch = strobe_time - real'(lead) * core_period - 6.0 * RING_PERIOD;
+      if (launch > $realtime) #(launch - $realtime);
+      raw_write(REG_CMD, (set << 4) | code);
+      taken = $realtime - RING_PERIOD - RING_DELAY;
+      settle_writes(pass);
+      wait_pass(target + 2);
+      early_pass = -1;
+      expect_equal("cycles from the strobe before the early one", pass_edge[target + sym0] - pass_edge[target + sym0 - 1],
+                   PASS_CYCLES - early_cycles);
+
+      // Check the pass that took the command
+      if (pass == target)
+        fail($sformatf("command %0d taken at the re-phase, in the first pass of the new phase (%0d)", code, pass));
+      else if (pass < target - 1 || pass > target + 1)
+        fail($sformatf("command %0d taken in pass %0d, the early strobe starting pass %0d", code, pass, target));
+      hit = pass == target + 1 && taken + WRITE_CROSSING <= strobe_time;
+      outcome = hit ? ", a hit" : "";
+      note($sformatf("command %0d taken by the ring %0.1f cycles before the early strobe of pass %0d, by the core in pass %0d%s",
+                     code, (strobe_time - taken) / core_period, target, pass, outcome));
+    endtask
+
+    // Idle strobes in slot 18 against a START or a RESTORE that waits for the pass end
+    task test_rephase();
+      profile_t profile = quick_profile();
+      export_set_t words;
+      int target;
+      int pass;
+      int code;
+      int start_hits = 0;
+      int restore_hits = 0;
+      bit hit;
+      bit exported;
+
+      line_quiet();
+      power_up();
+      profile.search_last = 0;
+      profile.search_len = 1;
+      profile.next_len = 1;
+      profile.train2_len = 1;
+      profile.train16_len = 1;
+      apply_profile(profile);
+
+      // Train after every START, unless it ran into the early strobe
+      // The leads fall, so that the last START trains the set that the RESTORE commands take.
+      for (int lead = 30; lead >= 0; lead--) begin
+        tx.search_pattern(bench_pass + 12, bench_pass + 40 + largest_deskew() + search_passes());
+        command_at_rephase(CMD_START, 0, lead, target, pass, hit);
+        if (pass < target) begin
+          wait_idle(40, code);
+          expect_equal("status of a START that met the early strobe in INIT", code, STAT_STROBE);
+        end else begin
+          wait_idle(training_passes(), code);
+          expect_equal("status code of the training", code, STAT_DONE);
+          if (code == STAT_DONE) take_export(4, words, exported);
+          expect_no_export("after the training");
+          read_start_registers(pass);
+          read_pair_results();
+          feed_model();
+          expect_equal("SEARCH_SYM against the model", search_sym, model.predicted_search_pass(start_sym));
+          check_training(code, control_value[REG_SAVE_SET], words, exported);
+          start_hits += hit;
+        end
+      end
+
+      // Restore the set of the last training, which the model holds
+      for (int lead = 30; lead >= 0; lead--) begin
+        command_at_rephase(CMD_RESTORE, 1, lead, target, pass, hit);
+        wait_idle(40, code);
+        if (pass < target) begin
+          expect_equal("status of a RESTORE that met the early strobe", code, STAT_STROBE);
+        end else begin
+          expect_equal("status of RESTORE", code, STAT_RESTORED);
+          model.command(CMD_RESTORE, 1, pass);
+          expect_equal("status of RESTORE in the model", model.status_code(), STAT_RESTORED);
+          restore_hits += hit;
+        end
+      end
+      run_command(CMD_RESTORE, 1, STAT_RESTORED, words);
+      for (int pair = 0; pair < PAIRS; pair++) expect_readback(pair, pair % 2, 0, 4 * pair + 3);
+
+      // Count the hits
+      note($sformatf("%0d START and %0d RESTORE commands met the early strobe at the pass end", start_hits, restore_hits));
+      if (start_hits == 0) fail("no START met the early strobe at the pass end");
+      if (restore_hits == 0) fail("no RESTORE met the early strobe at the pass end");
     endtask
 
 
