@@ -130,7 +130,7 @@ groute: cts
 # Repair antennas and route in detail
 route: groute
 	@$(STAGE) $(BUILD_DIR)/route/route.stamp --name route --log $(BUILD_DIR)/route/route.log \
-	    --inputs $(GROUTE_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/eqt/route.tcl $(CONSTRAINTS) \
+	    --inputs $(GROUTE_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/lib/scan.tcl flow/eqt/route.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(ROUTE_DB) \
 	    -- $(PNR_RUN) flow/eqt/route.tcl
 

@@ -3,6 +3,7 @@
 source flow/eqt/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/route.tcl
+source flow/lib/scan.tcl
 
 set ::clock_tree_built 1
 load_stage groute
@@ -14,7 +15,8 @@ set report $dir/$::design.route.congestion.rpt
 set overflow [route_globally $report]
 if {$overflow} { fail "global route left an overflow of $overflow tracks, see $report" }
 
-# Repair antennas on the global routes
+# Repair antennas on the global routes, the scan enable's tree included
+release_fanout_tree scan_en
 step "antenna repair"
 repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
 if {[catch {check_placement -verbose} result]} { fail "illegal placement after antenna repair: $result" }

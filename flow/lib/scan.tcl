@@ -214,7 +214,8 @@ proc split_by_location {items size} {
 }
 
 # Drive every load of a port through a tree of buffers, each at the centre of its loads
-# The fanout repair strings long series of buffers on a net of thousands of loads, so the tree is built here level by level.
+# The net is constant in every timed mode, so repair shrinks untimed buffers and then strings inverter pairs against
+# the slew. The tree is built here level by level and kept from repair until routing.
 proc build_fanout_tree {port leaf_master trunk_master max_fanout} {
     set block [ord::get_db_block]
     set root [port_net $port]
@@ -224,8 +225,14 @@ proc build_fanout_tree {port leaf_master trunk_master max_fanout} {
     }
     set levels 0
     set buffers 0
-    while {[llength $loads] > $max_fanout} {
+    set nets {}
+    set held {}
+    set buffers_of_level {}
+    # The last level is one buffer, which stands as the port's input buffer
+    while {[llength $loads] > 1} {
         set master [find_master [expr {$levels == 0 ? $leaf_master : $trunk_master}]]
+        set held [concat $held $buffers_of_level]
+        set buffers_of_level {}
         set next {}
         foreach group [split_by_location $loads $max_fanout] {
             set name "${port}_tree_${levels}_$buffers"
@@ -245,6 +252,8 @@ proc build_fanout_tree {port leaf_master trunk_master max_fanout} {
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             [$buffer findITerm X] connect $net
+            lappend nets $net
+            lappend buffers_of_level $buffer
             set input [$buffer findITerm A]
             $input connect $root
             lappend next [list $x $y $input]
@@ -253,6 +262,22 @@ proc build_fanout_tree {port leaf_master trunk_master max_fanout} {
         set loads $next
         incr levels
     }
+    # Keep the port buffer free for repair
+    foreach object [concat $held $nets] { $object setDoNotTouch 1 }
     step "$port: $buffers buffers in $levels levels"
     return $levels
+}
+
+# Hand a port's tree back to the tools, so that antenna repair may reach its nets
+proc release_fanout_tree {port} {
+    set released 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "${port}_tree_*" [$inst getName]]} continue
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+        }
+        incr released
+    }
+    step "$port: $released tree buffers released"
 }
