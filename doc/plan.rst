@@ -458,6 +458,47 @@ flag still falls, and the hold ends after 32 cycles at most. While
 ``test_mode`` is 1, every domain's reset is ``rst_n`` alone and the restart
 bits are gated off, so that shifting cannot fire them.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock port drives its own tree, built after placement with leaf
+clusters of at most eight sinks (the cell library's fanout limit), clusters
+at most 60 um across and a skew bound of 0.25 ns. The trees are not joined,
+so their insertions differ, and every path between them is a crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Root
+     - Sinks
+     - Where it stands
+   * - ``core_clk``
+     - north edge, centre
+     - 7,378 flops and the nine SRAMs' clock pins
+     - the whole core; the bank SRAMs' clock pins lead the registers'
+       middle arrival, so that the read path keeps its capture time
+   * - ``rx_clk0`` to ``rx_clk3``
+     - south edge, at the end of each pair's sample pins
+     - 811 flops each
+     - the south band under the pair's column and the foot of its lane
+       channel, around its elastic buffer
+   * - ``ring_clk``
+     - north edge, west part, with the ring pins
+     - 748 flops
+     - the north band, centre (x 943 to 1693 um, 664 of its 748 flops above
+       the bank tops), about 650 um east of its pins
+
+The ring domain's registers are the ring node and the ring side of the
+register synchronizer (the status copy and the handshake flops). Placement
+puts them beside the core registers that they exchange with, the sequencer
+and the core side of the register synchronizer, in the north band's centre,
+and not under the ring pins at the west end of the north edge. The
+``ring_clk`` tree therefore has its root buffer at the pin and a trunk
+along the north band to its sinks, and the ring ports' paths cross the same
+distance on the data side, well inside their 9 ns budgets. The figures are
+from the layout of run 007.
+
 Test and scan
 ~~~~~~~~~~~~~
 

@@ -72,3 +72,21 @@ table.
      - 0
      - 0
      - 1.30
+   * - `006 <006-release-bars.rst>`_
+     - eacca79
+     - release bars on the layout of 005: SIGNOFF PASS
+     - +0.224
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 1.30
+   * - `007 <007-release-flow.rst>`_
+     - 5f35308
+     - GDS, views, reports; timing, power and routing checks of sign-off
+     - +0.200
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.33
