@@ -1,105 +1,482 @@
 Integrating eqt
 ===============
 
-This document is for the owner of the chip top. It gives what the block
-needs from its surroundings and what the hand-off contains. The ports and
-registers are in the interface document, and the function in the
-specification.
+``eqt`` is the training engine of a four-pair long-reach Ethernet extender,
+delivered as one flat hard block in IHP SG13G2. The block is 2727.84 x
+1360.80 um and holds nine two-port SRAMs among 72,232 placed cells. It runs
+on six clocks (``core_clk``, ``rx_clk0`` to ``rx_clk3`` and
+``ring_clk``) and has full scan in 16 chains. Signals use Metal1 to Metal5,
+the supply straps lie on TopMetal1, and TopMetal2 is left to the chip. This
+guide gives what you need to place, power, clock, reset and test the block at
+the chip top. The ports and registers are in the interface document and the
+function in the specification. Every figure below is from run 007, whose
+layout, views and reports run 008 (the release build from a clean clone)
+rebuilt identically, and which run 008 signed off.
 
 Hand-off
 --------
 
-``make gds views`` writes the hand-off into ``build/eqt/final/`` and
-``build/eqt/views/``:
+``make handoff`` builds the GDS, the views and the layout reports where they
+are out of date, and copies them into ``build/eqt/handoff/``:
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 66
 
-   * - View
-     - File
-   * - Layout
-     - ``final/eqt.gds``, merged with the kit's cells and SRAMs
-   * - Abstract
-     - ``views/eqt.lef``
-   * - Timing models
-     - ``views/eqt.slow.lib``, ``views/eqt.typ.lib``, ``views/eqt.fast.lib``,
-       each written in a session with its corner alone
-   * - Netlist
-     - ``views/eqt.v``, with scan stitched
-   * - Parasitics
-     - ``views/eqt.slow.spef``, ``views/eqt.typ.spef``, ``views/eqt.fast.spef``
-   * - Constraints
-     - ``views/eqt.func.sdc`` and ``views/eqt.scan_shift.sdc``
+   * - File
+     - Contents
+   * - ``eqt.gds``
+     - Layout, merged with the kit's standard cells and SRAMs
+   * - ``eqt.lef``
+     - Abstract: size, signal pins, VDD and VSS straps, obstructions on
+       Metal1 to Metal5
+   * - ``eqt.v``
+     - Netlist with the scan chains stitched, without fill cells
+   * - ``eqt.slow.lib``, ``eqt.typ.lib``, ``eqt.fast.lib``
+     - Timing models, each written in a session with its corner alone
+   * - ``eqt.slow.spef``, ``eqt.typ.spef``, ``eqt.fast.spef``
+     - Parasitics of the routed block
+   * - ``eqt.func.sdc``, ``eqt.scan_shift.sdc``
+     - The block's constraints of each mode, written flat as timed on the
+       routed layout
+   * - ``eqt.clock.rpt``
+     - Insertion and skew of every clock tree at the slow and fast corners
+   * - ``eqt.gray.rpt``
+     - Delay and skew of the eight Gray pointer buses
+   * - ``eqt.reset_tree.rpt``
+     - The ``rst_n`` tree in test mode and in functional mode
+   * - ``eqt.scan_chains.rpt``
+     - The stitched chains as found in the layout
+   * - ``eqt.worst_paths.rpt``
+     - The five worst setup and hold paths of each mode
+   * - ``eqt.manifest``
+     - The commit, then the SHA-256 sum of every file above
 
-The SRAMs' fast timing view is characterized at −55 C, the only fast view the
-kit has, so the fast model pairs the cells at −40 C with the SRAMs at −55 C.
+The ``scan_en`` tree report, ``eqt.scan_en.rpt``, is written next to the
+other reports in ``build/eqt/reports/`` and is not copied into the hand-off.
+
+The first line of the manifest names the commit that built the files, with
+"with uncommitted changes" added when the work tree differed from it. You can
+check the copies with ``grep -v '^commit' eqt.manifest | sha256sum -c``. To
+rebuild the hand-off, check out that commit and run ``make handoff``. A
+stage is redone only when the content of its inputs changes, and a new commit
+redoes the copy. ``make check-views`` reads the views back in a one-instance
+top and compares them with the routed block (see `Timing models`_).
+
+Pins
+----
+
+Every signal pin sits on the die edge, 1.0 um deep. Pins on the north and
+south edges are Metal2 rectangles of 0.26 x 1.0 um, and pins on the east and
+west edges are Metal3 rectangles of 1.0 x 0.26 um. The pins of a group are
+4.8 um apart. On the north and south edges they snap to the 0.48 um grid and
+keep exactly 4.8 um. On the east and west edges they snap to the 0.42 um
+Metal3 track grid, so the spacing alternates between 4.62 and 5.04 um. The
+positions below are the lower-left corners of the first and last pin shapes
+of each group in the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Pins, in order
+     - Position
+   * - North
+     - ``ring_clk``, ``ring_in[7:0]``, ``ring_in_frame``, ``ring_out[7:0]``,
+       ``ring_out_frame``, west to east
+     - x = 293.63 to 380.03 um, above pair 0's column
+   * - North
+     - ``core_clk``, ``rst_n``
+     - x = 1361.15 and 1365.95 um, at the centre of the edge
+   * - South
+     - per pair P, ``rx_clkP`` then ``rx_sampleP[0]`` to ``rx_sampleP[11]``,
+       west to east, pairs 0 to 3 from west to east
+     - centred under each pair's lane channel, x = 308.03 to 365.63 um
+       (pair 0), 952.19 to 1009.79 um (pair 1), 1596.35 to 1653.95 um
+       (pair 2) and 2240.99 to 2298.59 um (pair 3)
+   * - East
+     - ``coef_wr_en``, ``coef_wr_addr[7:0]``, ``coef_wr_data[31:0]``, south
+       to north
+     - y = 475.73 to 667.67 um
+   * - East
+     - ``tx_symbol[15:0]``, ``tx_strobe``, south to north
+     - y = 884.81 to 961.67 um
+   * - West
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, south
+       to north
+     - y = 168.29 to 250.19 um
+   * - West
+     - ``scan_out[0]`` to ``scan_out[15]``, south to north
+     - y = 1182.17 to 1254.41 um
+
+Each pair's sample pins lie under its own column of SRAMs and lanes, and each
+east port has its flop at the east edge, so keep the top's drivers and
+receivers near their pins.
+
+Power
+-----
+
+The supply pins of the abstract are the TopMetal1 straps. They run north to
+south over the whole core (VDD from y = 22.46 to 1338.34 um, VSS from y =
+22.05 to at most 1338.75 um) and alternate VSS and VDD from west to east.
+Each net has 71 straps of 2.2 um at a pitch of 37.8 um, so a VDD strap and
+the next VSS strap are 18.9 um apart centre to centre. The first VSS strap
+starts at x = 32.66 um and the first VDD strap at x = 51.56 um.
+
+Inside the block the grid is the Metal1 rails (0.44 um), Metal5 straps of
+1.8 um at a 75.6 um pitch connected to TopMetal1, and Metal5 straps at a
+20.16 um pitch over the upright transmit history SRAM. The turned bank SRAMs
+connect their Metal4 supply pins straight to the TopMetal1 straps, which is
+why the TopMetal1 pitch stays under 47 um.
+
+Connect every strap from the chip grid on TopMetal2 with TopVia2 onto the
+TopMetal1 pins. The abstract has no TopMetal1 obstruction between the
+straps. The layout tool writes one obstruction over the whole strap area,
+which would cover the straps themselves, and the flow removes it because
+TopMetal1 in the block holds nothing but the straps. The gaps between the
+straps are therefore free in the abstract, as they are in the layout. This
+abstract has not yet been tried with a chip-level grid or router.
+
+The static IR-drop limit of 3% of 1.2 V (36 mV) covers the block and the chip
+together. The block's own drop, computed at the typical corner with ideal
+supplies at every one of its TopMetal1 pins, is 0.053% on VDD (0.63 mV) and
+0.044% on VSS (run 008, at the sign-off workload's 99.3 mW), so the chip
+grid down to the TopMetal1 pins may use the rest of the 3%.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 12 14 29 29
 
    * - Clock
-     - Period
-     - Relation
+     - Period (ns)
+     - Uncertainty setup / hold (ns)
+     - Insertion at slow, first to last register (ns)
+     - Insertion at fast, first to last register (ns)
    * - ``core_clk``
-     - 6.944 ns
-     - the chip synthesizer; 20 cycles per symbol
-   * - ``rx_clk0`` to ``rx_clk3``
-     - 69.44 ns
-     - each pair's timing recovery; asynchronous to the core and to each other
+     - 6.944
+     - 0.2 / 0.05
+     - 2.107 to 2.284
+     - 0.907 to 0.976
+   * - ``rx_clk0``
+     - 69.44
+     - 2.0 / 0.05
+     - 1.183 to 1.245
+     - 0.506 to 0.532
+   * - ``rx_clk1``
+     - 69.44
+     - 2.0 / 0.05
+     - 1.293 to 1.359
+     - 0.555 to 0.587
+   * - ``rx_clk2``
+     - 69.44
+     - 2.0 / 0.05
+     - 1.073 to 1.152
+     - 0.469 to 0.499
+   * - ``rx_clk3``
+     - 69.44
+     - 2.0 / 0.05
+     - 0.987 to 1.026
+     - 0.425 to 0.444
    * - ``ring_clk``
-     - 20 ns
-     - the management controller; asynchronous
+     - 20.0
+     - 0.6 / 0.05
+     - 1.831 to 1.889
+     - 0.761 to 0.787
+   * - ``scan_clk`` (shift, all six pins)
+     - 40.0
+     - 0.6 / 0.05
+     - 0.987 to 2.284
+     - 0.425 to 0.976
 
-Every crossing inside the block ends on a two-flop synchronizer or on held
-data that one qualifies, so the top needs no timing between these clocks. In
-scan shift, drive one 40 ns scan clock on all six clock pins with
-``test_mode`` and ``scan_en`` at 1; the ``scan_shift`` constraints hold the
-block to that mode.
+Insertion is the clock's late arrival at the block's registers, counted from
+the edge at its pin. Use the middle of each range to balance the block
+against the chip's own trees. The uncertainty is what the block's timing
+assumes for the jitter and skew that the top adds. The SRAM clock pins are not
+in the ranges. At the slow corner they see ``core_clk`` at 1.981 to
+2.086 ns.
 
-Ports
------
+The four rx clocks and ``ring_clk`` are asynchronous to ``core_clk`` and to
+each other. Every crossing inside the block ends on a two-flop synchronizer
+or on held data that one qualifies, so the top needs no timing between these
+clocks. The Gray pointer buses reach their first synchronizer flop within
+0.640 ns, with at most 0.304 ns between the bits of a bus, against 6.0 and
+1.0 ns (slow corner).
 
-The block's port budgets assume the timing below, from the specification.
-The top must meet them at the block's pins.
+In scan shift, drive one 40 ns scan clock on all six clock pins. The six trees
+then differ in insertion by up to 1.297 ns at the slow corner and 0.551 ns
+at the fast corner. Every chain stays inside one tree, so no chain needs a
+lockup latch.
+
+Port budgets
+------------
+
+In the functional mode the block assumes the budgets below. Every input is
+driven by a ``sg13g2_buf_2``, every output sees 20 fF, and cell and net
+delays take a 5% derate each way. The budgets of the east, ring and scan
+ports count from the clock's mean arrival at the block's registers, not from
+the clock pin, so add the mean insertion of `Clocks`_ when you time them
+against the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Ports
+     - Clock
+     - What the top must meet
+   * - ``rx_sampleP[11:0]``
+     - ``rx_clkP``
+     - The sample launched on an ``rx_clkP`` edge settles at most 31.0 ns
+       after that edge and holds until at least 1.0 ns after the next edge,
+       both at the block's ``rx_clkP`` pin.
+   * - ``tx_symbol[15:0]``, ``tx_strobe``
+     - ``core_clk``
+     - Arrive at most 4.514 ns (65% of the period) after the clock edge and
+       change no earlier than the edge.
+   * - ``coef_wr_en``, ``coef_wr_addr[7:0]``, ``coef_wr_data[31:0]``
+     - ``core_clk``
+     - The block delivers them within 35% of the period. The receiver has
+       4.514 ns (65%) of setup path and must need no hold beyond the edge.
+   * - ``ring_in[7:0]``, ``ring_in_frame``
+     - ``ring_clk``
+     - Arrive at most 9.0 ns after the clock edge, change no earlier than the
+       edge.
+   * - ``ring_out[7:0]``, ``ring_out_frame``
+     - ``ring_clk``
+     - The block delivers them within 11.0 ns. The receiver has 9.0 ns of
+       setup path and no hold beyond the edge.
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - chain k's clock
+     - Half of that clock's period in each direction (3.472 ns on
+       ``core_clk``, 10.0 ns on ``ring_clk``, 34.72 ns on an rx clock).
+   * - ``rst_n``
+     - none
+     - Asynchronous. The block bounds its path to the reset synchronizers at
+       6.0 ns and needs no timing from the top.
+   * - ``test_mode``, ``scan_en``
+     - none
+     - Held at 0.
+
+In scan shift, ``test_mode``, ``scan_en`` and ``rst_n`` are held at 1. Every
+other input must arrive at most 20.0 ns after the scan clock edge and change no
+earlier than the edge, and the block delivers every output within 20.0 ns.
+
+Resets
+------
+
+``rst_n`` is asynchronous and active low. It asserts the reset of all six
+domains at once. Each domain has its own synchronizer, which releases the
+domain at the second rising edge of its own clock after ``rst_n`` rises, so a
+domain whose clock does not run stays in reset. In the functional mode
+``rst_n`` reaches only the twelve synchronizer flops, within 2.587 ns at the
+slow corner against the 6.0 ns bound. The interface document (Resets)
+describes what each domain does in reset and which transfer each port takes
+first.
+
+A pair restart, requested through the ``PAIR_RESTART`` register (see the
+interface document), resets both sides of one pair's elastic buffer while the
+other pairs, the ring and the core keep running. The core holds the pair's
+rx reset low until the pair's ready flag has fallen, and the pair then leaves
+reset through its own synchronizer as after ``rst_n``.
+
+In test mode (``test_mode`` at 1) the synchronizers are bypassed and the
+restarts are gated off, so ``rst_n`` drives every reset pin directly. It
+reaches all 11,322 reset pins (48 more are tied off) through a tree of 2,093
+cells, 13 to 35 cells deep:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget at the block pin
-   * - ``rx_sampleP[11:0]``
-     - launched on ``rx_clkP``, valid 31 ns to 1 ns before the next edge at the
-       block's ``rx_clkP`` pin
-   * - ``tx_symbol``, ``tx_strobe``
-     - arrive at most 65% of the core period after the core clock edge
-   * - ``coef_wr_*``
-     - leave the block in at most 35% of the core period; the receiver has 65%
-   * - ``ring_in*``, ``ring_out*``
-     - 9 ns in and out of the 20 ns ring period
-   * - scan ports
-     - 50% of the scan period in and out
+   * - Test mode, capture on the 40 ns scan clock
+     - Slow
+     - Fast
+   * - Earliest arrival at a reset pin
+     - 1.821
+     - 0.765
+   * - Latest arrival at a reset pin
+     - 7.280
+     - 3.018
+   * - ``rst_n`` settled before a capture edge
+     - 6.491
+     - 3.018
+   * - ``rst_n`` held after a capture edge
+     - 0.269
+     - 0.164
 
-Each east port has one flop at the east edge, and each ring port one flop
-in the ring node. ``rst_n`` is asynchronous; each domain synchronizes its
-release. ``test_mode`` and ``scan_en`` are static in a mode.
-
-Power
------
-
-The supply pins are the TopMetal1 straps, ``VDD`` and ``VSS``, running north
-to south across the whole block. Connect every strap from TopMetal2. The
-block uses Metal1 to Metal5 for signals and TopMetal1 for its grid, and
-leaves TopMetal2 to the chip. The static drop limit of 3% per rail is the
-block's and the chip's together, so the chip's own grid must leave the block
-its share.
+The times are in ns from the clock edge at the block's clock pins and include
+recovery, removal, the uncertainty and the derates of the test constraints.
+When the tester changes ``rst_n`` in a capture cycle, it must be settled at
+least 6.491 ns before the capture edge and stay steady for 0.269 ns after
+it. During shift ``rst_n`` must stay at 1, because a reset would clear the
+chains.
 
 Scan
 ----
 
-Sixteen chains, each within one clock tree: chain 0 to 3 on ``rx_clk0`` to
-``rx_clk3``, chain 4 on ``ring_clk``, chains 5 to 15 on ``core_clk``. Chain
-``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. No chain ends on a
-synchronizer's first stage, and no chain needs a lockup latch.
+For shift, set ``test_mode``, ``scan_en`` and ``rst_n`` to 1 and drive one
+40 ns scan clock on all six clock pins. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. All 11,370 scan flops are on a chain, and no chain ends on
+the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length
+     - Scan in
+     - Scan out
+   * - 0
+     - ``rx_clk0``
+     - 811
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - ``rx_clk1``
+     - 811
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - ``rx_clk2``
+     - 811
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - ``rx_clk3``
+     - 811
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - ``ring_clk``
+     - 748
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - ``core_clk``
+     - 670
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - ``core_clk``
+     - 671
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``core_clk``
+     - 671
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+   * - 8
+     - ``core_clk``
+     - 670
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+   * - 9
+     - ``core_clk``
+     - 671
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+   * - 10
+     - ``core_clk``
+     - 671
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+   * - 11
+     - ``core_clk``
+     - 671
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+   * - 12
+     - ``core_clk``
+     - 670
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+   * - 13
+     - ``core_clk``
+     - 671
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+   * - 14
+     - ``core_clk``
+     - 671
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+   * - 15
+     - ``core_clk``
+     - 671
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+
+``scan_en`` is also the test enable of every clock gate. At the slow corner
+it reaches the 11,370 flop scan enables and 329 clock-gate enables through a
+balanced tree of 1,673 cells, five cells deep on every path. The earliest
+endpoint sees it 2.173 ns after the pin and the latest 2.504 ns after it.
+Raise ``scan_en`` at least 2.504 ns before the first shift edge. After a
+capture edge, do not change it until the scan clock has reached every
+register, which takes up to 2.284 ns, because its nearest endpoint would see
+the change before the last register sees the clock. Changing ``scan_en``
+midway through the 40 ns period meets both, and the 20 ns that the shift
+budget leaves inside the block bounds the tree.
+
+Timing models
+-------------
+
+``make check-views`` places the block's abstract and timing model in a
+one-instance top at each corner and in each mode, applies the block's own
+constraints of that mode, and compares every port with the routed block timed
+on its SPEF. The input setup and hold requirements and the clock-to-output
+delays of the model agree with the routed block within 10 ps at every corner
+and in both modes.
+
+The exception is ``rst_n``. The model turns the block's 6.0 ns reset bound
+into setup arcs against the clocks, and these subtract the capture clock's
+insertion, so the model is optimistic for ``rst_n`` by 0.490 ns at the fast
+corner, 0.724 ns at the typical corner and 1.148 ns at the slow corner. Check
+the reset bound on the block's own figures above, not on the model.
+
+The slacks differ more than the requirements because the block counts the
+east, ring and scan port budgets from a register's mean clock arrival, which
+the top cannot see. The top counts from the model's mean insertion of the
+clock pin instead. That moves a budget by up to 0.172 ns in the functional
+mode and 0.929 ns in shift, where the block counts all six trees from one
+register. To reproduce the block's budgets exactly, use the mean insertion
+per clock and corner from the clock report.
+
+Some parts of the views are estimates:
+
+* The SRAMs have only one fast view, characterized at −55 C, so the fast
+  model pairs the cells at −40 C with the SRAMs at −55 C. No port path passes
+  through an SRAM, so the port figures are not affected.
+* All three SPEFs come from one extraction rule set, the platform's. The
+  kit's own minimum, nominal and maximum rules read 2.2 to 2.8 times its
+  capacitance, so the corners differ by library only, with no minimum or
+  maximum RC.
+* The models are written from the functional constraints only. Shift reaches
+  the model through your own shift constraints, and the port requirements
+  still agree because the same flops start and end the port paths.
+
+Not checked
+-----------
+
+* The abstract without its TopMetal1 obstruction has not been tried with a
+  chip-level grid or router.
+* The view check does not compare the GDS with the LEF, and it does not check
+  the pins' layers or the antenna data of the abstract.
+* The read-back top has no wires of its own, so the top's routing to the pins
+  is not part of the comparison.
+* The read-back fails only when a port is timed on one side alone, not when a
+  difference exceeds a tolerance.
+* The IR drop covers the block alone, with ideal supplies at its TopMetal1
+  pins. The chip grid's share has not been analysed.
+* The block carries no metal or active fill. With the kit's density rules
+  switched on, its DRC fails every minimum density rule (Activ, Metal1 to
+  Metal5, TopMetal1 and TopMetal2, run 006), so fill and the density check
+  are left to the chip.
+* The kit's extra DRC rules were not run, as the sign-off command allows for
+  a block of over 10,000 cells.
+* There are no constraints for scan capture. Only the ``rst_n`` tree was
+  timed for capture, and the ``scan_en`` tree only at the slow corner.
