@@ -342,7 +342,7 @@ for ``SEARCH_LEN`` passes. For each pass n of trial δ it adds
 h_n[0]·level(t_q(n − δ)) into the correlator of pair P and aggressor q (12
 correlators of 32 bits), where h_n[0] is the newest sample of pass n.
 At the end of the trial the magnitude sum M_P(δ) = sum over the three
-aggressors of |correlator| is compared with the best so far (a strictly larger
+aggressors of \|correlator\| is compared with the best so far (a strictly larger
 value wins, so the first maximum is kept) and the correlators clear.
 
 After the last trial, D_P = min(230, max(0, best_P − ``SEARCH_LEAD``)). The
@@ -352,7 +352,7 @@ room for the 13-word window and 13 symbols of deskew in the 256-word history.
 ALIGN and DESKEW
 ~~~~~~~~~~~~~~~~
 
-In ALIGN, pair P's onset is the first symbol n of the phase with |y(n)| >
+In ALIGN, pair P's onset is the first symbol n of the phase with \|y(n)\| >
 ``ONSET_THR``. ``ONSET`` holds n − p0, with p0 the first ALIGN pass. The onsets
 of y(n) are evaluated in slot 2 of pass n+1. When every pair has its onset
 after the evaluation in pass n+1, the skew is the largest onset less the
