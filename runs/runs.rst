@@ -90,3 +90,12 @@ table.
      - 0
      - 0
      - 1.33
+   * - `008 <008-release-build.rst>`_
+     - f0ada59
+     - clean clone to GDS, sign-off: SIGNOFF PASS; release bars
+     - +0.200
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.33
