@@ -73,9 +73,12 @@ Every insertion is within the 2.7 ns limit, but the trees came out slower
 than in run 005 (``core_clk`` 2.28 ns against 1.52 ns at the slow corner).
 The tree builder made 2,092 buffers for ``core_clk`` with 11 to 14 levels,
 against 2,336 with 11 to 15, and the latency at the tree stage was already
-2.00 to 2.25 ns against 1.24 to 1.50 ns. The cause was not found; the runs
-differ in thread count (4 against 8) and in the scan enable's held tree,
-whose nets reach the clock gates' test enables. Skew is unchanged.
+2.00 to 2.25 ns against 1.24 to 1.50 ns. Skew is unchanged. Two trials of
+the tree stage on this run's placed database, one on 8 threads and one with
+the scan enable's tree released before the tree was built, gave the same
+latencies to the picosecond (2001.1 to 2245.3 ps on ``core_clk``), so the
+thread count and the held nets are not the cause; the slower trees follow
+from the placement they start from. The cause was not found further.
 
 Worst paths
 -----------
