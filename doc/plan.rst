@@ -414,7 +414,7 @@ Clocks, resets and crossings
    * - ``ring_clk``
      - 20 ns
      - the management controller, asynchronous
-   * - ``scan_clk`` (mode ``scan_shift``)
+   * - ``scan_clk`` (modes ``scan_shift`` and ``scan_capture``)
      - 40 ns
      - on all six clock ports
 
@@ -505,11 +505,52 @@ Test and scan
 The design has full scan in 16 chains, each within one clock tree: chains 0 to
 3 the rx domains, chain 4 the ring domain, chains 5 to 15 the core. No chain
 ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1``
-behind ``eqt_clock_gate``, whose test enable is ``scan_en``. In ``scan_shift``
-the trees differ in insertion by more than 1 ns, so the functional paths that
-cross between domains would fail hold in shift. Their D pins are not used while
+behind ``eqt_clock_gate``, whose test enable is ``scan_en``. While
+``test_mode`` is 1, every domain's reset is ``rst_n`` alone, through the test
+bypass of its reset synchronizer.
+
+A scan test repeats two kinds of cycle on one 40 ns scan clock, which the
+tester drives on all six clock ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - What the flops take
+   * - ``scan_shift``
+     - 1
+     - 1
+     - 1
+     - the scan input: each chain moves one place towards ``scan_out``
+   * - ``scan_capture``
+     - 1
+     - 0
+     - driven by the tester, timed
+     - the functional D input; every clock gate takes its functional enable
+
+Shift: the trees may differ in insertion, and the functional paths that
+cross between domains would then fail hold. Their D pins are not used while
 the scan input is selected, so the ``scan_shift`` constraints remove hold on
-exactly those crossing endpoints.
+exactly those crossing endpoints, and ``rst_n`` is held at 1, since a reset
+would clear the chains that shift.
+
+Capture: one edge of the scan clock reaches all six trees, so the paths
+between domains, which are crossings in the functional mode, are paths inside
+one clock, timed for setup and hold like any other. Every flop takes the value
+that its functional D input holds at that edge, synchronizer first stages
+included, so a capture that the chip's test patterns can use needs the six
+trees to reach their registers together. The trees are therefore built to
+one latency (see Clock trees), and the constraints of ``scan_capture`` carry
+no exception: the scan clock on all six ports with the shift mode's
+uncertainty and derates, every data port budgeted at half the period from the
+mean clock arrival, and ``rst_n`` among them, since in test mode it reaches
+every reset pin directly and the tester may pulse it in a capture cycle; its
+recovery and removal are then timed at every reset pin. ``scan_en`` changes
+only between a capture edge and the next shift edge, and the tester holds it
+within the half-period budget of every other scan port.
 
 Corners
 -------
