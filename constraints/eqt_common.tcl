@@ -67,3 +67,33 @@ proc eqt_crossing_ends {ports} {
     }
     return [dict values $ends]
 }
+
+# Define the scan clock on every clock port, with the test modes' uncertainty
+proc eqt_scan_clock {period clock_ports} {
+    create_clock -name scan_clk -period $period [eqt_ports {*}$clock_ports]
+    set_clock_uncertainty -setup 0.6 [get_clocks scan_clk]
+    set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+}
+
+# Set the drivers, loads and derates that every mode shares
+proc eqt_drivers_and_derates {} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+    set_load 0.020 [all_outputs]
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+}
+
+# Budget every data port of a test mode at half the scan period, from the mean clock arrival
+proc eqt_scan_budgets {period clock_ports} {
+    set budget [expr {0.5 * $period}]
+    set data_inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_ports} { lappend data_inputs $port }
+    }
+    set_input_delay {*}[at_mean_arrival scan_clk] -max $budget $data_inputs
+    set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 $data_inputs
+    set_output_delay {*}[at_mean_arrival scan_clk] -max $budget [all_outputs]
+    set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 [all_outputs]
+}

@@ -20,13 +20,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Hold scan shift and the test bypasses off, as in functional operation
 set_case_analysis 0 [eqt_ports test_mode scan_en]
 
-# Set drivers, loads and derates
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+eqt_drivers_and_derates
 
 source /opt/signoff/sdc.tcl
 

@@ -19,6 +19,10 @@ sdc = ["constraints/func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -33,6 +37,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan"
+
+# scan capture: the shift clock on every clock port, and every port at half its period
+[[timing.clock]]
+name = "*"
+modes = ["scan_capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_capture"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_2"
+load_ff = 20
 
 # functional budgets of the ports that the specification leaves to the block
 [[timing.port]]
