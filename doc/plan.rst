@@ -461,10 +461,22 @@ bits are gated off, so that shifting cannot fire them.
 Clock trees
 ~~~~~~~~~~~
 
-Each clock port drives its own tree, built after placement with leaf
-clusters of at most eight sinks (the cell library's fanout limit), clusters
-at most 60 um across and a skew bound of 0.25 ns. The trees are not joined,
-so their insertions differ, and every path between them is a crossing.
+Each clock port drives its own tree, built after placement from buffers and
+inverters with leaf clusters of at most eight sinks (the cell library's
+fanout limit), clusters at most 60 um across and a skew bound of 0.25 ns.
+The trees are not joined, and in the functional mode every path between them
+is a crossing.
+
+In scan capture one clock drives all six ports, and a path from an early tree
+into a later one fails hold by the difference. So the trees are balanced to
+one latency: once they are built, each tree that reaches its registers
+earlier than the latest one gets a chain of buffers between its port and its
+root, added one at a time until its registers' mean latency at the slow
+corner is nearest the latest tree's (the core's). Buffers on the crossing
+paths cover only what balancing leaves. The rx trees' insertion thereby
+rises from about 1 ns to the core's; the sample inputs, timed from the clock
+pin with 1.0 ns of hold, take hold delay on their data side instead, from the
+38 ns that their setup leaves.
 
 .. list-table::
    :header-rows: 1

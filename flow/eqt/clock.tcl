@@ -12,13 +12,24 @@ set dir [stage_dir cts]
 step "clock tree synthesis"
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::cts_cluster_size -sink_clustering_max_diameter $::cts_cluster_diameter \
-    -distance_between_buffers $::cts_buffer_distance {*}[tool_options clock_tree_synthesis]
+    -distance_between_buffers $::cts_buffer_distance -buf_list $::cts_cells {*}[tool_options clock_tree_synthesis]
 report_cts -out_file $dir/$::design.cts.tree.rpt
 
 # Give a buffer to every gated clock whose registers hang on the gate alone
 step "buffering bare clock nets"
 set mended [buffer_bare_clock_nets $::cts_leaf_buffer]
 step "$mended bare clock nets buffered"
+
+# Bring every tree to the latest one's latency, for scan capture, where one clock drives all six ports
+estimate_parasitics -placement
+set balance [balance_clock_roots $::clock_ports $::clock_balance_buffer slow]
+set balance_report [open $dir/$::design.cts.balance.rpt w]
+puts $balance_report [format "%-9s %8s %10s %10s" clock buffers before_ns after_ns]
+dict for {clock figures} $balance {
+    puts $balance_report [format "%-9s %8d %10.3f %10.3f" $clock {*}$figures]
+    puts "FIGURE ${clock}_balance_buffers [lindex $figures 0]"
+}
+close $balance_report
 
 # Time against the trees, so that the port budgets follow them
 step "reading the constraints against the trees"

@@ -35,7 +35,8 @@ report_stage_figures groute
 puts "FIGURE overflow_tracks $overflow"
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} > $dir/$::design.groute.timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 >> $dir/$::design.groute.timing.rpt
-report_checks -path_delay min -scene shift_fast -group_path_count 5 >> $dir/$::design.groute.timing.rpt
+report_checks -path_delay min -scene scan_shift_fast -group_path_count 5 >> $dir/$::design.groute.timing.rpt
+report_checks -path_delay min -scene scan_capture_fast -group_path_count 5 >> $dir/$::design.groute.timing.rpt
 
 save_stage groute
 if {$overflow} { fail "global route left an overflow of $overflow tracks, see $report" }

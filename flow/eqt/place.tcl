@@ -38,6 +38,9 @@ global_placement -skip_io -incremental -timing_driven -density $::place_density
 # Build the scan enable's tree
 build_fanout_tree scan_en {*}$::scan_enable_buffers $::max_fanout
 
+# Build the reset trees behind the test-mode selectors, which synthesis buffered as chains
+build_reset_trees {*}$::reset_buffers $::max_fanout
+
 # Buffer the ports and repair slew, load and fanout
 step "port buffers and design repair"
 estimate_parasitics -placement

@@ -15,8 +15,9 @@ set report $dir/$::design.route.congestion.rpt
 set overflow [route_globally $report]
 if {$overflow} { fail "global route left an overflow of $overflow tracks, see $report" }
 
-# Repair antennas on the global routes, the scan enable's tree included
+# Repair antennas on the global routes, the scan enable's and the reset trees included
 release_fanout_tree scan_en
+release_fanout_tree reset*
 step "antenna repair"
 repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
 if {[catch {check_placement -verbose} result]} { fail "illegal placement after antenna repair: $result" }

@@ -11,6 +11,7 @@ set ::design eqt
 set ::build_dir [setting BUILD_DIR build/eqt]
 set ::sdc_func constraints/func.sdc
 set ::sdc_shift constraints/scan_shift.sdc
+set ::sdc_capture constraints/scan_capture.sdc
 
 # Kit views
 set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -87,6 +88,7 @@ set ::scan_twin {
 }
 set ::sync_first_stage {*meta_q*}
 set ::scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set ::reset_buffers {sg13g2_buf_4 sg13g2_buf_8}
 
 # Placement
 set ::place_density [setting PLACE_DENSITY 0.60]
@@ -106,6 +108,9 @@ set ::cts_cluster_size 8
 set ::cts_cluster_diameter 60
 set ::cts_buffer_distance 300
 set ::cts_leaf_buffer sg13g2_buf_4
+# Buffers and inverters both, since a tree of buffers alone came 0.5 ns later on the core
+set ::cts_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set ::clock_balance_buffer sg13g2_buf_4
 set ::clock_insertion_limit 2.7
 set ::clock_skew_limits {core_clk 0.6 rx_clk0 0.5 rx_clk1 0.5 rx_clk2 0.5 rx_clk3 0.5}
 

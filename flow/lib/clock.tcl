@@ -96,3 +96,63 @@ proc report_sram_paths {file} {
         report_checks -to $inputs -path_delay min -corner $corner -format end -group_path_count 10 >> $file
     }
 }
+
+# List the register clock pins of a clock, macros left out
+proc clock_register_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {![is_macro_pin $pin]} { lappend pins $pin }
+    }
+    return $pins
+}
+
+# Take the mean late arrival of a clock over an even sample of its register clock pins
+proc mean_register_latency {clock corner {samples 96}} {
+    set pins [clock_register_pins $clock]
+    if {![llength $pins]} { error "$clock reaches no register" }
+    set stride [expr {max(1, [llength $pins] / $samples)}]
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $pins]} {incr index $stride} {
+        set sum [expr {$sum + [late_clock_arrival [lindex $pins $index] $clock $corner]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# Delay the root of each early tree by a chain of buffers at its port, so that in scan capture, where one clock
+# drives all the ports, every tree reaches its registers with the latest one. Each clock's port has the clock's name.
+# Returns {clock {buffers before_ns after_ns}} at the matching corner.
+proc balance_clock_roots {clocks buffer_cell corner} {
+    set latency {}
+    foreach clock $clocks { dict set latency $clock [mean_register_latency $clock $corner] }
+    set target [tcl::mathfunc::max {*}[dict values $latency]]
+    step [format "balancing the trees to %.3f ns at the %s corner" $target $corner]
+    set result {}
+    foreach clock $clocks {
+        set before [dict get $latency $clock]
+        set now $before
+        set added 0
+        set step_ns 0.0
+        # Add buffers while the next one, as long as the last, brings the tree nearer the target
+        while {$target - $now > $step_ns / 2.0} {
+            set net [[[ord::get_db_block] findBTerm $clock] getNet]
+            insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+                -buffer_name ${clock}_balance_$added -net_name ${clock}_balance_net_$added
+            incr added
+            estimate_parasitics -placement
+            set later [mean_register_latency $clock $corner]
+            set step_ns [expr {$later - $now}]
+            set now $later
+            if {$step_ns <= 0.0} { fail "a balancing buffer on $clock made the tree no later" }
+            if {$added > 40} { fail "$clock needs over 40 balancing buffers" }
+        }
+        step [format "%s: %d balancing buffers, mean latency %.3f to %.3f ns" $clock $added $before $now]
+        dict set result $clock [list $added $before $now]
+    }
+    # Keep the chains as they stand through repair
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *_balance_* [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
+    return $result
+}

@@ -82,24 +82,26 @@ proc load_stage {stage} {
     tool_hook loaded
 }
 
-# Read the functional constraints, and once the trees stand, propagate the clocks and time the shift mode too
+# Read the functional constraints, and once the trees stand, propagate the clocks and time the test modes too
 proc read_flow_constraints {} {
     set_mode func
     read_sdc $::sdc_func
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
-        add_shift_mode
+        add_test_modes
     }
 }
 
-# Time the shift mode beside the functional one, at the slow and fast corners
-# Its scenes must stand before its constraints are read, or the port budgets find no clock arrival to count from
-proc add_shift_mode {} {
-    step "adding the shift mode"
-    set_mode scan_shift
-    foreach corner {slow fast} { define_scene shift_$corner -mode scan_shift -liberty [corner_libraries $corner] }
-    read_sdc $::sdc_shift
-    set_propagated_clock [all_clocks]
+# Time the scan shift and scan capture modes beside the functional one, at the slow and fast corners
+# Their scenes must stand before their constraints are read, or the port budgets find no clock arrival to count from
+proc add_test_modes {} {
+    foreach {mode sdc} [list scan_shift $::sdc_shift scan_capture $::sdc_capture] {
+        step "adding the $mode mode"
+        set_mode $mode
+        foreach corner {slow fast} { define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] }
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+    }
     set_mode func
 }
 

@@ -17,10 +17,12 @@ proc report_stage_figures {stage {name ""}} {
         stage_figure $out hold_wns_${corner}_ns [format %.3f [worst_slack -min -corner $corner]]
         stage_figure $out hold_tns_${corner}_ns [format %.2f [total_negative_slack -min -corner $corner]]
     }
-    if {[shift_mode_timed]} {
-        stage_figure $out shift_setup_wns_ns [format %.3f [worst_slack -max -scene shift_slow]]
-        foreach corner {slow fast} {
-            stage_figure $out shift_hold_wns_${corner}_ns [format %.3f [worst_slack -min -scene shift_$corner]]
+    if {[test_modes_timed]} {
+        foreach {mode short} {scan_shift shift scan_capture capture} {
+            stage_figure $out ${short}_setup_wns_ns [format %.3f [worst_slack -max -scene ${mode}_slow]]
+            foreach corner {slow fast} {
+                stage_figure $out ${short}_hold_wns_${corner}_ns [format %.3f [worst_slack -min -scene ${mode}_$corner]]
+            }
         }
     }
     stage_figure $out max_slew_violations [sta::max_slew_violation_count]
@@ -33,9 +35,9 @@ proc report_stage_figures {stage {name ""}} {
     close $out
 }
 
-# Tell whether the session times the shift mode beside the functional one
-proc shift_mode_timed {} {
-    return [expr {"shift_slow" in [lmap scene [get_scenes] { get_name $scene }]}]
+# Tell whether the session times the test modes beside the functional one
+proc test_modes_timed {} {
+    return [expr {"scan_shift_slow" in [lmap scene [get_scenes] { get_name $scene }]}]
 }
 
 # Measure cells and macros over the core, without fill

@@ -217,8 +217,13 @@ proc split_by_location {items size} {
 # The net is constant in every timed mode, so repair shrinks untimed buffers and then strings inverter pairs against
 # the slew. The tree is built here level by level and kept from repair until routing.
 proc build_fanout_tree {port leaf_master trunk_master max_fanout} {
+    return [build_net_tree [port_net $port] $port $leaf_master $trunk_master $max_fanout]
+}
+
+# Drive every load of a net through a tree of buffers named after prefix, each at the centre of its loads
+# The last level is one buffer, which the net's driver drives alone
+proc build_net_tree {root prefix leaf_master trunk_master max_fanout} {
     set block [ord::get_db_block]
-    set root [port_net $port]
     set loads {}
     foreach iterm [$root getITerms] {
         if {[$iterm isInputSignal]} { lappend loads [concat [flop_location [$iterm getInst]] [list $iterm]] }
@@ -228,14 +233,13 @@ proc build_fanout_tree {port leaf_master trunk_master max_fanout} {
     set nets {}
     set held {}
     set buffers_of_level {}
-    # The last level is one buffer, which stands as the port's input buffer
     while {[llength $loads] > 1} {
         set master [find_master [expr {$levels == 0 ? $leaf_master : $trunk_master}]]
         set held [concat $held $buffers_of_level]
         set buffers_of_level {}
         set next {}
         foreach group [split_by_location $loads $max_fanout] {
-            set name "${port}_tree_${levels}_$buffers"
+            set name "${prefix}_tree_${levels}_$buffers"
             set buffer [odb::dbInst_create $block $master $name]
             set net [odb::dbNet_create $block "${name}_net"]
             set x 0
@@ -262,13 +266,91 @@ proc build_fanout_tree {port leaf_master trunk_master max_fanout} {
         set loads $next
         incr levels
     }
-    # Keep the port buffer free for repair
+    # Keep the last buffer free for repair
     foreach object [concat $held $nets] { $object setDoNotTouch 1 }
-    step "$port: $buffers buffers in $levels levels"
+    step "$prefix: $buffers buffers in $levels levels"
     return $levels
 }
 
-# Hand a port's tree back to the tools, so that antenna repair may reach its nets
+# Take out the buffers that fan a net out, so that its driver drives every load that they reached
+# Inverters and other cells stay as loads
+proc flatten_buffer_tree {root} {
+    set removed 0
+    while 1 {
+        set buffers {}
+        foreach iterm [$root getITerms] {
+            if {[$iterm isInputSignal] && [is_plain_buffer [$iterm getInst]]} { lappend buffers [$iterm getInst] }
+        }
+        if {![llength $buffers]} break
+        foreach inst $buffers {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                foreach load [$out getITerms] {
+                    if {![$load isInputSignal]} continue
+                    $load disconnect
+                    $load connect $root
+                }
+                odb::dbNet_destroy $out
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# Tell a plain, non-inverting buffer by its master
+proc is_plain_buffer {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master getType] eq "CORE" && [string match {sg13g2_buf_*} [$master getName]]}]
+}
+
+# Find the test-mode reset selectors: each multiplexer that test_mode selects, and that feeds reset pins through buffers
+proc reset_selectors {} {
+    set found {}
+    set test_net [port_net test_mode]
+    foreach iterm [$test_net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match {sg13g2_mux2_*} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "S"} continue
+        set out [[$inst findITerm X] getNet]
+        if {[reset_pins_behind $out] > 0} { lappend found $inst }
+    }
+    return $found
+}
+
+# Count the reset pins that a net reaches through plain buffers
+proc reset_pins_behind {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_plain_buffer $inst]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} { incr count [reset_pins_behind $out] }
+        } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Rebuild the tree behind each test-mode reset selector as a balanced one, held until routing
+# In test mode rst_n reaches every reset pin through these trees, and in the functional mode each domain's synchronized reset does
+proc build_reset_trees {leaf_master trunk_master max_fanout} {
+    set index 0
+    foreach mux [reset_selectors] {
+        set root [[$mux findITerm X] getNet]
+        set removed [flatten_buffer_tree $root]
+        set pins [reset_pins_behind $root]
+        step "[$mux getName]: $removed synthesis buffers taken out, $pins reset pins"
+        build_net_tree $root reset$index $leaf_master $trunk_master $max_fanout
+        incr index
+    }
+    if {!$index} { fail "no test-mode reset selector found" }
+    return $index
+}
+
+# Hand a tree back to the tools, so that antenna repair may reach its nets
 proc release_fanout_tree {port} {
     set released 0
     foreach inst [[ord::get_db_block] getInsts] {
