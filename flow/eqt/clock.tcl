@@ -34,6 +34,7 @@ close $balance_report
 # Time against the trees, so that the port budgets follow them
 step "reading the constraints against the trees"
 set ::clock_tree_built 1
+clear_port_delays
 read_flow_constraints
 estimate_parasitics -placement
 report_stage_figures cts cts_built

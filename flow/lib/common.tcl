@@ -105,6 +105,16 @@ proc add_test_modes {} {
     set_mode func
 }
 
+# Remove every port delay of the mode of commands, so that the constraints can be read again against the built trees
+# A second reading adds delays that count from a reference pin beside the first reading's, which count from the ideal
+# edge, and the port would carry both
+proc clear_port_delays {} {
+    foreach clock [all_clocks] {
+        unset_input_delay -clock $clock [all_inputs]
+        unset_output_delay -clock $clock [all_outputs]
+    }
+}
+
 # Save a stage's database, and its DEF where another tool reads it
 proc save_stage {stage {with_def 0}} {
     set dir [stage_dir $stage]
