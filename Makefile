@@ -38,14 +38,14 @@ FINAL_GDS = $(FINAL_DIR)/eqt.gds
 FINAL_PNG = $(FINAL_DIR)/eqt.png
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow fast typ
-VIEW_MODES = func scan_shift
+VIEW_MODES = func scan_shift scan_capture
 VIEW_MODELS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.lib)
 VIEW_FILES = $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEW_MODELS) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) $(VIEW_MODES:%=$(VIEWS_DIR)/eqt.%.sdc)
 VIEW_CHECK = CHECK_DEF=$(FINAL_DIR)/eqt.def CHECK_NETLIST=$(VIEWS_DIR)/eqt.v tclsh scripts/check_views.tcl
 READBACK_DIR = $(VIEWS_DIR)/readback
 READBACK_SCRIPTS = scripts/readback_top.tcl scripts/readback_block.tcl scripts/readback_ports.tcl
 REPORTS_DIR = $(BUILD_DIR)/reports
-HANDOFF_REPORTS = $(addprefix $(REPORTS_DIR)/eqt.,gray.rpt clock.rpt scan_chains.rpt reset_tree.rpt worst_paths.rpt)
+HANDOFF_REPORTS = $(addprefix $(REPORTS_DIR)/eqt.,gray.rpt clock.rpt scan_chains.rpt reset_tree.rpt worst_paths.rpt scan_en.rpt capture.rpt)
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 COMMIT := $(shell git rev-parse HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo ' with uncommitted changes')
 
@@ -220,17 +220,19 @@ signoff: gds views equiv-final
 	        $(CONSTRAINTS) $(wildcard signoff/*.toml signoff/pending tb/pending tb/*.sv tb/*.f tb/cells/*.v) scripts/signoff_checks.sh \
 	        $(wildcard scripts/gray_report.tcl scripts/clock_report.tcl scripts/utilization.tcl scripts/layout_checks.tcl \
 	            scripts/scan_shift_check.py scripts/check_reset_x.sh scripts/layout_reports.sh scripts/reset_tree_report.tcl \
-	            scripts/scan_chain_report.tcl scripts/worst_paths.tcl scripts/scan_en_report.tcl) \
+	            scripts/scan_chain_report.tcl scripts/worst_paths.tcl scripts/scan_en_report.tcl scripts/capture_report.tcl) \
 	    --settings "tools=$(TOOL_VERSIONS)" \
 	    -- env PNR_RUN='$(PNR_RUN)' scripts/signoff_checks.sh
 
-# Write the layout reports of the final layout: clocks, Gray buses, reset and scan_en trees, scan chains, worst paths
-REPORT_NAMES = clock gray reset_tree scan_chains worst_paths scan_en
+# Write the layout reports of the final layout: clocks, Gray buses, reset and scan_en trees, scan chains, worst paths,
+# and the paths between trees in scan capture
+REPORT_NAMES = clock gray reset_tree scan_chains worst_paths scan_en capture
 reports: gds views
 	@$(STAGE) $(REPORTS_DIR)/reports.stamp --name reports --log $(REPORTS_DIR)/reports.log \
 	    --inputs $(FINAL_VIEWS) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/scan.tcl $(CONSTRAINTS) \
 	        scripts/layout_reports.sh scripts/layout_checks.tcl scripts/clock_report.tcl scripts/gray_report.tcl \
 	        scripts/reset_tree_report.tcl scripts/scan_chain_report.tcl scripts/worst_paths.tcl scripts/scan_en_report.tcl \
+	        scripts/capture_report.tcl \
 	    --settings "tools=$(TOOL_VERSIONS)" --outputs $(REPORT_NAMES:%=$(REPORTS_DIR)/eqt.%.rpt) \
 	    -- env PNR_RUN='$(PNR_RUN)' BUILD_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORTS_DIR) scripts/layout_reports.sh
 

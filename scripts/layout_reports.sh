@@ -1,6 +1,6 @@
 #!/bin/bash
 # Layout reports of eqt
-# Usage: layout_reports.sh [REPORT...], REPORT among clock gray reset_tree scan_chains worst_paths scan_en
+# Usage: layout_reports.sh [REPORT...], REPORT among clock gray reset_tree scan_chains worst_paths scan_en capture
 set -u
 cd "$(dirname "$0")/.." || exit 2
 
@@ -10,7 +10,7 @@ views=$build/views
 out=${REPORTS_DIR:-$build/reports}
 pnr_run=${PNR_RUN:?PNR_RUN names the place-and-route command}
 reports=("$@")
-[ ${#reports[@]} -gt 0 ] || reports=(clock gray reset_tree scan_chains worst_paths scan_en)
+[ ${#reports[@]} -gt 0 ] || reports=(clock gray reset_tree scan_chains worst_paths scan_en capture)
 mkdir -p "$out/parts" "$out/logs"
 failed=()
 
@@ -62,8 +62,10 @@ for report in "${reports[@]}"; do
                 session clock func.$corner scripts/clock_report.tcl $corner CHECK_SDC=constraints/func.sdc
                 session clock scan_shift.$corner scripts/clock_report.tcl $corner \
                     CHECK_SDC=constraints/scan_shift.sdc CHECK_CLOCKS=scan_clk
+                session clock scan_capture.$corner scripts/clock_report.tcl $corner \
+                    CHECK_SDC=constraints/scan_capture.sdc CHECK_CLOCKS=scan_clk
             done
-            assemble clock func.slow func.fast scan_shift.slow scan_shift.fast ;;
+            assemble clock func.slow func.fast scan_shift.slow scan_shift.fast scan_capture.slow scan_capture.fast ;;
         gray)
             for corner in slow fast; do session gray $corner scripts/gray_report.tcl $corner; done
             assemble gray slow fast ;;
@@ -74,14 +76,17 @@ for report in "${reports[@]}"; do
             session scan_chains layout scripts/scan_chain_report.tcl slow
             assemble scan_chains layout ;;
         worst_paths)
-            for mode in func scan_shift; do
+            for mode in func scan_shift scan_capture; do
                 session worst_paths $mode.slow scripts/worst_paths.tcl slow CHECK_SDC=constraints/$mode.sdc CHECK_ANALYSIS=setup
                 session worst_paths $mode.fast scripts/worst_paths.tcl fast CHECK_SDC=constraints/$mode.sdc CHECK_ANALYSIS=hold
             done
-            assemble worst_paths func.slow func.fast scan_shift.slow scan_shift.fast ;;
+            assemble worst_paths func.slow func.fast scan_shift.slow scan_shift.fast scan_capture.slow scan_capture.fast ;;
         scan_en)
-            session scan_en slow scripts/scan_en_report.tcl slow
-            assemble scan_en slow ;;
+            for corner in slow fast; do session scan_en $corner scripts/scan_en_report.tcl $corner; done
+            assemble scan_en slow fast ;;
+        capture)
+            for corner in slow fast; do session capture $corner scripts/capture_report.tcl $corner; done
+            assemble capture slow fast ;;
         *)
             say "FAIL no report $report"
             failed+=("$report") ;;

@@ -2,7 +2,7 @@
 
 set dir $::env(READBACK_DIR)
 set corners {slow typ fast}
-set modes {func scan_shift}
+set modes {func scan_shift scan_capture}
 set report_file [file join $dir eqt.readback.rpt]
 set failures {}
 

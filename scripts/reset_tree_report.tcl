@@ -14,16 +14,14 @@ read_layout $def_file
 read_corners
 set parasitics [read_parasitics]
 set ::clock_tree_built 1
-set ::env(CHECK_SDC) [setting CHECK_SDC $::sdc_shift]
+set ::env(CHECK_SDC) [setting CHECK_SDC $::sdc_capture]
 read_constraints
 set_propagated_clock [all_clocks]
 set clock [lindex [all_clocks] 0]
 if {[llength [all_clocks]] != 1} { stop "the test mode constraints define [llength [all_clocks]] clocks, not one" }
 set period [get_property $clock period]
 
-# Capture in test mode, with scan_en low and rst_n free, launched at the clock edge at the block's pins
-set_case_analysis 0 [get_ports scan_en]
-unset_case_analysis [get_ports rst_n]
+# Capture in test mode, as the capture constraints set it, with rst_n launched at the clock edge at the block's pins
 set_input_delay 0.0 -clock $clock [get_ports rst_n]
 
 # Count the asynchronous reset pins of the registers, leaving out those tied off

@@ -43,9 +43,9 @@ for file in "$final/eqt.def" "$final/eqt.gds" "$final/eqt.v" "$views/eqt.slow.sp
     [ -f "$file" ] || { say "FAIL $file is missing"; exit 1; }
 done
 
-# Run the whole sign-off
-say "signoff run signoff/eqt.toml"
-signoff run signoff/eqt.toml > "$out/signoff.log" 2>&1
+# Run the whole sign-off; SIGNOFF_ARGS may add --record or --release
+say "signoff run signoff/eqt.toml ${SIGNOFF_ARGS:-}"
+signoff run signoff/eqt.toml ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1
 status=$?
 tail -n 5 "$out/signoff.log" | sed "s/^/[signoff]   /"
 if [ "$status" -ne 0 ]; then
@@ -62,6 +62,7 @@ run_check reset_tree scripts/reset_tree_report.tcl "${reports[@]}" reset_tree
 run_check scan_chains scripts/scan_chain_report.tcl "${reports[@]}" scan_chains
 run_check worst_paths scripts/worst_paths.tcl "${reports[@]}" worst_paths
 run_check scan_en scripts/scan_en_report.tcl "${reports[@]}" scan_en
+run_check capture scripts/capture_report.tcl "${reports[@]}" capture
 run_check utilization scripts/utilization.tcl env CHECK_DEF="$final/eqt.def" $pnr_run scripts/utilization.tcl
 run_check scan_shift scripts/scan_shift_check.py python3 scripts/scan_shift_check.py "$final/eqt.v" --work "$out/scan_shift"
 run_check reset_x scripts/check_reset_x.sh env RESET_X_DIR="$out/reset_x" scripts/check_reset_x.sh --netlist "$final/eqt.v"
