@@ -33,9 +33,18 @@ set sources [lsort [lmap inst [$block getInsts] {
 }]]
 if {![llength $sources]} { stop "no write pointer bit 3" }
 set source [$block findInst [lindex $sources 0]]
+# Follow the bit through the buffers that hold repair may have put on it
 set stage_pin ""
-foreach iterm [[[$source findITerm Q] getNet] getITerms] {
-    if {[string match *meta_q* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "D"} { set stage_pin $iterm }
+set nets [list [[$source findITerm Q] getNet]]
+while {[llength $nets] && $stage_pin eq ""} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match *meta_q* [$inst getName]] && [[$iterm getMTerm] getName] eq "D"} { set stage_pin $iterm }
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm X] getNet] }
+    }
 }
 if {$stage_pin eq ""} { stop "[$source getName] reaches no first stage" }
 
