@@ -266,8 +266,9 @@ proc build_net_tree {root prefix leaf_master trunk_master max_fanout} {
         set loads $next
         incr levels
     }
-    # Keep the last buffer free for repair
-    foreach object [concat $held $nets] { $object setDoNotTouch 1 }
+    # Hold every level, the last buffer too: repair once shrank the free last buffer of the scan enable's tree, whose
+    # net is constant in every timed mode, to the smallest size, which made it the slowest cell of the tree
+    foreach object [concat $held $buffers_of_level $nets] { $object setDoNotTouch 1 }
     step "$prefix: $buffers buffers in $levels levels"
     return $levels
 }
@@ -347,6 +348,8 @@ proc build_reset_trees {leaf_master trunk_master max_fanout} {
         incr index
     }
     if {!$index} { fail "no test-mode reset selector found" }
+    # The port's own net reaches only the selectors, the gates ahead of the rx selectors and the synchronizer flops,
+    # about a dozen pins across the die, and is left to repair, which drives its long wires with repeaters
     return $index
 }
 
