@@ -73,7 +73,8 @@ Ports
    * - ``scan_en``
      - in
      - static in a mode
-     - Scan shift enable, also the test enable of every clock gate.
+     - Scan shift enable, also the test enable of every clock gate: 1 while
+       the chains shift, 0 in a capture cycle and in functional operation.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - chain's clock
