@@ -99,3 +99,21 @@ table.
      - 0
      - 0
      - 1.33
+   * - `009 <009-capture-on-release.rst>`_
+     - 6b4ddf5 (constraints) on the layout of f0ada59
+     - timing of the release 1.0 layout in three modes: capture hold fails
+     - +0.200
+     - 0
+     - −0.862 (capture, slow)
+     - 0
+     - not run
+     - 1.33
+   * - `010 <010-capture-trial.rst>`_
+     - 69c2ff1
+     - GDS, sign-off in three modes: all checks pass but ``record``
+     - +0.190
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 1.33
