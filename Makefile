@@ -39,7 +39,8 @@ FINAL_PNG = $(FINAL_DIR)/eqt.png
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow fast typ
 VIEW_MODES = func scan_shift scan_capture
-VIEW_MODELS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.lib)
+VIEW_CAPTURE_MODELS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.scan_capture.%.lib)
+VIEW_MODELS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.lib) $(VIEW_CAPTURE_MODELS)
 VIEW_FILES = $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEW_MODELS) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) $(VIEW_MODES:%=$(VIEWS_DIR)/eqt.%.sdc)
 VIEW_CHECK = CHECK_DEF=$(FINAL_DIR)/eqt.def CHECK_NETLIST=$(VIEWS_DIR)/eqt.v tclsh scripts/check_views.tcl
 READBACK_DIR = $(VIEWS_DIR)/readback
@@ -168,6 +169,12 @@ views: eco
 	            $$(test $$corner = slow && echo $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v) \
 	        -- env VIEW_CORNER=$$corner $(PNR_RUN) flow/eqt/views.tcl || exit 1; \
 	done
+	@for corner in $(VIEW_CORNERS); do \
+	    $(STAGE) $(VIEWS_DIR)/scan_capture.$$corner.stamp --name views-scan_capture-$$corner --log $(VIEWS_DIR)/scan_capture.$$corner.log \
+	        --inputs $(FINAL_VIEWS) $(VIEWS_DIR)/eqt.$$corner.spef $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/eqt/views.tcl $(CONSTRAINTS) \
+	        --settings $(LAYOUT_SETTINGS) --outputs $(VIEWS_DIR)/eqt.scan_capture.$$corner.lib \
+	        -- env VIEW_CORNER=$$corner VIEW_MODEL_MODE=scan_capture $(PNR_RUN) flow/eqt/views.tcl || exit 1; \
+	done
 	@for mode in $(VIEW_MODES); do \
 	    $(STAGE) $(VIEWS_DIR)/$$mode.stamp --name views-$$mode --log $(VIEWS_DIR)/$$mode.log \
 	        --inputs $(FINAL_VIEWS) $(VIEWS_DIR)/eqt.slow.spef $(FLOW_SETUP) $(PNR_INPUTS) flow/eqt/views_sdc.tcl $(CONSTRAINTS) \
@@ -187,7 +194,8 @@ check-views: views
 	    -- env CHECK_LEF=$(VIEWS_DIR)/eqt.lef CHECK_LIBS="$(VIEW_MODELS)" CHECK_CASES=tests/cases/views CHECK_WORK=$(VIEWS_DIR)/selftest $(VIEW_CHECK)
 	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	    $(STAGE) $(READBACK_DIR)/top.$$corner.$$mode.stamp --name readback-top-$$corner-$$mode --log $(READBACK_DIR)/top.$$corner.$$mode.log \
-	        --inputs $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEWS_DIR)/eqt.$$corner.lib $(VIEWS_DIR)/eqt.$$mode.sdc \
+	        --inputs $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEWS_DIR)/eqt.$$corner.lib $(VIEWS_DIR)/eqt.scan_capture.$$corner.lib \
+	            $(VIEWS_DIR)/eqt.$$mode.sdc \
 	            $(FLOW_SETUP) $(PNR_INPUTS) $(READBACK_SCRIPTS) \
 	        --settings "tools=$(TOOL_VERSIONS)" --outputs $(READBACK_DIR)/top.$$corner.$$mode.ports \
 	        -- env READBACK_CORNER=$$corner READBACK_MODE=$$mode $(PNR_RUN) scripts/readback_top.tcl || exit 1; \

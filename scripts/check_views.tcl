@@ -283,7 +283,8 @@ set areas {}
 foreach lib_file $lib_files {
     puts "view check: timing model $lib_file"
     set text [slurp $lib_file]
-    set corner [lindex [split [file tail $lib_file] .] end-1]
+    # Name a model by its mode and corner, as eqt.slow.lib or eqt.scan_capture.slow.lib
+    set corner [join [lrange [split [file tail $lib_file] .] 1 end-1] .]
     set cell_ok [regexp {\n\s*cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]
     set area_ok [regexp {\n\s*cell\s*\([^)]*\)\s*\{\s*area\s*:\s*([\d.eE+-]+)} $text -> area]
     if {$area_ok} { dict set areas $corner $area }

@@ -9,7 +9,9 @@ set mode [setting READBACK_MODE func]
 set views [file join $::build_dir views]
 set dir [stage_dir views/readback]
 set prefix eqt_
-foreach view [list $::design.lef $::design.v $::design.$corner.lib $::design.$mode.sdc] {
+# A mode with a model of its own reads it; scan shift reads the functional one
+set model [model_file [expr {$mode in $::model_modes ? $mode : "func"}] $corner]
+foreach view [list $::design.lef $::design.v $model $::design.$mode.sdc] {
     if {![file exists [file join $views $view]]} { fail "missing view $view" }
 }
 
@@ -45,7 +47,7 @@ read_lef $::tech_lef
 read_lef $::cell_lef
 read_lef [file join $views $::design.lef]
 read_liberty $::cell_lib($corner)
-set model_file [file join $views $::design.$corner.lib]
+set model_file [file join $views $model]
 read_liberty $model_file
 read_verilog $top_file
 link_design ${::design}_top
@@ -77,7 +79,9 @@ set clock_pins {}
 foreach {-> name body} [regexp -all -inline {\n\s*pin\s*\(\s*"?(\w+)"?\s*\)\s*\{((?:[^\{\}]|\{(?:[^\{\}]|\{(?:[^\{\}]|\{[^\{\}]*\})*\})*\})*)\}} $model] {
     if {![regexp {clock\s*:\s*true} $body]} continue
     foreach {-> side template values} [regexp -all -inline {timing_type\s*:\s*(min|max)_clock_tree_path\s*;[^\}]*?cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]*)"} $body] {
-        dict set clock_pins $name $side [list [dict get $templates $template] [split $values ,]]
+        # A scalar table holds one value, whatever the load
+        set index [expr {$template eq "scalar" ? {0.0} : [dict get $templates $template]}]
+        dict set clock_pins $name $side [list $index [split $values ,]]
     }
 }
 if {![dict size $clock_pins]} { fail "the model has no clock tree paths" }
@@ -85,6 +89,7 @@ if {![dict size $clock_pins]} { fail "the model has no clock tree paths" }
 # Interpolate a table of one index
 proc table_value {table x} {
     lassign $table index values
+    if {[llength $index] == 1} { return [lindex $values 0] }
     set last [expr {[llength $index] - 1}]
     for {set at 0} {$at < $last - 1 && $x > [lindex $index [expr {$at + 1}]]} {incr at} {}
     set x0 [lindex $index $at]

@@ -123,6 +123,9 @@ set ::antenna_margin 10
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Hand-off views
+# Timing models are written for the functional mode and for scan capture, where test_mode changes the reset paths;
+# shift is read back on the functional model
+set ::model_modes {func scan_capture}
 # The kit's own min, nom and max extraction rules read 2.2 to 2.8 times the platform's capacitance, so every corner takes the platform's
 set ::rcx_corner_rules(slow) $::rcx_rules
 set ::rcx_corner_rules(fast) $::rcx_rules

@@ -6,37 +6,45 @@ source flow/lib/route.tcl
 
 set corner [setting VIEW_CORNER slow]
 if {$corner ni [array names ::cell_lib]} { fail "no corner $corner" }
+# The functional session extracts and writes the corner's SPEF, the abstract and the netlist; a test mode's
+# session reads that SPEF and writes only its own timing model
+set mode [setting VIEW_MODEL_MODE func]
+if {$mode ni $::model_modes} { fail "no timing model is written for mode $mode" }
 set dir [stage_dir views]
 set db [file join $::build_dir final $::design.odb]
 if {![file exists $db]} { fail "missing database $db" }
 
 # Read the layout with this corner's views alone, since a session of several corners mixes their clock-to-output times
-step "reading $db at the $corner corner"
+step "reading $db at the $corner corner for the $mode model"
 read_db $db
 set ::corners [list $corner]
 read_timing_views
 
 # Read the constraints without their driving cells, which name the slow library and would count in every arc
-set sdc [file join $dir $::design.model.sdc]
-sdc_without_driving_cells $::sdc_func $sdc
+set sdc [file join $dir $::design.model_$mode.sdc]
+sdc_without_driving_cells [file join constraints $mode.sdc] $sdc
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $::rc_script
 
-# Extract with this corner's rules
-step "extracting with $::rcx_corner_rules($corner)"
 set spef [file join $dir $::design.$corner.spef]
-extract_parasitics -ext_model_file $::rcx_corner_rules($corner)
-write_spef $spef
+if {$mode eq "func"} {
+    # Extract with this corner's rules
+    step "extracting with $::rcx_corner_rules($corner)"
+    extract_parasitics -ext_model_file $::rcx_corner_rules($corner)
+    write_spef $spef
+} elseif {![file exists $spef]} {
+    fail "missing parasitics $spef"
+}
 read_spef $spef
 
 # Write the timing model
 step "timing model"
-write_timing_model -library_name ${::design}_$corner -cell_name $::design [file join $dir $::design.$corner.lib]
+write_timing_model -library_name ${::design}_$corner -cell_name $::design [file join $dir [model_file $mode $corner]]
 
 # Write the abstract and the netlist once
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
     step "abstract and netlist"
     set lef [file join $dir $::design.lef]
     write_abstract_lef $lef.full

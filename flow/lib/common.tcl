@@ -115,6 +115,12 @@ proc clear_port_delays {} {
     }
 }
 
+# Name the timing model of a mode and corner: the functional model keeps its plain name
+proc model_file {mode corner} {
+    if {$mode eq "func"} { return $::design.$corner.lib }
+    return $::design.$mode.$corner.lib
+}
+
 # Save a stage's database, and its DEF where another tool reads it
 proc save_stage {stage {with_def 0}} {
     set dir [stage_dir $stage]

@@ -68,13 +68,27 @@ proc write_final_views {dir} {
 
 # Copy an SDC without its set_driving_cell lines, with the files that it sources from its own folder
 proc sdc_without_driving_cells {source target} {
+    set dropped [copy_without_driving_cells $source $target]
+    # The shared procedures set the drivers too, so their copy beside the target loses them as well
+    incr dropped [copy_without_driving_cells [file join [file dirname $source] eqt_common.tcl] \
+        [file join [file dirname $target] eqt_common.tcl]]
+    if {!$dropped} { error "no set_driving_cell line found in $source or the files beside it" }
+}
+
+# Copy a constraint file without its set_driving_cell lines, and give how many it dropped
+proc copy_without_driving_cells {source target} {
     set in [open $source]
     set lines [split [read $in] \n]
     close $in
     set out [open $target w]
+    set dropped 0
     foreach line $lines {
-        if {![regexp {^\s*set_driving_cell\s} $line]} { puts $out $line }
+        if {[regexp {^\s*set_driving_cell\s} $line]} {
+            incr dropped
+        } else {
+            puts $out $line
+        }
     }
     close $out
-    file copy -force [file join [file dirname $source] eqt_common.tcl] [file dirname $target]
+    return $dropped
 }
