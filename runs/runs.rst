@@ -117,3 +117,12 @@ table.
      - 0
      - 0
      - 1.33
+   * - `011 <011-release-1.1.rst>`_
+     - 0be414f
+     - clean clone to GDS, sign-off in three modes: SIGNOFF PASS; release bars
+     - +0.449
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1.34
