@@ -3,15 +3,15 @@ Integrating eqt
 
 ``eqt`` is the training engine of a four-pair long-reach Ethernet extender,
 delivered as one flat hard block in IHP SG13G2. The block is 2727.84 x
-1360.80 um and holds nine two-port SRAMs among 72,232 placed cells. It runs
+1360.80 um and holds nine two-port SRAMs among 72,585 cells. It runs
 on six clocks (``core_clk``, ``rx_clk0`` to ``rx_clk3`` and
 ``ring_clk``) and has full scan in 16 chains. Signals use Metal1 to Metal5,
 the supply straps lie on TopMetal1, and TopMetal2 is left to the chip. This
 guide gives what you need to place, power, clock, reset and test the block at
 the chip top. The ports and registers are in the interface document and the
-function in the specification. Every figure below is from run 007, whose
-layout, views and reports run 008 (the release build from a clean clone)
-rebuilt identically, and which run 008 signed off.
+function in the specification. Every figure below is from run 011, the
+release 1.1 build from a clean clone, which sign-off passed in the functional,
+scan shift and scan capture modes.
 
 Hand-off
 --------
@@ -33,10 +33,13 @@ are out of date, and copies them into ``build/eqt/handoff/``:
    * - ``eqt.v``
      - Netlist with the scan chains stitched, without fill cells
    * - ``eqt.slow.lib``, ``eqt.typ.lib``, ``eqt.fast.lib``
-     - Timing models, each written in a session with its corner alone
+     - Timing models of the functional mode, each written in a session with
+       its corner alone
+   * - ``eqt.scan_capture.slow.lib``, ``.typ.lib``, ``.fast.lib``
+     - Timing models of scan capture, one a corner
    * - ``eqt.slow.spef``, ``eqt.typ.spef``, ``eqt.fast.spef``
      - Parasitics of the routed block
-   * - ``eqt.func.sdc``, ``eqt.scan_shift.sdc``
+   * - ``eqt.func.sdc``, ``eqt.scan_shift.sdc``, ``eqt.scan_capture.sdc``
      - The block's constraints of each mode, written flat as timed on the
        routed layout
    * - ``eqt.clock.rpt``
@@ -44,16 +47,20 @@ are out of date, and copies them into ``build/eqt/handoff/``:
    * - ``eqt.gray.rpt``
      - Delay and skew of the eight Gray pointer buses
    * - ``eqt.reset_tree.rpt``
-     - The ``rst_n`` tree in test mode and in functional mode
+     - The ``rst_n`` tree in test mode and in functional mode, and the time
+       ``rst_n`` must keep around a capture edge
+   * - ``eqt.scan_en.rpt``
+     - The ``scan_en`` tree, and the time ``scan_en`` must keep around a
+       capture edge, at the slow and fast corners
+   * - ``eqt.capture.rpt``
+     - Scan capture: setup and hold between the six clock trees by crossing
+       group, and the skew the chip may add between the clock pins
    * - ``eqt.scan_chains.rpt``
      - The stitched chains as found in the layout
    * - ``eqt.worst_paths.rpt``
      - The five worst setup and hold paths of each mode
    * - ``eqt.manifest``
      - The commit, then the SHA-256 sum of every file above
-
-The ``scan_en`` tree report, ``eqt.scan_en.rpt``, is written next to the
-other reports in ``build/eqt/reports/`` and is not copied into the hand-off.
 
 The first line of the manifest names the commit that built the files, with
 "with uncommitted changes" added when the work tree differed from it. You can
@@ -140,8 +147,8 @@ abstract has not yet been tried with a chip-level grid or router.
 
 The static IR-drop limit of 3% of 1.2 V (36 mV) covers the block and the chip
 together. The block's own drop, computed at the typical corner with ideal
-supplies at every one of its TopMetal1 pins, is 0.053% on VDD (0.63 mV) and
-0.044% on VSS (run 008, at the sign-off workload's 99.3 mW), so the chip
+supplies at every one of its TopMetal1 pins, is 0.051% on VDD (0.61 mV) and
+0.057% on VSS (0.68 mV, at the sign-off workload's 99.9 mW), so the chip
 grid down to the TopMetal1 pins may use the rest of the 3%.
 
 Clocks
@@ -159,57 +166,64 @@ Clocks
    * - ``core_clk``
      - 6.944
      - 0.2 / 0.05
-     - 2.107 to 2.284
-     - 0.907 to 0.976
+     - 1.589 to 1.755
+     - 0.704 to 0.771
    * - ``rx_clk0``
      - 69.44
      - 2.0 / 0.05
-     - 1.183 to 1.245
-     - 0.506 to 0.532
+     - 1.676 to 1.716
+     - 0.712 to 0.729
    * - ``rx_clk1``
      - 69.44
      - 2.0 / 0.05
-     - 1.293 to 1.359
-     - 0.555 to 0.587
+     - 1.752 to 1.820
+     - 0.748 to 0.783
    * - ``rx_clk2``
      - 69.44
      - 2.0 / 0.05
-     - 1.073 to 1.152
-     - 0.469 to 0.499
+     - 1.695 to 1.738
+     - 0.727 to 0.745
    * - ``rx_clk3``
      - 69.44
      - 2.0 / 0.05
-     - 0.987 to 1.026
-     - 0.425 to 0.444
+     - 1.686 to 1.732
+     - 0.722 to 0.744
    * - ``ring_clk``
      - 20.0
      - 0.6 / 0.05
-     - 1.831 to 1.889
-     - 0.761 to 0.787
-   * - ``scan_clk`` (shift, all six pins)
+     - 1.752 to 1.799
+     - 0.749 to 0.770
+   * - ``scan_clk`` (shift and capture, all six pins)
      - 40.0
      - 0.6 / 0.05
-     - 0.987 to 2.284
-     - 0.425 to 0.976
+     - 1.589 to 1.820
+     - 0.704 to 0.783
 
 Insertion is the clock's late arrival at the block's registers, counted from
 the edge at its pin. Use the middle of each range to balance the block
 against the chip's own trees. The uncertainty is what the block's timing
 assumes for the jitter and skew that the top adds. The SRAM clock pins are not
-in the ranges. At the slow corner they see ``core_clk`` at 1.981 to
-2.086 ns.
+in the ranges. At the slow corner they see ``core_clk`` at 1.504 to
+1.556 ns.
+
+The six trees are built to one latency, for scan capture (see `Scan
+capture`_): each tree that came out earlier than the core's has a chain of
+buffers between its port and its root. The rx trees' insertion is therefore
+about that of the core, not the 1 ns that a bare rx tree would have, and the
+sample inputs carry hold delay on their data side to match.
 
 The four rx clocks and ``ring_clk`` are asynchronous to ``core_clk`` and to
 each other. Every crossing inside the block ends on a two-flop synchronizer
 or on held data that one qualifies, so the top needs no timing between these
 clocks. The Gray pointer buses reach their first synchronizer flop within
-0.640 ns, with at most 0.304 ns between the bits of a bus, against 6.0 and
-1.0 ns (slow corner).
+0.740 ns, with at most 0.172 ns between the bits of a bus, against 6.0 and
+1.0 ns (slow corner), the hold buffers that capture needs on the write
+pointers included.
 
-In scan shift, drive one 40 ns scan clock on all six clock pins. The six trees
-then differ in insertion by up to 1.297 ns at the slow corner and 0.551 ns
-at the fast corner. Every chain stays inside one tree, so no chain needs a
-lockup latch.
+In scan shift and scan capture, drive one 40 ns scan clock on all six clock
+pins. The six trees then reach their registers within 0.232 ns of each other
+at the slow corner and 0.079 ns at the fast corner. Every chain stays inside
+one tree, so no chain needs a lockup latch.
 
 Port budgets
 ------------
@@ -261,9 +275,12 @@ against the pin.
      - none
      - Held at 0.
 
-In scan shift, ``test_mode``, ``scan_en`` and ``rst_n`` are held at 1. Every
-other input must arrive at most 20.0 ns after the scan clock edge and change no
-earlier than the edge, and the block delivers every output within 20.0 ns.
+In scan shift, ``test_mode``, ``scan_en`` and ``rst_n`` are held at 1. In
+scan capture, ``test_mode`` is 1 and ``scan_en`` is 0, and ``rst_n`` is a
+timed input like the others. In both test modes every other input must arrive
+at most 20.0 ns after the scan clock edge and change no earlier than the edge,
+and the block delivers every output within 20.0 ns. These budgets count from
+the mean arrival of the scan clock at all the block's registers.
 
 Resets
 ------
@@ -285,8 +302,14 @@ reset through its own synchronizer as after ``rst_n``.
 
 In test mode (``test_mode`` at 1) the synchronizers are bypassed and the
 restarts are gated off, so ``rst_n`` drives every reset pin directly. It
-reaches all 11,322 reset pins (48 more are tied off) through a tree of 2,093
-cells, 13 to 35 cells deep:
+reaches all 11,322 reset pins (48 more are tied off). The port's own net
+carries it across the die to the six test-mode selectors and the twelve
+synchronizer flops, through the repeaters that repair put on its long wires.
+Behind each selector the reset is a balanced buffer tree, built by location
+at placement and held until routing: five levels and 1,058 buffers to the
+core's 7,376 pins, four levels and 110 buffers to the ring's 746, and four
+levels and 116 buffers to each pair's 797. From the pin to a reset pin that
+makes 11 to 32 cells, 1,702 in all:
 
 .. list-table::
    :header-rows: 1
@@ -295,24 +318,25 @@ cells, 13 to 35 cells deep:
      - Slow
      - Fast
    * - Earliest arrival at a reset pin
-     - 1.821
-     - 0.765
+     - 1.192
+     - 0.525
    * - Latest arrival at a reset pin
-     - 7.280
-     - 3.018
+     - 4.294
+     - 1.814
    * - ``rst_n`` settled before a capture edge
-     - 6.491
-     - 3.018
+     - 3.523
+     - 1.814
    * - ``rst_n`` held after a capture edge
-     - 0.269
-     - 0.164
+     - 0.450
+     - 0.210
 
 The times are in ns from the clock edge at the block's clock pins and include
-recovery, removal, the uncertainty and the derates of the test constraints.
-When the tester changes ``rst_n`` in a capture cycle, it must be settled at
-least 6.491 ns before the capture edge and stay steady for 0.269 ns after
-it. During shift ``rst_n`` must stay at 1, because a reset would clear the
-chains.
+recovery, removal, the uncertainty and the derates of the capture
+constraints, which also time ``rst_n`` as a port with half the period on
+each side. When the tester changes ``rst_n`` in a capture cycle, it must be
+settled at least 3.523 ns before the capture edge and stay steady for
+0.450 ns after it. During shift ``rst_n`` must stay at 1, because a reset
+would clear the chains.
 
 Scan
 ----
@@ -411,16 +435,93 @@ the first stage of a synchronizer.
      - ``scan_in[15]``
      - ``scan_out[15]``
 
-``scan_en`` is also the test enable of every clock gate. At the slow corner
-it reaches the 11,370 flop scan enables and 329 clock-gate enables through a
-balanced tree of 1,673 cells, five cells deep on every path. The earliest
-endpoint sees it 2.173 ns after the pin and the latest 2.504 ns after it.
-Raise ``scan_en`` at least 2.504 ns before the first shift edge. After a
-capture edge, do not change it until the scan clock has reached every
-register, which takes up to 2.284 ns, because its nearest endpoint would see
-the change before the last register sees the clock. Changing ``scan_en``
-midway through the 40 ns period meets both, and the 20 ns that the shift
-budget leaves inside the block bounds the tree.
+``scan_en`` is also the test enable of every clock gate. It reaches the
+11,370 flop scan enables and 329 clock-gate enables through a balanced tree
+of 1,673 cells, five cells deep on every path and held from placement until
+routing. The figures below time ``scan_en`` launched at a scan clock edge at
+the pins, against the capture constraints with ``scan_en`` left free
+(``eqt.scan_en.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``, in ns from the clock edge at the block's pins
+     - Slow
+     - Fast
+   * - Earliest arrival at an enable
+     - 2.090
+     - 0.888
+   * - Latest arrival at an enable
+     - 2.435
+     - 1.038
+   * - Settled before a capture edge (setup of the latest enable)
+     - 2.236
+     - 1.254
+   * - Held after a capture edge
+     - −0.126
+     - −0.034
+
+Lower ``scan_en`` at least 2.236 ns before the capture edge. The held time
+is negative: every enable sees a change of ``scan_en`` at least 0.126 ns
+(slow) and 0.034 ns (fast) after the hold window of its own register has
+closed, so ``scan_en`` may rise again as soon as the capture edge has passed
+the pins. Raise it at least 2.236 ns before the first shift edge. The 20 ns
+that the scan port budgets leave inside the block bound the tree with room
+to spare.
+
+Scan capture
+~~~~~~~~~~~~
+
+For a capture cycle, set ``test_mode`` to 1 and ``scan_en`` to 0, and give
+one edge of the 40 ns scan clock on all six clock pins at once. Every scan
+flop then takes its functional D input, synchronizer first stages included,
+and every clock gate its functional enable. ``eqt.scan_capture.sdc`` holds
+the constraints of this cycle: the shift mode's clock, uncertainty and
+derates, every port at half the period, ``rst_n`` timed as an input, and no
+exception. The paths between the six trees, which are crossings in the
+functional mode, are timed in capture like any other path, and sign-off
+passes them at the slow, typical and fast corners (run 011).
+
+.. list-table:: Least hold slack by crossing group in capture, ns (``eqt.capture.rpt``)
+   :header-rows: 1
+
+   * - Group (by the launching register)
+     - Slow
+     - Fast
+   * - Gray pointers
+     - 0.257
+     - 0.099
+   * - handshakes (toggles, acknowledges, held words, snapshots)
+     - 0.250
+     - 0.086
+   * - flags and reset synchronizers
+     - 0.311
+     - 0.118
+   * - elastic-buffer words into the deskew
+     - over 2
+     - over 2
+   * - inside one tree
+     - 0.302
+     - 0.103
+
+Setup in capture has at least 33 ns of slack on every path between
+registers. The least hold slack between trees is the skew that the chip may
+add between any two of the six clock pins before a hold check fails: 0.250 ns
+at the slow corner and 0.086 ns at the fast one. It is taken after the
+0.05 ns of hold uncertainty that the block's constraints already hold, and
+the fast corner governs. Balance the chip's scan clock to the six pins within
+0.086 ns, or time the capture paths with the block's views and your own
+skew.
+
+Where the chip cannot keep the pins that close, the patterns must mask the
+capture endpoints of the paths between trees: the first stage (``meta_q``) of
+every synchronizer, the deskew's sample registers that take the elastic-buffer
+words (``u_deskew`` ``first_sample`` and ``second_sample``), the status copy in
+the ring domain (``u_regs_sync.ring_status_q``), and the core registers
+written from the ring's held words (the ``u_regs_sync`` registers loaded from
+``hold_addr_q`` and ``hold_data_q``). Within the allowance no endpoint needs masking for timing:
+a synchronizer's first stage captures on the same edge as every other flop
+and meets hold and setup like them.
 
 Timing models
 -------------
@@ -428,21 +529,36 @@ Timing models
 ``make check-views`` places the block's abstract and timing model in a
 one-instance top at each corner and in each mode, applies the block's own
 constraints of that mode, and compares every port with the routed block timed
-on its SPEF. The input setup and hold requirements and the clock-to-output
-delays of the model agree with the routed block within 10 ps at every corner
-and in both modes.
+on its SPEF. There are two models a corner: ``eqt.CORNER.lib``, written from
+the functional constraints, which the top uses in the functional mode and in
+shift, and ``eqt.scan_capture.CORNER.lib``, written from the capture
+constraints, for capture, where ``test_mode`` gives ``rst_n`` paths to every
+reset pin. Each is written without the constraints' driving cells.
 
-The exception is ``rst_n``. The model turns the block's 6.0 ns reset bound
-into setup arcs against the clocks, and these subtract the capture clock's
-insertion, so the model is optimistic for ``rst_n`` by 0.490 ns at the fast
-corner, 0.724 ns at the typical corner and 1.148 ns at the slow corner. Check
-the reset bound on the block's own figures above, not on the model.
+In the functional mode and in shift, the input setup and hold requirements
+and the clock-to-output delays of the model agree with the routed block
+within 2 ps at every corner, but for ``rst_n``. The functional model turns
+the block's 6.0 ns reset bound into setup arcs against the clocks, and these
+subtract the capture clock's insertion, so the model is optimistic for
+``rst_n`` by 0.679 ns at the fast corner, 1.007 ns at the typical corner and
+1.595 ns at the slow corner (more than in release 1.0, since the rx trees are
+later now). Check the reset bound on the block's own figures above, not on
+the model.
+
+In capture, the model relates every port's arcs to ``core_clk``, since one
+clock drives all six pins, and the top then times the ring, rx and scan
+ports against the ``core_clk`` pin's insertion in the model. Requirements and
+clock-to-output delays then differ from the routed block by up to 0.648 ns
+at the slow corner, 0.501 ns at the typical corner and 0.389 ns at the fast
+corner, on the ring, rx sample and scan ports; the east ports and
+``rst_n``'s setup agree within 2 ps. For capture, take the port timing from
+the block's figures and the capture report rather than from the model.
 
 The slacks differ more than the requirements because the block counts the
 east, ring and scan port budgets from a register's mean clock arrival, which
 the top cannot see. The top counts from the model's mean insertion of the
-clock pin instead. That moves a budget by up to 0.172 ns in the functional
-mode and 0.929 ns in shift, where the block counts all six trees from one
+clock pin instead. That moves a budget by up to 0.093 ns in the functional
+mode and 0.162 ns in shift, where the block counts all six trees from one
 register. To reproduce the block's budgets exactly, use the mean insertion
 per clock and corner from the clock report.
 
@@ -455,9 +571,9 @@ Some parts of the views are estimates:
   kit's own minimum, nominal and maximum rules read 2.2 to 2.8 times its
   capacitance, so the corners differ by library only, with no minimum or
   maximum RC.
-* The models are written from the functional constraints only. Shift reaches
-  the model through your own shift constraints, and the port requirements
-  still agree because the same flops start and end the port paths.
+* Shift has no model of its own. It reaches the functional model through
+  your own shift constraints, and the port requirements still agree because
+  the same flops start and end the port paths.
 
 Not checked
 -----------
@@ -478,5 +594,8 @@ Not checked
   are left to the chip.
 * The kit's extra DRC rules were not run, as the sign-off command allows for
   a block of over 10,000 cells.
-* There are no constraints for scan capture. Only the ``rst_n`` tree was
-  timed for capture, and the ``scan_en`` tree only at the slow corner.
+* Scan capture is constrained for one capture edge of the 40 ns scan clock,
+  as stuck-at patterns use it. Capture at the functional clock rates
+  (launch on shift or on capture, for transition faults) is not constrained.
+* No pattern set was generated or simulated on the block; the capture
+  timing is static only.

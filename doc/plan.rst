@@ -498,7 +498,7 @@ pin with 1.0 ns of hold, take hold delay on their data side instead, from the
    * - ``ring_clk``
      - north edge, west part, with the ring pins
      - 748 flops
-     - the north band, centre (x 943 to 1693 um, 664 of its 748 flops above
+     - the north band, centre (x 947 to 1691 um, 667 of its 748 flops above
        the bank tops), about 650 um east of its pins
 
 The ring domain's registers are the ring node and the ring side of the
@@ -509,7 +509,7 @@ and not under the ring pins at the west end of the north edge. The
 ``ring_clk`` tree therefore has its root buffer at the pin and a trunk
 along the north band to its sinks, and the ring ports' paths cross the same
 distance on the data side, well inside their 9 ns budgets. The figures are
-from the layout of run 007.
+from the layout of run 011.
 
 Test and scan
 ~~~~~~~~~~~~~
@@ -547,7 +547,10 @@ Shift: the trees may differ in insertion, and the functional paths that
 cross between domains would then fail hold. Their D pins are not used while
 the scan input is selected, so the ``scan_shift`` constraints remove hold on
 exactly those crossing endpoints, and ``rst_n`` is held at 1, since a reset
-would clear the chains that shift.
+would clear the chains that shift. The scan shift check backs that false
+path: it traces the scan enable of every flop on a chain to ``scan_en``
+through an even number of inversions, and shifts every chain through on the
+final netlist.
 
 Capture: one edge of the scan clock reaches all six trees, so the paths
 between domains, which are crossings in the functional mode, are paths inside
