@@ -73,8 +73,10 @@ Release bars on the same build:
 The release run took 17 minutes 51 s and left nothing open (``report.json``:
 verdict PASS, release true, no check not run). The ``record`` check compared
 the run's figures with the ``runs/signoff.csv`` that ``--record`` had just
-written. The four mutant survivors are the four that ``make mutant-proofs``
-proves, as in release 1.0.
+written. The four mutant survivors are release 1.0's four, which ``make
+mutant-proofs`` proves. CI (``.ci/run``, 14 steps, 12 minutes 39 seconds on
+4 threads with an empty HOME) ran those proofs on a third clean clone of this
+commit, and each failed on its bad case, as it must.
 
 .. list-table:: Sign-off figures (``report.json``), release 1.0 (run 008) in brackets
    :header-rows: 1
