@@ -2,7 +2,7 @@
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
         equiv equiv-final equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
-        mutant-proofs
+        mutant-proofs power-breakdown power-breakdown-selftest
 
 TEST ?= workload
 SEED ?= 1
@@ -116,6 +116,21 @@ mutant-proofs:
 	        echo "mutant-proofs: $$name proved, and its bad case failed, as it must"; \
 	    else tail -n 5 $$dir/bad.log; echo "mutant-proofs: the bad case of $$name did not run"; exit 1; fi; \
 	done
+
+# Power of a sign-off run by unit and cell kind, with the SRAMs' enable duty
+POWER_RUN ?= build/signoff/eqt
+power-breakdown:
+	@$(PYTHON) scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
+	    --report $(POWER_RUN)/report.json --out $(POWER_RUN)/power_breakdown.md > /dev/null
+	@echo "power-breakdown: $(POWER_RUN)/power_breakdown.md"
+
+# The breakdown reads a good table and fails on a row that lacks fields
+power-breakdown-selftest:
+	@$(PYTHON) scripts/power_breakdown.py tests/cases/power/good_rows.tsv > /dev/null || \
+	    { echo "power-breakdown-selftest: the good table failed"; exit 1; }
+	@if $(PYTHON) scripts/power_breakdown.py tests/cases/power/short_row.tsv > /dev/null 2>&1; then \
+	    echo "power-breakdown-selftest: the table with a short row passed"; exit 1; \
+	else echo "power-breakdown-selftest: the table with a short row failed, as it must"; fi
 
 # Everything that CI runs
 ci:

@@ -126,3 +126,12 @@ table.
      - 0
      - 0
      - 1.34
+   * - `012 <012-power-measure.rst>`_
+     - 0be414f (the sign-off run of 011, read again)
+     - power of release 1.1 by class, unit, cell kind and SRAM duty: 99.9 mW
+     - +0.449
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1.34

@@ -52,6 +52,7 @@ step floorplan-selftest make --no-print-directory check-floorplan-selftest BUILD
 step scan-selftest tests/cases/run_scan_selftest.sh
 step reset-x-selftest make --no-print-directory check-reset-x-selftest
 step sim-check-selftest make --no-print-directory sim-check-selftest
+step power-breakdown-selftest make --no-print-directory power-breakdown-selftest
 
 echo
 for name in "${failures[@]}"; do
