@@ -164,6 +164,19 @@ per-lane delay line to meet its update product.
 
 Every group is written five slots after its read and fifteen slots before the
 next pass reads it, so the two ports of a bank never meet on one address.
+
+Port A reads the groups only in the passes whose filter output is used: NEXT,
+TRAIN2 and TRAIN16, whose error adapts the taps and gives the energy, and
+ALIGN, whose y gives the onsets. IDLE, INIT, SEARCH and DESKEW read no
+coefficient, and y, d and e of such a pass are not defined; nothing reads
+them, since the slicer of those phases gives zero decisions, the energy counts
+only training passes and ALIGN evaluates only its own passes. A scheduled write
+whose rounded steps are all zero is left out, since it would write the word
+that the bank already holds (a half-word without a lane holds zero and counts
+as unchanged). The filter operands, products and accumulator take a clock edge
+only on the three edges after a read, the capture flops only on the edge after
+one, and the update operands, products and coefficient delays only while a group
+in flight is to be written (see Power).
 The writes of groups 15 to 18 land in slots 0 to 3 of the next pass, and the
 write of group 14 in slot 19.
 
@@ -273,7 +286,7 @@ Cold-start sequence
      - Ends
    * - IDLE
      - any
-     - filter runs, nothing adapts
+     - nothing adapts, no coefficient is read
      - a command
    * - INIT
      - any

@@ -57,6 +57,9 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   logic                             energy_clk;
   logic                             energy_high_clk;
   logic                             hold_clk;
+  logic                             capture_clk;
+  logic                             filter_clk;
+  logic                             update_clk;
 
   logic [4:0]                       filter_group;
   logic [4:0]                       update_group;
@@ -103,7 +106,11 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   logic                             energy_high_restart;
   logic [14:0]                      energy_high;
 
+  logic                             filter_pass;
   logic                             schedule_read;
+  logic [2:0]                       read_age;
+  logic                             step_zero [LANES];
+  logic [1:0]                       bank_step_zero;
   logic                             read_adapts;
   logic [4:0]                       write_plan;
   logic [4:0]                       write_mu;
@@ -193,6 +200,39 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     .gated_clk   (hold_clk)
   );
 
+  // Read data reaches the capture flops one edge after a read
+  eqt_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (read_age[0]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  // The filter operands, products and accumulator move on the three edges after a read
+  eqt_clock_gate u_gate_filter (
+    .clk         (clk),
+    .enable      (|read_age),
+    .test_enable (scan_en),
+    .gated_clk   (filter_clk)
+  );
+
+  // The update operands, products and coefficient delays move only for a group that is to be written:
+  // such a group is read at edge R and written at R+5, and these registers load at R+2 to R+4.
+  eqt_clock_gate u_gate_update (
+    .clk         (clk),
+    .enable      (|write_plan[3:1]),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_age <= '0;
+    end else begin
+      read_age <= {read_age[1:0], |bank_read_en};
+    end
+  end
+
   // groups handled in this slot
   assign filter_group = (slot == 5'd0) ? NO_GROUP : slot - 5'd1;
   assign update_group = (slot >= 5'd3) ? slot - 5'd3 : slot + 5'd17;
@@ -246,7 +286,7 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   );
 
   // capture read data at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_capture <= '0;
     end else begin
@@ -284,16 +324,18 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     assign update_regressor = (update_group < NO_GROUP) ? update_choice[update_group] : '0;
 
     eqt_lane u_lane (
-      .clk              (clk),
       .rst_n            (rst_n),
       .error_clk        (error_clk),
+      .filter_clk       (filter_clk),
+      .update_clk       (update_clk),
       .error            (error),
       .coefficient      (bank_capture[l / 2][16 * (l % 2) +: 16]),
       .filter_regressor (filter_regressor),
       .update_regressor (update_regressor),
       .mu               (write_mu),
       .filter_product   (filter_product[l]),
-      .new_coefficient  (new_coefficient[l])
+      .new_coefficient  (new_coefficient[l]),
+      .step_zero        (step_zero[l])
     );
   end
 
@@ -307,7 +349,7 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
 
   // Load the accumulator with the rounding constant when group 0 arrives, so
   // that y needs no adder. The sum of slot 2 is the empty group 19.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
     end else if (slot == 5'd3) begin
@@ -450,8 +492,12 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
 
   assign energy = {energy_high, energy_low};
 
-  // scheduled reads, group g in slot g
-  assign schedule_read = (slot < NO_GROUP) && !schedule_off && !copy_busy;
+  // Scheduled reads, group g in slot g, only in the phases whose filter output is used: the error
+  // adapts and gives the energy in NEXT, TRAIN2 and TRAIN16, and y gives the onsets in ALIGN.
+  // Each of these passes reads every group, so y(n) of such a pass is whole.
+  assign filter_pass = (cfg.phase == PHASE_NEXT) || (cfg.phase == PHASE_ALIGN)
+                       || (cfg.phase == PHASE_TRAIN2) || (cfg.phase == PHASE_TRAIN16);
+  assign schedule_read = (slot < NO_GROUP) && filter_pass && !schedule_off && !copy_busy;
 
   always_comb begin
     if (slot < 5'(FIRST_DFE_GROUP)) begin
@@ -559,8 +605,18 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     end
   end
 
+  // A scheduled write whose steps are all zero would write the word that the bank holds, so it is left out.
+  // A half-word without a lane holds zero and counts as unchanged.
   for (genvar b = 0; b < 2; b++) begin : g_port_b
-    assign bank_write_en[b] = schedule_write || init_write || copy_move || (align_write && (align_bank == 1'(b)));
+    if (2 * b + 1 < LANES) begin : g_two
+      assign bank_step_zero[b] = step_zero[2 * b] && step_zero[2 * b + 1];
+    end else if (2 * b < LANES) begin : g_one
+      assign bank_step_zero[b] = step_zero[2 * b];
+    end else begin : g_none
+      assign bank_step_zero[b] = 1'b1;
+    end
+    assign bank_write_en[b] = (schedule_write && !bank_step_zero[b]) || init_write || copy_move
+                              || (align_write && (align_bank == 1'(b)));
     assign bank_write_data[b] = copy_move ? bank_capture[b] : init_write ? init_word[b] : align_write ? {20'd0, align_word} : schedule_word[b];
   end
 

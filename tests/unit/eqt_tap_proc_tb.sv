@@ -297,7 +297,8 @@ module eqt_tap_proc_tb;
   function automatic pass_cfg_t quiet_cfg(slice_mode_t mode);
     pass_cfg_t settings;
     settings = '0;
-    settings.phase = PHASE_IDLE;
+    // ALIGN runs the filter and adapts nothing
+    settings.phase = PHASE_ALIGN;
     settings.slice_mode = mode;
     settings.pam2_level = 12'd1152;
     return settings;
@@ -447,10 +448,71 @@ module eqt_tap_proc_tb;
 
   always @(posedge clk) begin
     if (rst_n && pass == probe_pass && slot == 5'(GROUPS - 1)) read_edge = cycle;
-    if (read_edge >= 0 && write_edge < 0 && dut.bank_write_en != '0) begin
+    if (read_edge >= 0 && write_edge < 0 && (dut.bank_write_en != '0 || probe.bank_write_en != '0)) begin
       if (dut.bank_write_en != probe.bank_write_en || dut.bank_write_addr != probe.bank_write_addr || dut.bank_write_data != probe.bank_write_data) begin
         write_edge = cycle;
       end
+    end
+  end
+
+  // Every scheduled write changes its word: a shadow of each bank follows port B, and a write whose
+  // steps are all zero must be left out
+  logic [31:0] shadow [2][256];
+  logic [255:0] shadow_known [2];
+  int          skipped_writes = 0;
+  int          scheduled_writes = 0;
+
+  initial shadow_known = '{default: '0};
+
+  function automatic logic saturated_half(logic [31:0] word);
+    return word[15:0] == 16'h7FFF || word[15:0] == 16'h8000 || word[31:16] == 16'h7FFF || word[31:16] == 16'h8000;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int b = 0; b < 2; b++) begin
+        if (dut.schedule_write) begin
+          if (!dut.bank_write_en[b]) begin
+            skipped_writes++;
+            if (!shadow_known[b][dut.bank_write_addr] || shadow[b][dut.bank_write_addr] !== dut.bank_write_data[b]) begin
+              fail($sformatf("bank %0d word %0d: a write that changes the word was left out", b, dut.bank_write_addr));
+            end
+          end else begin
+            scheduled_writes++;
+            // only a step into a saturated coefficient may leave the word as it is
+            if (shadow_known[b][dut.bank_write_addr] && shadow[b][dut.bank_write_addr] === dut.bank_write_data[b]
+                && !saturated_half(dut.bank_write_data[b])) begin
+              fail($sformatf("bank %0d word %0d: a write of the word that the bank holds", b, dut.bank_write_addr));
+            end
+          end
+        end
+        if (dut.bank_write_en[b]) begin
+          shadow[b][dut.bank_write_addr] <= dut.bank_write_data[b];
+          shadow_known[b][dut.bank_write_addr] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Passes whose phase uses no filter output read no coefficient, and their filter and update
+  // registers get no clock edge once the last pass's pipeline has drained
+  int          quiet_from = -1;
+  int          quiet_to = -1;
+  int          quiet_reads = 0;
+  int          quiet_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && quiet_from >= 0 && pass >= quiet_from && pass <= quiet_to) begin
+      if (dut.bank_read_en != '0) quiet_reads++;
+      if (!(pass == quiet_from && slot <= 5'd5)) begin
+        if (dut.filter_clk || dut.update_clk || dut.capture_clk) quiet_edges++;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && quiet_from >= 0 && pass >= quiet_from && pass <= quiet_to) begin
+      if (dut.filter_clk || dut.update_clk || dut.capture_clk) quiet_edges++;
     end
   end
 
@@ -660,9 +722,33 @@ module eqt_tap_proc_tb;
     checks++;
     if (newest_sample !== '0 || dut.sample_history !== '0) fail("sample history not cleared");
 
+    // four passes in the phases whose filter output is unused
+    quiet_from = pass + 1;
+    quiet_to = pass + 4;
+    pass_cfgs[quiet_from] = quiet_cfg(SLICE_PAM16);
+    pass_cfgs[quiet_from].phase = PHASE_IDLE;
+    pass_cfgs[quiet_from + 1] = pass_cfgs[quiet_from];
+    pass_cfgs[quiet_from + 1].phase = PHASE_INIT;
+    pass_cfgs[quiet_from + 2] = pass_cfgs[quiet_from];
+    pass_cfgs[quiet_from + 2].phase = PHASE_SEARCH;
+    pass_cfgs[quiet_from + 3] = pass_cfgs[quiet_from];
+    pass_cfgs[quiet_from + 3].phase = PHASE_DESKEW;
+    for (int n = quiet_from; n <= quiet_to; n++) pass_schedule_off[n] = 1'b0;
+    wait_slot(quiet_to + 1, 0);
+    checks++;
+    if (quiet_reads != 0) fail($sformatf("%0d reads in passes %0d to %0d, whose phases use no filter output", quiet_reads, quiet_from, quiet_to));
+    checks++;
+    if (quiet_edges != 0) fail($sformatf("%0d gated clock edges in passes %0d to %0d, whose phases use no filter output", quiet_edges, quiet_from, quiet_to));
+    $display("passes %0d to %0d (IDLE, INIT, SEARCH, DESKEW): %0d reads, %0d filter and update clock edges", quiet_from, quiet_to, quiet_reads, quiet_edges);
+
     repeat (30) @(negedge clk);
     checks++;
     if (read_due.size() != 0) fail("reads left unchecked");
+
+    // writes left out
+    checks++;
+    if (skipped_writes == 0) fail("no scheduled write was left out, so the zero-step path was not reached");
+    $display("scheduled writes: %0d made, %0d left out with all steps zero", scheduled_writes, skipped_writes);
 
     // loop latency
     checks++;
