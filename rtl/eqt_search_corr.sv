@@ -33,6 +33,10 @@ module eqt_search_corr
   logic [33:0]           magnitude;
   logic                  compare;
   logic [1:0]            compare_pair;
+  logic                  select_clk;
+  logic                  multiply_clk;
+  logic                  measure_clk;
+  logic                  best_clk;
   logic [3:0][33:0]      best_magnitude;
 
   function automatic logic [16:0] scaled(input logic signed [11:0] sample, input logic signed [4:0] level);
@@ -52,27 +56,56 @@ module eqt_search_corr
   assign compare = searching && trial_last && slot >= 5'd13 && slot <= 5'd16;
   assign compare_pair = 2'(slot - 5'd13);
 
+  // Each stage has a clock gate of its own, since the search runs in four slots of each SEARCH pass
+  eqt_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  eqt_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  eqt_clock_gate u_measure_gate (
+    .clk         (clk),
+    .enable      (measure),
+    .test_enable (scan_en),
+    .gated_clk   (measure_clk)
+  );
+
+  eqt_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (search_begin || compare),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
   // Register the newest sample and the aggressors' indexes of one pair
   for (genvar aggressor = 0; aggressor < 3; aggressor++) begin : g_aggressor
     assign level_index[aggressor] = (select_pair > 2'(aggressor)) ? history_word[4 * aggressor +: 4]
                                                                   : history_word[4 * (aggressor + 1) +: 4];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_operand <= '0;
       level_operand <= '0;
-    end else if (select) begin
+    end else begin
       sample_operand <= newest_sample[select_pair];
       level_operand <= level_index;
     end
   end
 
   // newest sample times (2q - 15) of each aggressor
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
-    end else if (multiply) begin
+    end else begin
       for (int aggressor = 0; aggressor < 3; aggressor++) begin
         product[aggressor] <= scaled(sample_operand, {~level_operand[aggressor][3], level_operand[aggressor][2:0], 1'b1});
       end
@@ -106,15 +139,15 @@ module eqt_search_corr
     assign sign[aggressor] = correlator[3][aggressor][31];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge measure_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude <= '0;
-    end else if (measure) begin
+    end else begin
       magnitude <= 34'(folded[0]) + 34'(folded[1]) + 34'(folded[2]) + 34'(sign[0]) + 34'(sign[1]) + 34'(sign[2]);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_magnitude <= '0;
       best_delay <= '0;
