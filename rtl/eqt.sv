@@ -261,6 +261,7 @@ module eqt
   eqt_deskew u_deskew (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .slot          (slot),
     .symbol        (symbol),
     .phase         (cfg.phase),

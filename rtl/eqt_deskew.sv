@@ -5,6 +5,7 @@ module eqt_deskew
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [4:0]        slot,
   input  logic [15:0]       symbol,
   input  phase_t            phase,
@@ -53,6 +54,9 @@ module eqt_deskew
     logic        slip_now;
     logic [7:0]  slips_q;
     logic [6:0]  fill_q;
+    logic        start_clk;
+    logic        first_clk;
+    logic        second_clk;
 
     // Register the fill
     // The Gray decode and the subtraction take a cycle, so the checks below see the fill of the cycle
@@ -72,7 +76,29 @@ module eqt_deskew
     // start reading at a fill of 16, checked in slot 9
     assign starting = (slot == 5'd9) && !reading_q && !restart[pair] && (fill_q >= 7'(EB_START_FILL));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The start registers change only at a restart or a start, and each kept sample only when it is taken
+    eqt_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (restart[pair] || starting),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    eqt_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (first_take),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    eqt_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (second_take),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
       if (!rst_n) begin
         reading_q <= 1'b0;
         read_start_q <= '0;
@@ -126,17 +152,19 @@ module eqt_deskew
     assign first_take = (read_two && slot == 5'd10) || (read_four && slot == 5'd12);
     assign second_take = (read_two && slot == 5'd11) || (read_four && slot == 5'd13);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge first_clk or negedge rst_n) begin
       if (!rst_n) begin
         first_sample <= '0;
+      end else begin
+        first_sample <= read_data[pair];
+      end
+    end
+
+    always_ff @(posedge second_clk or negedge rst_n) begin
+      if (!rst_n) begin
         second_sample <= '0;
       end else begin
-        if (first_take) begin
-          first_sample <= read_data[pair];
-        end
-        if (second_take) begin
-          second_sample <= read_data[pair];
-        end
+        second_sample <= read_data[pair];
       end
     end
 

@@ -66,6 +66,10 @@ module eqt_sequencer
   logic              strobe_error;
 
   logic              ctrl_clk;
+  logic              onset_clk;
+  logic              onset_enable;
+  logic              energy_clk;
+  logic              length_clk;
   logic              ctrl_pending;
 
   logic              idle;
@@ -468,14 +472,13 @@ module eqt_sequencer
     endcase
   end
 
-  // Pass settings, phase and status code
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pass settings and phase, which change only at a pass end, on the gated clock of the control stage
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg <= '0;
       phase_first <= 1'b0;
       phase_count <= '0;
       schedule_off <= 1'b0;
-      code <= STAT_NONE;
       run <= 1'b0;
       copy_set <= '0;
       start_sym <= '0;
@@ -508,6 +511,14 @@ module eqt_sequencer
           search_sym <= symbol_next;
         end
       end
+    end
+  end
+
+  // Status code
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code <= STAT_NONE;
+    end else begin
       if (pass_edge && boundary_code_valid) begin
         code <= boundary_code;
       end else if (command_refuse) begin
@@ -529,14 +540,25 @@ module eqt_sequencer
   end
 
   // Compare the pass count with the length in two steps
-  always_ff @(posedge clk or negedge rst_n) begin
+  eqt_clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (slot == 5'd0),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_count <= '0;
+    end else begin
+      last_count <= (phase_length == '0) ? '0 : phase_length - 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       length_reached <= 1'b0;
     end else begin
-      if (slot == 5'd0) begin
-        last_count <= (phase_length == '0) ? '0 : phase_length - 16'd1;
-      end
       if (slot == 5'd1) begin
         length_reached <= (phase_count >= last_count);
       end
@@ -654,6 +676,29 @@ module eqt_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       onset_hit <= '0;
+    end else begin
+      onset_hit <= '0;
+      if (cfg.phase == PHASE_ALIGN && slot == 5'd3 && phase_count != '0) begin
+        for (int pair = 0; pair < 4; pair++) begin
+          onset_hit[pair] <= !onset_found[pair] && ((y[pair][15] ? -y[pair] : y[pair]) > ctrl_pass.onset_thr);
+        end
+      end
+    end
+  end
+
+  // The onsets change only at the start of ALIGN, at a hit and in slot 5 of an ALIGN pass
+  assign onset_enable = (pass_edge && phase_change && phase_next == PHASE_ALIGN) || (|onset_hit)
+                        || (cfg.phase == PHASE_ALIGN && slot == 5'd5);
+
+  eqt_clock_gate u_onset_gate (
+    .clk         (clk),
+    .enable      (onset_enable),
+    .test_enable (scan_en),
+    .gated_clk   (onset_clk)
+  );
+
+  always_ff @(posedge onset_clk or negedge rst_n) begin
+    if (!rst_n) begin
       onset_found <= '0;
       onset <= '0;
       onset_latest <= '0;
@@ -662,12 +707,6 @@ module eqt_sequencer
       if (pass_edge && phase_change && phase_next == PHASE_ALIGN) begin
         onset_found <= '0;
         onset <= '0;
-      end
-      onset_hit <= '0;
-      if (cfg.phase == PHASE_ALIGN && slot == 5'd3 && phase_count != '0) begin
-        for (int pair = 0; pair < 4; pair++) begin
-          onset_hit[pair] <= !onset_found[pair] && ((y[pair][15] ? -y[pair] : y[pair]) > ctrl_pass.onset_thr);
-        end
       end
       for (int pair = 0; pair < 4; pair++) begin
         if (onset_hit[pair]) begin
@@ -728,7 +767,6 @@ module eqt_sequencer
       energy_check <= 1'b0;
       energy_add <= 1'b0;
       energy_restart <= 1'b0;
-      energy_level <= '0;
     end else begin
       if (pass_edge) begin
         energy_due <= (cfg.phase == PHASE_TRAIN2) || (cfg.phase == PHASE_TRAIN16);
@@ -741,10 +779,25 @@ module eqt_sequencer
       energy_add <= energy_due && (slot == 5'd3);
       energy_restart <= energy_due && energy_first && (slot == 5'd3);
       if (energy_due && energy_last && slot == 5'd6) begin
-        for (int pair = 0; pair < 4; pair++) begin
-          energy_level[pair] <= energy[pair][29:ENERGY_SHIFT];
-        end
         energy_check <= energy_same;
+      end
+    end
+  end
+
+  // The energy registers take each block's sum in slot 6 of the pass after it
+  eqt_clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (energy_due && energy_last && slot == 5'd6),
+    .test_enable (scan_en),
+    .gated_clk   (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_level <= '0;
+    end else begin
+      for (int pair = 0; pair < 4; pair++) begin
+        energy_level[pair] <= energy[pair][29:ENERGY_SHIFT];
       end
     end
   end
