@@ -16,7 +16,7 @@ STAGE = $(PYTHON) scripts/stage.py
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 CONSTRAINTS = constraints/func.sdc constraints/scan_shift.sdc constraints/scan_capture.sdc constraints/eqt_common.tcl
-FLOW_SETUP = flow/eqt/setup.tcl flow/lib/common.tcl
+FLOW_SETUP = flow/eqt/setup.tcl flow/lib/common.tcl flow/eqt/capture_repair.sdc
 LAYOUT_SETTINGS = "threads=$(THREADS)" "tools=$(TOOL_VERSIONS)"
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) "density=$(PLACE_DENSITY)"
 

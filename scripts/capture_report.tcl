@@ -9,6 +9,8 @@ source constraints/eqt_common.tcl
 
 set def_file [input_file CHECK_DEF]
 set slack_window [setting CHECK_SLACK_WINDOW 2.0]
+# The skew between clock pins that the specification gives the chip in capture, at every corner
+set allowance_bar [setting CHECK_CAPTURE_ALLOWANCE 0.25]
 if {[llength $::check_corners] != 1} { stop "CHECK_CORNERS must name one corner, not $::check_corners" }
 set corner [lindex $::check_corners 0]
 
@@ -115,11 +117,15 @@ foreach {analysis path_delay window} [list hold min $slack_window setup max $per
 if {![dict exists $between_worst hold]} {
     report_line "  no hold path between trees lies within $slack_window ns of slack; the skew allowance is at least that"
     figure capture_${corner}_pin_skew_allowance_ns [format ">%.3f" $slack_window]
+    verdict [expr {$slack_window >= $allowance_bar}] pin_skew_allowance \
+        [format "no hold path between trees within %.3f ns, against %.3f ns ($corner)" $slack_window $allowance_bar]
 } else {
     set allowance [tcl::mathfunc::min {*}[dict get $between_worst hold]]
     report_line [format "  %-40s %7.3f ns" "skew the chip may add between clock pins" $allowance]
     report_line "  (the least hold slack between trees, after the 0.05 ns hold uncertainty of the test constraints)"
     figure capture_${corner}_pin_skew_allowance_ns [format %.3f $allowance]
+    verdict [expr {$allowance >= $allowance_bar}] pin_skew_allowance \
+        [format "the chip may add %.3f ns between clock pins, against %.3f ns ($corner)" $allowance $allowance_bar]
 }
 report_line ""
 finish

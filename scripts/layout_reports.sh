@@ -51,7 +51,7 @@ assemble() {
     say "wrote $file"
 }
 
-for file in "$def" "$views/eqt.slow.spef" "$views/eqt.fast.spef"; do
+for file in "$def" "$views/eqt.slow.spef" "$views/eqt.typ.spef" "$views/eqt.fast.spef"; do
     [ -f "$file" ] || { say "FAIL $file is missing"; exit 2; }
 done
 
@@ -85,8 +85,8 @@ for report in "${reports[@]}"; do
             for corner in slow fast; do session scan_en $corner scripts/scan_en_report.tcl $corner; done
             assemble scan_en slow fast ;;
         capture)
-            for corner in slow fast; do session capture $corner scripts/capture_report.tcl $corner; done
-            assemble capture slow fast ;;
+            for corner in slow typ fast; do session capture $corner scripts/capture_report.tcl $corner; done
+            assemble capture slow typ fast ;;
         *)
             say "FAIL no report $report"
             failed+=("$report") ;;

@@ -12,6 +12,8 @@ set ::build_dir [setting BUILD_DIR build/eqt]
 set ::sdc_func constraints/func.sdc
 set ::sdc_shift constraints/scan_shift.sdc
 set ::sdc_capture constraints/scan_capture.sdc
+# Hold repair times capture with a clock on each tree, so that the paths between trees keep the capture allowance
+set ::sdc_capture_repair flow/eqt/capture_repair.sdc
 
 # Kit views
 set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2

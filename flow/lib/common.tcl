@@ -94,8 +94,11 @@ proc read_flow_constraints {} {
 
 # Time the scan shift and scan capture modes beside the functional one, at the slow and fast corners
 # Their scenes must stand before their constraints are read, or the port budgets find no clock arrival to count from
+# Capture is read from the layout's own repair constraints where the design names them (::sdc_capture_repair)
 proc add_test_modes {} {
-    foreach {mode sdc} [list scan_shift $::sdc_shift scan_capture $::sdc_capture] {
+    set capture_sdc $::sdc_capture
+    if {[info exists ::sdc_capture_repair]} { set capture_sdc $::sdc_capture_repair }
+    foreach {mode sdc} [list scan_shift $::sdc_shift scan_capture $capture_sdc] {
         step "adding the $mode mode"
         set_mode $mode
         foreach corner {slow fast} { define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] }

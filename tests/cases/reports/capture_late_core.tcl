@@ -12,20 +12,25 @@ set block [ord::get_db_block]
 set port_net [[$block findBTerm core_clk] getNet]
 set loads [lmap iterm [$port_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
 if {![llength $loads]} { stop "core_clk drives nothing" }
-set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+# A case that sources this file may set a shorter chain first
+if {![info exists ::case_delay_cells]} { set ::case_delay_cells [lrepeat 8 sg13g2_dlygate4sd3_1] }
 lassign [[[lindex $loads 0] getInst] getLocation] x y
 set net $port_net
-for {set index 0} {$index < 8} {incr index} {
+set index 0
+foreach name $::case_delay_cells {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { stop "no cell $name" }
     set cell [odb::dbInst_create $block $master case_delay_$index]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
     set net [odb::dbNet_create $block case_delay_net_$index]
     [$cell findITerm X] connect $net
+    incr index
 }
 foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
 }
-note "eight delay cells between core_clk and [llength $loads] tree pins"
+note "delay cells $::case_delay_cells between core_clk and [llength $loads] tree pins"
 write_def $::env(CASE_OUTPUT)
