@@ -603,6 +603,32 @@ Corners
      - fast_1p32V_m55C
      - hold, minimum RC
 
+Power
+-----
+
+The power budget is 90.0 mW at the typical corner (typ_1p20V_25C) at 144 MHz,
+on the sign-off workload: the bench's ``workload`` run, a whole cold-start in
+short form (INIT, SEARCH, NEXT, ALIGN, DESKEW, TRAIN2, TRAIN16, SAVE and EXPORT,
+with the power-up and idle passes around them), simulated on the final
+netlist. Power is the sign-off power check's: the run's switching activity on
+every pin, the extracted parasitics of the routed layout, the SDC's drivers and
+loads, and the kit's Liberty at the typical corner, averaged over the whole
+run. The sign-off configuration carries the budget as a goal on ``power_mw``.
+
+The SRAM views charge an access at its clock edge (26.0 pJ a read and
+33.4 pJ a write at the typical corner) and nothing for an edge with both
+enables low, so the tap processors read only in the passes that use the filter
+output and leave out writes that change nothing (see Schedule and pipeline).
+The power check takes the state of an SRAM's enables from each pin's duty as
+if the pins were independent, while each port's two enables are one net: it
+counts an access at the square of the enable's duty, below the duty itself.
+The run records therefore give the SRAMs' enable duty beside their power. The clock
+pins of registers that hold their data take most of the rest. The RTL gates
+them with the kit's clock gate (``eqt_clock_gate``, test enable on
+``scan_en``): the lanes' filter and update halves and the read capture flops
+by the read schedule, and in the search, the sequencer and the deskew unit
+every register group that loads in a few slots of a pass.
+
 Floorplan
 ---------
 

@@ -32,6 +32,11 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [sim]
 models = ["tb/cells/sg13g2_slgcp_1.v"]
 
+# The specification's power budget (Power): the workload run at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 90.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
