@@ -2,7 +2,7 @@
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
         equiv equiv-final equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
-        mutant-proofs power-breakdown power-breakdown-selftest
+        mutant-proofs mutant-units power-breakdown power-breakdown-selftest
 
 TEST ?= workload
 SEED ?= 1
@@ -131,6 +131,27 @@ power-breakdown-selftest:
 	@if $(PYTHON) scripts/power_breakdown.py tests/cases/power/short_row.tsv > /dev/null 2>&1; then \
 	    echo "power-breakdown-selftest: the table with a short row passed"; exit 1; \
 	else echo "power-breakdown-selftest: the table with a short row failed, as it must"; fi
+
+# Surviving mutants that a unit bench catches: each patch goes into a copy of the sources, and the named
+# unit bench must fail on it
+MUTANT_UNITS = $(BUILD_DIR)/mutant_units
+MUTANT_UNIT_CASES = read_age_stuck:eqt_tap_proc_tb
+
+mutant-units:
+	@for entry in $(MUTANT_UNIT_CASES); do \
+	    name=$${entry%%:*}; bench=$${entry#*:}; dir=$(MUTANT_UNITS)/$$name; \
+	    rm -rf $$dir && mkdir -p $$dir || exit 1; \
+	    cp -r rtl tb tests scripts $$dir/ || exit 1; \
+	    (cd $$dir && patch -s -p1 < $(CURDIR)/$(MUTANT_CASES)/$$name.patch) || exit 1; \
+	    echo "mutant-units: $$bench on $$name"; \
+	    (cd $$dir && THREADS=$(THREADS) OUT=$$dir/build scripts/run_unit.sh > $$dir/unit.log 2>&1); \
+	    if grep -q "^unit: $$bench FAILED" $$dir/unit.log; then \
+	        grep -m1 "Assertion failed" $$dir/build/$$bench/run.log | sed 's/^.*fail: */  /'; \
+	        echo "mutant-units: $$bench caught $$name"; \
+	    elif grep -q "^unit: $$bench passed" $$dir/unit.log; then \
+	        echo "mutant-units: $$bench passed with $$name"; exit 1; \
+	    else tail -n 5 $$dir/unit.log; echo "mutant-units: $$bench did not run on $$name"; exit 1; fi; \
+	done
 
 # Everything that CI runs
 ci:

@@ -35,6 +35,7 @@ step unit-sim make --no-print-directory unit-sim THREADS="$THREADS"
 
 # Proofs that the surviving mutants change no output
 step mutant-proofs make --no-print-directory mutant-proofs BUILD_DIR="$BUILD_DIR"
+step mutant-units make --no-print-directory mutant-units THREADS="$THREADS" BUILD_DIR="$BUILD_DIR"
 
 # One bench run in the simulator, with the RTL's assertions
 step sim-check make --no-print-directory sim-check
