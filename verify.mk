@@ -134,7 +134,7 @@ power-breakdown-selftest:
 
 # Surviving mutants that a unit bench catches: each patch goes into a copy of the sources, and the named
 # unit bench must fail on it
-MUTANT_UNITS = $(BUILD_DIR)/mutant_units
+MUTANT_UNITS = $(abspath $(BUILD_DIR)/mutant_units)
 MUTANT_UNIT_CASES = read_age_stuck:eqt_tap_proc_tb
 
 mutant-units:
