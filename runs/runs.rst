@@ -135,3 +135,21 @@ table.
      - 0
      - 0
      - 1.34
+   * - `013 <013-power-banks-lanes.rst>`_
+     - 46bac0f
+     - GDS; power check alone: 71.7 mW
+     - +0.447 (flow)
+     - 0
+     - +0.046 (flow)
+     - 0
+     - not run
+     - not read
+   * - `014 <014-power-gating-capture.rst>`_
+     - f9ae02c, flow of 42ce290
+     - GDS, sign-off in three modes: all checks pass but ``record``; 67.9 mW
+     - +0.489
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.33
