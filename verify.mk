@@ -117,20 +117,28 @@ mutant-proofs:
 	    else tail -n 5 $$dir/bad.log; echo "mutant-proofs: the bad case of $$name did not run"; exit 1; fi; \
 	done
 
-# Power of a sign-off run by unit and cell kind, with the SRAMs' enable duty
+# Power of a sign-off run by unit and cell kind, with the SRAMs' enable duty, and the budget held against both the
+# check's figure and the one with every SRAM access counted at its duty
 POWER_RUN ?= build/signoff/eqt
+POWER_BUDGET_MW = 90.0
+POWER_LIBERTY = $(SRAM_MASTERS:%=$(SRAM_DIR)/lib/%_typ_1p20V_25C.lib)
 power-breakdown:
 	@$(PYTHON) scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
-	    --report $(POWER_RUN)/report.json --out $(POWER_RUN)/power_breakdown.md > /dev/null
+	    --report $(POWER_RUN)/report.json $(POWER_LIBERTY:%=--liberty %) --budget $(POWER_BUDGET_MW) \
+	    --out $(POWER_RUN)/power_breakdown.md > /dev/null
+	@grep -E '^(Total|Budget)' $(POWER_RUN)/power_breakdown.md | sed 's/^/power-breakdown: /'
 	@echo "power-breakdown: $(POWER_RUN)/power_breakdown.md"
 
-# The breakdown reads a good table and fails on a row that lacks fields
+# The breakdown reads a good table, and fails on a row that lacks fields and on a total over its budget
 power-breakdown-selftest:
-	@$(PYTHON) scripts/power_breakdown.py tests/cases/power/good_rows.tsv > /dev/null || \
+	@$(PYTHON) scripts/power_breakdown.py tests/cases/power/good_rows.tsv --budget 1.0 > /dev/null || \
 	    { echo "power-breakdown-selftest: the good table failed"; exit 1; }
 	@if $(PYTHON) scripts/power_breakdown.py tests/cases/power/short_row.tsv > /dev/null 2>&1; then \
 	    echo "power-breakdown-selftest: the table with a short row passed"; exit 1; \
 	else echo "power-breakdown-selftest: the table with a short row failed, as it must"; fi
+	@if $(PYTHON) scripts/power_breakdown.py tests/cases/power/good_rows.tsv --budget 0.001 > /dev/null 2>&1; then \
+	    echo "power-breakdown-selftest: a total over its budget passed"; exit 1; \
+	else echo "power-breakdown-selftest: a total over its budget failed, as it must"; fi
 
 # Surviving mutants that a unit bench catches: each patch goes into a copy of the sources, and the named
 # unit bench must fail on it

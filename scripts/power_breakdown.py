@@ -1,12 +1,19 @@
 #!/usr/bin/env python3
 """Break a sign-off power run down by unit and by cell kind.
 
-    scripts/power_breakdown.py INSTANCES_TSV [--activity ACTIVITY_TCL] [--report REPORT_JSON] [--out FILE]
+    scripts/power_breakdown.py INSTANCES_TSV [--activity ACTIVITY_TCL] [--report REPORT_JSON]
+                               [--liberty MACRO_LIB ...] [--budget MW] [--out FILE]
 
 INSTANCES_TSV is the sign-off power run's per-instance table (power/instances.tsv), with the columns instance,
 cell, internal_w, switching_w and leakage_w, total_w. ACTIVITY_TCL is the same run's annotation
 (activity/activity.tcl); with it, the read and write enable duty of every SRAM is listed beside its power.
 REPORT_JSON is the run's report.json; with it, the sum of the table must equal the run's power_mw within 0.1%.
+
+The power check takes the state of an SRAM's enables from each pin's duty as if the pins were independent, so a
+port whose memory enable and read (or write) enable are one net is charged its access energy at the square of the
+duty. With --liberty (the SRAMs' Liberty at the run's corner, with --activity) the script adds back the access
+energy between the square and the duty itself, at the rate of each macro's clock pin, and gives that total beside
+the check's. With --budget, it fails when either total exceeds the budget.
 
 The script fails (exit 1) on a missing or empty file, a header that is not the one above, a row that does not
 have six fields or whose power fields are not numbers, an SRAM without both enable duties in the annotation, and
@@ -128,6 +135,53 @@ def read_instances(path):
     return rows
 
 
+ACCESS_STATES = {"read": ("A_CLK", "A_MEN&!A_WEN&A_REN"), "write": ("B_CLK", "B_MEN&B_WEN&!B_REN")}
+
+
+def read_access_energies(paths):
+    """Return {macro cell: {"read": pJ, "write": pJ}} from the rise energy of each port's clock pin in its access state."""
+    energies = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Failure(f"cannot read {path}: {error}")
+        units = re.search(r'capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)', text, re.I) and re.search(r'voltage_unit\s*:\s*"1V"', text)
+        if not units:
+            raise Failure(f"{path}: energies are not in pF times V squared")
+        cell = re.search(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
+        if not cell:
+            raise Failure(f"{path}: no cell")
+        found = {}
+        for kind, (pin, state) in ACCESS_STATES.items():
+            start = re.search(r'pin\s*\(\s*%s\s*\)' % pin, text)
+            if not start:
+                raise Failure(f"{path}: no pin {pin}")
+            block = text[start.end():]
+            end = re.search(r'^\s*pin\s*\(', block, re.M)
+            block = block[:end.start()] if end else block
+            for power in re.finditer(r'when\s*:\s*"([^"]+)"\s*;\s*rise_power\s*\(\s*"?scalar"?\s*\)\s*\{\s*values\s*\(\s*"?([-\d.eE+]+)"?\s*\)', block):
+                if power.group(1).replace(" ", "") == state:
+                    found[kind] = float(power.group(2))
+            if kind not in found:
+                raise Failure(f"{path}: no {kind} energy on {pin} in the state {state}")
+        energies[cell.group(1)] = found
+    return energies
+
+
+def read_clock_rates(path, macros):
+    """Return {macro instance: clock edges per second} from the toggle rate of its port A clock pin."""
+    text = open(path).read()
+    rates = {}
+    for macro in macros:
+        name = re.escape(macro.replace("[", "\\[").replace("]", "\\]"))
+        match = re.search(r'^set "::so::activity\(%s\.A_CLK\)" \{(\S+) (\S+)\}$' % name, text, re.M)
+        if not match:
+            raise Failure(f"{path}: no clock activity for {macro}")
+        rates[macro] = float(match.group(1)) / 2.0
+    return rates
+
+
 def read_duties(path, macros):
     """Return {macro instance: {pin: (toggle rate, duty)}} for the SRAM enables of the annotation."""
     try:
@@ -168,6 +222,8 @@ def main():
     parser.add_argument("instances")
     parser.add_argument("--activity")
     parser.add_argument("--report")
+    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--budget", type=float)
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -226,11 +282,39 @@ def main():
             write = duties[instance]["B_MEN"][1]
             lines.append(f"| {instance} | {cell} | {milliwatts(values[3])} | {read:.4f} | {write:.4f} |")
         lines.append("")
+    corrected = None
+    if args.liberty:
+        if not args.activity:
+            raise Failure("--liberty needs --activity")
+        energies = read_access_energies(args.liberty)
+        rates = read_clock_rates(args.activity, macros)
+        lines += ["## SRAM access energy at the duty", "",
+                  "| instance | check's mW | added mW | at the duty mW |", "|---|---|---|---|"]
+        added_total = 0.0
+        for instance in sorted(macros):
+            cell, values = macros[instance]
+            if cell not in energies:
+                raise Failure(f"no Liberty given for {cell}")
+            read = duties[instance]["A_MEN"][1]
+            write = duties[instance]["B_MEN"][1]
+            added = rates[instance] * 1e-12 * (energies[cell]["read"] * (read - read * read)
+                                               + energies[cell]["write"] * (write - write * write))
+            added_total += added
+            lines.append(f"| {instance} | {milliwatts(values[3])} | {milliwatts(added)} | {milliwatts(values[3] + added)} |")
+        corrected = total + added_total
+        lines += ["", f"Total with the SRAM accesses at their duty: {milliwatts(corrected)} mW "
+                  f"(the check's {milliwatts(total)} mW).", ""]
+    if args.budget is not None:
+        worst = max(total, corrected if corrected is not None else total)
+        verdict = "within" if worst * 1e3 <= args.budget else "over"
+        lines += [f"Budget {args.budget:.1f} mW: {milliwatts(worst)} mW, {verdict} it.", ""]
     text = "\n".join(lines)
     if args.out:
         with open(args.out, "w") as handle:
             handle.write(text)
     print(text)
+    if args.budget is not None and max(total, corrected or 0.0) * 1e3 > args.budget:
+        raise Failure(f"{max(total, corrected or 0.0) * 1e3:.3f} mW is over the budget of {args.budget:.1f} mW")
 
 
 if __name__ == "__main__":
