@@ -5,7 +5,11 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and had only the requirements and the plan. Each finding below shows a
 failing case, and each has the test or run that covers it. Rows R1 to R13 are
 from the first review of the plan; rows S1 to S4 are from a second review of
-the plan.
+the plan. Rows P1 to P9 are from a review of the plan's power and capture
+changes of release 1.2 (the bank reads by phase, the zero-step writes, the
+clock gates, the power budget and the capture allowance). Where a case rested
+on the plan's wording and the RTL already behaved as the fix describes, the
+fix is to the plan, and the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +167,80 @@ the plan.
      - bench run ``sets`` (requests just before SAVE, at least one refused
        with code 2, and the saved set against the model; set 0 while
        adapting refused with code 3)
+   * - P1
+     - The plan called y, d and e of a pass without reads undefined, yet the
+       decisions of the DESKEW passes are the DFE regressors of the first
+       adapting TRAIN2 passes; a second START with a two-pass ALIGN would
+       leave the previous run's decisions in the history under one reading.
+     - serious
+     - Plan reworded: the y, d and e register and the decision history take
+       slot 2 of every pass, and d is zero in every zero-slicer phase; only y
+       and e of a pass without reads are undefined. The RTL clocks them so.
+     - bench runs ``window`` (a second training without reset) and
+       ``workload``, every export against the model
+   * - P2
+     - Read as part of the gated update half, the lane copies of e would get
+       no edge at slot 3 of the first adapting NEXT pass, and NEXT would adapt
+       with a stale error.
+     - serious
+     - Plan reworded: the lane copies load at slot 3 of every pass, and the
+       update gate covers edges R+2 to R+4 of a group that its pass writes,
+       by the class enables. The RTL clocks them so.
+     - bench run ``workload`` (NEXT error energy falls to a quarter, exports
+       against the model); unit bench (every coefficient against the model
+       under random class enables)
+   * - P3
+     - Gated by the group reads alone, the capture flops would miss a slot-19
+       readback and every SAVE, RESTORE and EXPORT word.
+     - serious
+     - Plan reworded: the capture flops take the edge after any port A read,
+       whatever started it. The RTL gates them so.
+     - bench runs ``sets`` and ``workload`` (readbacks, saved sets and the
+       export against the model); unit bench (slot-19 readback, SAVE,
+       RESTORE and INIT read back)
+   * - P4
+     - The power check counts an SRAM access at the square of its enable's
+       duty, so the budget on its figure can pass a block that draws more.
+     - serious
+     - ``make power-breakdown`` adds the access energy between the square and
+       the duty from the SRAM views and holds the 90.0 mW budget against both
+       totals (83.2 mW at the duty for release 1.2, 110.7 mW for 1.1).
+     - run 015; its bad case (a total over its budget) in CI, and release
+       1.1's power run, which fails it
+   * - P5
+     - The workload was not fixed in the plan, so the average could follow
+       any mix of phases and idle passes.
+     - minor
+     - The plan gives the workload's settings and length; the bench that
+       runs it is locked with the limits.
+     - runs 012 and 015 (time in each phase)
+   * - P6
+     - Whether the y, d and e register is gated, and whether the last TRAIN16
+       energy block is evaluated in a SAVE pass, was not said.
+     - minor
+     - Covered by the rewording of P1: the register takes slot 2 of every
+       pass, and block b is evaluated in pass p0 + 64b + 64 as before.
+     - unit bench (the energy against the model in every pass)
+   * - P7
+     - The Power section said the update half follows the read schedule,
+       which would lose group 18's update after the last TRAIN16 pass.
+     - minor
+     - Plan reworded to the schedule's rule: the update half follows the
+       groups that are written.
+     - bench run ``workload`` (word 18 of the export against the model)
+   * - P8
+     - "While a training phase adapts" left open whether a set-0 readback in
+       NEXT is served, where it would meet the write of group 14 in slot 19.
+     - minor
+     - Interface reworded: code 3 in every pass that adapts any class, NEXT
+       included, as the RTL does.
+     - bench run ``sets`` (set 0 refused with code 3 in NEXT)
+   * - P9
+     - The capture allowance had no stated check, constraints or corners, and
+       an ECO could eat it unseen.
+     - minor
+     - Plan states the check: the capture report on the final layout, after
+       the ECO stage, with the sign-off capture constraints at the three
+       corners, failing below 0.25 ns.
+     - ``make signoff`` (capture report); its bad case (two delay cells
+       ahead of the core tree) in ``make reports-selftest``

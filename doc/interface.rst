@@ -429,7 +429,8 @@ Readback
 A write to ``RB_REQ`` asks for one word of one bank. The core answers in slot
 19 of a later pass. It checks the request again in that slot and refuses it
 with a code when a copy (INIT, SAVE, RESTORE or EXPORT) is running (code 2),
-when it names set 0 while a training phase adapts (code 3), or when the set
+when it names set 0 in a pass that adapts any tap class (code 3; NEXT, TRAIN2
+and TRAIN16 adapt from their second pass), or when the set
 is above 12 or the word above 18 (code 4). Otherwise it reads the word and
 answers with code 1. Every answer, served or refused, increments the sequence
 count in ``RB_STATUS``, so you read ``RB_STATUS`` until the count moves and

@@ -166,17 +166,31 @@ Every group is written five slots after its read and fifteen slots before the
 next pass reads it, so the two ports of a bank never meet on one address.
 
 Port A reads the groups only in the passes whose filter output is used: NEXT,
-TRAIN2 and TRAIN16, whose error adapts the taps and gives the energy, and
-ALIGN, whose y gives the onsets. IDLE, INIT, SEARCH and DESKEW read no
-coefficient, and y, d and e of such a pass are not defined; nothing reads
-them, since the slicer of those phases gives zero decisions, the energy counts
-only training passes and ALIGN evaluates only its own passes. A scheduled write
-whose rounded steps are all zero is left out, since it would write the word
-that the bank already holds (a half-word without a lane holds zero and counts
-as unchanged). The filter operands, products and accumulator take a clock edge
-only on the three edges after a read, the capture flops only on the edge after
-one, and the update operands, products and coefficient delays only while a group
-in flight is to be written (see Power).
+TRAIN2 and TRAIN16, whose error adapts the taps (and in the training phases
+gives the energy), and ALIGN, whose y gives the onsets. IDLE, INIT, SEARCH and
+DESKEW read no coefficient group. Readbacks and copies still read port A in
+any phase.
+
+The y, d and e register and the decision history still take the end of slot 2
+of every pass, and the lane copies of e the end of slot 3. After a pass
+without group reads, y and e are not defined. Nothing uses them, because the
+onsets, the energy blocks and the updates use only the errors of passes that
+read, and d is zero in those phases, whose slicer gives zero decisions.
+
+A scheduled write whose rounded steps are all zero is left out, because it
+would write the word that the bank already holds. A half-word without a lane
+holds zero and counts as unchanged, and a nonzero step into a saturated
+coefficient is still written.
+
+Three clock gates follow the schedule (see Power):
+
+* the capture flops at the bank pins take the edge after any port A read,
+  whether a group, a readback or a copy started it;
+* the filter operands, filter products and accumulator take the three edges
+  after any port A read;
+* the update operands, update products and coefficient delays take the edges
+  R+2 to R+4 of a group that its pass writes, by the class enables latched
+  with the pass (the zero-step test decides only the write itself).
 The writes of groups 15 to 18 land in slots 0 to 3 of the next pass, and the
 write of group 14 in slot 19.
 
@@ -286,7 +300,7 @@ Cold-start sequence
      - Ends
    * - IDLE
      - any
-     - nothing adapts, no coefficient is read
+     - nothing adapts, no coefficient group is read
      - a command
    * - INIT
      - any
@@ -580,6 +594,20 @@ recovery and removal are then timed at every reset pin. ``scan_en`` changes
 only between a capture edge and the next shift edge, and the tester holds it
 within the half-period budget of every other scan port.
 
+The chip cannot put its six clock pins at exactly one instant, so every path
+between two trees keeps at least 0.25 ns of hold slack in capture at every
+corner, after the constraints' own uncertainty: that is the skew between the
+clock pins that the block leaves the chip. The paths inside one tree, and
+every functional path, keep the flow's usual hold margin alone. The layout
+flow repairs hold in capture against its own copy of the capture constraints,
+with a clock on each tree and 0.25 ns more hold uncertainty between trees. The
+capture report checks the result: it times the final layout, after any ECO,
+with the unchanged capture constraints (one clock, their uncertainty and 5%
+derates) and its extracted parasitics at the slow, typical and fast corners,
+and fails when the least hold slack between trees is below 0.25 ns. Sign-off
+times capture with the same constraints, and needs only that slack above
+zero.
+
 Corners
 -------
 
@@ -607,27 +635,57 @@ Power
 -----
 
 The power budget is 90.0 mW at the typical corner (typ_1p20V_25C) at 144 MHz,
-on the sign-off workload: the bench's ``workload`` run, a whole cold-start in
-short form (INIT, SEARCH, NEXT, ALIGN, DESKEW, TRAIN2, TRAIN16, SAVE and EXPORT,
-with the power-up and idle passes around them), simulated on the final
-netlist. Power is the sign-off power check's: the run's switching activity on
-every pin, the extracted parasitics of the routed layout, the SDC's drivers and
-loads, and the kit's Liberty at the typical corner, averaged over the whole
-run. The sign-off configuration carries the budget as a goal on ``power_mw``.
+on the sign-off workload, simulated on the final netlist. Power is the sign-off
+power check's: the run's switching activity on every pin, the extracted
+parasitics of the routed layout, the SDC's drivers and loads, and the kit's
+Liberty at the typical corner, averaged over the whole run. The sign-off
+configuration carries the budget as a goal on ``power_mw``.
+
+The workload is the bench's ``workload`` run, a whole cold-start in short form
+of 297.9 us. After reset the block idles for about 15 us (110 passes), then runs
+START with these settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``SEARCH_LAST``, ``SEARCH_LEN``, ``SEARCH_LEAD``
+     - 15, 16, 2 (256 SEARCH passes)
+   * - ``NEXT_LEN``
+     - 384
+   * - ``ONSET_THR``, ``ALIGN_TIMEOUT``
+     - 500, 256
+   * - ``TRAIN2_LEN``, ``TRAIN16_LEN``
+     - 512, 768
+   * - ``MU_NEXT``, ``MU_TRAIN2``, ``MU_TRAIN16``
+     - 13; 14 for every class; 15 for every class
+   * - ``ENERGY_THR``
+     - 0 (the training phases run their full length)
+   * - ``SAVE_SET``
+     - 1
+
+SAVE and EXPORT follow TRAIN16, and the run ends about 30 passes after the
+block is idle again. The training phases take 60% of the run and the phases
+that read the banks 79%, so the figure is an average over the cold-start. A
+TRAIN16 pass draws more than it, and IDLE less.
 
 The SRAM views charge an access at its clock edge (26.0 pJ a read and
 33.4 pJ a write at the typical corner) and nothing for an edge with both
 enables low, so the tap processors read only in the passes that use the filter
 output and leave out writes that change nothing (see Schedule and pipeline).
 The power check takes the state of an SRAM's enables from each pin's duty as
-if the pins were independent, while each port's two enables are one net: it
-counts an access at the square of the enable's duty, below the duty itself.
-The run records therefore give the SRAMs' enable duty beside their power. The clock
+if the pins were independent, while each port's two enables are one net, so
+it counts an access at the square of the enable's duty, below the duty itself.
+``make power-breakdown`` therefore adds the access energy between the square
+and the duty back, from the SRAM views and each macro's clock rate, and holds
+the budget against both totals. The clock
 pins of registers that hold their data take most of the rest. The RTL gates
 them with the kit's clock gate (``eqt_clock_gate``, test enable on
-``scan_en``): the lanes' filter and update halves and the read capture flops
-by the read schedule, and in the search, the sequencer and the deskew unit
-every register group that loads in a few slots of a pass.
+``scan_en``). The lanes' filter half and the read capture flops follow the port
+A reads, the update half follows the groups that are written, and in the
+search, the sequencer and the deskew unit every register group that loads in a
+few slots of a pass or a phase has a gate of its own.
 
 Floorplan
 ---------
