@@ -208,7 +208,9 @@ which it takes from each pin's duty as if the pins were independent, while
 each port's memory and read (or write) enables are one net. It therefore
 counts an access at the square of the duty: 0.894 of the read energy for a
 duty of 0.946, and 0.419 of the write energy for 0.647. The banks' 5.5 mW is
-that figure; at the duty itself the views would give 6.7 mW.
+that figure; at the duty itself the access energy alone comes to 6.7 mW a
+bank. Counted so, with ``make power-breakdown`` as it stands at run 015, the
+block draws 110.7 mW.
 
 The workload's phases
 ---------------------

@@ -81,10 +81,11 @@ Bank 0 of each pair writes more than bank 1 (0.41 to 0.44 against 0.35 to
 out whenever that one lane's steps are zero. The transmit history SRAM keeps
 its 0.11 mW.
 
-At the duty itself, with no square, the views would give the banks 37.9 mW
-here against 53.3 mW in release 1.1 (26.0 pJ a read and 33.4 pJ a write at
-144 MHz): 15.4 mW less, where the power check counts 20.1 mW less (run 012
-gives the cause). The total would then read about 85 mW.
+At the duty itself, with no square, the views give the nine SRAMs 39.4 mW here
+against 55.1 mW in release 1.1: 15.7 mW less, where the power check counts
+20.2 mW less (run 012 gives the cause). The total is then 86.9 mW against
+110.7 mW. These figures come from ``make power-breakdown`` as it stands at
+run 015, read again on this run's folder.
 
 Layout
 ------

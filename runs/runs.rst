@@ -153,3 +153,21 @@ table.
      - 0
      - 0
      - 1.33
+   * - `015 <015-release-1.2.rst>`_
+     - 97dfb6a
+     - clean clone to GDS, sign-off in three modes: SIGNOFF PASS; release bars; 67.9 mW
+     - +0.489
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.33
+   * - `016 <016-release-1.2.rst>`_
+     - f985b8f
+     - clean clone of the release commit to GDS, sign-off: SIGNOFF PASS; release bars; the layout of 015
+     - +0.489
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.33
