@@ -3,15 +3,16 @@ Integrating eqt
 
 ``eqt`` is the training engine of a four-pair long-reach Ethernet extender,
 delivered as one flat hard block in IHP SG13G2. The block is 2727.84 x
-1360.80 um and holds nine two-port SRAMs among 72,585 cells. It runs
+1360.80 um and holds nine two-port SRAMs among 71,918 cells. It runs
 on six clocks (``core_clk``, ``rx_clk0`` to ``rx_clk3`` and
 ``ring_clk``) and has full scan in 16 chains. Signals use Metal1 to Metal5,
 the supply straps lie on TopMetal1, and TopMetal2 is left to the chip. This
 guide gives what you need to place, power, clock, reset and test the block at
 the chip top. The ports and registers are in the interface document and the
-function in the specification. Every figure below is from run 011, the
-release 1.1 build from a clean clone, which sign-off passed in the functional,
-scan shift and scan capture modes.
+function in the specification. Every figure below is from run 015, a build
+of release 1.2's sources from a clean clone, which sign-off passed in the
+functional, scan shift and scan capture modes. Run 016 rebuilt the release
+commit to the same layout.
 
 Hand-off
 --------
@@ -147,9 +148,20 @@ abstract has not yet been tried with a chip-level grid or router.
 
 The static IR-drop limit of 3% of 1.2 V (36 mV) covers the block and the chip
 together. The block's own drop, computed at the typical corner with ideal
-supplies at every one of its TopMetal1 pins, is 0.051% on VDD (0.61 mV) and
-0.057% on VSS (0.68 mV, at the sign-off workload's 99.9 mW), so the chip
+supplies at every one of its TopMetal1 pins, is 0.056% (0.67 mV) on VDD and
+0.043% (0.52 mV) on VSS (at the sign-off workload's 67.9 mW), so the chip
 grid down to the TopMetal1 pins may use the rest of the 3%.
+
+The block draws 67.9 mW at the typical corner on the sign-off workload (the
+bench's ``workload`` run, a whole cold-start in short form, simulated on the
+final netlist), against the specification's budget of 90.0 mW: the SRAMs
+24.2 mW, registers 22.1 mW, clock trees 9.3 mW and the rest 12.3 mW. Power
+follows the phase: the tap processors read their coefficient banks only in
+NEXT, ALIGN, TRAIN2 and TRAIN16, and register groups that hold their data
+have their clocks gated. The power check counts an SRAM access at the square
+of its enable's duty. With every SRAM access counted at its duty the SRAMs
+draw 39.4 mW and the block 83.2 mW (run 015), also inside the budget. Glitch
+power is not counted.
 
 Clocks
 ------
@@ -166,45 +178,45 @@ Clocks
    * - ``core_clk``
      - 6.944
      - 0.2 / 0.05
-     - 1.589 to 1.755
-     - 0.704 to 0.771
+     - 1.435 to 1.587
+     - 0.634 to 0.702
    * - ``rx_clk0``
      - 69.44
      - 2.0 / 0.05
-     - 1.676 to 1.716
-     - 0.712 to 0.729
+     - 1.569 to 1.618
+     - 0.668 to 0.692
    * - ``rx_clk1``
      - 69.44
      - 2.0 / 0.05
-     - 1.752 to 1.820
-     - 0.748 to 0.783
+     - 1.618 to 1.664
+     - 0.689 to 0.709
    * - ``rx_clk2``
      - 69.44
      - 2.0 / 0.05
-     - 1.695 to 1.738
-     - 0.727 to 0.745
+     - 1.546 to 1.584
+     - 0.662 to 0.682
    * - ``rx_clk3``
      - 69.44
      - 2.0 / 0.05
-     - 1.686 to 1.732
-     - 0.722 to 0.744
+     - 1.579 to 1.632
+     - 0.670 to 0.696
    * - ``ring_clk``
      - 20.0
      - 0.6 / 0.05
-     - 1.752 to 1.799
-     - 0.749 to 0.770
+     - 1.431 to 1.483
+     - 0.638 to 0.671
    * - ``scan_clk`` (shift and capture, all six pins)
      - 40.0
      - 0.6 / 0.05
-     - 1.589 to 1.820
-     - 0.704 to 0.783
+     - 1.431 to 1.664
+     - 0.634 to 0.709
 
 Insertion is the clock's late arrival at the block's registers, counted from
 the edge at its pin. Use the middle of each range to balance the block
 against the chip's own trees. The uncertainty is what the block's timing
 assumes for the jitter and skew that the top adds. The SRAM clock pins are not
-in the ranges. At the slow corner they see ``core_clk`` at 1.504 to
-1.556 ns.
+in the ranges. At the slow corner they see ``core_clk`` at 1.273 to
+1.380 ns.
 
 The six trees are built to one latency, for scan capture (see `Scan
 capture`_): each tree that came out earlier than the core's has a chain of
@@ -216,13 +228,13 @@ The four rx clocks and ``ring_clk`` are asynchronous to ``core_clk`` and to
 each other. Every crossing inside the block ends on a two-flop synchronizer
 or on held data that one qualifies, so the top needs no timing between these
 clocks. The Gray pointer buses reach their first synchronizer flop within
-0.740 ns, with at most 0.172 ns between the bits of a bus, against 6.0 and
-1.0 ns (slow corner), the hold buffers that capture needs on the write
-pointers included.
+1.258 ns, with at most 0.128 ns between the bits of a bus, against 6.0 and
+1.0 ns (slow corner), the hold buffers that the capture allowance needs on
+the pointers included.
 
 In scan shift and scan capture, drive one 40 ns scan clock on all six clock
-pins. The six trees then reach their registers within 0.232 ns of each other
-at the slow corner and 0.079 ns at the fast corner. Every chain stays inside
+pins. The six trees then reach their registers within 0.234 ns of each other
+at the slow corner and 0.075 ns at the fast corner. Every chain stays inside
 one tree, so no chain needs a lockup latch.
 
 Port budgets
@@ -289,7 +301,7 @@ Resets
 domains at once. Each domain has its own synchronizer, which releases the
 domain at the second rising edge of its own clock after ``rst_n`` rises, so a
 domain whose clock does not run stays in reset. In the functional mode
-``rst_n`` reaches only the twelve synchronizer flops, within 2.587 ns at the
+``rst_n`` reaches only the twelve synchronizer flops, within 2.896 ns at the
 slow corner against the 6.0 ns bound. The interface document (Resets)
 describes what each domain does in reset and which transfer each port takes
 first.
@@ -302,14 +314,14 @@ reset through its own synchronizer as after ``rst_n``.
 
 In test mode (``test_mode`` at 1) the synchronizers are bypassed and the
 restarts are gated off, so ``rst_n`` drives every reset pin directly. It
-reaches all 11,322 reset pins (48 more are tied off). The port's own net
+reaches all 11,334 reset pins (48 more are tied off). The port's own net
 carries it across the die to the six test-mode selectors and the twelve
 synchronizer flops, through the repeaters that repair put on its long wires.
 Behind each selector the reset is a balanced buffer tree, built by location
-at placement and held until routing: five levels and 1,058 buffers to the
-core's 7,376 pins, four levels and 110 buffers to the ring's 746, and four
+at placement and held until routing: five levels and 1,059 buffers to the
+core's 7,388 pins, four levels and 110 buffers to the ring's 746, and four
 levels and 116 buffers to each pair's 797. From the pin to a reset pin that
-makes 11 to 32 cells, 1,702 in all:
+makes 14 to 29 cells, 1,691 in all:
 
 .. list-table::
    :header-rows: 1
@@ -318,24 +330,26 @@ makes 11 to 32 cells, 1,702 in all:
      - Slow
      - Fast
    * - Earliest arrival at a reset pin
-     - 1.192
-     - 0.525
+     - 1.627
+     - 0.692
    * - Latest arrival at a reset pin
-     - 4.294
-     - 1.814
+     - 4.169
+     - 1.763
    * - ``rst_n`` settled before a capture edge
-     - 3.523
-     - 1.814
+     - 3.674
+     - 1.859
    * - ``rst_n`` held after a capture edge
-     - 0.450
-     - 0.210
+     - −0.279
+     - −0.055
 
 The times are in ns from the clock edge at the block's clock pins and include
 recovery, removal, the uncertainty and the derates of the capture
 constraints, which also time ``rst_n`` as a port with half the period on
 each side. When the tester changes ``rst_n`` in a capture cycle, it must be
-settled at least 3.523 ns before the capture edge and stay steady for
-0.450 ns after it. During shift ``rst_n`` must stay at 1, because a reset
+settled at least 3.674 ns before the capture edge. The held time is negative:
+every reset pin sees a change at least 0.279 ns (slow) and 0.055 ns (fast)
+after its removal window has closed, so ``rst_n`` may change as soon as the
+capture edge has passed the pins. During shift ``rst_n`` must stay at 1, because a reset
 would clear the chains.
 
 Scan
@@ -343,7 +357,7 @@ Scan
 
 For shift, set ``test_mode``, ``scan_en`` and ``rst_n`` to 1 and drive one
 40 ns scan clock on all six clock pins. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. All 11,370 scan flops are on a chain, and no chain ends on
+``scan_out[k]``. All 11,382 scan flops are on a chain, and no chain ends on
 the first stage of a synchronizer.
 
 .. list-table::
@@ -381,27 +395,27 @@ the first stage of a synchronizer.
      - ``scan_out[4]``
    * - 5
      - ``core_clk``
-     - 670
+     - 671
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
      - ``core_clk``
-     - 671
+     - 672
      - ``scan_in[6]``
      - ``scan_out[6]``
    * - 7
      - ``core_clk``
-     - 671
+     - 672
      - ``scan_in[7]``
      - ``scan_out[7]``
    * - 8
      - ``core_clk``
-     - 670
+     - 672
      - ``scan_in[8]``
      - ``scan_out[8]``
    * - 9
      - ``core_clk``
-     - 671
+     - 672
      - ``scan_in[9]``
      - ``scan_out[9]``
    * - 10
@@ -411,33 +425,33 @@ the first stage of a synchronizer.
      - ``scan_out[10]``
    * - 11
      - ``core_clk``
-     - 671
+     - 672
      - ``scan_in[11]``
      - ``scan_out[11]``
    * - 12
      - ``core_clk``
-     - 670
+     - 672
      - ``scan_in[12]``
      - ``scan_out[12]``
    * - 13
      - ``core_clk``
-     - 671
+     - 672
      - ``scan_in[13]``
      - ``scan_out[13]``
    * - 14
      - ``core_clk``
-     - 671
+     - 672
      - ``scan_in[14]``
      - ``scan_out[14]``
    * - 15
      - ``core_clk``
-     - 671
+     - 672
      - ``scan_in[15]``
      - ``scan_out[15]``
 
 ``scan_en`` is also the test enable of every clock gate. It reaches the
-11,370 flop scan enables and 329 clock-gate enables through a balanced tree
-of 1,673 cells, five cells deep on every path and held from placement until
+11,382 flop scan enables and 360 clock-gate enables through a balanced tree
+of 1,679 cells, five cells deep on every path and held from placement until
 routing. The figures below time ``scan_en`` launched at a scan clock edge at
 the pins, against the capture constraints with ``scan_en`` left free
 (``eqt.scan_en.rpt``):
@@ -449,23 +463,23 @@ the pins, against the capture constraints with ``scan_en`` left free
      - Slow
      - Fast
    * - Earliest arrival at an enable
-     - 2.090
-     - 0.888
+     - 2.117
+     - 0.898
    * - Latest arrival at an enable
-     - 2.435
-     - 1.038
+     - 2.548
+     - 1.085
    * - Settled before a capture edge (setup of the latest enable)
-     - 2.236
-     - 1.254
+     - 2.620
+     - 1.414
    * - Held after a capture edge
-     - −0.126
-     - −0.034
+     - −0.327
+     - −0.102
 
-Lower ``scan_en`` at least 2.236 ns before the capture edge. The held time
-is negative: every enable sees a change of ``scan_en`` at least 0.126 ns
-(slow) and 0.034 ns (fast) after the hold window of its own register has
+Lower ``scan_en`` at least 2.620 ns before the capture edge. The held time
+is negative: every enable sees a change of ``scan_en`` at least 0.327 ns
+(slow) and 0.102 ns (fast) after the hold window of its own register has
 closed, so ``scan_en`` may rise again as soon as the capture edge has passed
-the pins. Raise it at least 2.236 ns before the first shift edge. The 20 ns
+the pins. Raise it at least 2.620 ns before the first shift edge. The 20 ns
 that the scan port budgets leave inside the block bound the tree with room
 to spare.
 
@@ -480,38 +494,59 @@ the constraints of this cycle: the shift mode's clock, uncertainty and
 derates, every port at half the period, ``rst_n`` timed as an input, and no
 exception. The paths between the six trees, which are crossings in the
 functional mode, are timed in capture like any other path, and sign-off
-passes them at the slow, typical and fast corners (run 011).
+passes them at the slow, typical and fast corners (run 015).
 
 .. list-table:: Least hold slack by crossing group in capture, ns (``eqt.capture.rpt``)
    :header-rows: 1
 
    * - Group (by the launching register)
      - Slow
+     - Typical
      - Fast
    * - Gray pointers
-     - 0.257
-     - 0.099
+     - 0.826
+     - 0.513
+     - 0.341
    * - handshakes (toggles, acknowledges, held words, snapshots)
-     - 0.250
-     - 0.086
+     - 0.914
+     - 0.549
+     - 0.348
    * - flags and reset synchronizers
-     - 0.311
-     - 0.118
+     - 0.932
+     - 0.557
+     - 0.357
    * - elastic-buffer words into the deskew
-     - over 2
-     - over 2
+     - 1.095
+     - 0.637
+     - 0.404
    * - inside one tree
-     - 0.302
-     - 0.103
+     - 0.299
+     - 0.171
+     - 0.096
 
 Setup in capture has at least 33 ns of slack on every path between
 registers. The least hold slack between trees is the skew that the chip may
-add between any two of the six clock pins before a hold check fails: 0.250 ns
-at the slow corner and 0.086 ns at the fast one. It is taken after the
+add between any two of the six clock pins before a hold check fails: 0.826 ns
+at the slow corner, 0.513 ns at the typical one and 0.341 ns at the fast one,
+against the specification's 0.25 ns at every corner. It is taken after the
 0.05 ns of hold uncertainty that the block's constraints already hold, and
 the fast corner governs. Balance the chip's scan clock to the six pins within
-0.086 ns, or time the capture paths with the block's views and your own
+0.341 ns, or time the capture paths with the block's views and your own
 skew.
+
+The allowance is hold delay on the paths between trees, added by the flow's
+hold repair in capture alone: the repair times capture with a clock on each
+tree and 0.25 ns more hold uncertainty between trees than inside one, and
+keeps its usual 0.1 ns margin on top, while the functional paths keep the
+usual margin alone. The endpoints that set the allowance at the fast corner
+are the read pointer's first synchronizer stage in pair 1 (from
+``read_gray_q[4]`` in the core tree to ``u_read_sync.meta_q[4]`` in
+``rx_clk1``'s, 0.341 ns), then the status snapshot into the ring
+(``u_regs_sync.snapshot_q`` to ``ring_status_q``, 0.348 ns), the core's
+ready flag into the ring's synchronizer (0.357 ns) and the elastic-buffer
+words into the deskew unit (0.404 ns). The same repair also delays the
+sample, ring and scan inputs into the rx and ring trees, since the repair's
+constraints count every port from the core tree.
 
 Where the chip cannot keep the pins that close, the patterns must mask the
 capture endpoints of the paths between trees: the first stage (``meta_q``) of
@@ -537,19 +572,18 @@ reset pin. Each is written without the constraints' driving cells.
 
 In the functional mode and in shift, the input setup and hold requirements
 and the clock-to-output delays of the model agree with the routed block
-within 2 ps at every corner, but for ``rst_n``. The functional model turns
+within 3 ps at every corner, but for ``rst_n``. The functional model turns
 the block's 6.0 ns reset bound into setup arcs against the clocks, and these
 subtract the capture clock's insertion, so the model is optimistic for
-``rst_n`` by 0.679 ns at the fast corner, 1.007 ns at the typical corner and
-1.595 ns at the slow corner (more than in release 1.0, since the rx trees are
-later now). Check the reset bound on the block's own figures above, not on
+``rst_n`` by 0.605 ns at the fast corner, 0.904 ns at the typical corner and
+1.428 ns at the slow corner. Check the reset bound on the block's own figures above, not on
 the model.
 
 In capture, the model relates every port's arcs to ``core_clk``, since one
 clock drives all six pins, and the top then times the ring, rx and scan
 ports against the ``core_clk`` pin's insertion in the model. Requirements and
 clock-to-output delays then differ from the routed block by up to 0.648 ns
-at the slow corner, 0.501 ns at the typical corner and 0.389 ns at the fast
+at the slow corner, 0.502 ns at the typical corner and 0.389 ns at the fast
 corner, on the ring, rx sample and scan ports; the east ports and
 ``rst_n``'s setup agree within 2 ps. For capture, take the port timing from
 the block's figures and the capture report rather than from the model.
@@ -557,8 +591,8 @@ the block's figures and the capture report rather than from the model.
 The slacks differ more than the requirements because the block counts the
 east, ring and scan port budgets from a register's mean clock arrival, which
 the top cannot see. The top counts from the model's mean insertion of the
-clock pin instead. That moves a budget by up to 0.093 ns in the functional
-mode and 0.162 ns in shift, where the block counts all six trees from one
+clock pin instead. That moves a port's slack by up to 0.145 ns in the
+functional mode (``rst_n`` aside) and 0.177 ns in shift, where the block counts all six trees from one
 register. To reproduce the block's budgets exactly, use the mean insertion
 per clock and corner from the clock report.
 
