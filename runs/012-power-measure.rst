@@ -181,14 +181,56 @@ SRAMs
      - Power mW
      - Read enable duty
      - Write enable duty
-   * - each of the eight banks
-     - 5.48 to 5.58
+     - Duty the function needs, read / write
+   * - pair 0 bank 0
+     - 5.572
      - 0.9457
      - 0.6473
+     - 0.750 / up to 0.647
+   * - pair 0 bank 1
+     - 5.481
+     - 0.9457
+     - 0.6473
+     - 0.750 / up to 0.647
+   * - pair 1 bank 0
+     - 5.568
+     - 0.9457
+     - 0.6473
+     - 0.750 / up to 0.647
+   * - pair 1 bank 1
+     - 5.478
+     - 0.9457
+     - 0.6473
+     - 0.750 / up to 0.647
+   * - pair 2 bank 0
+     - 5.583
+     - 0.9457
+     - 0.6473
+     - 0.750 / up to 0.647
+   * - pair 2 bank 1
+     - 5.496
+     - 0.9457
+     - 0.6473
+     - 0.750 / up to 0.647
+   * - pair 3 bank 0
+     - 5.579
+     - 0.9457
+     - 0.6473
+     - 0.750 / up to 0.647
+   * - pair 3 bank 1
+     - 5.482
+     - 0.9457
+     - 0.6473
+     - 0.750 / up to 0.647
    * - transmit history
-     - 0.11
+     - 0.110
      - 0.2057
      - 0.0499
+     - not analysed, at 0.11 mW
+
+The needed write duty is that of the schedule less every write whose steps
+are all zero, which the workload alone can tell (runs 013 and 014 measure it
+at 0.353 to 0.436).
 
 The views charge 26.0 pJ a read and 33.4 pJ a write at the clock edge at the
 typical corner, and nothing for an edge with both enables low. The banks read
