@@ -489,7 +489,7 @@ corner; the integration notes give the arrivals a top needs.
 Notes
 -----
 
-* The laypnr warning of port delays given twice (STA-3438, at ``scan_out``
+* The layout tool's warning of port delays given twice (STA-3438, at ``scan_out``
   and the east and ring outputs) does not appear in any log of this build;
   the clock stage clears the port delays before it reads the constraints a
   second time (tools README).

@@ -1,5 +1,5 @@
 # Count the hold buffers of a layout database by what drives the head of each chain
-# Usage: CHECK_DB=build/eqt/final/eqt.odb laypnr -exit scripts/hold_buffers.tcl
+# Usage: CHECK_DB=build/eqt/final/eqt.odb $(PNR_RUN) scripts/hold_buffers.tcl, with PNR_RUN from the make include
 # Hold repair names its buffers hold*; a chain is followed from its head through further hold buffers.
 
 source flow/eqt/setup.tcl
