@@ -164,6 +164,8 @@ per-lane delay line to meet its update product.
 
 Every group is written five slots after its read and fifteen slots before the
 next pass reads it, so the two ports of a bank never meet on one address.
+The writes of groups 15 to 18 land in slots 0 to 3 of the next pass, and the
+write of group 14 in slot 19.
 
 Port A reads the groups only in the passes whose filter output is used: NEXT,
 TRAIN2 and TRAIN16, whose error adapts the taps (and in the training phases
@@ -191,8 +193,6 @@ Three clock gates follow the schedule (see Power):
 * the update operands, update products and coefficient delays take the edges
   R+2 to R+4 of a group that its pass writes, by the class enables latched
   with the pass (the zero-step test decides only the write itself).
-The writes of groups 15 to 18 land in slots 0 to 3 of the next pass, and the
-write of group 14 in slot 19.
 
 In each slot every lane multiplies the filter regressor of the group read two
 slots earlier and the update regressor of the group read four slots earlier,

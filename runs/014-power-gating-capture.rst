@@ -1,5 +1,5 @@
 Power: sequencer and deskew gating, and the capture allowance (second attempt)
-=============================================================================
+==============================================================================
 
 Run: the RTL of commit f9ae02c (run 013's changes, and the sequencer's and the
 deskew unit's register groups clock-gated) with the flow of commit 42ce290's
