@@ -25,8 +25,28 @@ proc chain_group {driver sink} {
     return "other"
 }
 
+# Name the port behind a port net, a port buffer or a hold buffer, by bus
+proc port_of {driver} {
+    set block [ord::get_db_block]
+    while {![string match port:* $driver]} {
+        set buffer [$block findInst $driver]
+        if {$buffer eq "NULL"} { fail "no port drives $driver" }
+        set driver ""
+        foreach iterm [$buffer getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [[$other getInst] getName] } }
+            foreach bterm [$net getBTerms] { set driver port:[$bterm getName] }
+        }
+        if {$driver eq ""} { fail "[$buffer getName] has an undriven input" }
+    }
+    regsub {\[\d+\]$} [string range $driver 5 end] {} name
+    return $name
+}
+
 set buffers {}
 set chains {}
+set port_buffers {}
 foreach inst [$block getInsts] {
     if {![string match hold* [$inst getName]]} continue
     set input ""
@@ -60,6 +80,7 @@ foreach inst [$block getInsts] {
     set group [chain_group $driver $sink]
     dict incr buffers $group $length
     dict incr chains $group
+    if {$group eq "input ports"} { dict incr port_buffers [port_of $driver] $length }
 }
 set total 0
 puts [format "%-22s %8s %8s" group chains buffers]
@@ -69,3 +90,9 @@ foreach group [lsort [dict keys $buffers]] {
 }
 puts [format "%-22s %8s %8d" total "" $total]
 puts "FIGURE hold_buffers $total"
+
+# Break the input ports down by bus
+puts [format "\n%-22s %8s" "input port" buffers]
+foreach port [lsort [dict keys $port_buffers]] {
+    puts [format "%-22s %8d" $port [dict get $port_buffers $port]]
+}

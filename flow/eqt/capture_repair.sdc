@@ -4,7 +4,8 @@
 # This file gives each clock pin a clock of its own with the same period and edges, so that the paths between two
 # trees can carry a hold uncertainty of their own: hold repair then leaves those paths the skew that the chip may
 # add between its clock pins (capture_tree_allowance), while the paths inside one tree keep the flow's margin.
-# The case analysis, drivers, derates and port budgets are those of the sign-off constraints.
+# The case analysis, drivers, derates and port budgets are those of the sign-off constraints, but each data port is
+# budgeted from the tree that it enters or leaves, so that its paths keep the flow's margin and take no allowance.
 
 source [file join [file dirname [info script]] .. .. constraints eqt_common.tcl]
 
@@ -35,4 +36,39 @@ set_case_analysis 0 [eqt_ports scan_en]
 
 eqt_drivers_and_derates
 source /opt/signoff/sdc.tcl
-eqt_scan_budgets $scan_period $clock_ports
+
+# Budget the ports of each rx tree, the ring tree and their chains from that tree
+set tree_ports [dict create]
+foreach pair {0 1 2 3} {
+    dict set tree_ports scan_clk_rx_clk$pair [list rx_sample$pair\[*\] scan_in\[$pair\] scan_out\[$pair\]]
+}
+dict set tree_ports scan_clk_ring_clk {ring_in[*] ring_in_frame ring_out[*] ring_out_frame scan_in[4] scan_out[4]}
+set budget [expr {0.5 * $scan_period}]
+set placed {}
+dict for {clock patterns} $tree_ports {
+    set reference [at_mean_arrival $clock]
+    set inputs [get_ports -quiet $patterns -filter "direction == input"]
+    set outputs [get_ports -quiet $patterns -filter "direction == output"]
+    set_input_delay {*}$reference -max $budget $inputs
+    set_input_delay {*}$reference -min 0.0 $inputs
+    set_output_delay {*}$reference -max $budget $outputs
+    set_output_delay {*}$reference -min 0.0 $outputs
+    foreach port [concat $inputs $outputs] { lappend placed [get_full_name $port] }
+}
+
+# Budget the rest from the core tree: the transmit and coefficient ports, the core chains, and rst_n
+# rst_n reaches every tree's reset pins, so its removal checks into the other trees keep the allowance
+set core_inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports && $name ni $placed} { lappend core_inputs $port }
+}
+set core_outputs {}
+foreach port [all_outputs] {
+    if {[get_full_name $port] ni $placed} { lappend core_outputs $port }
+}
+set reference [at_mean_arrival scan_clk]
+set_input_delay {*}$reference -max $budget $core_inputs
+set_input_delay {*}$reference -min 0.0 $core_inputs
+set_output_delay {*}$reference -max $budget $core_outputs
+set_output_delay {*}$reference -min 0.0 $core_outputs
