@@ -759,6 +759,83 @@ the cells land, so the floorplan check reads about 1.5 points less. The lane
 channels come out 360 um wide (the plan's 320 um, grown with the cell area),
 the south band 374 um and the north band 239 um.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a late change after tape-out can
+be made in metal alone. The mix follows the design's own cell use, where
+inverters, two-input NAND and NOR gates, AOI and OAI gates, XOR gates and
+reset flip-flops lead, and the kinds of change that a training engine
+usually gets: a status or control bit (a flip-flop and a gate), a further
+condition in the sequencer (a NAND, NOR or AOI term), a changed reset value
+(an inverter pair around a flip-flop), a readback select (a 2:1 multiplexer)
+and a gated enable (an AND-OR term).
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Typical use
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, an inverter pair ahead of a pin
+   * - ``sg13g2_buf_2``
+     - 1
+     - a longer or split net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - a further condition
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - a gated enable or a two-way select
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a readback or bypass select
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a polarity or parity change
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - a status or control bit, with reset
+   * - ``sg13g2_tielo``
+     - 4
+     - ties for the 28 inputs, at most 8 each
+
+The clusters stand on a 220 um grid over the core. A grid point that falls
+on a macro or its 10 um halo moves to the nearest free place in a channel or
+band, and a point that lands within 110 um of a cluster already placed is
+dropped. Every register must have a cluster centre within 150 um, so a
+cluster is added beside any register still out of reach. This puts spares
+in the lane channels, the north and south bands and the east strip beside
+the port registers, and none over a macro. The clusters come to about 1.9%
+of the routed cells, inside the 1 to 2% that a late change of this size
+needs.
+
+The clusters are placed in the placement stage after the first
+legalization, by the legal register locations and after the scan chains are
+stitched, and the next legalization settles them. Every input is tied low
+through a tie cell and every output is left open. The logic spares, their
+tie cells and tie nets are dont_touch, so that repair neither sizes nor
+removes them. The spare flip-flops stay free of dont_touch, because the tree
+builder stops on a dont_touch register; their clock, data and reset are tied
+low, so they are held in reset, stand off every clock tree and belong to no
+scan chain.
+
+The checks see the spares as follows:
+
+* Equivalence and the RTL check compare registers and outputs, and a spare
+  drives nothing, so neither sees them. The final equivalence proof of the
+  project does not see them either.
+* The spare flip-flops' clock pins are tied, so the flow's unclocked-register
+  check allows them by name, and the flow does not buffer a tied clock net.
+* The scan shift check follows the chains, which hold no spare, and the
+  four-state reset check reads only the control outputs.
+* Utilization and the cell count include the spares. The spare cell map
+  (make reports) lists each spare with its cluster and place, and fails when
+  the spares leave the 1 to 2% band, when a register lies more than 165 um
+  from its nearest cluster, or when a spare input is open.
+
 Size
 ----
 

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Layout reports of eqt
-# Usage: layout_reports.sh [REPORT...], REPORT among clock gray reset_tree scan_chains worst_paths scan_en capture
+# Usage: layout_reports.sh [REPORT...], REPORT among clock gray reset_tree scan_chains worst_paths scan_en capture spares
 set -u
 cd "$(dirname "$0")/.." || exit 2
 
@@ -10,7 +10,7 @@ views=$build/views
 out=${REPORTS_DIR:-$build/reports}
 pnr_run=${PNR_RUN:?PNR_RUN names the place-and-route command}
 reports=("$@")
-[ ${#reports[@]} -gt 0 ] || reports=(clock gray reset_tree scan_chains worst_paths scan_en capture)
+[ ${#reports[@]} -gt 0 ] || reports=(clock gray reset_tree scan_chains worst_paths scan_en capture spares)
 mkdir -p "$out/parts" "$out/logs"
 failed=()
 
@@ -87,6 +87,9 @@ for report in "${reports[@]}"; do
         capture)
             for corner in slow typ fast; do session capture $corner scripts/capture_report.tcl $corner; done
             assemble capture slow typ fast ;;
+        spares)
+            session spares layout scripts/spare_map.tcl slow
+            assemble spares layout ;;
         *)
             say "FAIL no report $report"
             failed+=("$report") ;;

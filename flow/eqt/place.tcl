@@ -4,6 +4,7 @@ source flow/eqt/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/repair.tcl
+source flow/lib/spares.tcl
 source scripts/channel_density.tcl
 
 load_stage pdn
@@ -52,6 +53,10 @@ check_buffer_tree scan_en $::max_fanout
 step "detailed placement"
 detailed_placement
 
+# Place the spare clusters by the legal register locations, for the next legalization to settle
+step "spare cells"
+place_spares $::spare_cells {*}$::spare_tie $::max_fanout $::spare_pitch $::spare_reach $::macro_halo $::spare_row_width
+
 # Repair setup at the slow corner
 step "setup repair"
 estimate_parasitics -placement
@@ -71,6 +76,11 @@ step "detailed placement"
 detailed_placement
 if {[catch {check_placement -verbose} result]} { fail "illegal placement: $result" }
 require_constrained
+
+# Hold every register within reach of a spare cluster
+set farthest [spare_reach_figure]
+puts [format "FIGURE spare_reach_um %.1f" $farthest]
+if {$farthest > 1.1 * $::spare_reach} { fail [format "a register lies %.1f um from its nearest spare cluster" $farthest] }
 
 # Connect the supplies of added cells
 global_connect

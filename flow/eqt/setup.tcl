@@ -96,6 +96,18 @@ set ::reset_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set ::place_density [setting PLACE_DENSITY 0.60]
 set ::dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Spare cells, for changes in metal alone
+# Each cluster carries the cells of the usual late fixes, with its inputs tied low and its outputs open
+set ::spare_cells {
+    sg13g2_inv_1 2 sg13g2_buf_2 1
+    sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1
+    sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_dfrbpq_1 2
+}
+set ::spare_tie {sg13g2_tielo L_LO}
+set ::spare_pitch 220.0
+set ::spare_reach 150.0
+set ::spare_row_width 24.0
+
 # Timing repair
 set ::max_fanout 8
 set ::setup_margin 0.05

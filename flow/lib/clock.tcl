@@ -67,6 +67,8 @@ proc bare_clock_pins {} {
         }
         set cell [[lindex $driver 0] instance]
         set master [get_property $cell ref_name]
+        # A tied clock pin, as on a spare flop, needs no buffer
+        if {[string match sg13g2_tie* $master]} continue
         set lib_cell [lindex [get_lib_cells */$master] 0]
         if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
             dict lappend bare [get_full_name $net] $pin

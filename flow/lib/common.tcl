@@ -139,8 +139,24 @@ proc fail {text} {
 }
 
 # Stop on anything left untimed or a constraint that cannot apply
+# The spare flops' clock pins are tied, so they alone may stand as unclocked
 proc require_constrained {} {
     with_output_to_variable text { check_setup -verbose }
+    set kept {}
+    set spare_clocks 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s+spare_\S+/CLK$} $line]} {
+            incr spare_clocks
+            continue
+        }
+        lappend kept $line
+    }
+    set text [join $kept \n]
+    if {$spare_clocks} {
+        regsub {Warning: There are (\d+) unclocked register/latch pins\.\n?} $text {} stripped
+        if {[regexp {There are (\d+) unclocked} $text -> count] && $count == $spare_clocks} { set text $stripped }
+        step "$spare_clocks spare flop clock pins are tied, and stand unclocked"
+    }
     if {[string trim $text] ne ""} {
         puts $text
         fail "check_setup is not clean"
