@@ -46,8 +46,13 @@ VIEW_CHECK = CHECK_DEF=$(FINAL_DIR)/eqt.def CHECK_NETLIST=$(VIEWS_DIR)/eqt.v tcl
 READBACK_DIR = $(VIEWS_DIR)/readback
 READBACK_SCRIPTS = scripts/readback_top.tcl scripts/readback_block.tcl scripts/readback_ports.tcl
 REPORTS_DIR = $(BUILD_DIR)/reports
-HANDOFF_REPORTS = $(addprefix $(REPORTS_DIR)/eqt.,gray.rpt clock.rpt scan_chains.rpt reset_tree.rpt worst_paths.rpt scan_en.rpt capture.rpt)
+HANDOFF_REPORTS = $(addprefix $(REPORTS_DIR)/eqt.,gray.rpt clock.rpt scan_chains.rpt reset_tree.rpt worst_paths.rpt scan_en.rpt capture.rpt spares.rpt)
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+# The stage that writes the final views: the repair of the routed layout, or a metal-only ECO in an ECO build
+FINAL_STAGE ?= eco
+ECO_BASE_DIR ?= build/eqt
+ECO_BUILD_DIR ?= build/eco/eqt
+ECO_PATCH ?= flow/eqt/patches/spare_inverter_pairs.tcl
 COMMIT := $(shell git rev-parse HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo ' with uncommitted changes')
 
 # Kit layouts for the GDS, and the platform's layer files, read where they lie
@@ -63,7 +68,7 @@ IMAGE_WIDTH = 1200
 
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) | grep -v '^+')
 
-.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco gds views check-views handoff signoff reports ci-flow \
+.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-build eco-signoff gds views check-views handoff signoff reports ci-flow \
         check-floorplan check-floorplan-selftest
 
 # Synthesize the sources that design.json lists
@@ -103,7 +108,7 @@ floorplan: pdn
 # Place, stitch the chains and report
 place: pdn
 	@$(STAGE) $(BUILD_DIR)/place/place.stamp --name place --log $(BUILD_DIR)/place/place.log \
-	    --inputs $(PDN_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/scan.tcl flow/lib/repair.tcl flow/eqt/place.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
+	    --inputs $(PDN_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/scan.tcl flow/lib/repair.tcl flow/lib/spares.tcl flow/eqt/place.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(PLACE_DB) $(PLACE_DEF) \
 	    -- $(PNR_RUN) flow/eqt/place.tcl
 	@$(MAKE) --no-print-directory place-image
@@ -149,8 +154,20 @@ eco: final
 	    --settings $(PLACE_SETTINGS) --outputs $(FINAL_VIEWS) \
 	    -- $(PNR_RUN) flow/eqt/eco.tcl
 
+# Apply a patch in metal alone to the base's routed layout, in the ECO build
+eco-metal:
+	@$(STAGE) $(FINAL_DIR)/eco_metal.stamp --name eco-metal --log $(BUILD_DIR)/eco_metal/eco_metal.log \
+	    --inputs $(ECO_BASE_DIR)/final/eqt.odb $(ECO_PATCH) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/route.tcl \
+	        flow/lib/eco.tcl flow/eqt/eco_metal.tcl $(CONSTRAINTS) \
+	    --settings $(LAYOUT_SETTINGS) --outputs $(FINAL_VIEWS) \
+	    -- env ECO_BASE=$(ECO_BASE_DIR)/final/eqt.odb ECO_PATCH=$(ECO_PATCH) $(PNR_RUN) flow/eqt/eco_metal.tcl
+
+# Build the base, then the ECO build's final views, GDS and hand-off views
+eco-build: gds
+	@$(MAKE) --no-print-directory gds views FINAL_STAGE=eco-metal BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR)
+
 # Merge the cell layouts into the GDS, and draw the routed layout
-gds: eco
+gds: $(FINAL_STAGE)
 	@$(STAGE) $(FINAL_DIR)/gds.stamp --name gds --log $(FINAL_DIR)/gds.log \
 	    --inputs $(FINAL_DIR)/eqt.def flow/lib/merge_gds.py --settings "tools=$(TOOL_VERSIONS)" --outputs $(FINAL_GDS) \
 	    -- $(KLAYOUT_PYTHON) flow/lib/merge_gds.py --def $(FINAL_DIR)/eqt.def --top eqt \
@@ -161,7 +178,7 @@ gds: eco
 	    -- env IMAGE_DEF=$(FINAL_DIR)/eqt.def IMAGE_PNG=$(FINAL_PNG) IMAGE_WIDTH=$(IMAGE_WIDTH) $(IMAGE_RUN) flow/lib/image.tcl
 
 # Write the abstract, the netlist, a timing model and SPEF per corner, and the constraints of each mode, then check them
-views: eco
+views: $(FINAL_STAGE)
 	@for corner in $(VIEW_CORNERS); do \
 	    $(STAGE) $(VIEWS_DIR)/$$corner.stamp --name views-$$corner --log $(VIEWS_DIR)/$$corner.log \
 	        --inputs $(FINAL_VIEWS) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/eqt/views.tcl $(CONSTRAINTS) \
@@ -228,19 +245,23 @@ signoff: gds views equiv-final
 	        $(CONSTRAINTS) $(wildcard signoff/*.toml signoff/pending tb/pending tb/*.sv tb/*.f tb/cells/*.v) scripts/signoff_checks.sh \
 	        $(wildcard scripts/gray_report.tcl scripts/clock_report.tcl scripts/utilization.tcl scripts/layout_checks.tcl \
 	            scripts/scan_shift_check.py scripts/check_reset_x.sh scripts/layout_reports.sh scripts/reset_tree_report.tcl \
-	            scripts/scan_chain_report.tcl scripts/worst_paths.tcl scripts/scan_en_report.tcl scripts/capture_report.tcl) \
+	            scripts/scan_chain_report.tcl scripts/worst_paths.tcl scripts/scan_en_report.tcl scripts/capture_report.tcl scripts/spare_map.tcl) \
 	    --settings "tools=$(TOOL_VERSIONS)" \
 	    -- env PNR_RUN='$(PNR_RUN)' scripts/signoff_checks.sh
 
+# Sign off the ECO build, with its frozen base layers, in a folder of its own
+eco-signoff: eco-build
+	@signoff run signoff/eqt_eco.toml --out build/signoff/eco -j $(THREADS) $(SIGNOFF_ARGS)
+
 # Write the layout reports of the final layout: clocks, Gray buses, reset and scan_en trees, scan chains, worst paths,
-# and the paths between trees in scan capture
-REPORT_NAMES = clock gray reset_tree scan_chains worst_paths scan_en capture
+# the paths between trees in scan capture, and the spare cell map
+REPORT_NAMES = clock gray reset_tree scan_chains worst_paths scan_en capture spares
 reports: gds views
 	@$(STAGE) $(REPORTS_DIR)/reports.stamp --name reports --log $(REPORTS_DIR)/reports.log \
 	    --inputs $(FINAL_VIEWS) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/scan.tcl $(CONSTRAINTS) \
 	        scripts/layout_reports.sh scripts/layout_checks.tcl scripts/clock_report.tcl scripts/gray_report.tcl \
 	        scripts/reset_tree_report.tcl scripts/scan_chain_report.tcl scripts/worst_paths.tcl scripts/scan_en_report.tcl \
-	        scripts/capture_report.tcl \
+	        scripts/capture_report.tcl scripts/spare_map.tcl \
 	    --settings "tools=$(TOOL_VERSIONS)" --outputs $(REPORT_NAMES:%=$(REPORTS_DIR)/eqt.%.rpt) \
 	    -- env PNR_RUN='$(PNR_RUN)' BUILD_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORTS_DIR) scripts/layout_reports.sh
 

@@ -3,8 +3,9 @@
 include = "signoff/eqt.limits.toml"
 design = "design.json"
 
+# base: the build that synthesized the netlist; build: the one that holds the final layout
 [files]
-synth = "$build/synth/eqt.synth.v"
+synth = "$base/synth/eqt.synth.v"
 def = "$build/final/eqt.def"
 gds = "$build/final/eqt.gds"
 

@@ -3,6 +3,7 @@
 include = "signoff/eqt.common.toml"
 
 [vars]
+base = "build/eqt"
 build = "build/eqt"
 
 # The specification's power budget (Power): the workload run at the typical corner
