@@ -172,6 +172,7 @@ views: eco
 	@for corner in $(VIEW_CORNERS); do \
 	    $(STAGE) $(VIEWS_DIR)/scan_capture.$$corner.stamp --name views-scan_capture-$$corner --log $(VIEWS_DIR)/scan_capture.$$corner.log \
 	        --inputs $(FINAL_VIEWS) $(VIEWS_DIR)/eqt.$$corner.spef $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/eqt/views.tcl $(CONSTRAINTS) \
+	            flow/eqt/model_scan_capture.sdc \
 	        --settings $(LAYOUT_SETTINGS) --outputs $(VIEWS_DIR)/eqt.scan_capture.$$corner.lib \
 	        -- env VIEW_CORNER=$$corner VIEW_MODEL_MODE=scan_capture $(PNR_RUN) flow/eqt/views.tcl || exit 1; \
 	done

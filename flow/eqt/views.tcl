@@ -21,8 +21,18 @@ set ::corners [list $corner]
 read_timing_views
 
 # Read the constraints without their driving cells, which name the slow library and would count in every arc
+# A mode with its own model constraints (flow/eqt/model_MODE.sdc) reads them beside a copy of the shared procedures
 set sdc [file join $dir $::design.model_$mode.sdc]
-sdc_without_driving_cells [file join constraints $mode.sdc] $sdc
+set model_sdc [file join flow eqt model_$mode.sdc]
+if {[file exists $model_sdc]} {
+    if {![copy_without_driving_cells [file join constraints eqt_common.tcl] [file join $dir eqt_common.tcl]]} {
+        fail "no set_driving_cell line found in constraints/eqt_common.tcl"
+    }
+    file copy -force $model_sdc $sdc
+    step "model constraints from $model_sdc"
+} else {
+    sdc_without_driving_cells [file join constraints $mode.sdc] $sdc
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
