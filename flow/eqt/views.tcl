@@ -51,7 +51,103 @@ read_spef $spef
 
 # Write the timing model
 step "timing model"
-write_timing_model -library_name ${::design}_$corner -cell_name $::design [file join $dir [model_file $mode $corner]]
+set model [file join $dir [model_file $mode $corner]]
+write_timing_model -library_name ${::design}_$corner -cell_name $::design $model
+
+# Put the clock insertion back into the setup arcs of the inputs that are bounded without clock latency
+# The writer drops set_max_delay -ignore_clock_latency and writes a setup arc against each capturing clock, which
+# subtracts that clock's insertion at the capturing flop. A top that keeps the bound then gains the whole insertion.
+# Adding the pin's latest insertion (max_clock_tree_path) makes the arc pessimistic by no more than the tree's skew.
+set unlatched_inputs [expr {$mode eq "func" ? {rst_n} : {}}]
+if {[llength $unlatched_inputs]} {
+    set in [open $model]
+    set text [read $in]
+    close $in
+
+    # Read the table templates
+    set templates {}
+    foreach {-> name body} [regexp -all -inline {lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^\}]*)\}} $text] {
+        set axes {}
+        foreach axis {1 2} {
+            if {[regexp "variable_$axis\\s*:\\s*(\\w+)" $body -> variable] && [regexp "index_$axis\\s*\\(\\s*\"(\[^\"\]*)\"" $body -> index]} {
+                lappend axes $variable [split $index ,]
+            }
+        }
+        dict set templates $name $axes
+    }
+
+    # Read each clock pin's latest insertion of a rising and of a falling edge, by input slew
+    set insertion {}
+    foreach port $::clock_ports {
+        set start [string first "pin(\"$port\") \{" $text]
+        if {$start < 0} { fail "no pin $port in $model" }
+        set body [string range $text $start [string first "\n    \}" $text $start]]
+        if {![regexp {max_clock_tree_path\s*;\s*cell_rise\s*\((\w+)\)\s*\{\s*values\s*\(\s*"([^"]*)"\s*\)\s*;\s*\}\s*cell_fall\s*\((\w+)\)\s*\{\s*values\s*\(\s*"([^"]*)"} \
+                $body -> rise_template rise fall_template fall]} {
+            fail "no max_clock_tree_path on pin $port in $model"
+        }
+        if {$rise_template ne $fall_template} { fail "pin $port: rise and fall insertion on different templates" }
+        set index [expr {$rise_template eq "scalar" ? {0.0} : [lindex [dict get $templates $rise_template] 1]}]
+        dict set insertion $port rising [list $index [split $rise ,]]
+        dict set insertion $port falling [list $index [split $fall ,]]
+    }
+
+    # Interpolate an insertion table at one slew, straight on past its ends as the timer does
+    proc insertion_at {table slew} {
+        lassign $table index values
+        if {[llength $index] == 1} { return [lindex $values 0] }
+        set at 0
+        while {$at < [llength $index] - 2 && $slew > [lindex $index $at+1]} { incr at }
+        lassign [lrange $index $at $at+1] x0 x1
+        lassign [lrange $values $at $at+1] y0 y1
+        return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+
+    # Rewrite the setup arcs of each input, at the clock slew of each table entry
+    set lines [split $text \n]
+    foreach input $unlatched_inputs {
+        set start [lsearch -exact $lines "    pin(\"$input\") \{"]
+        if {$start < 0} { fail "no pin $input in $model" }
+        set clock_pin ""
+        set setup 0
+        set table_axes ""
+        set moved 0
+        for {set at [expr {$start + 1}]} {$at < [llength $lines] && [lindex $lines $at] ne "    \}"} {incr at} {
+            set line [lindex $lines $at]
+            if {[regexp {related_pin\s*:\s*"(\w+)"} $line -> clock_pin]} {
+                set setup 0
+            } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+                set setup [regexp {^setup_(rising|falling)$} $type -> edge]
+            } elseif {$setup && [regexp {(rise|fall)_constraint\s*\((\w+)\)} $line -> - template]} {
+                set table_axes [expr {$template eq "scalar" ? {} : [dict get $templates $template]}]
+                if {[lsearch -exact $table_axes related_pin_transition] < 0} {
+                    fail "$input: a setup arc on $clock_pin without the clock's slew as an axis ($template)"
+                }
+                if {![dict exists $insertion $clock_pin]} { fail "$input: a setup arc on $clock_pin, which has no insertion" }
+                set table [dict get $insertion $clock_pin $edge]
+                set row 0
+            } elseif {$table_axes ne "" && [regexp {^\s*\}\s*$} $line]} {
+                set table_axes ""
+            } elseif {$table_axes ne "" && [regexp {^(.*?)"([^"]*)"(.*)$} $line -> head values tail]} {
+                set shifted {}
+                set column 0
+                foreach value [split $values ,] {
+                    set slew [expr {[lindex $table_axes 0] eq "related_pin_transition" ? [lindex $table_axes 1 $row] : [lindex $table_axes 3 $column]}]
+                    lappend shifted [format %.5f [expr {$value + [insertion_at $table $slew]}]]
+                    incr column
+                }
+                lset lines $at "$head\"[join $shifted ,]\"$tail"
+                incr row
+                incr moved
+            }
+        }
+        if {!$moved} { fail "$input has no setup arc in $model" }
+        step "$input: clock insertion added to $moved table rows of its setup arcs"
+    }
+    set out [open $model w]
+    puts -nonewline $out [join $lines \n]
+    close $out
+}
 
 # Write the abstract and the netlist once
 if {$corner eq "slow" && $mode eq "func"} {
