@@ -63,7 +63,8 @@ IMAGE_WIDTH = 1200
 
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) | grep -v '^+')
 
-.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco gds views check-views handoff signoff reports ci-flow \
+.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco gds views check-views check-readback-selftest \
+        handoff signoff reports ci-flow \
         check-floorplan check-floorplan-selftest
 
 # Synthesize the sources that design.json lists
@@ -187,8 +188,8 @@ views: eco
 	    -- env CHECK_LEF=$(VIEWS_DIR)/eqt.lef CHECK_LIBS="$(VIEW_MODELS)" $(VIEW_CHECK)
 
 # Show that the view check fails on doctored views, then read the views back in a one-instance top at each corner and
-# in each mode, time the routed layout's own ports alike, and compare the two
-check-views: views
+# in each mode, time the routed layout's own ports alike, and compare the two within the limits on a model figure
+check-views: views check-readback-selftest
 	@$(STAGE) $(VIEWS_DIR)/selftest.stamp --name views-check-selftest --log $(VIEWS_DIR)/selftest.log \
 	    --inputs $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEW_MODELS) $(FINAL_DIR)/eqt.def flow/eqt/setup.tcl scripts/check_views.tcl \
 	        $(wildcard tests/cases/views/*.tcl) \
@@ -209,6 +210,10 @@ check-views: views
 	    --inputs $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(READBACK_DIR)/top.$(corner).$(mode).ports $(READBACK_DIR)/block.$(corner).$(mode).ports)) \
 	        scripts/readback_compare.tcl --outputs $(READBACK_DIR)/eqt.readback.rpt \
 	    -- env READBACK_DIR=$(READBACK_DIR) tclsh scripts/readback_compare.tcl
+
+# Show that the read-back comparison fails on doctored port figures, without a layout
+check-readback-selftest:
+	@READBACK_CASES=tests/cases/readback READBACK_WORK=$(BUILD_DIR)/readback_selftest tclsh scripts/readback_selftest.tcl
 
 # Collect the hand-off: the GDS, the views, the reports, and a manifest of them with the commit
 handoff: gds views reports
