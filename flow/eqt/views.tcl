@@ -57,9 +57,10 @@ write_timing_model -library_name ${::design}_$corner -cell_name $::design $model
 # Put the clock insertion back into the setup arcs of the inputs that are bounded without clock latency
 # The writer drops set_max_delay -ignore_clock_latency and writes a setup arc against each capturing clock, which
 # subtracts that clock's insertion at the capturing flop. A top that keeps the bound then gains the whole insertion.
-# Adding the pin's latest insertion (max_clock_tree_path) makes the arc pessimistic by no more than the tree's skew.
-set unlatched_inputs [expr {$mode eq "func" ? {rst_n} : {}}]
-if {[llength $unlatched_inputs]} {
+# Adding the pin's latest insertion (max_clock_tree_path) leaves the arc pessimistic by the spread between the
+# tree's latest register and the capturing flop.
+set bounded_inputs [expr {$mode eq "func" ? {rst_n} : {}}]
+if {[llength $bounded_inputs]} {
     set in [open $model]
     set text [read $in]
     close $in
@@ -105,7 +106,7 @@ if {[llength $unlatched_inputs]} {
 
     # Rewrite the setup arcs of each input, at the clock slew of each table entry
     set lines [split $text \n]
-    foreach input $unlatched_inputs {
+    foreach input $bounded_inputs {
         set start [lsearch -exact $lines "    pin(\"$input\") \{"]
         if {$start < 0} { fail "no pin $input in $model" }
         set clock_pin ""
