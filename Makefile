@@ -68,7 +68,8 @@ IMAGE_WIDTH = 1200
 
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) | grep -v '^+')
 
-.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-build eco-signoff gds views check-views handoff signoff reports ci-flow \
+.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-build eco-signoff gds views \
+        check-views check-readback-selftest handoff signoff reports ci-flow \
         check-floorplan check-floorplan-selftest
 
 # Synthesize the sources that design.json lists
@@ -189,6 +190,7 @@ views: $(FINAL_STAGE)
 	@for corner in $(VIEW_CORNERS); do \
 	    $(STAGE) $(VIEWS_DIR)/scan_capture.$$corner.stamp --name views-scan_capture-$$corner --log $(VIEWS_DIR)/scan_capture.$$corner.log \
 	        --inputs $(FINAL_VIEWS) $(VIEWS_DIR)/eqt.$$corner.spef $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/eqt/views.tcl $(CONSTRAINTS) \
+	            flow/eqt/model_scan_capture.sdc \
 	        --settings $(LAYOUT_SETTINGS) --outputs $(VIEWS_DIR)/eqt.scan_capture.$$corner.lib \
 	        -- env VIEW_CORNER=$$corner VIEW_MODEL_MODE=scan_capture $(PNR_RUN) flow/eqt/views.tcl || exit 1; \
 	done
@@ -203,8 +205,8 @@ views: $(FINAL_STAGE)
 	    -- env CHECK_LEF=$(VIEWS_DIR)/eqt.lef CHECK_LIBS="$(VIEW_MODELS)" $(VIEW_CHECK)
 
 # Show that the view check fails on doctored views, then read the views back in a one-instance top at each corner and
-# in each mode, time the routed layout's own ports alike, and compare the two
-check-views: views
+# in each mode, time the routed layout's own ports alike, and compare the two within the limits on a model figure
+check-views: views check-readback-selftest
 	@$(STAGE) $(VIEWS_DIR)/selftest.stamp --name views-check-selftest --log $(VIEWS_DIR)/selftest.log \
 	    --inputs $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEW_MODELS) $(FINAL_DIR)/eqt.def flow/eqt/setup.tcl scripts/check_views.tcl \
 	        $(wildcard tests/cases/views/*.tcl) \
@@ -225,6 +227,10 @@ check-views: views
 	    --inputs $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(READBACK_DIR)/top.$(corner).$(mode).ports $(READBACK_DIR)/block.$(corner).$(mode).ports)) \
 	        scripts/readback_compare.tcl --outputs $(READBACK_DIR)/eqt.readback.rpt \
 	    -- env READBACK_DIR=$(READBACK_DIR) tclsh scripts/readback_compare.tcl
+
+# Show that the read-back comparison fails on doctored port figures, without a layout
+check-readback-selftest:
+	@READBACK_CASES=tests/cases/readback READBACK_WORK=$(BUILD_DIR)/readback_selftest tclsh scripts/readback_selftest.tcl
 
 # Collect the hand-off: the GDS, the views, the reports, and a manifest of them with the commit
 handoff: gds views reports
