@@ -2,7 +2,7 @@
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
         equiv equiv-final equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
-        mutant-proofs mutant-units power-breakdown power-breakdown-selftest
+        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest
 
 TEST ?= workload
 SEED ?= 1
@@ -139,6 +139,91 @@ power-breakdown-selftest:
 	@if $(PYTHON) scripts/power_breakdown.py tests/cases/power/good_rows.tsv --budget 0.001 > /dev/null 2>&1; then \
 	    echo "power-breakdown-selftest: a total over its budget passed"; exit 1; \
 	else echo "power-breakdown-selftest: a total over its budget failed, as it must"; fi
+
+# Power and IR drop over the TRAIN16 phase of the workload, on the final layout in build/eqt
+# The run carries no power goal. It must end in SIGNOFF PARTIAL with both checks passed, and its report.json must
+# give the window, every figure of PEAK_FIGURES and the drop on every rail of PEAK_RAILS.
+PEAK_CONFIG = signoff/eqt_peak.toml
+PEAK_RUN = build/signoff/peak
+PEAK_RAILS = VDD VSS
+PEAK_FIGURES = power_mw internal_power_mw switching_power_mw leakage_power_mw clock_power_mw sequential_power_mw \
+               combinational_power_mw macro_power_mw workload_ns workload_energy_nj ir_drop_pct ir_drop_mv
+
+define PEAK_READ
+import json, re, sys
+
+path, rails, names = sys.argv[1], sys.argv[2].split(), sys.argv[3].split()
+
+def fail(message):
+    print(f"signoff-peak: FAIL {path}: {message}")
+    sys.exit(1)
+
+# read the report
+try:
+    report = json.load(open(path))
+    checks, figures = report["checks"], report["figures"]
+    power, ir = checks["power"], checks["ir"]
+except (OSError, ValueError, KeyError, TypeError) as error:
+    fail(f"cannot read the verdict, figures and checks: {error!r}")
+
+# check the verdict
+if report.get("verdict") != "PARTIAL":
+    fail(f"verdict {report.get('verdict')}, not PARTIAL")
+for name, check in (("power", power), ("ir", ir)):
+    if check.get("status") != "pass":
+        fail(f"the {name} check ended in {check.get('status')}")
+
+# find the window
+window = None
+for note in power.get("notes", []):
+    window = window or re.fullmatch(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)", note)
+if not window:
+    fail("the power check names no window")
+print(f"signoff-peak: window {window[1]} to {window[2]} ns of the run's {window[3]} ns")
+
+# print the figures
+for name in names:
+    value = figures.get(name)
+    if not isinstance(value, (int, float)):
+        fail(f"no figure {name}")
+    print(f"signoff-peak: {name:24} {value:12.4f}")
+
+# print the drop on each rail
+items = {item.get("name"): item.get("text", "") for item in ir.get("items", [])}
+for rail in rails:
+    if f"drop/{rail}" not in items:
+        fail(f"no drop on {rail}")
+    drop = re.match(r"([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.+)", items[f"drop/{rail}"])
+    if not drop:
+        fail(f"unparsed drop on {rail}: {items[f'drop/{rail}']}")
+    print(f"signoff-peak: drop on {rail:4} {float(drop[1]):.4f} % of the supply (limit {drop[2]} %), {drop[3]} mV, at {drop[4]}")
+endef
+export PEAK_READ
+
+signoff-peak: signoff-peak-selftest
+	@mkdir -p $(dir $(PEAK_RUN))
+	@echo "signoff-peak: power and ir of $(PEAK_CONFIG) on $(THREADS) cores, log in $(PEAK_RUN).log"
+	@start=$$SECONDS; \
+	signoff run $(PEAK_CONFIG) --only power,ir --out $(PEAK_RUN) -j $(THREADS) 2>&1 | tee $(PEAK_RUN).log; \
+	status=$${PIPESTATUS[0]}; elapsed=$$((SECONDS - start)); \
+	echo "signoff-peak: the run took $$((elapsed / 60)) min $$((elapsed % 60)) s"; \
+	if [ $$status -ne 0 ]; then echo "signoff-peak: FAIL the run exited with $$status"; exit 1; fi; \
+	tail -n 1 $(PEAK_RUN).log | grep -q '^SIGNOFF PARTIAL ' || { echo "signoff-peak: FAIL the run did not end in SIGNOFF PARTIAL"; exit 1; }
+	@$(PYTHON) -c "$$PEAK_READ" $(PEAK_RUN)/report.json "$(PEAK_RAILS)" "$(PEAK_FIGURES)"
+
+# The reading of the report passes on a good report, and fails on each bad one
+PEAK_CASES = tests/cases/power
+PEAK_BAD_CASES = peak_missing_figure peak_missing_rail peak_ir_failed peak_no_window
+
+signoff-peak-selftest:
+	@$(PYTHON) -c "$$PEAK_READ" $(PEAK_CASES)/peak_report.json "$(PEAK_RAILS)" "$(PEAK_FIGURES)" > /dev/null || \
+	    { echo "signoff-peak-selftest: the good report failed"; exit 1; }
+	@for name in $(PEAK_BAD_CASES); do \
+	    if result=$$($(PYTHON) -c "$$PEAK_READ" $(PEAK_CASES)/$$name.json "$(PEAK_RAILS)" "$(PEAK_FIGURES)"); then \
+	        echo "signoff-peak-selftest: $$name passed"; exit 1; \
+	    fi; \
+	    echo "signoff-peak-selftest: $$name failed, as it must ($${result##*: })"; \
+	done
 
 # Surviving mutants that a unit bench catches: each patch goes into a copy of the sources, and the named
 # unit bench must fail on it
