@@ -142,7 +142,8 @@ power-breakdown-selftest:
 
 # Power and IR drop over the TRAIN16 phase of the workload, on the final layout in build/eqt
 # The run carries no power goal. It must end in SIGNOFF PARTIAL with both checks passed, and its report.json must
-# give the window, every figure of PEAK_FIGURES and the drop on every rail of PEAK_RAILS.
+# give the window, every figure of PEAK_FIGURES and the drop on every rail of PEAK_RAILS. The breakdown then
+# counts the SRAM accesses at their duty over the window, with no budget, since the budget is the whole run's.
 PEAK_CONFIG = signoff/eqt_peak.toml
 PEAK_RUN = build/signoff/peak
 PEAK_RAILS = VDD VSS
@@ -210,6 +211,10 @@ signoff-peak: signoff-peak-selftest
 	if [ $$status -ne 0 ]; then echo "signoff-peak: FAIL the run exited with $$status"; exit 1; fi; \
 	tail -n 1 $(PEAK_RUN).log | grep -q '^SIGNOFF PARTIAL ' || { echo "signoff-peak: FAIL the run did not end in SIGNOFF PARTIAL"; exit 1; }
 	@$(PYTHON) -c "$$PEAK_READ" $(PEAK_RUN)/report.json "$(PEAK_RAILS)" "$(PEAK_FIGURES)"
+	@$(PYTHON) scripts/power_breakdown.py $(PEAK_RUN)/power/instances.tsv --activity $(PEAK_RUN)/activity/activity.tcl \
+	    --report $(PEAK_RUN)/report.json $(POWER_LIBERTY:%=--liberty %) --out $(PEAK_RUN)/power_breakdown.md > /dev/null
+	@line=$$(grep -E '^Total' $(PEAK_RUN)/power_breakdown.md) || { echo "signoff-peak: FAIL the breakdown has no total"; exit 1; }; \
+	echo "signoff-peak: $$line"; echo "signoff-peak: $(PEAK_RUN)/power_breakdown.md"
 
 # The reading of the report passes on a good report, and fails on each bad one
 PEAK_CASES = tests/cases/power
