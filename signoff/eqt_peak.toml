@@ -3,6 +3,7 @@
 include = "signoff/eqt.common.toml"
 
 [vars]
+base = "build/eqt"
 build = "build/eqt"
 
 # TRAIN16 window
