@@ -47,6 +47,7 @@ READBACK_DIR = $(VIEWS_DIR)/readback
 READBACK_SCRIPTS = scripts/readback_top.tcl scripts/readback_block.tcl scripts/readback_ports.tcl
 REPORTS_DIR = $(BUILD_DIR)/reports
 HANDOFF_REPORTS = $(addprefix $(REPORTS_DIR)/eqt.,gray.rpt clock.rpt scan_chains.rpt reset_tree.rpt worst_paths.rpt scan_en.rpt capture.rpt spares.rpt)
+HANDOFF_NOTES = doc/eco.rst
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 # The stage that writes the final views: the repair of the routed layout, or a metal-only ECO in an ECO build
 FINAL_STAGE ?= eco
@@ -237,11 +238,11 @@ handoff: gds views reports
 	@missing=""; for report in $(HANDOFF_REPORTS); do test -f $$report || missing="$$missing $$report"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: FAIL, reports missing (make reports writes them):$$missing"; exit 1; fi
 	@$(STAGE) $(VIEWS_DIR)/handoff.stamp --name handoff --log $(VIEWS_DIR)/handoff.log \
-	    --inputs $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) --settings "commit=$(COMMIT)" --outputs $(HANDOFF_DIR)/eqt.manifest \
+	    --inputs $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_NOTES) --settings "commit=$(COMMIT)" --outputs $(HANDOFF_DIR)/eqt.manifest \
 	    -- bash -c 'set -e; mkdir -p $(HANDOFF_DIR); rm -f $(HANDOFF_DIR)/eqt.manifest; \
-	        cp -f $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_DIR)/; \
+	        cp -f $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_NOTES) $(HANDOFF_DIR)/; \
 	        cd $(HANDOFF_DIR); \
-	        { echo "commit $(COMMIT)"; sha256sum $(notdir $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS)); } > eqt.manifest.new; \
+	        { echo "commit $(COMMIT)"; sha256sum $(notdir $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_NOTES)); } > eqt.manifest.new; \
 	        mv eqt.manifest.new eqt.manifest; echo "handoff: $(HANDOFF_DIR), $$(($$(wc -l < eqt.manifest) - 1)) files"'
 
 # Run the whole sign-off, then the project's own layout checks

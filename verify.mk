@@ -2,7 +2,7 @@
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
         equiv equiv-final equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
-        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest
+        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest check-spares
 
 TEST ?= workload
 SEED ?= 1
@@ -80,6 +80,14 @@ equiv-selftest: equiv
 # Show that each layout report fails on its bad input, on the final layout
 reports-selftest:
 	@scripts/reports_selftest.sh $(FINAL_DIR)/eqt.def $(BUILD_DIR)/reports_selftest $(PNR_RUN)
+
+# Check the spare cells of the placed layout, and show that the check fails on its bad cases
+# The share is of the routed cells, and the clock trees and repairs add about 8% of cells after placement
+check-spares: place
+	@echo "[check] spare cells of the placed layout"
+	@CHECK_DEF=$(PLACE_DEF) CHECK_SPARE_SHARE=1.0,2.2 CHECK_REPORT=$(BUILD_DIR)/place/eqt.place.spares.rpt $(PNR_RUN) scripts/spare_map.tcl | grep -E '^(PASS|FAIL|FIGURE|ERROR)'; \
+	    test $${PIPESTATUS[0]} -eq 0
+	@SELFTEST_CASES="$(wildcard tests/cases/reports/spares_*)" scripts/reports_selftest.sh $(PLACE_DEF) $(BUILD_DIR)/spares_selftest $(PNR_RUN)
 
 # Constraints and taps of the placed layout against the limits
 early: place

@@ -45,6 +45,7 @@ step flow make --no-print-directory ci-flow THREADS="$THREADS" BUILD_DIR="$BUILD
 step equivalence make --no-print-directory equiv THREADS="$THREADS" BUILD_DIR="$BUILD_DIR"
 step early signoff run signoff/eqt.toml --early "$BUILD_DIR/place/eqt.place.def" \
     --out build/signoff/ci-early -j "$THREADS"
+step spares make --no-print-directory check-spares THREADS="$THREADS" BUILD_DIR="$BUILD_DIR"
 step scan-shift make --no-print-directory check-scan BUILD_DIR="$BUILD_DIR"
 step reset-x make --no-print-directory check-reset-x
 
@@ -54,6 +55,8 @@ step scan-selftest tests/cases/run_scan_selftest.sh
 step reset-x-selftest make --no-print-directory check-reset-x-selftest
 step sim-check-selftest make --no-print-directory sim-check-selftest
 step power-breakdown-selftest make --no-print-directory power-breakdown-selftest
+step readback-selftest make --no-print-directory check-readback-selftest
+step signoff-peak-selftest make --no-print-directory signoff-peak-selftest
 
 echo
 for name in "${failures[@]}"; do

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Layout report self-test
 # Each case in tests/cases/reports breaks one rule of the final layout or its constraints, and its check must fail on it.
-# Usage: reports_selftest.sh GOOD_DEF WORK_DIR PNR_COMMAND...
+# Usage: reports_selftest.sh GOOD_DEF WORK_DIR PNR_COMMAND..., with SELFTEST_CASES naming some cases (default: all)
 set -u
 cd "$(dirname "$0")/.." || exit 2
 good=$1
@@ -17,7 +17,7 @@ fail() {
 }
 
 [ -f "$good" ] || { echo "[selftest] FAIL the layout $good does not exist"; exit 1; }
-for case in tests/cases/reports/*; do
+for case in ${SELFTEST_CASES:-tests/cases/reports/*}; do
     file=$(basename "$case")
     name=${file%.*}
     check=$(sed -n 's/^# check: //p' "$case")

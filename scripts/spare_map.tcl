@@ -5,7 +5,7 @@ set ::failures 0
 source scripts/layout_checks.tcl
 
 set def_file [input_file CHECK_DEF]
-set share_range [setting CHECK_SPARE_SHARE {1.0 2.0}]
+set share_range [string map {, " "} [setting CHECK_SPARE_SHARE {1.0 2.0}]]
 read_layout $def_file
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,6 +1,7 @@
 # One spare gate's input taken off its tie cell and left open
 # check: spare_map
 # edit: yes
+# env: CHECK_SPARE_SHARE=1.0,2.2
 # expect: spare_inputs
 
 set ::check_name case

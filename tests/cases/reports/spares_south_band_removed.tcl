@@ -1,6 +1,7 @@
 # The spare clusters of the south 350 um removed, so that the registers along the south edge are out of reach
 # check: spare_map
 # edit: yes
+# env: CHECK_SPARE_SHARE=1.0,2.2
 # expect: spare_reach
 
 set ::check_name case
