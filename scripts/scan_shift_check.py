@@ -400,6 +400,7 @@ def trace_chains(graph, cell_pins):
     # Every scan flop on a chain, shifted by scan_en
     flop_count = 0
     plain = 0
+    spares = 0
     enable_problems = 0
     for name, (master, _) in graph.netlist.instances.items():
         if is_scan_flop(cell_pins, master):
@@ -411,7 +412,13 @@ def trace_chains(graph, cell_pins):
                 if enable_problems <= 5:
                     problems.append(f"{name} SCE is not driven from scan_en")
         elif re.match(r"sg13g2_df\w+$", master):
-            plain += 1
+            # A spare flop has its clock on a tie cell, so it never shifts nor captures
+            net = graph.pin_net(name, "CLK")
+            driver = graph.driver(net)[0] if net else None
+            if driver and driver[0] not in ("port", "constant") and graph.master(driver[0]).startswith("sg13g2_tie"):
+                spares += 1
+            else:
+                plain += 1
     if enable_problems > 5:
         problems.append(f"{enable_problems - 5} more scan flops have SCE off scan_en")
     unchained = flop_count - len(owner_of)
@@ -419,6 +426,7 @@ def trace_chains(graph, cell_pins):
         problems.append(f"{unchained} scan flops are on no chain")
     if plain:
         problems.append(f"{plain} flops have no scan input")
+    say(f"{spares} spare flops with a tied clock stand off the chains")
     return chains, flop_count, problems
 
 
