@@ -69,7 +69,7 @@ IMAGE_WIDTH = 1200
 
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) | grep -v '^+')
 
-.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-build eco-signoff gds views \
+.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-metal-selftest eco-build eco-signoff gds views \
         check-views check-readback-selftest handoff signoff reports ci-flow \
         check-floorplan check-floorplan-selftest
 
@@ -163,6 +163,17 @@ eco-metal:
 	        flow/lib/eco.tcl flow/eqt/eco_metal.tcl $(CONSTRAINTS) \
 	    --settings $(LAYOUT_SETTINGS) --outputs $(FINAL_VIEWS) \
 	    -- env ECO_BASE=$(ECO_BASE_DIR)/final/eqt.odb ECO_PATCH=$(ECO_PATCH) $(PNR_RUN) flow/eqt/eco_metal.tcl
+
+# Show that the ECO stage stops on a patch that moves or resizes a cell
+eco-metal-selftest: gds
+	@for patch in tests/cases/eco/*.tcl; do \
+	    name=$$(basename $$patch .tcl); dir=$(BUILD_DIR)/eco_selftest/$$name; \
+	    if env BUILD_DIR=$$dir ECO_BASE=$(FINAL_DIR)/eqt.odb ECO_PATCH=$$patch $(PNR_RUN) flow/eqt/eco_metal.tcl > $$dir.log 2>&1; then \
+	        echo "eco-metal-selftest: FAIL the stage took $$patch"; exit 1; \
+	    elif grep -q "cells differ from the base layout" $$dir.log; then \
+	        echo "eco-metal-selftest: $$name stopped, as it must: $$(grep -m1 'changed from' $$dir.log)"; \
+	    else echo "eco-metal-selftest: FAIL $$name stopped for another reason, see $$dir.log"; exit 1; fi; \
+	done
 
 # Build the base, then the ECO build's final views, GDS and hand-off views
 eco-build: gds

@@ -10,9 +10,11 @@ build = "build/eco/eqt"
 figure = "power_mw"
 max = 90.0
 
-# Every base layer, pin and the outline stay as the release left them, and so do the supply grid's layers
+# A change in metal alone keeps the base masks (every cell and fill cell in its place), the pins, their order and
+# the outline that the chip integrates, and the clock trees, since no spare flop joins one. The layers above the
+# signal layers hold only the supply grid, so their masks are kept too.
 [frozen]
 start = "build/eqt/final/eqt.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopMetal1", "TopVia1"]
-reason = "a change in metal alone must reuse the release's base masks, its pins and its clock trees"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only ECO reuses the release's base masks and top grid masks"
