@@ -25,6 +25,7 @@ set_dont_use $::dont_use
 tool_hook loaded
 extract_for_timing [file join $eco_dir $::design.base.spef]
 report_stage_figures eco_metal eco_base
+set base_slacks [eco_register_slacks]
 
 # Apply the patch's connection edits, with every cell kept where it stands
 set before [instance_states]
@@ -62,5 +63,6 @@ global_connect
 write_final_views $dir
 extract_for_timing [file join $dir $::design.spef]
 report_stage_figures eco_metal
+eco_slack_report $base_slacks $touched [file join $eco_dir $::design.eco_metal.slack.rpt]
 set left [timing_misses]
 if {[llength $left]} { fail "the ECO layout misses: [join $left {, }]" }

@@ -109,3 +109,46 @@ proc eco_pin_net {inst_name pin} {
     if {$net eq "NULL"} { fail "patch: $inst_name/$pin is not connected" }
     return [$net getName]
 }
+
+# Record the setup slack at the slow corner and the hold slack at the fast corner of every register data pin
+proc eco_register_slacks {} {
+    set slacks {}
+    foreach pin [all_registers -data_pins] {
+        dict set slacks [get_full_name $pin] [list [eco_slack $pin max slow] [eco_slack $pin min fast]]
+    }
+    return $slacks
+}
+
+proc eco_slack {pin path_delay corner} {
+    set paths [find_timing_paths -to $pin -path_delay $path_delay -corner $corner]
+    if {![llength $paths]} { return - }
+    return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+# Write the slack of the register data pins that the touched nets reach, against the base's
+proc eco_slack_report {base_slacks nets file} {
+    set pins {}
+    foreach net $nets {
+        set name [$net getName]
+        foreach pin [get_fanout -from [get_pins -of_objects [get_nets $name] -filter "direction == output"] -flat -endpoints_only] {
+            if {[dict exists $base_slacks [get_full_name $pin]]} { dict set pins [get_full_name $pin] $pin }
+        }
+    }
+    set out [open $file w]
+    puts $out [format "%-64s %10s %10s %10s %10s" "register data pin" "setup base" "setup eco" "hold base" "hold eco"]
+    set worst_setup {}
+    set worst_hold {}
+    foreach name [lsort [dict keys $pins]] {
+        set pin [dict get $pins $name]
+        lassign [dict get $base_slacks $name] setup_base hold_base
+        set setup [eco_slack $pin max slow]
+        set hold [eco_slack $pin min fast]
+        puts $out [format "%-64s %10s %10s %10s %10s" $name $setup_base $setup $hold_base $hold]
+        if {$setup ne "-" && ($worst_setup eq "" || $setup < $worst_setup)} { set worst_setup $setup }
+        if {$hold ne "-" && ($worst_hold eq "" || $hold < $worst_hold)} { set worst_hold $hold }
+    }
+    close $out
+    puts "FIGURE eco_endpoints [dict size $pins]"
+    if {$worst_setup ne ""} { puts "FIGURE eco_endpoint_setup_ns $worst_setup" }
+    if {$worst_hold ne ""} { puts "FIGURE eco_endpoint_hold_ns $worst_hold" }
+}
