@@ -236,6 +236,7 @@ def main():
     size_of_text = die.width() * dbu * 0.015
     cells = 0
     macro_count = 0
+    spares = {}
     for name, master, x, y, orientation in design["components"]:
         if master not in macros:
             fail(f"master {master} of {name} is in no LEF file")
@@ -251,6 +252,9 @@ def main():
         if not macro["class"].startswith("BLOCK"):
             shapes("cells").insert(placed * db.Box(0, 0, width, height))
             cells += 1
+            cluster = re.match(r"spare_(\d+)_", name)
+            if cluster:
+                spares[cluster.group(1)] = spares.get(cluster.group(1), db.Box()) + placed * db.Box(0, 0, width, height)
             continue
 
         macro_count += 1
@@ -297,6 +301,12 @@ def main():
         distances = {"west": x - die.left, "east": die.right - x, "south": y - die.bottom, "north": die.top - y}
         edge = min(distances, key=distances.get)
         groups.setdefault((label, edge), {"colour": colour, "points": []})["points"].append((x, y))
+
+    # Mark each spare cell cluster, enlarged so that it shows at the picture's scale
+    margin = int(die.width() * 0.003)
+    for box in spares.values():
+        shapes("spares").insert(box.enlarged(margin, margin))
+    say(f"{len(spares)} spare cell clusters")
 
     # Draw each pin as a mark outside the die, and label its group beyond the marks
     depth = int(die.width() * 0.012)
@@ -351,8 +361,9 @@ def main():
         "macros": (0x6F8FB5, 0x34506F, 1),
         "macro pins": (0x34506F, 0x34506F, 0),
         "macro labels": (0xFFFFFF, 0xFFFFFF, 0),
+        "spares": (0xD9822B, 0xA65E17, 0),
     }
-    for name in ["cells", "core", "macros", "macro pins", "macro labels", "die"] + \
+    for name in ["cells", "spares", "core", "macros", "macro pins", "macro labels", "die"] + \
             sorted(name for name in layers if name.startswith("pins ")):
         if name not in layers:
             continue
