@@ -3,16 +3,15 @@ Integrating eqt
 
 ``eqt`` is the training engine of a four-pair long-reach Ethernet extender,
 delivered as one flat hard block in IHP SG13G2. The block is 2727.84 x
-1360.80 um and holds nine two-port SRAMs among 71,918 cells. It runs
+1360.80 um and holds nine two-port SRAMs among 73,496 cells. It runs
 on six clocks (``core_clk``, ``rx_clk0`` to ``rx_clk3`` and
 ``ring_clk``) and has full scan in 16 chains. Signals use Metal1 to Metal5,
 the supply straps lie on TopMetal1, and TopMetal2 is left to the chip. This
 guide gives what you need to place, power, clock, reset and test the block at
 the chip top. The ports and registers are in the interface document and the
-function in the specification. Every figure below is from run 015, a build
-of release 1.2's sources from a clean clone, which sign-off passed in the
-functional, scan shift and scan capture modes. Run 016 rebuilt the release
-commit to the same layout.
+function in the specification. Every figure below is from run 018, the
+clean-clone build of release 1.3, which sign-off passed in the functional,
+scan shift and scan capture modes.
 
 Hand-off
 --------
@@ -148,20 +147,21 @@ abstract has not yet been tried with a chip-level grid or router.
 
 The static IR-drop limit of 3% of 1.2 V (36 mV) covers the block and the chip
 together. The block's own drop, computed at the typical corner with ideal
-supplies at every one of its TopMetal1 pins, is 0.056% (0.67 mV) on VDD and
-0.043% (0.52 mV) on VSS (at the sign-off workload's 67.9 mW), so the chip
+supplies at every one of its TopMetal1 pins, is 0.050% (0.605 mV) on VDD and
+0.042% (0.504 mV) on VSS (at the sign-off workload's 68.0 mW), so the chip
 grid down to the TopMetal1 pins may use the rest of the 3%.
 
-The block draws 67.9 mW at the typical corner on the sign-off workload (the
+The block draws 68.0 mW at the typical corner on the sign-off workload (the
 bench's ``workload`` run, a whole cold-start in short form, simulated on the
 final netlist), against the specification's budget of 90.0 mW: the SRAMs
-24.2 mW, registers 22.1 mW, clock trees 9.3 mW and the rest 12.3 mW. Power
-follows the phase: the tap processors read their coefficient banks only in
-NEXT, ALIGN, TRAIN2 and TRAIN16, and register groups that hold their data
-have their clocks gated. The power check counts an SRAM access at the square
-of its enable's duty. With every SRAM access counted at its duty the SRAMs
-draw 39.4 mW and the block 83.2 mW (run 015), also inside the budget. Glitch
-power is not counted.
+24.2 mW, registers 22.1 mW, clock trees 9.2 mW and the rest 12.5 mW. Over the
+TRAIN16 phase of the workload alone (185,846 to 292,505 ns), the power and the
+IR drop on each rail are PEAK_TBD. Power follows the phase: the tap processors
+read their coefficient banks only in NEXT, ALIGN, TRAIN2 and TRAIN16, and
+register groups that hold their data have their clocks gated. The power check
+counts an SRAM access at the square of its enable's duty. With every SRAM
+access counted at its duty the SRAMs draw 39.4 mW and the block 83.2 mW
+(run 018), also inside the budget. Glitch power is not counted.
 
 Clocks
 ------
@@ -178,45 +178,45 @@ Clocks
    * - ``core_clk``
      - 6.944
      - 0.2 / 0.05
-     - 1.435 to 1.587
-     - 0.634 to 0.702
+     - 1.577 to 1.704
+     - 0.699 to 0.758
    * - ``rx_clk0``
      - 69.44
      - 2.0 / 0.05
-     - 1.569 to 1.618
-     - 0.668 to 0.692
+     - 1.652 to 1.726
+     - 0.706 to 0.736
    * - ``rx_clk1``
      - 69.44
      - 2.0 / 0.05
-     - 1.618 to 1.664
-     - 0.689 to 0.709
+     - 1.754 to 1.804
+     - 0.749 to 0.769
    * - ``rx_clk2``
      - 69.44
      - 2.0 / 0.05
-     - 1.546 to 1.584
-     - 0.662 to 0.682
+     - 1.683 to 1.725
+     - 0.722 to 0.739
    * - ``rx_clk3``
      - 69.44
      - 2.0 / 0.05
-     - 1.579 to 1.632
-     - 0.670 to 0.696
+     - 1.614 to 1.667
+     - 0.690 to 0.711
    * - ``ring_clk``
      - 20.0
      - 0.6 / 0.05
-     - 1.431 to 1.483
-     - 0.638 to 0.671
+     - 1.572 to 1.619
+     - 0.696 to 0.728
    * - ``scan_clk`` (shift and capture, all six pins)
      - 40.0
      - 0.6 / 0.05
-     - 1.431 to 1.664
-     - 0.634 to 0.709
+     - 1.572 to 1.804
+     - 0.690 to 0.769
 
 Insertion is the clock's late arrival at the block's registers, counted from
 the edge at its pin. Use the middle of each range to balance the block
 against the chip's own trees. The uncertainty is what the block's timing
 assumes for the jitter and skew that the top adds. The SRAM clock pins are not
-in the ranges. At the slow corner they see ``core_clk`` at 1.273 to
-1.380 ns.
+in the ranges. At the slow corner they see ``core_clk`` at 1.392 to
+1.483 ns.
 
 The six trees are built to one latency, for scan capture (see `Scan
 capture`_): each tree that came out earlier than the core's has a chain of
@@ -228,13 +228,13 @@ The four rx clocks and ``ring_clk`` are asynchronous to ``core_clk`` and to
 each other. Every crossing inside the block ends on a two-flop synchronizer
 or on held data that one qualifies, so the top needs no timing between these
 clocks. The Gray pointer buses reach their first synchronizer flop within
-1.258 ns, with at most 0.128 ns between the bits of a bus, against 6.0 and
+1.348 ns, with at most 0.146 ns between the bits of a bus, against 6.0 and
 1.0 ns (slow corner), the hold buffers that the capture allowance needs on
 the pointers included.
 
 In scan shift and scan capture, drive one 40 ns scan clock on all six clock
-pins. The six trees then reach their registers within 0.234 ns of each other
-at the slow corner and 0.075 ns at the fast corner. Every chain stays inside
+pins. The six trees then reach their registers within 0.232 ns of each other
+at the slow corner and 0.078 ns at the fast corner. Every chain stays inside
 one tree, so no chain needs a lockup latch.
 
 Port budgets
@@ -301,7 +301,7 @@ Resets
 domains at once. Each domain has its own synchronizer, which releases the
 domain at the second rising edge of its own clock after ``rst_n`` rises, so a
 domain whose clock does not run stays in reset. In the functional mode
-``rst_n`` reaches only the twelve synchronizer flops, within 2.896 ns at the
+``rst_n`` reaches only the twelve synchronizer flops, within 2.428 ns at the
 slow corner against the 6.0 ns bound. The interface document (Resets)
 describes what each domain does in reset and which transfer each port takes
 first.
@@ -314,14 +314,14 @@ reset through its own synchronizer as after ``rst_n``.
 
 In test mode (``test_mode`` at 1) the synchronizers are bypassed and the
 restarts are gated off, so ``rst_n`` drives every reset pin directly. It
-reaches all 11,334 reset pins (48 more are tied off). The port's own net
-carries it across the die to the six test-mode selectors and the twelve
-synchronizer flops, through the repeaters that repair put on its long wires.
-Behind each selector the reset is a balanced buffer tree, built by location
-at placement and held until routing: five levels and 1,059 buffers to the
-core's 7,388 pins, four levels and 110 buffers to the ring's 746, and four
-levels and 116 buffers to each pair's 797. From the pin to a reset pin that
-makes 14 to 29 cells, 1,691 in all:
+reaches all 11,334 reset pins (218 more are tied off, 170 of them on the spare
+flip-flops). The port's own net carries it across the die to the six test-mode
+selectors and the twelve synchronizer flops, through the repeaters that repair
+put on its long wires. Behind each selector the reset is a balanced buffer
+tree, built by location at placement and held until routing: five levels and
+1,059 buffers to the core's 7,388 pins, four levels and 110 buffers to the
+ring's 746, and four levels and 116 buffers to each pair's 797. From the pin
+to a reset pin that makes 8 to 26 cells, 1,683 in all:
 
 .. list-table::
    :header-rows: 1
@@ -330,27 +330,27 @@ makes 14 to 29 cells, 1,691 in all:
      - Slow
      - Fast
    * - Earliest arrival at a reset pin
-     - 1.627
-     - 0.692
+     - 0.919
+     - 0.396
    * - Latest arrival at a reset pin
-     - 4.169
-     - 1.763
+     - 3.794
+     - 1.606
    * - ``rst_n`` settled before a capture edge
-     - 3.674
-     - 1.859
+     - 3.190
+     - 1.673
    * - ``rst_n`` held after a capture edge
-     - −0.279
-     - −0.055
+     - 0.655
+     - 0.324
 
 The times are in ns from the clock edge at the block's clock pins and include
-recovery, removal, the uncertainty and the derates of the capture
-constraints, which also time ``rst_n`` as a port with half the period on
-each side. When the tester changes ``rst_n`` in a capture cycle, it must be
-settled at least 3.674 ns before the capture edge. The held time is negative:
-every reset pin sees a change at least 0.279 ns (slow) and 0.055 ns (fast)
-after its removal window has closed, so ``rst_n`` may change as soon as the
-capture edge has passed the pins. During shift ``rst_n`` must stay at 1, because a reset
-would clear the chains.
+recovery, removal, the uncertainty and the derates of the capture constraints,
+which also time ``rst_n`` as a port with half the period on each side. When
+the tester changes ``rst_n`` in a capture cycle, it must be settled at least
+3.190 ns before the capture edge. The held time is positive, set by the
+removal check of the core's first reset synchronizer stage
+(``u_core_reset.meta_q``), so ``rst_n`` must keep its value for at least
+0.655 ns after the capture edge at the pins (0.324 ns at the fast corner).
+During shift ``rst_n`` must stay at 1, because a reset would clear the chains.
 
 Scan
 ----
@@ -463,23 +463,23 @@ the pins, against the capture constraints with ``scan_en`` left free
      - Slow
      - Fast
    * - Earliest arrival at an enable
-     - 2.117
-     - 0.898
+     - 2.003
+     - 0.852
    * - Latest arrival at an enable
-     - 2.548
-     - 1.085
+     - 2.407
+     - 1.025
    * - Settled before a capture edge (setup of the latest enable)
-     - 2.620
-     - 1.414
+     - 2.290
+     - 1.267
    * - Held after a capture edge
-     - −0.327
-     - −0.102
+     - −0.111
+     - −0.014
 
-Lower ``scan_en`` at least 2.620 ns before the capture edge. The held time
-is negative: every enable sees a change of ``scan_en`` at least 0.327 ns
-(slow) and 0.102 ns (fast) after the hold window of its own register has
+Lower ``scan_en`` at least 2.290 ns before the capture edge. The held time
+is negative: every enable sees a change of ``scan_en`` at least 0.111 ns
+(slow) and 0.014 ns (fast) after the hold window of its own register has
 closed, so ``scan_en`` may rise again as soon as the capture edge has passed
-the pins. Raise it at least 2.620 ns before the first shift edge. The 20 ns
+the pins. Raise it at least 2.290 ns before the first shift edge. The 20 ns
 that the scan port budgets leave inside the block bound the tree with room
 to spare.
 
@@ -494,7 +494,7 @@ the constraints of this cycle: the shift mode's clock, uncertainty and
 derates, every port at half the period, ``rst_n`` timed as an input, and no
 exception. The paths between the six trees, which are crossings in the
 functional mode, are timed in capture like any other path, and sign-off
-passes them at the slow, typical and fast corners (run 015).
+passes them at the slow, typical and fast corners (run 018).
 
 .. list-table:: Least hold slack by crossing group in capture, ns (``eqt.capture.rpt``)
    :header-rows: 1
@@ -504,30 +504,30 @@ passes them at the slow, typical and fast corners (run 015).
      - Typical
      - Fast
    * - Gray pointers
-     - 0.826
-     - 0.513
+     - 0.832
+     - 0.519
      - 0.341
    * - handshakes (toggles, acknowledges, held words, snapshots)
-     - 0.914
-     - 0.549
-     - 0.348
-   * - flags and reset synchronizers
-     - 0.932
-     - 0.557
-     - 0.357
+     - 0.917
+     - 0.561
+     - 0.365
    * - elastic-buffer words into the deskew
-     - 1.095
-     - 0.637
-     - 0.404
+     - 1.074
+     - 0.633
+     - 0.387
+   * - flags and reset synchronizers
+     - 1.086
+     - 0.639
+     - 0.402
    * - inside one tree
-     - 0.299
-     - 0.171
-     - 0.096
+     - 0.297
+     - 0.173
+     - 0.101
 
 Setup in capture has at least 33 ns of slack on every path between
 registers. The least hold slack between trees is the skew that the chip may
-add between any two of the six clock pins before a hold check fails: 0.826 ns
-at the slow corner, 0.513 ns at the typical one and 0.341 ns at the fast one,
+add between any two of the six clock pins before a hold check fails: 0.832 ns
+at the slow corner, 0.519 ns at the typical one and 0.341 ns at the fast one,
 against the specification's 0.25 ns at every corner. It is taken after the
 0.05 ns of hold uncertainty that the block's constraints already hold, and
 the fast corner governs. Balance the chip's scan clock to the six pins within
@@ -540,13 +540,22 @@ tree and 0.25 ns more hold uncertainty between trees than inside one, and
 keeps its usual 0.1 ns margin on top, while the functional paths keep the
 usual margin alone. The endpoints that set the allowance at the fast corner
 are the read pointer's first synchronizer stage in pair 1 (from
-``read_gray_q[4]`` in the core tree to ``u_read_sync.meta_q[4]`` in
-``rx_clk1``'s, 0.341 ns), then the status snapshot into the ring
-(``u_regs_sync.snapshot_q`` to ``ring_status_q``, 0.348 ns), the core's
-ready flag into the ring's synchronizer (0.357 ns) and the elastic-buffer
-words into the deskew unit (0.404 ns). The same repair also delays the
-sample, ring and scan inputs into the rx and ring trees, since the repair's
-constraints count every port from the core tree.
+``read_gray_q[2]`` in the core tree to ``u_read_sync.meta_q[2]`` in
+``rx_clk1``'s, 0.341 ns), then the snapshot acknowledge from the ring into
+the core's synchronizer (``u_regs_sync.snapshot_ack_q`` to
+``u_snapshot_ack_sync.meta_q``, 0.365 ns), pair 2's elastic-buffer words
+into the deskew unit (0.387 ns) and pair 1's overflow flag into the core's
+synchronizer (0.402 ns).
+
+The repair budgets each port from the tree that it enters or leaves, so no
+port takes the allowance between trees. The input ports carry 115 hold
+buffers (``rx_sample0`` 33, ``rx_sample1`` 24, ``rx_sample2`` 27,
+``rx_sample3`` 27 and ``scan_in`` 4), against 136 in release 1.2 and 98 in
+release 1.1. The sample inputs' hold delay is set by the functional hold at
+the slow corner, where a sample may change 1.0 ns after its clock pin while
+the rx trees reach their registers at about 1.7 ns. Capture does not set it,
+since the sample inputs keep at least 0.665 ns of hold slack there at the
+fast corner.
 
 Where the chip cannot keep the pins that close, the patterns must mask the
 capture endpoints of the paths between trees: the first stage (``meta_q``) of
@@ -612,8 +621,8 @@ in release 1.2). The views stage therefore adds each clock pin's latest
 insertion, which the model holds as its ``max_clock_tree_path``, to the
 ``rst_n`` setup arcs at the clock slew of every table entry. The arcs are
 then pessimistic by the spread between a tree's latest register and the
-synchronizer flops: 0.098 ns at the slow corner, 0.061 ns at the typical
-corner and 0.047 ns at the fast corner. If you time ``rst_n`` against the
+synchronizer flops: 0.097 ns at the slow corner, 0.060 ns at the typical
+corner and 0.040 ns at the fast corner. If you time ``rst_n`` against the
 clocks at the top rather than with the bound, the arcs are pessimistic by
 the whole insertion.
 
@@ -641,10 +650,10 @@ The read-back fails when any of these holds in any mode and at any corner:
 * A figures file is missing, or holds a line that cannot be read.
 
 The 10 ps allow for the rounding of the figures and the interpolation of the
-model's tables, which came to 3 ps at most. Optimism beyond that can hide a
+model's tables, which came to 2 ps at most. Optimism beyond that can hide a
 failing path at the top. Pessimism only costs margin, and the 0.15 ns limit
 covers the designed pessimism of ``rst_n`` with room for the rx trees to
-change with the layout. It stays below the 0.177 ns by which the port slacks
+change with the layout. It stays below the 0.195 ns by which the port slacks
 already differ, for the reason below, so that the model is never the larger
 error at the top. Slacks are reported but not checked.
 
@@ -655,7 +664,7 @@ figure and an unreadable line must each fail on their own finding, and good
 figures must pass. It needs no layout, and ``make check-views`` runs it
 first.
 
-.. list-table:: Model figure against the block's in the read-back of the release build (RUN_TBD), largest optimism / largest pessimism of the group's requirements and clock-to-output delays, ps
+.. list-table:: Model figure against the block's in the read-back of the release build (run 018), largest optimism / largest pessimism of the group's requirements and clock-to-output delays, ps
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -668,9 +677,9 @@ first.
      - 1/1, 1/1, 1/1
      - 1/1, 1/1, 1/1
    * - ``coef_wr_*``
-     - 1/2, 1/2, 1/2
-     - 1/2, 1/2, 1/1
-     - 1/2, 1/2, 1/2
+     - 1/2, 1/1, 1/1
+     - 1/2, 1/1, 1/1
+     - 1/2, 1/1, 1/1
    * - ``rx_sample0`` to ``rx_sample3``
      - 1/1, 0/1, 0/0
      - 1/1, 0/1, 0/0
@@ -680,21 +689,21 @@ first.
      - 0/1, 0/0, 0/0
      - 0/1, 0/0, 0/0
    * - ``ring_out``, ``ring_out_frame``
-     - 1/2, 0/1, 0/1
-     - 1/2, 1/1, 0/1
-     - 1/2, 0/1, 0/1
+     - 1/1, 0/1, 0/1
+     - 1/1, 0/1, 0/1
+     - 1/1, 0/1, 0/1
    * - ``scan_in``
      - 1/1, 1/1, 1/1
      - 1/1, 1/1, 1/1
      - 1/1, 1/1, 1/1
    * - ``scan_out``
-     - 1/3, 1/2, 1/1
-     - 2/3, 1/2, 1/1
-     - 1/3, 1/2, 1/1
+     - 1/2, 1/1, 1/1
+     - 2/2, 1/1, 1/1
+     - 1/2, 1/1, 1/1
    * - ``rst_n``
-     - none/98, none/61, none/47
+     - none/97, none/60, none/40
      - not timed
-     - 1/1, 1/1, 0/0
+     - 0/0, 0/0, 0/0
 
 Before these models, ``rst_n`` was 1.428 ns optimistic in the functional
 model at the slow corner, and the ring, rx sample and scan ports up to
@@ -703,8 +712,8 @@ model at the slow corner, and the ring, rx sample and scan ports up to
 The slacks differ more than the requirements because the block counts the
 east, ring and scan port budgets from a register's mean clock arrival, which
 the top cannot see. The top counts from the model's mean insertion of the
-clock pin instead. That moves a port's slack by up to 0.145 ns in the
-functional mode (``rst_n`` aside) and 0.177 ns in shift and capture, where
+clock pin instead. That moves a port's slack by up to 0.166 ns in the
+functional mode (``rst_n`` aside) and 0.195 ns in shift and capture, where
 the block counts all six trees from one register. To reproduce the block's
 budgets exactly, use the mean insertion per clock and corner from the clock
 report.
