@@ -59,6 +59,12 @@ are out of date, and copies them into ``build/eqt/handoff/``:
      - The stitched chains as found in the layout
    * - ``eqt.worst_paths.rpt``
      - The five worst setup and hold paths of each mode
+   * - ``eqt.spares.rpt``
+     - The spare cell map: every spare cell with its cell, cluster, place and
+       state, and the share, reach and open-input checks
+   * - ``eco.rst``
+     - How to make a change in metal alone on this layout with the spare
+       cells
    * - ``eqt.manifest``
      - The commit, then the SHA-256 sum of every file above
 
@@ -727,6 +733,24 @@ Some parts of the views are estimates:
   kit's own minimum, nominal and maximum rules read 2.2 to 2.8 times its
   capacitance, so the corners differ by library only, with no minimum or
   maximum RC.
+
+Spare cells and late changes
+----------------------------
+
+The base layers carry 85 clusters of 16 spare cells, 1,360 cells in all.
+They are 1.85% of the block's 73,496 cells, take 18,970 um2 and leak about
+0.19 uW at the typical corner. Every register lies within 153 um of a
+cluster centre. The spare inputs are tied low through ``sg13g2_tielo`` cells
+and their outputs are left open. The spare flip-flops are held in reset with
+their clock and data tied low, so they are on no clock tree and in no scan
+chain. ``eqt.spares.rpt`` gives the cell, cluster, place and state of each
+spare.
+
+A change in metal alone uses these cells as described in Metal-only
+changes, the note that comes with the hand-off. Such a change is signed off
+with a configuration of its own, which holds the base layers, the pins, the
+outline, the clock trees and the layers above Metal5 frozen against the
+release's layout.
 
 Not checked
 -----------
