@@ -600,7 +600,11 @@ corner, after the constraints' own uncertainty: that is the skew between the
 clock pins that the block leaves the chip. The paths inside one tree, and
 every functional path, keep the flow's usual hold margin alone. The layout
 flow repairs hold in capture against its own copy of the capture constraints,
-with a clock on each tree and 0.25 ns more hold uncertainty between trees. The
+with a clock on each tree and 0.25 ns more hold uncertainty between trees.
+There each data port is budgeted from the mean arrival of the tree that it
+enters or leaves (a pair's samples and scan port from its rx tree, the ring
+ports and chain 4's scan ports from the ring tree, the rest from the core
+tree), so that a port path takes the flow's margin and no allowance. The
 capture report checks the result: it times the final layout, after any ECO,
 with the unchanged capture constraints (one clock, their uncertainty and 5%
 derates) and its extracted parasitics at the slow, typical and fast corners,
@@ -668,7 +672,12 @@ START with these settings:
 SAVE and EXPORT follow TRAIN16, and the run ends about 30 passes after the
 block is idle again. The training phases take 60% of the run and the phases
 that read the banks 79%, so the figure is an average over the cold-start. A
-TRAIN16 pass draws more than it, and IDLE less.
+TRAIN16 pass draws more than it, and IDLE less. TRAIN16 holds from 185,845.7
+to 292,505.6 ns of the run (768 passes of 20 cycles), and a second sign-off
+configuration, ``signoff/eqt_peak.toml``, takes power and IR drop over that
+window alone, rounded inward to whole nanoseconds. Its figure is reported
+beside the average and is not held to the budget; the IR drop limit of 3%
+holds for it.
 
 The SRAM views charge an access at its clock edge (26.0 pJ a read and
 33.4 pJ a write at the typical corner) and nothing for an edge with both
