@@ -55,6 +55,9 @@ base in ``build/eqt`` if it is not built, then writes the ECO build in
    wires are left as they are.
 #. It fails on a router violation, an antenna violation, a changed cell, or
    a setup, hold, slew or capacitance miss on the extracted result.
+#. It writes the setup slack at the slow corner and the hold slack at the
+   fast corner of every register data pin that the touched nets reach,
+   beside the base's, to ``build/eco/eqt/eco_metal/eqt.eco_metal.slack.rpt``.
 #. The final database, DEF, netlist, GDS and hand-off views are then
    written as for the base.
 
