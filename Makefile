@@ -166,6 +166,7 @@ eco-metal:
 
 # Show that the ECO stage stops on a patch that moves or resizes a cell
 eco-metal-selftest: gds
+	@mkdir -p $(BUILD_DIR)/eco_selftest
 	@for patch in tests/cases/eco/*.tcl; do \
 	    name=$$(basename $$patch .tcl); dir=$(BUILD_DIR)/eco_selftest/$$name; \
 	    if env BUILD_DIR=$$dir ECO_BASE=$(FINAL_DIR)/eqt.odb ECO_PATCH=$$patch $(PNR_RUN) flow/eqt/eco_metal.tcl > $$dir.log 2>&1; then \
