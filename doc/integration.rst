@@ -162,7 +162,8 @@ bench's ``workload`` run, a whole cold-start in short form, simulated on the
 final netlist), against the specification's budget of 90.0 mW: the SRAMs
 24.2 mW, registers 22.1 mW, clock trees 9.2 mW and the rest 12.5 mW. Over the
 TRAIN16 phase of the workload alone (185,846 to 292,505 ns), the power and the
-IR drop on each rail are PEAK_TBD. Power follows the phase: the tap processors
+IR drop are 88.2 mW (the SRAMs 34.5 mW), 0.064% (0.76 mV) on VDD and 0.049%
+(0.59 mV) on VSS, so plan the chip grid's share for that phase. Power follows the phase: the tap processors
 read their coefficient banks only in NEXT, ALIGN, TRAIN2 and TRAIN16, and
 register groups that hold their data have their clocks gated. The power check
 counts an SRAM access at the square of its enable's duty. With every SRAM
