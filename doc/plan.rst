@@ -834,12 +834,15 @@ scan chain.
 The checks see the spares as follows:
 
 * Equivalence and the RTL check compare registers and outputs, and a spare
-  drives nothing, so neither sees them. The final equivalence proof of the
-  project does not see them either.
+  drives nothing, so both pass with the spares in the final netlist, as
+  does the project's final equivalence proof. Sign-off needs no entry for
+  them.
 * The spare flip-flops' clock pins are tied, so the flow's unclocked-register
   check allows them by name, and the flow does not buffer a tied clock net.
-* The scan shift check follows the chains, which hold no spare, and the
-  four-state reset check reads only the control outputs.
+* The scan shift check follows the chains, which hold no spare, and counts a
+  plain flip-flop whose clock is on a tie cell as a spare; any other plain
+  flip-flop still fails it. The four-state reset check reads only the
+  control outputs.
 * Utilization and the cell count include the spares. The spare cell map
   (make reports) lists each spare with its cluster and place, and fails when
   the spares leave the 1 to 2% band, when a register lies more than 165 um
