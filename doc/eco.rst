@@ -68,7 +68,10 @@ DEF. It keeps the base layers (the same cells, fill included, in the same
 places), the pins and their order, the outline and the clock trees, and
 holds TopMetal1 and TopVia1, which carry only the supply grid, unchanged.
 Equivalence is proved against the base's synthesized netlist, so a patch
-that keeps the function passes it. A functional change needs its new RTL
+that keeps the function passes it. The record check compares the run's main
+figures with the rows of ``runs/signoff.csv`` named ``eqt_eco``: sign off a
+new ECO build once with ``make eco-signoff SIGNOFF_ARGS=--record``, which
+writes them, and commit them with the patch. A functional change needs its new RTL
 and netlist named in the configuration instead.
 
 A change that connects a spare flip-flop to a clock tree changes that tree.
