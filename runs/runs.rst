@@ -171,3 +171,21 @@ table.
      - 0
      - 0
      - 1.33
+   * - `017 <017-spares-eco-models.rst>`_
+     - 2678eec, ECO stage of 8e81da4
+     - GDS, sign-off in three modes: SIGNOFF PASS; a metal-only ECO on it, frozen and equiv pass
+     - +0.421
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 1.36
+   * - `018 <018-release-1.3.rst>`_
+     - a51ad7e, ECO stage of da9eabd
+     - clean clone of the release commit to GDS, sign-off: SIGNOFF PASS; release bars; the layout of 017; the ECO build's whole sign-off
+     - +0.421
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 1.36
