@@ -76,6 +76,16 @@ stage is redone only when the content of its inputs changes, and a new commit
 redoes the copy. ``make check-views`` reads the views back in a one-instance
 top and compares them with the routed block (see `Timing models`_).
 
+Layer revision
+--------------
+
+Bits [3:0] of the ``ID`` register give the layer revision of the part. Every
+release that changes the function in metal alone increments it, so that
+software can tell the parts apart by reading ``ID``. Release 1.3's masks are
+revision 1 (0xE071). Release 1.4 keeps their base layers and changes the
+metal, and is revision 2 (0xE072), in which START checks ``SAVE_SET`` at the
+command (see the interface document, Commands).
+
 Pins
 ----
 

@@ -300,7 +300,8 @@ registers and are refused with 0x02 while the core is not ready.
      - Fields
    * - 0x00
      - ``ID``
-     - 0xE071.
+     - 0xE072: [15:4] 0xE07, the block; [3:0] the layer revision, 2 (see
+       `Layer revisions`_).
    * - 0x01
      - ``READY``
      - [0] core ready; [4:1] pair P ready (from the last snapshot).
@@ -387,8 +388,9 @@ Phases: 0 IDLE, 1 INIT, 2 SEARCH, 3 NEXT, 4 ALIGN, 5 DESKEW, 6 TRAIN2,
      - A pair was not reading 64 passes after START.
    * - 8
      - ``SET_INVALID``
-     - SAVE, RESTORE or EXPORT named a set outside 1 to 12, or the training
-       run's ``SAVE_SET`` was outside 1 to 12.
+     - SAVE, RESTORE or EXPORT named a set outside 1 to 12, START found
+       ``SAVE_SET`` outside 1 to 12, or ``SAVE_SET`` was outside 1 to 12 at
+       the end of TRAIN16.
    * - 9
      - ``SET_EMPTY``
      - RESTORE or EXPORT named a set whose valid bit is 0.
@@ -413,6 +415,46 @@ Phases: 0 IDLE, 1 INIT, 2 SEARCH, 3 NEXT, 4 ALIGN, 5 DESKEW, 6 TRAIN2,
      - A RESTORE command finished.
 
 A refused command changes nothing but the status code.
+
+Commands
+--------
+
+A command is checked in the cycle in which it reaches the core, and the first
+check that fails sets the status code. ABORT is taken outside IDLE and ignored
+in IDLE. An unknown command code is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Command
+     - Checks, in order
+   * - START
+     - ``BUSY`` outside IDLE, then ``SET_INVALID`` if ``SAVE_SET`` is outside
+       1 to 12.
+   * - SAVE
+     - ``BUSY`` outside IDLE, ``SET_INVALID`` if the set number is outside 1
+       to 12, then ``NOT_ALIGNED`` if the alignment is not valid.
+   * - RESTORE, EXPORT
+     - ``BUSY`` outside IDLE, ``SET_INVALID`` if the set number is outside 1
+       to 12, then ``SET_EMPTY`` if the set's valid bit is 0. RESTORE also
+       stops with ``ALIGN_MISMATCH`` in its first pass.
+
+START reads the ``SAVE_SET`` value that the core holds when it takes the
+command. That value includes every control write that reached the core before
+the command, also one that still waits for its slot-0 latch, so the check
+never reads a stale set. The run itself uses the value that its passes latch,
+and the end of TRAIN16 checks ``SAVE_SET`` again, so a value outside 1 to 12
+written during the run still stops it there with ``SET_INVALID``.
+
+Layer revisions
+---------------
+
+Bits [3:0] of ``ID`` tell parts built from different metal layers apart.
+Revision 1 (``ID`` 0xE071) takes a START whose ``SAVE_SET`` is outside 1 to
+12, trains through TRAIN16, and only then stops with ``SET_INVALID``, with
+nothing saved or exported. Revision 2 (0xE072) refuses such a START at once,
+as described above. The two revisions behave the same in every other way.
 
 Coefficient export
 ------------------
@@ -495,6 +537,11 @@ Requests on one resource
    * - Command against a running copy or phase
      - ABORT wins everywhere; other commands outside IDLE are refused with
        ``BUSY``.
+   * - START against a ``SAVE_SET`` write
+     - Writes reach the core one at a time, in the order in which the ring
+       took them. A write ahead of START counts for its check, even in the
+       same pass. A write after START is staged as usual, and a value outside
+       1 to 12 then stops the run with ``SET_INVALID`` at the end of TRAIN16.
    * - Two ring writes in quick succession
      - The second is refused with 0x04 until the first has reached the core.
    * - Pair restart against reading

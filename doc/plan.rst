@@ -345,7 +345,14 @@ p0 covers passes p0 to p0 + L − 1.
 INIT
 ~~~~
 
-START is taken only in IDLE. The first INIT pass is the first pass that
+START is taken only in IDLE and only with a ``SAVE_SET`` of 1 to 12. A START
+with any other ``SAVE_SET`` is refused with ``SET_INVALID`` in the pass of the
+command, because a run that cannot save its result would otherwise train
+through TRAIN16 (over 36,000 symbols, about 5 ms, at the reset lengths) before
+it fails. The check reads the core's copy of ``SAVE_SET`` in the cycle in
+which the command arrives, which already holds every control write taken
+before it (control writes and commands reach the core one at a time, in ring
+order). Layer revision 1 lacks this check (see `Layer revisions`_). The first INIT pass is the first pass that
 begins after the command reaches the core, and its symbol number is
 ``START_SYM``. In that pass every pair whose deskew k_P is not zero starts to
 release its hold: for k_P passes it reads four samples per pass (slots 10 to
@@ -409,8 +416,8 @@ SAVE and EXPORT
 
 After TRAIN16, SAVE copies set 0 to set ``SAVE_SET`` with its alignment, sets
 its valid bit, and EXPORT streams it; the phase then returns to IDLE with
-``DONE``. A ``SAVE_SET`` outside 1 to 12 stops the sequence with
-``SET_INVALID`` instead.
+``DONE``. A ``SAVE_SET`` outside 1 to 12 in the last TRAIN16 pass, written
+during the run, stops the sequence with ``SET_INVALID`` instead.
 
 The SAVE, RESTORE and EXPORT commands run the same copies from IDLE. A copy
 starts in slot 4 of its first pass, after the last writes of the previous
@@ -847,6 +854,31 @@ The checks see the spares as follows:
   (make reports) lists each spare with its cluster and place, and fails when
   the spares leave the 1 to 2% band, when a register lies more than 165 um
   from its nearest cluster, or when a spare input is open.
+
+Layer revisions
+---------------
+
+The ``ID`` register reads 0xE07 in bits [15:4] and the layer revision in bits
+[3:0], so that software can tell apart parts whose function differs after a
+change in metal alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Revision
+     - ``ID``
+     - Function
+   * - 1
+     - 0xE071
+     - The first masks. START takes any ``SAVE_SET``, and a value outside 1
+       to 12 stops the run only at the end of TRAIN16.
+   * - 2
+     - 0xE072
+     - The base layers of revision 1 with changed metal. START checks
+       ``SAVE_SET`` at the command (see INIT).
+
+Every change of the function in metal increments the revision.
 
 Size
 ----
