@@ -54,6 +54,10 @@ FINAL_STAGE ?= eco
 ECO_BASE_DIR ?= build/eqt
 ECO_BUILD_DIR ?= build/eco/eqt
 ECO_PATCH ?= flow/eqt/patches/spare_inverter_pairs.tcl
+# The change's sources: a copy of the frozen RTL and bench with the patches in eco/ applied
+ECO_SRC_DIR = build/eco/src
+ECO_SOURCE_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON = $(ECO_SRC_DIR)/design.json
 COMMIT := $(shell git rev-parse HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo ' with uncommitted changes')
 
 # Kit layouts for the GDS, and the platform's layer files, read where they lie
@@ -69,7 +73,7 @@ IMAGE_WIDTH = 1200
 
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) | grep -v '^+')
 
-.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-metal-selftest eco-build eco-signoff gds views \
+.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-metal-selftest eco-src eco-synth eco-build eco-signoff gds views \
         check-views check-readback-selftest handoff signoff reports ci-flow \
         check-floorplan check-floorplan-selftest
 
@@ -175,6 +179,14 @@ eco-metal-selftest: gds
 	        echo "eco-metal-selftest: $$name stopped, as it must: $$(grep -m1 'changed from' $$dir.log)"; \
 	    else echo "eco-metal-selftest: FAIL $$name stopped for another reason, see $$dir.log"; exit 1; fi; \
 	done
+
+# Copy the frozen sources and apply the change's patches; a patch that no longer applies fails
+eco-src:
+	@scripts/eco_sources.sh $(ECO_SRC_DIR) $(ECO_SOURCE_PATCHES)
+
+# Synthesize the changed sources, for equivalence with the ECO build
+eco-synth: eco-src
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN_JSON) BUILD_DIR=$(ECO_BUILD_DIR)
 
 # Build the base, then the ECO build's final views, GDS and hand-off views
 eco-build: gds
