@@ -1,9 +1,9 @@
 # Sign-off settings that every eqt configuration shares
 
 include = "signoff/eqt.limits.toml"
-design = "design.json"
+design = "$design"
 
-# base: the build that synthesized the netlist; build: the one that holds the final layout
+# design: the sources' design.json; base: the build that synthesized the netlist; build: the one that holds the final layout
 [files]
 synth = "$base/synth/eqt.synth.v"
 def = "$build/final/eqt.def"

@@ -3,6 +3,7 @@
 include = "signoff/eqt.common.toml"
 
 [vars]
+design = "design.json"
 base = "build/eqt"
 build = "build/eqt"
 

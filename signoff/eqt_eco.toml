@@ -1,9 +1,12 @@
-# Sign-off configuration of a metal-only ECO on the release layout
+# Sign-off configuration of layer revision 2, a functional change in metal alone on release 1.3's layout
 
 include = "signoff/eqt.common.toml"
 
+# The changed RTL and bench are the copy that make eco-src patches, and equivalence compares the layout with the
+# copy's synthesized netlist
 [vars]
-base = "build/eqt"
+design = "build/eco/src/design.json"
+base = "build/eco/eqt"
 build = "build/eco/eqt"
 
 [[goal]]
