@@ -215,8 +215,9 @@ registers and are refused with 0x02 while the core is not ready.
    * - 0x10
      - ``CMD``
      - 0
-     - [3:0] command, [7:4] set number. Commands: 1 START, 2 ABORT, 3 SAVE,
-       4 RESTORE, 5 EXPORT. Each write issues the command once.
+     - [3:0] command, [7:4] set number of SAVE, RESTORE and EXPORT (START
+       and ABORT ignore it). Commands: 1 START, 2 ABORT, 3 SAVE, 4 RESTORE,
+       5 EXPORT. Each write issues the command once.
    * - 0x11
      - ``PAIR_RESTART``
      - 0
@@ -300,8 +301,8 @@ registers and are refused with 0x02 while the core is not ready.
      - Fields
    * - 0x00
      - ``ID``
-     - 0xE072: [15:4] 0xE07, the block; [3:0] the layer revision, 2 (see
-       `Layer revisions`_).
+     - 0xE072: [15:4] 0xE07, the block; [3:0] the layer revision, 2
+       (0xE071 on revision 1, see `Layer revisions`_).
    * - 0x01
      - ``READY``
      - [0] core ready; [4:1] pair P ready (from the last snapshot).
@@ -319,7 +320,8 @@ registers and are refused with 0x02 while the core is not ready.
      - Symbol number of the first SEARCH pass of the last START.
    * - 0x44
      - ``CTRL_COUNT``
-     - [7:0] number of control-register writes taken by the core (wraps).
+     - [7:0] number of control-register writes taken by the core, ``CMD``
+       writes included, whether the command is taken or refused (wraps).
    * - 0x45
      - ``CTRL_SYM``
      - Symbol number of the first pass whose slot-0 latch saw the last
@@ -389,8 +391,8 @@ Phases: 0 IDLE, 1 INIT, 2 SEARCH, 3 NEXT, 4 ALIGN, 5 DESKEW, 6 TRAIN2,
    * - 8
      - ``SET_INVALID``
      - SAVE, RESTORE or EXPORT named a set outside 1 to 12, START found
-       ``SAVE_SET`` outside 1 to 12, or ``SAVE_SET`` was outside 1 to 12 at
-       the end of TRAIN16.
+       ``SAVE_SET`` outside 1 to 12 (revision 2), or ``SAVE_SET`` was outside
+       1 to 12 at the end of TRAIN16.
    * - 9
      - ``SET_EMPTY``
      - RESTORE or EXPORT named a set whose valid bit is 0.
@@ -414,14 +416,19 @@ Phases: 0 IDLE, 1 INIT, 2 SEARCH, 3 NEXT, 4 ALIGN, 5 DESKEW, 6 TRAIN2,
      - ``RESTORED``
      - A RESTORE command finished.
 
-A refused command changes nothing but the status code.
+A refused command changes nothing but the status code, apart from
+``CTRL_COUNT`` and ``CTRL_SYM``, which count its ``CMD`` write like any
+control write.
 
 Commands
 --------
 
 A command is checked in the cycle in which it reaches the core, and the first
-check that fails sets the status code. ABORT is taken outside IDLE and ignored
-in IDLE. An unknown command code is ignored.
+check that fails sets the status code. A taken command waits for the next pass
+to begin, and the core counts as outside IDLE from the cycle in which it takes
+the command, so a second command in that time gets ``BUSY``. ABORT is taken
+outside IDLE and ignored in IDLE. An unknown command code is ignored. The
+rows below are those of layer revision 2 (see `Layer revisions`_).
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +450,19 @@ in IDLE. An unknown command code is ignored.
 START reads the ``SAVE_SET`` value that the core holds when it takes the
 command. That value includes every control write that reached the core before
 the command, also one that still waits for its slot-0 latch, so the check
-never reads a stale set. The run itself uses the value that its passes latch,
-and the end of TRAIN16 checks ``SAVE_SET`` again, so a value outside 1 to 12
-written during the run still stops it there with ``SET_INVALID``.
+never reads a stale set. The run itself latches ``SAVE_SET`` at every slot-0
+latch, and the end of TRAIN16 checks the value latched for the last TRAIN16
+pass. A value outside 1 to 12 there stops the run with ``SET_INVALID``.
+Otherwise SAVE, the set's valid bit and EXPORT use that value, and a write
+that reaches the core after that latch does not change the run.
+
+Every status register is read from one snapshot. To learn the outcome of a
+command, read ``CTRL_COUNT`` before the ``CMD`` write, read it again until it
+has moved, and then read ``PHASE``: a taken command has left IDLE or waits
+for its pass (``START_SYM`` shows when), and a refused one has set the status
+code. On revision 2 the status code can already be ``SET_INVALID`` before a
+refused START, so judge by ``CTRL_COUNT`` and the phase, not by a change of
+the code.
 
 Layer revisions
 ---------------
@@ -455,6 +472,7 @@ Revision 1 (``ID`` 0xE071) takes a START whose ``SAVE_SET`` is outside 1 to
 12, trains through TRAIN16, and only then stops with ``SET_INVALID``, with
 nothing saved or exported. Revision 2 (0xE072) refuses such a START at once,
 as described above. The two revisions behave the same in every other way.
+Software should match [15:4] against 0xE07 and decide on [3:0].
 
 Coefficient export
 ------------------
@@ -537,11 +555,14 @@ Requests on one resource
    * - Command against a running copy or phase
      - ABORT wins everywhere; other commands outside IDLE are refused with
        ``BUSY``.
-   * - START against a ``SAVE_SET`` write
+   * - START against a ``SAVE_SET`` write (revision 2)
      - Writes reach the core one at a time, in the order in which the ring
        took them. A write ahead of START counts for its check, even in the
-       same pass. A write after START is staged as usual, and a value outside
-       1 to 12 then stops the run with ``SET_INVALID`` at the end of TRAIN16.
+       same pass. A write after START is staged as usual. If the value latched
+       for the last TRAIN16 pass is outside 1 to 12, the run stops there with
+       ``SET_INVALID``, and a later write does not change the run.
+   * - Command against a taken command that waits for its first pass
+     - The second command gets ``BUSY``.
    * - Two ring writes in quick succession
      - The second is refused with 0x04 until the first has reached the core.
    * - Pair restart against reading

@@ -416,7 +416,9 @@ SAVE and EXPORT
 
 After TRAIN16, SAVE copies set 0 to set ``SAVE_SET`` with its alignment, sets
 its valid bit, and EXPORT streams it; the phase then returns to IDLE with
-``DONE``. A ``SAVE_SET`` outside 1 to 12 in the last TRAIN16 pass, written
+``DONE``. The end of TRAIN16 checks the ``SAVE_SET`` value latched for the
+last TRAIN16 pass, and SAVE, the valid bit and EXPORT use that value, so a
+later write does not change the run. A value outside 1 to 12 there, written
 during the run, stops the sequence with ``SET_INVALID`` instead.
 
 The SAVE, RESTORE and EXPORT commands run the same copies from IDLE. A copy
