@@ -110,11 +110,15 @@ proc eco_pin_net {inst_name pin} {
     return [$net getName]
 }
 
-# Record the setup slack at the slow corner and the hold slack at the fast corner of every register data pin
+# Record the setup and hold slack of every register data pin at every corner
 proc eco_register_slacks {} {
     set slacks {}
     foreach pin [all_registers -data_pins] {
-        dict set slacks [get_full_name $pin] [list [eco_slack $pin max slow] [eco_slack $pin min fast]]
+        set row {}
+        foreach corner $::corners {
+            lappend row [eco_slack $pin max $corner] [eco_slack $pin min $corner]
+        }
+        dict set slacks [get_full_name $pin] $row
     }
     return $slacks
 }
@@ -125,7 +129,8 @@ proc eco_slack {pin path_delay corner} {
     return [format %.3f [get_property [lindex $paths 0] slack]]
 }
 
-# Write the slack of the register data pins that the touched nets reach, against the base's
+# Write the slack of the register data pins that the touched nets reach, against the base's, at every corner
+# The change's own paths must keep the repair margins, so the report fails below them.
 proc eco_slack_report {base_slacks nets file} {
     set pins {}
     foreach net $nets {
@@ -135,20 +140,40 @@ proc eco_slack_report {base_slacks nets file} {
         }
     }
     set out [open $file w]
-    puts $out [format "%-64s %10s %10s %10s %10s" "register data pin" "setup base" "setup eco" "hold base" "hold eco"]
-    set worst_setup {}
-    set worst_hold {}
+    set header [format "%-64s" "register data pin"]
+    foreach corner $::corners {
+        append header [format " %9s %9s %9s %9s" "setup $corner" base "hold $corner" base]
+    }
+    puts $out $header
+    set worst {}
     foreach name [lsort [dict keys $pins]] {
         set pin [dict get $pins $name]
-        lassign [dict get $base_slacks $name] setup_base hold_base
-        set setup [eco_slack $pin max slow]
-        set hold [eco_slack $pin min fast]
-        puts $out [format "%-64s %10s %10s %10s %10s" $name $setup_base $setup $hold_base $hold]
-        if {$setup ne "-" && ($worst_setup eq "" || $setup < $worst_setup)} { set worst_setup $setup }
-        if {$hold ne "-" && ($worst_hold eq "" || $hold < $worst_hold)} { set worst_hold $hold }
+        set line [format "%-64s" $name]
+        foreach corner $::corners {base_setup base_hold} [dict get $base_slacks $name] {
+            set setup [eco_slack $pin max $corner]
+            set hold [eco_slack $pin min $corner]
+            append line [format " %9s %9s %9s %9s" $setup $base_setup $hold $base_hold]
+            foreach kind {setup hold} value [list $setup $hold] {
+                if {$value ne "-" && (![dict exists $worst $kind $corner] || $value < [dict get $worst $kind $corner])} {
+                    dict set worst $kind $corner $value
+                }
+            }
+        }
+        puts $out $line
+    }
+    puts $out ""
+    set misses {}
+    foreach kind {setup hold} margin [list $::setup_margin $::hold_margin] {
+        foreach corner $::corners {
+            if {![dict exists $worst $kind $corner]} continue
+            set value [dict get $worst $kind $corner]
+            set verdict [expr {$value >= $margin ? "PASS" : "FAIL"}]
+            puts $out [format "%-4s  worst %s slack at %s: %.3f ns, margin %.3f ns" $verdict $kind $corner $value $margin]
+            puts "FIGURE eco_endpoint_${kind}_${corner}_ns $value"
+            if {$verdict eq "FAIL"} { lappend misses "$kind at $corner ($value ns)" }
+        }
     }
     close $out
     puts "FIGURE eco_endpoints [dict size $pins]"
-    if {$worst_setup ne ""} { puts "FIGURE eco_endpoint_setup_ns $worst_setup" }
-    if {$worst_hold ne ""} { puts "FIGURE eco_endpoint_hold_ns $worst_hold" }
+    return $misses
 }
