@@ -48,12 +48,13 @@ READBACK_SCRIPTS = scripts/readback_top.tcl scripts/readback_block.tcl scripts/r
 REPORTS_DIR = $(BUILD_DIR)/reports
 HANDOFF_REPORTS = $(addprefix $(REPORTS_DIR)/eqt.,gray.rpt clock.rpt scan_chains.rpt reset_tree.rpt worst_paths.rpt scan_en.rpt capture.rpt spares.rpt)
 HANDOFF_NOTES = doc/eco.rst
+HANDOFF_EXTRA ?=
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 # The stage that writes the final views: the repair of the routed layout, or a metal-only ECO in an ECO build
 FINAL_STAGE ?= eco
 ECO_BASE_DIR ?= build/eqt
 ECO_BUILD_DIR ?= build/eco/eqt
-ECO_PATCH ?= flow/eqt/patches/spare_inverter_pairs.tcl
+ECO_PATCH ?= eco/metal.tcl
 # The change's sources: a copy of the frozen RTL and bench with the patches in eco/ applied
 ECO_SRC_DIR = build/eco/src
 ECO_SOURCE_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -73,8 +74,8 @@ IMAGE_WIDTH = 1200
 
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) | grep -v '^+')
 
-.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-metal-selftest eco-src eco-synth eco-build eco-signoff gds views \
-        check-views check-readback-selftest handoff signoff reports ci-flow \
+.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-metal-selftest eco-src eco-synth eco-build eco-equiv eco-diff eco-handoff eco-masks eco-signoff gds views \
+        check-views check-readback-selftest handoff signoff signoff-base reports ci-flow \
         check-floorplan check-floorplan-selftest
 
 # Synthesize the sources that design.json lists
@@ -188,9 +189,31 @@ eco-src:
 eco-synth: eco-src
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN_JSON) BUILD_DIR=$(ECO_BUILD_DIR)
 
-# Build the base, then the ECO build's final views, GDS and hand-off views
-eco-build: gds
+# Build the base, then the ECO build's final views, GDS and hand-off views, and the changed sources' netlist
+eco-build: gds eco-synth
 	@$(MAKE) --no-print-directory gds views FINAL_STAGE=eco-metal BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR)
+
+# Prove the ECO build's netlist equal to the changed RTL
+eco-equiv: eco-build
+	@$(MAKE) --no-print-directory equiv-final FINAL_STAGE=eco-metal BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR)
+
+# Compare the base layout with the changed RTL: the proof must fail, and its diagnosis names what the patch must mend
+eco-diff: gds eco-synth
+	@$(MAKE) --no-print-directory equiv-diff BUILD_DIR=$(ECO_BUILD_DIR) EQUIV_DIFF_NETLIST=$(FINAL_DIR)/eqt.odb
+
+# Write the ECO build's reports and hand-off, with the mask comparison and the changed paths' slack, and check its views
+ECO_HANDOFF_EXTRA = $(ECO_BUILD_DIR)/reports/eqt.masks.rpt $(ECO_BUILD_DIR)/eco_metal/eqt.eco_metal.slack.rpt
+eco-handoff: eco-build eco-masks
+	@$(MAKE) --no-print-directory handoff check-views FINAL_STAGE=eco-metal BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR) \
+	    HANDOFF_EXTRA="$(ECO_HANDOFF_EXTRA)"
+
+# The masks that the ECO build changed, from the two GDS
+ECO_MASKS = $(ECO_BUILD_DIR)/reports/eqt.masks.rpt
+eco-masks: eco-build
+	@$(STAGE) $(ECO_BUILD_DIR)/reports/masks.stamp --name eco-masks --log $(ECO_BUILD_DIR)/reports/masks.log \
+	    --inputs $(FINAL_GDS) $(ECO_BUILD_DIR)/final/eqt.gds scripts/mask_diff.py --outputs $(ECO_MASKS) \
+	    -- $(KLAYOUT_PYTHON) scripts/mask_diff.py --base $(FINAL_GDS) --changed $(ECO_BUILD_DIR)/final/eqt.gds --top eqt \
+	    --map $(PLATFORM_DIR)/sg13g2.map --report $(ECO_MASKS)
 
 # Merge the cell layouts into the GDS, and draw the routed layout
 gds: $(FINAL_STAGE)
@@ -259,30 +282,42 @@ check-readback-selftest:
 
 # Collect the hand-off: the GDS, the views, the reports, and a manifest of them with the commit
 handoff: gds views reports
-	@missing=""; for report in $(HANDOFF_REPORTS); do test -f $$report || missing="$$missing $$report"; done; \
+	@missing=""; for report in $(HANDOFF_REPORTS) $(HANDOFF_EXTRA); do test -f $$report || missing="$$missing $$report"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: FAIL, reports missing (make reports writes them):$$missing"; exit 1; fi
 	@$(STAGE) $(VIEWS_DIR)/handoff.stamp --name handoff --log $(VIEWS_DIR)/handoff.log \
-	    --inputs $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_NOTES) --settings "commit=$(COMMIT)" --outputs $(HANDOFF_DIR)/eqt.manifest \
+	    --inputs $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_EXTRA) $(HANDOFF_NOTES) --settings "commit=$(COMMIT)" --outputs $(HANDOFF_DIR)/eqt.manifest \
 	    -- bash -c 'set -e; mkdir -p $(HANDOFF_DIR); rm -f $(HANDOFF_DIR)/eqt.manifest; \
-	        cp -f $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_NOTES) $(HANDOFF_DIR)/; \
+	        cp -f $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_EXTRA) $(HANDOFF_NOTES) $(HANDOFF_DIR)/; \
 	        cd $(HANDOFF_DIR); \
-	        { echo "commit $(COMMIT)"; sha256sum $(notdir $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_NOTES)); } > eqt.manifest.new; \
+	        { echo "commit $(COMMIT)"; sha256sum $(notdir $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_EXTRA) $(HANDOFF_NOTES)); } > eqt.manifest.new; \
 	        mv eqt.manifest.new eqt.manifest; echo "handoff: $(HANDOFF_DIR), $$(($$(wc -l < eqt.manifest) - 1)) files"'
 
-# Run the whole sign-off, then the project's own layout checks
-signoff: gds views equiv-final
+# Sign off the base and then the ECO build; SIGNOFF_ARGS may add --record or --release
+signoff: signoff-base eco-signoff
+
+SIGNOFF_INPUTS = $(wildcard signoff/*.toml signoff/pending tb/pending tb/*.sv tb/*.f tb/cells/*.v) scripts/signoff_checks.sh \
+    $(wildcard scripts/gray_report.tcl scripts/clock_report.tcl scripts/utilization.tcl scripts/layout_checks.tcl \
+        scripts/scan_shift_check.py scripts/check_reset_x.sh scripts/layout_reports.sh scripts/reset_tree_report.tcl \
+        scripts/scan_chain_report.tcl scripts/worst_paths.tcl scripts/scan_en_report.tcl scripts/capture_report.tcl \
+        scripts/spare_map.tcl scripts/power_breakdown.py)
+
+# Run the whole sign-off of the base, then the project's own layout checks
+signoff-base: gds views equiv-final
 	@$(STAGE) $(BUILD_DIR)/checks/signoff.stamp --name signoff --log $(BUILD_DIR)/checks/signoff_checks.log \
 	    --inputs $(FINAL_VIEWS) $(FINAL_GDS) $(NETLIST) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) $(DESIGN_JSON) $(RTL_FILES) \
-	        $(CONSTRAINTS) $(wildcard signoff/*.toml signoff/pending tb/pending tb/*.sv tb/*.f tb/cells/*.v) scripts/signoff_checks.sh \
-	        $(wildcard scripts/gray_report.tcl scripts/clock_report.tcl scripts/utilization.tcl scripts/layout_checks.tcl \
-	            scripts/scan_shift_check.py scripts/check_reset_x.sh scripts/layout_reports.sh scripts/reset_tree_report.tcl \
-	            scripts/scan_chain_report.tcl scripts/worst_paths.tcl scripts/scan_en_report.tcl scripts/capture_report.tcl scripts/spare_map.tcl) \
-	    --settings "tools=$(TOOL_VERSIONS)" \
-	    -- env PNR_RUN='$(PNR_RUN)' scripts/signoff_checks.sh
+	        $(CONSTRAINTS) $(SIGNOFF_INPUTS) \
+	    --settings "tools=$(TOOL_VERSIONS)" "arguments=$(SIGNOFF_ARGS)" \
+	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=signoff/eqt.toml BUILD_DIR=$(BUILD_DIR) scripts/signoff_checks.sh
 
-# Sign off the ECO build, with its frozen base layers, in a folder of its own
-eco-signoff: eco-build
-	@signoff run signoff/eqt_eco.toml --out build/signoff/eco -j $(THREADS) $(SIGNOFF_ARGS)
+# Sign off the ECO build with its frozen base layers, then its own layout checks, the changed paths and the masks
+ECO_FINAL_VIEWS = $(addprefix $(ECO_BUILD_DIR)/final/eqt.,odb def v gds)
+eco-signoff: eco-build eco-equiv eco-masks
+	@$(STAGE) $(ECO_BUILD_DIR)/checks/signoff.stamp --name eco-signoff --log $(ECO_BUILD_DIR)/checks/signoff_checks.log \
+	    --inputs $(ECO_FINAL_VIEWS) $(FINAL_DIR)/eqt.def $(ECO_BUILD_DIR)/synth/eqt.synth.v $(VIEW_CORNERS:%=$(ECO_BUILD_DIR)/views/eqt.%.spef) \
+	        $(ECO_SOURCE_PATCHES) $(RTL_FILES) $(ECO_MASKS) $(ECO_BUILD_DIR)/eco_metal/eqt.eco_metal.slack.rpt \
+	        $(CONSTRAINTS) $(SIGNOFF_INPUTS) \
+	    --settings "tools=$(TOOL_VERSIONS)" "arguments=$(SIGNOFF_ARGS)" \
+	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=signoff/eqt_eco.toml BUILD_DIR=$(ECO_BUILD_DIR) scripts/signoff_checks.sh
 
 # Write the layout reports of the final layout: clocks, Gray buses, reset and scan_en trees, scan chains, worst paths,
 # the paths between trees in scan capture, and the spare cell map

@@ -1,8 +1,8 @@
 # eqt verification targets, included by the Makefile
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
-        equiv equiv-final equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
-        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest check-spares
+        equiv equiv-final equiv-diff equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
+        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest check-spares eco-mutants
 
 TEST ?= workload
 SEED ?= 1
@@ -71,8 +71,17 @@ equiv: place
 	@$(call equiv_command,$(PLACE_DB),$(BUILD_DIR)/equiv)
 
 # Prove the final layout's netlist equal to the RTL, which sign-off compares with the synthesized netlist
-equiv-final: eco
+equiv-final: $(FINAL_STAGE)
 	@$(call equiv_command,$(FINAL_DIR)/eqt.odb,$(BUILD_DIR)/equiv-final)
+
+# Compare a layout with the RTL where they must differ, and show the checker's diagnosis
+equiv-diff:
+	@mkdir -p $(BUILD_DIR)
+	@if $(call equiv_command,$(EQUIV_DIFF_NETLIST),$(BUILD_DIR)/equiv-base) > $(BUILD_DIR)/equiv-base.log 2>&1; then \
+	    echo "eco-diff: FAIL $(EQUIV_DIFF_NETLIST) equals the changed RTL, so the change does nothing"; exit 1; \
+	elif grep -q "NOT-EQUIVALENT" $(BUILD_DIR)/equiv-base/eqcheck.log; then \
+	    grep -E "diagnosis|Found difference" $(BUILD_DIR)/equiv-base/eqcheck.log | sed 's/^.*\] //; s/^/eco-diff: /'; \
+	else tail -n 5 $(BUILD_DIR)/equiv-base.log; echo "eco-diff: FAIL the comparison did not run, see $(BUILD_DIR)/equiv-base.log"; exit 1; fi
 
 equiv-selftest: equiv
 	@LANES=$(LANES) THREADS=$(THREADS) tests/cases/run_equiv_selftest.sh $(BUILD_DIR)
@@ -88,6 +97,10 @@ check-spares: place
 	@CHECK_DEF=$(PLACE_DEF) CHECK_SPARE_SHARE=1.0,2.2 CHECK_REPORT=$(BUILD_DIR)/place/eqt.place.spares.rpt $(PNR_RUN) scripts/spare_map.tcl | grep -E '^(PASS|FAIL|FIGURE|ERROR)'; \
 	    test $${PIPESTATUS[0]} -eq 0
 	@SELFTEST_CASES="$(wildcard tests/cases/reports/spares_*)" scripts/reports_selftest.sh $(PLACE_DEF) $(BUILD_DIR)/spares_selftest $(PNR_RUN)
+
+# Mutants of the change's own lines, each caught by the changed bench
+eco-mutants: eco-src
+	@THREADS=$(THREADS) scripts/eco_mutants.sh $(ECO_SRC_DIR) build/eco/mutants
 
 # Constraints and taps of the placed layout against the limits
 early: place

@@ -1,8 +1,10 @@
 #!/bin/bash
-# Sign-off of eqt, then the project's own layout checks
+# Sign-off of eqt or its ECO build, then the project's own layout checks
 set -u
 cd "$(dirname "$0")/.." || exit 2
 
+config=${SIGNOFF_CONFIG:-signoff/eqt.toml}
+name=$(basename "$config" .toml)
 build=${BUILD_DIR:-build/eqt}
 final=$build/final
 views=$build/views
@@ -37,15 +39,20 @@ run_check() {
     fi
 }
 
-# Check the inputs, which must be the ones that signoff/eqt.toml names
-[ "$build" = build/eqt ] || { say "FAIL signoff/eqt.toml reads build/eqt, not $build"; exit 1; }
+# Check the inputs, which must be the ones that the configuration names
+case $name in
+    eqt) expected=build/eqt ;;
+    eqt_eco) expected=build/eco/eqt ;;
+    *) say "FAIL no build is known for $config"; exit 1 ;;
+esac
+[ "$build" = "$expected" ] || { say "FAIL $config reads $expected, not $build"; exit 1; }
 for file in "$final/eqt.def" "$final/eqt.gds" "$final/eqt.v" "$views/eqt.slow.spef" "$views/eqt.fast.spef"; do
     [ -f "$file" ] || { say "FAIL $file is missing"; exit 1; }
 done
 
 # Run the whole sign-off; SIGNOFF_ARGS may add --record or --release
-say "signoff run signoff/eqt.toml ${SIGNOFF_ARGS:-}"
-signoff run signoff/eqt.toml ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1
+say "signoff run $config ${SIGNOFF_ARGS:-}"
+signoff run "$config" ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1
 status=$?
 tail -n 5 "$out/signoff.log" | sed "s/^/[signoff]   /"
 if [ "$status" -ne 0 ]; then
@@ -66,6 +73,18 @@ run_check capture scripts/capture_report.tcl "${reports[@]}" capture
 run_check utilization scripts/utilization.tcl env CHECK_DEF="$final/eqt.def" $pnr_run scripts/utilization.tcl
 run_check scan_shift scripts/scan_shift_check.py python3 scripts/scan_shift_check.py "$final/eqt.v" --work "$out/scan_shift"
 run_check reset_x scripts/check_reset_x.sh env RESET_X_DIR="$out/reset_x" scripts/check_reset_x.sh --netlist "$final/eqt.v"
+run_check spares scripts/spare_map.tcl "${reports[@]}" spares
+
+# Count the power again at full enable duty, against the budget
+run_check power_breakdown scripts/power_breakdown.py make --no-print-directory power-breakdown POWER_RUN="build/signoff/$name"
+
+# An ECO build keeps its changed paths within the repair margins and keeps the base layers
+if [ "$name" = eqt_eco ]; then
+    run_check eco_paths "$build/eco_metal/eqt.eco_metal.slack.rpt" \
+        bash -c "cat '$build/eco_metal/eqt.eco_metal.slack.rpt' | grep -E '^(PASS|FAIL)'; ! grep -q '^FAIL' '$build/eco_metal/eqt.eco_metal.slack.rpt' && grep -q '^PASS' '$build/eco_metal/eqt.eco_metal.slack.rpt'"
+    run_check masks "$build/reports/eqt.masks.rpt" \
+        bash -c "grep -E '^(masks changed|PASS|FAIL)' '$build/reports/eqt.masks.rpt'; grep -q '^PASS  base_layers' '$build/reports/eqt.masks.rpt'"
+fi
 
 if [ ${#failed[@]} -gt 0 ]; then
     say "FAILED: ${failed[*]}"
