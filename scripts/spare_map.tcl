@@ -97,6 +97,23 @@ report_line "eqt spare cells in $def_file"
 report_line [format "clusters %d, spare cells %d of %d cells (%.2f%%), area %.1f um2 (%.2f%% of the core)" \
     [dict size $clusters] [llength $rows] $cells $share $area [expr {100.0 * $area / $core_area}]]
 report_line [format "farthest register from a cluster centre: %.1f um, over %d registers" $farthest [llength $registers]]
+
+# Name the spares that a change in metal has used
+set used_clusters {}
+set used_count 0
+foreach row $rows {
+    if {[lindex $row 6] eq "used"} {
+        incr used_count
+        dict incr used_clusters [lindex $row 2]
+    }
+}
+set free_share [expr {100.0 * ([llength $rows] - $used_count) / $cells}]
+if {$used_count} {
+    set listed [lmap cluster [lsort [dict keys $used_clusters]] { format "%s (%d)" $cluster [dict get $used_clusters $cluster] }]
+    report_line [format "used spare cells: %d, in clusters %s; the rest are %.2f%% of the cells" $used_count [join $listed {, }] $free_share]
+} else {
+    report_line "used spare cells: none"
+}
 report_line ""
 report_line [format "%-18s %6s" cell count]
 foreach master [lsort [dict keys $counts]] { report_line [format "%-18s %6d" $master [dict get $counts $master]] }
@@ -105,6 +122,7 @@ figure spare_clusters [dict size $clusters]
 figure spare_cells [llength $rows]
 figure spare_area_um2 [format %.1f $area]
 figure spare_reach_um [format %.1f $farthest]
+figure spare_free_share_pct [format %.2f $free_share]
 foreach state {free used tie open} {
     figure spare_$state [expr {[dict exists $states $state] ? [dict get $states $state] : 0}]
 }
