@@ -80,7 +80,7 @@ equiv-diff:
 	@if $(call equiv_command,$(EQUIV_DIFF_NETLIST),$(BUILD_DIR)/equiv-base) > $(BUILD_DIR)/equiv-base.log 2>&1; then \
 	    echo "eco-diff: FAIL $(EQUIV_DIFF_NETLIST) equals the changed RTL, so the change does nothing"; exit 1; \
 	elif grep -q "NOT-EQUIVALENT" $(BUILD_DIR)/equiv-base/eqcheck.log; then \
-	    grep -E "diagnosis|Found difference" $(BUILD_DIR)/equiv-base/eqcheck.log | sed 's/^.*\] //; s/^/eco-diff: /'; \
+	    grep -E "diagnosis|Found difference" $(BUILD_DIR)/equiv-base/eqcheck.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //; s/^/eco-diff: /'; \
 	else tail -n 5 $(BUILD_DIR)/equiv-base.log; echo "eco-diff: FAIL the comparison did not run, see $(BUILD_DIR)/equiv-base.log"; exit 1; fi
 
 equiv-selftest: equiv
