@@ -150,7 +150,7 @@ diff -ru a/tb/eqt_tb_pkg.sv b/tb/eqt_tb_pkg.sv
        wait_idle(training_passes(), code);
        expect_equal("status code of the training", code, expected_code);
        if (code == STAT_DONE) take_export(4, words, exported);
-@@ -1425,6 +1430,169 @@
+@@ -1425,6 +1430,298 @@
        end
      endtask
  
@@ -317,10 +317,139 @@ diff -ru a/tb/eqt_tb_pkg.sv b/tb/eqt_tb_pkg.sv
 +      expect_equal($sformatf("status after ABORT of the first START after %s", what), code, STAT_ABORTED);
 +    endtask
 +
++    // Send a command and poll CTRL_COUNT until the core has counted its write, as software does
++    task counted_command(input int code, input int set, input string what);
++      int previous;
++      int count;
++      reg_read(REG_CTRL_COUNT, previous);
++      previous &= 255;
++      expect_equal($sformatf("CTRL_COUNT ahead of %s", what), previous, ctrl_count);
++      raw_write(REG_CMD, (set << 4) | code);
++      count = previous;
++      for (int poll = 0; poll < 10 && count == previous; poll++) begin
++        reg_read(REG_CTRL_COUNT, count);
++        count &= 255;
++      end
++      expect_equal($sformatf("CTRL_COUNT once it moved after %s", what), count, (previous + 1) & 255);
++    endtask
++
++    // Train set 3, write another SAVE_SET once PHASE reads SAVE or EXPORT, or aimed at the latch of the
++    // first SAVE pass, and check that the run keeps set 3
++    task late_save_set(input int late_set, input bit aimed);
++      export_set_t words;
++      int pass;
++      int write_pass;
++      int save_first;
++      int largest = 0;
++      int deadline;
++      int value;
++      int code;
++      int valid;
++      bit exported = 0;
++      string what = $sformatf("the run whose SAVE_SET went to %0d %s", late_set,
++                              aimed ? "in its first SAVE pass" : "once PHASE read SAVE");
++
++      // Start the run, and see it leave IDLE once CTRL_COUNT has moved
++      set_control(REG_SAVE_SET, 3);
++      reg_read(REG_SET_VALID, valid);
++      search_pattern_ahead();
++      counted_command(CMD_START, 0, "a START that is taken");
++      value = PHASE_IDLE;
++      for (int poll = 0; poll < 4 && (value & 15) == PHASE_IDLE; poll++) begin
++        reg_read(REG_PHASE, value);
++        observe(value);
++      end
++      expect_equal("phase after a START that is taken", value & 15, PHASE_INIT);
++      expect_equal("status code after a START that is taken", (value >> 4) & 15, STAT_NONE);
++      settle_writes(pass);
++
++      if (aimed) begin
++        // Predict the first SAVE pass from SEARCH_SYM and the onsets
++        wait_phase(PHASE_DESKEW, training_passes(), value);
++        reg_read(REG_SEARCH_SYM, value);
++        for (int pair = 0; pair < PAIRS; pair++) begin
++          pair_read(pair, PAIR_REG_ONSET, code);
++          if (code > largest) largest = code;
++        end
++        save_first = unwrap16(value, dut_pass_now()) + search_passes() + control_value[REG_NEXT_LEN] + largest + 2
++                     + DESKEW_PASSES + control_value[REG_TRAIN2_LEN] + control_value[REG_TRAIN16_LEN];
++        wait_phase(PHASE_TRAIN16, training_passes(), value);
++        ctrl_write_at(REG_SAVE_SET, late_set, save_first, write_pass);
++      end else begin
++        // Read PHASE alone, so that the write follows SAVE closely
++        deadline = dut_pass_now() + training_passes();
++        value = PHASE_IDLE;
++        while (dut_pass_now() < deadline && (value & 15) != PHASE_SAVE && (value & 15) != PHASE_EXPORT) begin
++          reg_read(REG_PHASE, value);
++          observe(value);
++        end
++        if ((value & 15) != PHASE_SAVE && (value & 15) != PHASE_EXPORT) begin
++          fail($sformatf("%s: neither SAVE nor EXPORT seen", what));
++          return;
++        end
++        ctrl_write(REG_SAVE_SET, late_set, write_pass);
++      end
++
++      // Check the run, the export of set 3 and the valid bits against the model
++      wait_idle(training_passes(), code);
++      expect_equal($sformatf("status code of %s", what), code, STAT_DONE);
++      if (code == STAT_DONE) take_export(4, words, exported);
++      expect_no_export($sformatf("after %s", what));
++      read_start_registers(pass);
++      read_pair_results();
++      check_training(code, 3, words, exported);
++      expect_set_valid(valid | (1 << 3));
++
++      // Check that the write missed the last TRAIN16 latch and still came before the end of the run
++      value = model.phase_of(write_pass);
++      if (value != PHASE_SAVE && value != PHASE_EXPORT)
++        fail($sformatf("%s: the write reached pass %0d, in phase %s of the model", what, write_pass, phase_name(value)));
++      else if (aimed && model.phase_of(write_pass - 1) != PHASE_TRAIN16)
++        fail($sformatf("%s: the write reached pass %0d, not the first SAVE pass", what, write_pass));
++      else
++        note($sformatf("SAVE_SET %0d taken in pass %0d, in %s, and set 3 kept", late_set, write_pass, phase_name(value)));
++    endtask
++
++    // Refuse START while the status code already reads SET_INVALID, and see it through CTRL_COUNT alone
++    task refused_start_counted();
++      export_set_t words;
++      int pass;
++      int value;
++      int earlier;
++      int start_symbol;
++      string what = "START with SAVE_SET 0 after SET_INVALID";
++
++      run_command(CMD_SAVE, 0, STAT_SET_INVALID, words);
++      set_control(REG_SAVE_SET, 0);
++      reg_read(REG_PHASE, earlier);
++      expect_equal($sformatf("PHASE ahead of %s", what), earlier & 'hFF, (STAT_SET_INVALID << 4) | PHASE_IDLE);
++      reg_read(REG_START_SYM, start_symbol);
++
++      // Judge the outcome from CTRL_COUNT and PHASE, as the interface describes
++      counted_command(CMD_START, 0, what);
++      reg_read(REG_PHASE, value);
++      observe(value);
++      expect_equal($sformatf("PHASE once CTRL_COUNT moved after %s", what), value, earlier);
++      settle_writes(pass);
++      model.command(CMD_START, 0, pass);
++      expect_equal($sformatf("status of %s in the model", what), model.status_code(), STAT_SET_INVALID);
++
++      // Check that no pass took the START and that the count moved exactly once
++      for (int poll = 0; poll < 4; poll++) begin
++        reg_read(REG_PHASE, value);
++        observe(value);
++        expect_equal($sformatf("PHASE after %s", what), value, earlier);
++      end
++      expect_register(REG_START_SYM, start_symbol, $sformatf("START_SYM after %s", what));
++      reg_read(REG_CTRL_COUNT, value);
++      expect_equal($sformatf("CTRL_COUNT after %s", what), value & 255, ctrl_count);
++      note($sformatf("%s refused, CTRL_COUNT %0d", what, ctrl_count));
++    endtask
++
      function void configure_test();
        case (test_name)
          "workload": begin
-@@ -1436,6 +1604,7 @@
+@@ -1436,6 +1733,7 @@
          end
          "window": watchdog_us = 1100.0;
          "rephase": watchdog_us = 900.0;
@@ -328,7 +457,7 @@ diff -ru a/tb/eqt_tb_pkg.sv b/tb/eqt_tb_pkg.sv
          default: watchdog_us = 500.0;
        endcase
      endfunction
-@@ -1452,6 +1621,7 @@
+@@ -1452,6 +1750,7 @@
          "onsets": test_onsets();
          "strobe": test_strobe();
          "rephase": test_rephase();
@@ -336,7 +465,7 @@ diff -ru a/tb/eqt_tb_pkg.sv b/tb/eqt_tb_pkg.sv
          default: fail($sformatf("no test named %s", test_name));
        endcase
      endtask
-@@ -2100,13 +2270,24 @@
+@@ -2100,13 +2399,24 @@
        expect_equal("status without a remote signal", code, STAT_ONSET_TIMEOUT);
        remote_enabled = 1;
  
@@ -346,14 +475,14 @@ diff -ru a/tb/eqt_tb_pkg.sv b/tb/eqt_tb_pkg.sv
        set_control(REG_ALIGN_TIMEOUT, 200);
        set_control(REG_SAVE_SET, 13);
 +      reg_read(REG_START_SYM, value);
-       start_training(pass);
++      start_training(pass);
 +      expect_code(STAT_SET_INVALID, "START with SAVE_SET 13");
 +      expect_phase(PHASE_IDLE, "START with SAVE_SET 13");
 +      expect_register(REG_START_SYM, value, "START_SYM after START with SAVE_SET 13");
 +
 +      // Stop at the end of TRAIN16 on SAVE_SET 13 written during the run
 +      set_control(REG_SAVE_SET, 1);
-+      start_training(pass);
+       start_training(pass);
 +      wait_phase(PHASE_TRAIN2, training_passes(), value);
 +      set_control(REG_SAVE_SET, 13);
 +      wait_phase(PHASE_TRAIN16, training_passes(), value);
@@ -363,7 +492,7 @@ diff -ru a/tb/eqt_tb_pkg.sv b/tb/eqt_tb_pkg.sv
        expect_no_export("after SET_INVALID");
        expect_set_valid(0);
  
-@@ -2361,6 +2542,124 @@
+@@ -2361,6 +2671,132 @@
      endtask
  
  
@@ -450,6 +579,14 @@ diff -ru a/tb/eqt_tb_pkg.sv b/tb/eqt_tb_pkg.sv
 +        expect_register(pair_register(pair, PAIR_REG_SLIPS), 0, "SLIPS after the held passes");
 +        note($sformatf("pair %0d buffer fill seen between %0d and %0d", pair, fill_low[pair], fill_high[pair]));
 +      end
++
++      // Write SAVE_SET after the last TRAIN16 latch, first a valid set and then 13
++      late_save_set(5, 0);
++      late_save_set(13, 0);
++      late_save_set(13, 1);
++
++      // Refuse START over a status code that already reads SET_INVALID
++      refused_start_counted();
 +
 +      // START first after rst_n, in the first pass of the core
 +      latch_hold = 1;
