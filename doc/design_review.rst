@@ -7,7 +7,9 @@ failing case, and each has the test or run that covers it. Rows R1 to R13 are
 from the first review of the plan; rows S1 to S4 are from a second review of
 the plan. Rows P1 to P9 are from a review of the plan's power and capture
 changes of release 1.2 (the bank reads by phase, the zero-step writes, the
-clock gates, the power budget and the capture allowance). Where a case rested
+clock gates, the power budget and the capture allowance). Rows L1 to L5 are
+from a review of layer revision 2 (the START check at the command and the
+``ID`` revision) in the plan and the interface document. Where a case rested
 on the plan's wording and the RTL already behaved as the fix describes, the
 fix is to the plan, and the row says so.
 
@@ -244,3 +246,52 @@ fix is to the plan, and the row says so.
        corners, failing below 0.25 ns.
      - ``make signoff`` (capture report); its bad case (two delay cells
        ahead of the core tree) in ``make reports-selftest``
+   * - L1
+     - A ``SAVE_SET`` write after the slot-0 latch of the last TRAIN16 pass
+       passes the end-of-TRAIN16 check with the old value, and the documents
+       let SAVE and EXPORT read ``SAVE_SET`` again, so a write of 13 during
+       SAVE would copy set 0 over the words of the saved alignments.
+     - serious
+     - Plan and interface reworded to the RTL's rule: the end of TRAIN16
+       checks the value latched for its last pass, and SAVE, the valid bit
+       and EXPORT use that value, so a later write changes nothing.
+     - bench run ``start_check`` of revision 2 (writes of 13 and 5 during
+       SAVE; the run saves and exports set 3)
+   * - L2
+     - With the status code already ``SET_INVALID``, a refused START leaves
+       ``PHASE`` as it was, so software cannot tell it from a START still on
+       its way; the interface said a refused command changes nothing but
+       the code.
+     - serious
+     - Interface states that ``CTRL_COUNT`` and ``CTRL_SYM`` count every
+       ``CMD`` write, refused or taken (as the RTL does), that all status
+       registers come from one snapshot, and how to poll ``CTRL_COUNT`` and
+       then ``PHASE``.
+     - bench run ``start_check`` of revision 2 (``CTRL_COUNT`` moves by one
+       for a refused and for a taken START)
+   * - L3
+     - A command that reaches the core while a taken command waits for its
+       first pass found the phase still IDLE, and no document said which
+       command runs.
+     - minor
+     - Interface states that the core counts as outside IDLE from the cycle
+       in which it takes a command, as the RTL does, so the second one gets
+       ``BUSY``.
+     - bench run ``start_check`` of revision 2 (a second START in the pass
+       of a taken one gets ``BUSY``)
+   * - L4
+     - ``CMD`` [7:4] was the set number of every command, so a START with a
+       set field of 13 and a valid ``SAVE_SET`` left its outcome to a guess.
+     - minor
+     - Interface states that START and ABORT ignore [7:4].
+     - bench run ``start_check`` of revision 2 (STARTs with set fields 1,
+       12, 5, 13 and 15, refused or taken by ``SAVE_SET`` alone)
+   * - L5
+     - The tables gave revision 2's behaviour without saying so, so a
+       driver written from them fails on a revision 1 part.
+     - minor
+     - The revision 2 rows are marked, the ``ID`` row gives both values, and
+       software is told to match [15:4] and decide on [3:0].
+     - bench run ``start_check`` of revision 2 (``ID`` 0xE072), and the
+       locked bench on release 1.3 (``ID`` 0xE071)
+

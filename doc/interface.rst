@@ -457,12 +457,13 @@ Otherwise SAVE, the set's valid bit and EXPORT use that value, and a write
 that reaches the core after that latch does not change the run.
 
 Every status register is read from one snapshot. To learn the outcome of a
-command, read ``CTRL_COUNT`` before the ``CMD`` write, read it again until it
-has moved, and then read ``PHASE``: a taken command has left IDLE or waits
-for its pass (``START_SYM`` shows when), and a refused one has set the status
-code. On revision 2 the status code can already be ``SET_INVALID`` before a
-refused START, so judge by ``CTRL_COUNT`` and the phase, not by a change of
-the code.
+command, read ``CTRL_COUNT`` before the ``CMD`` write and read it again until
+it has moved. A taken command leaves IDLE when its first pass begins, within
+one pass (about 140 ns) of the count, so read ``PHASE`` once more after that
+time and the snapshot age (about 200 ns): a taken command shows its phase,
+and a refused one shows IDLE with its status code. On revision 2 the status
+code can already be ``SET_INVALID`` before a refused START, so judge by the
+phase read after that time, not by a change of the code.
 
 Layer revisions
 ---------------
