@@ -56,10 +56,12 @@ else
     echo "[reset_x] files from $list"
 fi
 
-# Run the testbench
+# Run the testbench, the ECO's copy where RESET_X_TB names one
+bench=${RESET_X_TB:-tests/reset_x/eqt_reset_x_tb.sv}
+[ -f "$bench" ] || fail "testbench $bench is missing"
 log=$work/reset_x.log
 echo "[reset_x] simulating, log in $log"
-timeout 1800 $sim_run ${netlist_option:-} --list "$list" --top eqt_reset_x_tb tests/reset_x/eqt_reset_x_tb.sv > "$log" 2>&1
+timeout 1800 $sim_run ${netlist_option:-} --list "$list" --top eqt_reset_x_tb "$bench" > "$log" 2>&1
 status=$?
 grep '^reset_x: ' "$log" | sed 's/^/[reset_x]   /'
 [ "$status" -ne 124 ] || fail "the simulation timed out"

@@ -11,6 +11,8 @@ work=$copy.new
 rm -rf "$work"
 mkdir -p "$work"
 cp -r rtl tb design.json "$work"/
+mkdir -p "$work/tests"
+cp -r tests/reset_x "$work/tests"/
 
 # Apply each patch, and stop on one that no longer applies
 for patch in "$@"; do

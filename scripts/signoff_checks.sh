@@ -72,7 +72,10 @@ run_check scan_en scripts/scan_en_report.tcl "${reports[@]}" scan_en
 run_check capture scripts/capture_report.tcl "${reports[@]}" capture
 run_check utilization scripts/utilization.tcl env CHECK_DEF="$final/eqt.def" $pnr_run scripts/utilization.tcl
 run_check scan_shift scripts/scan_shift_check.py python3 scripts/scan_shift_check.py "$final/eqt.v" --work "$out/scan_shift"
-run_check reset_x scripts/check_reset_x.sh env RESET_X_DIR="$out/reset_x" scripts/check_reset_x.sh --netlist "$final/eqt.v"
+reset_x_bench=tests/reset_x/eqt_reset_x_tb.sv
+[ "$name" = eqt_eco ] && reset_x_bench=build/eco/src/tests/reset_x/eqt_reset_x_tb.sv
+run_check reset_x scripts/check_reset_x.sh env RESET_X_DIR="$out/reset_x" RESET_X_TB="$reset_x_bench" \
+    scripts/check_reset_x.sh --netlist "$final/eqt.v"
 run_check spares scripts/spare_map.tcl "${reports[@]}" spares
 
 # Count the power again at full enable duty, against the budget
