@@ -64,6 +64,7 @@ write_final_views $dir
 extract_for_timing [file join $dir $::design.spef]
 report_stage_figures eco_metal
 set short [eco_slack_report $base_slacks $touched [file join $eco_dir $::design.eco_metal.slack.rpt]]
+lappend short {*}[eco_spare_paths [file join $eco_dir $::design.eco_metal.slack.rpt]]
 if {[llength $short]} { fail "the changed paths miss the repair margins: [join $short {, }]" }
 set left [timing_misses]
 if {[llength $left]} { fail "the ECO layout misses: [join $left {, }]" }

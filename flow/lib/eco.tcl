@@ -177,3 +177,36 @@ proc eco_slack_report {base_slacks nets file} {
     puts "FIGURE eco_endpoints [dict size $pins]"
     return $misses
 }
+
+# Write the worst setup and hold slack of the paths through each spare cell that the patch used, at every corner
+proc eco_spare_paths {file} {
+    set out [open $file a]
+    puts $out ""
+    set header [format "%-28s" "used spare, output"]
+    foreach corner $::corners { append header [format " %12s %12s" "setup $corner" "hold $corner"] }
+    puts $out $header
+    set misses {}
+    set count 0
+    foreach name [lsort [dict keys $::eco_freed]] {
+        if {![string match spare_* $name]} continue
+        set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set line [format "%-28s" "$name/[get_property $pin lib_pin_name]"]
+        foreach corner $::corners {
+            foreach path_delay {max min} margin [list $::setup_margin $::hold_margin] {
+                set paths [find_timing_paths -through $pin -path_delay $path_delay -corner $corner]
+                set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "-"}]
+                append line [format " %12s" $slack]
+                if {$slack eq "-" || $slack < $margin} { lappend misses "$name $path_delay at $corner ($slack)" }
+            }
+        }
+        puts $out $line
+        incr count
+    }
+    puts $out ""
+    set verdict [expr {[llength $misses] ? "FAIL" : "PASS"}]
+    puts $out [format "%-4s  paths through the %d used spares: setup at least %.3f ns and hold at least %.3f ns at every corner" \
+        $verdict $count $::setup_margin $::hold_margin]
+    close $out
+    puts "FIGURE eco_spares_used $count"
+    return $misses
+}
