@@ -189,3 +189,12 @@ table.
      - 0
      - 0
      - 1.36
+   * - `019 <019-revision-2-eco.rst>`_
+     - f4a8e51 to 10b7d33
+     - layer revision 2 in metal on the layout of 018: 16 spares, 44 nets routed again, proved equal to the changed RTL, ECO sign-off: SIGNOFF PASS, one project check failed (reset check's old ``ID``)
+     - +0.421
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 1.36
