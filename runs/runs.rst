@@ -198,3 +198,12 @@ table.
      - 0
      - 0
      - 1.36
+   * - `020 <020-release-1.4.rst>`_
+     - 517a683
+     - clean clone of the release commit: the base (layout of 018) and the ECO build (layout of 019) to GDS, both signed off: SIGNOFF PASS; release bars on the ECO build; views read back
+     - +0.421
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 1.36
