@@ -9,15 +9,20 @@ on six clocks (``core_clk``, ``rx_clk0`` to ``rx_clk3`` and
 the supply straps lie on TopMetal1, and TopMetal2 is left to the chip. This
 guide gives what you need to place, power, clock, reset and test the block at
 the chip top. The ports and registers are in the interface document and the
-function in the specification. Every figure below is from run 018, the
-clean-clone build of release 1.3, which sign-off passed in the functional,
-scan shift and scan capture modes.
+function in the specification. Release 1.4 is layer revision 2, a change
+in metal alone on release 1.3's base layers (see `Layer revision`_). Every
+figure below is from run 018, the clean-clone build of release 1.3, which
+sign-off passed in the functional, scan shift and scan capture modes.
+Run 020 built and signed off release 1.4 from a clean clone, and its
+figures are the same except where `Layer revision`_ says otherwise.
 
 Hand-off
 --------
 
-``make handoff`` builds the GDS, the views and the layout reports where they
-are out of date, and copies them into ``build/eqt/handoff/``:
+``make eco-handoff`` builds release 1.4's GDS, views and layout reports
+where they are out of date, and copies them into
+``build/eco/eqt/handoff/`` (``make handoff`` does the same for release
+1.3's layout, in ``build/eqt/handoff/``):
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +67,15 @@ are out of date, and copies them into ``build/eqt/handoff/``:
    * - ``eqt.spares.rpt``
      - The spare cell map: every spare cell with its cell, cluster, place and
        state, and the share, reach and open-input checks
+   * - ``eqt.masks.rpt``
+     - Release 1.4 only: the layers whose shapes differ from release 1.3's
+       GDS, and the check that every cell is where it was
+   * - ``eqt.eco_metal.slack.rpt``
+     - Release 1.4 only: the slack of the paths that the change touches at
+       every corner, against release 1.3, and through each used spare
    * - ``eco.rst``
-     - How to make a change in metal alone on this layout with the spare
-       cells
+     - The change of release 1.4 at the gate level, and how to make a change
+       in metal alone on this layout with the spare cells
    * - ``eqt.manifest``
      - The commit, then the SHA-256 sum of every file above
 
@@ -85,6 +96,17 @@ software can tell the parts apart by reading ``ID``. Release 1.3's masks are
 revision 1 (0xE071). Release 1.4 keeps their base layers and changes the
 metal, and is revision 2 (0xE072), in which START checks ``SAVE_SET`` at the
 command (see the interface document, Commands).
+
+The two revisions have the same outline, pins, abstract, supply grid and
+clock trees, and the same cells in the same places. Nine masks differ,
+Metal1 to Metal5 and Via1 to Via4, and ``eco.rst`` in the hand-off gives the
+change at the gate level. At the block's ports, run 020's read-back differs
+from release 1.3's in one place: ``ring_in_frame`` now also reaches the
+``ID`` decode, so its setup requirement at the slow corner is 2.248 ns
+(1.569 ns in release 1.3), with 7.1 ns of slack on the 20 ns ring clock.
+Every other port's figure moved by at most 0.005 ns, and the ``ring_clk``
+tree's insertion at the slow corner by 0.003 ns (1.622 ns), from the
+coupling of the wires that the change moved.
 
 Pins
 ----
