@@ -106,6 +106,27 @@ Figures
      - (base)
      - 9
 
+The mask report of the hand-off, with the unchanged layers left out:
+
+.. code-block:: text
+
+   placed kit cells: 190699 in the base, 190699 in the change, the same masters in the same places
+   cell layouts that differ: 0
+
+   layer            gds  base shapes   new shapes  differing   area um2 state
+   Metal1           8/0       280994       281009         32       1.92 changed
+   Metal2          10/0       927658       927749        176     151.43 changed
+   Via1            19/0       352709       352724         37       1.19 changed
+   Via2            29/0       341314       341357        197       7.02 changed
+   Metal3          30/0       539571       539724        113     204.88 changed
+   Via3            49/0       138258       138304         62       2.24 changed
+   Metal4          50/0       157053       157164         43     376.27 changed
+   Via4            66/0       199157       199173         24       0.87 changed
+   Metal5          67/0       105005       105033         12      93.11 changed
+
+   masks changed: 9 (Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4)
+   PASS  base_layers            every cell and its layout as in the base
+
 The hand-off in ``build/eco/eqt/handoff`` holds 26 files with its manifest,
 the mask report and the slack report among them; the views check and the
 read-back passed, with the figures of run 019.
