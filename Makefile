@@ -54,11 +54,8 @@ HANDOFF_DIR = $(BUILD_DIR)/handoff
 FINAL_STAGE ?= eco
 ECO_BASE_DIR ?= build/eqt
 ECO_BUILD_DIR ?= build/eco/eqt
-ECO_PATCH ?= eco/metal.tcl
-# The change's sources: a copy of the frozen RTL and bench with the patches in eco/ applied
-ECO_SRC_DIR = build/eco/src
-ECO_SOURCE_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_DESIGN_JSON = $(ECO_SRC_DIR)/design.json
+# A function-keeping patch that proves the stage on the current layout
+ECO_PATCH ?= flow/eqt/patches/spare_inverter_pairs.tcl
 COMMIT := $(shell git rev-parse HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo ' with uncommitted changes')
 
 # Kit layouts for the GDS, and the platform's layer files, read where they lie
@@ -74,7 +71,7 @@ IMAGE_WIDTH = 1200
 
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) | grep -v '^+')
 
-.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-metal-selftest eco-src eco-synth eco-build eco-equiv eco-diff eco-handoff eco-masks eco-signoff gds views \
+.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-metal-selftest eco-build eco-equiv eco-handoff eco-masks eco-signoff gds views \
         check-views check-readback-selftest handoff signoff signoff-base reports ci-flow \
         check-floorplan check-floorplan-selftest
 
@@ -181,31 +178,19 @@ eco-metal-selftest: gds
 	    else echo "eco-metal-selftest: FAIL $$name stopped for another reason, see $$dir.log"; exit 1; fi; \
 	done
 
-# Copy the frozen sources and apply the change's patches; a patch that no longer applies fails
-eco-src:
-	@scripts/eco_sources.sh $(ECO_SRC_DIR) $(ECO_SOURCE_PATCHES)
+# Build the base, then the ECO build's final views, GDS and hand-off views on the base's netlist
+ECO_MAKE = $(MAKE) --no-print-directory FINAL_STAGE=eco-metal BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR) SYNTH_DIR=$(SYNTH_DIR)
+eco-build: gds
+	@$(ECO_MAKE) gds views
 
-# Synthesize the changed sources, for equivalence with the ECO build
-eco-synth: eco-src
-	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN_JSON) BUILD_DIR=$(ECO_BUILD_DIR)
-
-# Build the base, then the ECO build's final views, GDS and hand-off views, and the changed sources' netlist
-eco-build: gds eco-synth
-	@$(MAKE) --no-print-directory gds views FINAL_STAGE=eco-metal BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR)
-
-# Prove the ECO build's netlist equal to the changed RTL
+# Prove the ECO build's netlist equal to the RTL, since the patch keeps the function
 eco-equiv: eco-build
-	@$(MAKE) --no-print-directory equiv-final FINAL_STAGE=eco-metal BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR)
-
-# Compare the base layout with the changed RTL: the proof must fail, and its diagnosis names what the patch must mend
-eco-diff: gds eco-synth
-	@$(MAKE) --no-print-directory equiv-diff BUILD_DIR=$(ECO_BUILD_DIR) EQUIV_DIFF_NETLIST=$(FINAL_DIR)/eqt.odb
+	@$(ECO_MAKE) equiv-final
 
 # Write the ECO build's reports and hand-off, with the mask comparison and the changed paths' slack, and check its views
 ECO_HANDOFF_EXTRA = $(ECO_BUILD_DIR)/reports/eqt.masks.rpt $(ECO_BUILD_DIR)/eco_metal/eqt.eco_metal.slack.rpt
 eco-handoff: eco-build eco-masks
-	@$(MAKE) --no-print-directory handoff check-views FINAL_STAGE=eco-metal BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE_DIR=$(BUILD_DIR) \
-	    HANDOFF_EXTRA="$(ECO_HANDOFF_EXTRA)"
+	@$(ECO_MAKE) handoff check-views HANDOFF_EXTRA="$(ECO_HANDOFF_EXTRA)"
 
 # The masks that the ECO build changed, from the two GDS
 ECO_MASKS = $(ECO_BUILD_DIR)/reports/eqt.masks.rpt
@@ -292,8 +277,8 @@ handoff: gds views reports
 	        { echo "commit $(COMMIT)"; sha256sum $(notdir $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_EXTRA) $(HANDOFF_NOTES)); } > eqt.manifest.new; \
 	        mv eqt.manifest.new eqt.manifest; echo "handoff: $(HANDOFF_DIR), $$(($$(wc -l < eqt.manifest) - 1)) files"'
 
-# Sign off the base and then the ECO build; SIGNOFF_ARGS may add --record or --release
-signoff: signoff-base eco-signoff
+# Sign off the layout; SIGNOFF_ARGS may add --record or --release
+signoff: signoff-base
 
 SIGNOFF_INPUTS = $(wildcard signoff/*.toml signoff/pending tb/pending tb/*.sv tb/*.f tb/cells/*.v) scripts/signoff_checks.sh \
     $(wildcard scripts/gray_report.tcl scripts/clock_report.tcl scripts/utilization.tcl scripts/layout_checks.tcl \
@@ -309,15 +294,16 @@ signoff-base: gds views equiv-final
 	    --settings "tools=$(TOOL_VERSIONS)" "arguments=$(SIGNOFF_ARGS)" \
 	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=signoff/eqt.toml BUILD_DIR=$(BUILD_DIR) scripts/signoff_checks.sh
 
-# Sign off the ECO build with its frozen base layers, then its own layout checks, the changed paths and the masks
+# Sign off the ECO build of the function-keeping patch with its frozen base layers, then its own layout checks,
+# the changed paths and the masks
 ECO_FINAL_VIEWS = $(addprefix $(ECO_BUILD_DIR)/final/eqt.,odb def v gds)
 eco-signoff: eco-build eco-equiv eco-masks
 	@$(STAGE) $(ECO_BUILD_DIR)/checks/signoff.stamp --name eco-signoff --log $(ECO_BUILD_DIR)/checks/signoff_checks.log \
-	    --inputs $(ECO_FINAL_VIEWS) $(FINAL_DIR)/eqt.def $(ECO_BUILD_DIR)/synth/eqt.synth.v $(VIEW_CORNERS:%=$(ECO_BUILD_DIR)/views/eqt.%.spef) \
-	        $(ECO_SOURCE_PATCHES) $(RTL_FILES) $(ECO_MASKS) $(ECO_BUILD_DIR)/eco_metal/eqt.eco_metal.slack.rpt \
+	    --inputs $(ECO_FINAL_VIEWS) $(FINAL_DIR)/eqt.def $(NETLIST) $(VIEW_CORNERS:%=$(ECO_BUILD_DIR)/views/eqt.%.spef) \
+	        $(ECO_PATCH) $(RTL_FILES) $(ECO_MASKS) $(ECO_BUILD_DIR)/eco_metal/eqt.eco_metal.slack.rpt \
 	        $(CONSTRAINTS) $(SIGNOFF_INPUTS) \
 	    --settings "tools=$(TOOL_VERSIONS)" "arguments=$(SIGNOFF_ARGS)" \
-	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=signoff/eqt_eco.toml BUILD_DIR=$(ECO_BUILD_DIR) scripts/signoff_checks.sh
+	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=signoff/eqt_keep.toml BUILD_DIR=$(ECO_BUILD_DIR) scripts/signoff_checks.sh
 
 # Write the layout reports of the final layout: clocks, Gray buses, reset and scan_en trees, scan chains, worst paths,
 # the paths between trees in scan capture, and the spare cell map

@@ -2,7 +2,7 @@
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
         equiv equiv-final equiv-diff equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
-        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest check-spares eco-mutants
+        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest check-spares start-mutants
 
 TEST ?= workload
 SEED ?= 1
@@ -74,15 +74,6 @@ equiv: place
 equiv-final: $(FINAL_STAGE)
 	@$(call equiv_command,$(FINAL_DIR)/eqt.odb,$(BUILD_DIR)/equiv-final)
 
-# Compare a layout with the RTL where they must differ, and show the checker's diagnosis
-equiv-diff:
-	@mkdir -p $(BUILD_DIR)
-	@if $(call equiv_command,$(EQUIV_DIFF_NETLIST),$(BUILD_DIR)/equiv-base) > $(BUILD_DIR)/equiv-base.log 2>&1; then \
-	    echo "eco-diff: FAIL $(EQUIV_DIFF_NETLIST) equals the changed RTL, so the change does nothing"; exit 1; \
-	elif grep -q "NOT-EQUIVALENT" $(BUILD_DIR)/equiv-base/eqcheck.log; then \
-	    grep -E "diagnosis|Found difference" $(BUILD_DIR)/equiv-base/eqcheck.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //; s/^/eco-diff: /'; \
-	else tail -n 5 $(BUILD_DIR)/equiv-base.log; echo "eco-diff: FAIL the comparison did not run, see $(BUILD_DIR)/equiv-base.log"; exit 1; fi
-
 equiv-selftest: equiv
 	@LANES=$(LANES) THREADS=$(THREADS) tests/cases/run_equiv_selftest.sh $(BUILD_DIR)
 
@@ -98,9 +89,9 @@ check-spares: place
 	    test $${PIPESTATUS[0]} -eq 0
 	@SELFTEST_CASES="$(wildcard tests/cases/reports/spares_*)" scripts/reports_selftest.sh $(PLACE_DEF) $(BUILD_DIR)/spares_selftest $(PNR_RUN)
 
-# Mutants of the change's own lines, each caught by the changed bench
-eco-mutants: eco-src
-	@THREADS=$(THREADS) scripts/eco_mutants.sh $(ECO_SRC_DIR) build/eco/mutants
+# Mutants of the START check and the ID, each caught by the bench
+start-mutants:
+	@THREADS=$(THREADS) MUTANT_RUNS="start_check faults" scripts/bench_mutants.sh tests/cases/start_mutants build/mutants/start
 
 # Constraints and taps of the placed layout against the limits
 early: place

@@ -301,7 +301,7 @@ registers and are refused with 0x02 while the core is not ready.
      - Fields
    * - 0x00
      - ``ID``
-     - 0xE072: [15:4] 0xE07, the block; [3:0] the layer revision, 2
+     - 0xE072: [15:4] 0xE07, the block; [3:0] the function's revision, 2
        (0xE071 on revision 1, see `Layer revisions`_).
    * - 0x01
      - ``READY``
@@ -468,12 +468,19 @@ phase read after that time, not by a change of the code.
 Layer revisions
 ---------------
 
-Bits [3:0] of ``ID`` tell parts built from different metal layers apart.
-Revision 1 (``ID`` 0xE071) takes a START whose ``SAVE_SET`` is outside 1 to
-12, trains through TRAIN16, and only then stops with ``SET_INVALID``, with
-nothing saved or exported. Revision 2 (0xE072) refuses such a START at once,
-as described above. The two revisions behave the same in every other way.
-Software should match [15:4] against 0xE07 and decide on [3:0].
+Bits [3:0] of ``ID`` name the revision of the function, not the masks that
+carry it. Revision 1 (``ID`` 0xE071) takes a START whose ``SAVE_SET`` is
+outside 1 to 12, trains through TRAIN16, and only then stops with
+``SET_INVALID``, with nothing saved or exported. Revision 2 (0xE072) refuses
+such a START at once, as described above. The two revisions behave the same
+in every other way. Software should match [15:4] against 0xE07 and decide on
+[3:0].
+
+Revision 2 first came as a change in metal on the base layers of revision 1
+(release 1.4), and from release 2.0 on it is in the RTL of new base layers.
+Both read 0xE072, because they behave alike. The next change of function
+takes the next number, whether it is made in metal or in a new base, and a
+new base that keeps the function keeps the number.
 
 Coefficient export
 ------------------

@@ -860,9 +860,9 @@ The checks see the spares as follows:
 Layer revisions
 ---------------
 
-The ``ID`` register reads 0xE07 in bits [15:4] and the layer revision in bits
-[3:0], so that software can tell apart parts whose function differs after a
-change in metal alone.
+The ``ID`` register reads 0xE07 in bits [15:4] and the revision of the
+function in bits [3:0], so that software can tell apart parts whose function
+differs.
 
 .. list-table::
    :header-rows: 1
@@ -877,10 +877,13 @@ change in metal alone.
        to 12 stops the run only at the end of TRAIN16.
    * - 2
      - 0xE072
-     - The base layers of revision 1 with changed metal. START checks
-       ``SAVE_SET`` at the command (see INIT).
+     - START checks ``SAVE_SET`` at the command (see INIT). Release 1.4
+       carried it in metal on the base layers of revision 1; from release
+       2.0 on it is in the RTL.
 
-Every change of the function in metal increments the revision.
+The number follows the function, not the masks: every change of function,
+in metal or in new base layers, takes the next number, and new base layers
+that keep the function keep it.
 
 Size
 ----

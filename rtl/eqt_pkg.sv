@@ -109,7 +109,7 @@ package eqt_pkg;
   localparam logic [7:0] RING_READ_ONLY = 8'h05;
 
   localparam logic [7:0] NODE_ADDRESS = 8'h2C;
-  localparam logic [15:0] BLOCK_ID = 16'hE071;
+  localparam logic [15:0] BLOCK_ID = 16'hE072;
 
   // ring register addresses
   localparam logic [6:0] REG_ID            = 7'h00;

@@ -29,10 +29,8 @@ step() {
 step signoff-function signoff run signoff/eqt.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function -j "$THREADS"
 
-# The change of layer revision 2: its patches applied to a copy, its sources and bench, and its mutants
-step eco-sources make --no-print-directory eco-src
-step eco-function signoff run signoff/eqt_eco.toml --only design,bench --out build/signoff/ci-eco-function -j "$THREADS"
-step eco-mutants make --no-print-directory eco-mutants THREADS="$THREADS"
+# Mutants of the START check and the ID
+step start-mutants make --no-print-directory start-mutants THREADS="$THREADS"
 
 # Unit benches and the model's self-test, in Verilator and in the simulator
 step unit make --no-print-directory unit THREADS="$THREADS"

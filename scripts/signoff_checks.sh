@@ -1,5 +1,5 @@
 #!/bin/bash
-# Sign-off of eqt or its ECO build, then the project's own layout checks
+# Sign-off of eqt or of an ECO build, then the project's own layout checks
 set -u
 cd "$(dirname "$0")/.." || exit 2
 
@@ -42,7 +42,7 @@ run_check() {
 # Check the inputs, which must be the ones that the configuration names
 case $name in
     eqt) expected=build/eqt ;;
-    eqt_eco) expected=build/eco/eqt ;;
+    eqt_keep) expected=build/eco/eqt ;;
     *) say "FAIL no build is known for $config"; exit 1 ;;
 esac
 [ "$build" = "$expected" ] || { say "FAIL $config reads $expected, not $build"; exit 1; }
@@ -72,9 +72,7 @@ run_check scan_en scripts/scan_en_report.tcl "${reports[@]}" scan_en
 run_check capture scripts/capture_report.tcl "${reports[@]}" capture
 run_check utilization scripts/utilization.tcl env CHECK_DEF="$final/eqt.def" $pnr_run scripts/utilization.tcl
 run_check scan_shift scripts/scan_shift_check.py python3 scripts/scan_shift_check.py "$final/eqt.v" --work "$out/scan_shift"
-reset_x_bench=tests/reset_x/eqt_reset_x_tb.sv
-[ "$name" = eqt_eco ] && reset_x_bench=build/eco/src/tests/reset_x/eqt_reset_x_tb.sv
-run_check reset_x scripts/check_reset_x.sh env RESET_X_DIR="$out/reset_x" RESET_X_TB="$reset_x_bench" \
+run_check reset_x scripts/check_reset_x.sh env RESET_X_DIR="$out/reset_x" RESET_X_TB=tests/reset_x/eqt_reset_x_tb.sv \
     scripts/check_reset_x.sh --netlist "$final/eqt.v"
 run_check spares scripts/spare_map.tcl "${reports[@]}" spares
 
@@ -82,7 +80,7 @@ run_check spares scripts/spare_map.tcl "${reports[@]}" spares
 run_check power_breakdown scripts/power_breakdown.py make --no-print-directory power-breakdown POWER_RUN="build/signoff/$name"
 
 # An ECO build keeps its changed paths within the repair margins and keeps the base layers
-if [ "$name" = eqt_eco ]; then
+if [ "$name" = eqt_keep ]; then
     run_check eco_paths "$build/eco_metal/eqt.eco_metal.slack.rpt" \
         bash -c "cat '$build/eco_metal/eqt.eco_metal.slack.rpt' | grep -E '^(PASS|FAIL)'; ! grep -q '^FAIL' '$build/eco_metal/eqt.eco_metal.slack.rpt' && grep -q '^PASS' '$build/eco_metal/eqt.eco_metal.slack.rpt'"
     run_check masks "$build/reports/eqt.masks.rpt" \

@@ -128,6 +128,7 @@ package eqt_model_pkg;
     int copy_target;
     int abort_pass;
     int adapted_count;
+    int start_save_set[int];
 
     // per-pass records
     int phase_record[int];
@@ -287,6 +288,19 @@ package eqt_model_pkg;
       return (value == 0) ? 1 : value;
     endfunction
 
+    // The core's own copy of SAVE_SET holds the last write that reached it,
+    // also one still waiting for its slot-0 latch.
+    function int core_save_set();
+      int value = control['h20];
+      foreach (pending_addr[index])
+        if (pending_addr[index] == 'h20) value = pending_value[index];
+      return value & 15;
+    endfunction
+
+    static function bit set_in_range(int set);
+      return set >= 1 && set <= SETS - 1;
+    endfunction
+
     // stimulus
 
     function void set_tx(int pass, int word);
@@ -396,15 +410,24 @@ package eqt_model_pkg;
       return ready + INIT_SETTLE_PASSES;
     endfunction
 
+    // A START that command() took keeps the save set that it checked. Without
+    // one, the check reads the writes that the START pass latches.
     function void start(int start_pass, int search_pass);
       int position;
       int predicted;
+      int checked_set;
 
       if (phase != PHASE_IDLE) begin
         status = STAT_BUSY;
         return;
       end
       apply_ctrl(start_pass);
+      checked_set = start_save_set.exists(start_pass) ? start_save_set[start_pass] : save_set();
+      if (!set_in_range(checked_set)) begin
+        status = STAT_SET_INVALID;
+        final_pass = start_pass;
+        return;
+      end
       predicted = predicted_search_pass(start_pass);
       if (search_pass <= start_pass) search_pass = predicted;
       else if (predicted >= 0 && predicted != search_pass)
@@ -461,7 +484,13 @@ package eqt_model_pkg;
       for (int pair = 0; pair < PAIRS; pair++) energy_sum[pair] = 0;
     endfunction
 
+    // The design takes a block's energy in the block's last pass, so a stop right after
+    // that pass still shows it.
     function void stop_sequence(int code, int pass);
+      if (energy_pending) begin
+        energy_pending = 0;
+        for (int pair = 0; pair < PAIRS; pair++) energy_register[pair] = energy_value(energy_block_sum[pair]);
+      end
       enter_phase(PHASE_IDLE, pass);
       status = code;
       final_pass = pass;
@@ -759,7 +788,7 @@ package eqt_model_pkg;
 
         PHASE_TRAIN16:
           if (count >= length_register('h1E) || energy_stop) begin
-            if (save_set() >= 1 && save_set() <= SETS - 1) begin
+            if (set_in_range(save_set())) begin
               copy_target = save_set();
               training_copy = 1;
               enter_phase(PHASE_SAVE, n + 1);
@@ -800,9 +829,19 @@ package eqt_model_pkg;
       end
       apply_ctrl(pass);
 
+      // check the save set of START in the cycle of the command
+      if (code == CMD_START) begin
+        start_save_set[pass] = core_save_set();
+        if (!set_in_range(start_save_set[pass])) begin
+          status = STAT_SET_INVALID;
+          final_pass = pass;
+        end
+        return;
+      end
+
       // check the set and the alignment
       refused = STAT_NONE;
-      if (set < 1 || set > SETS - 1) refused = STAT_SET_INVALID;
+      if (!set_in_range(set)) refused = STAT_SET_INVALID;
       else if (code == CMD_SAVE && !aligned) refused = STAT_NOT_ALIGNED;
       else if (code != CMD_SAVE && !set_valid[set]) refused = STAT_SET_EMPTY;
       else if (code == CMD_RESTORE && !alignment_matches(set)) refused = STAT_ALIGN_MISMATCH;

@@ -210,3 +210,61 @@ proc eco_spare_paths {file} {
     puts "FIGURE eco_spares_used $count"
     return $misses
 }
+
+# Find the one register that synthesis made of an RTL register bit, by its name before the cell suffix
+# The database keeps the escapes of the netlist's names, so they are dropped before the comparison.
+proc eco_register {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set inst_name [$inst getName]
+        set plain [string map {\\ ""} $inst_name]
+        if {$plain eq $name || [string equal -length [expr {[string length $name] + 1}] "$name\$" $plain]} {
+            lappend found $inst_name
+        }
+    }
+    if {[llength $found] != 1} { fail "patch: $name matches [llength $found] instances" }
+    return [lindex $found 0]
+}
+
+# A spare is free while every input stays on its cluster's tie net and the patch has not taken it
+proc eco_spare_free {inst} {
+    if {![string match spare_* [$inst getName]] || [dict exists $::eco_freed [$inst getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match spare_*_tie_net_* [$net getName]]} { return 0 }
+    }
+    return 1
+}
+
+# Name the free spare of a master that stands nearest to an instance
+proc eco_nearest_spare {master inst_name} {
+    lassign [[eco_inst $inst_name] getLocation] x y
+    set best ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master || ![eco_spare_free $inst]} continue
+        lassign [$inst getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [$inst getName]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { fail "patch: no free $master spare is left" }
+    return $best
+}
+
+# Put two free spare inverters ahead of a register pin
+proc eco_inverter_pair {flop pin label} {
+    set data [eco_pin_net $flop $pin]
+    eco_new_net eco_${label}_inverted
+    eco_new_net eco_${label}_restored
+    set first [eco_nearest_spare sg13g2_inv_1 $flop]
+    eco_connect $first A $data
+    eco_connect $first Y eco_${label}_inverted
+    set second [eco_nearest_spare sg13g2_inv_1 $flop]
+    eco_connect $second A eco_${label}_inverted
+    eco_connect $second Y eco_${label}_restored
+    eco_connect $flop $pin eco_${label}_restored
+    puts "patch: $label pair $first and $second ahead of $flop/$pin"
+}

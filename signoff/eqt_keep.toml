@@ -1,12 +1,11 @@
-# Sign-off configuration of layer revision 2, a functional change in metal alone on release 1.3's layout
+# Sign-off configuration of the ECO stage's proof: a function-keeping patch in metal alone on the release layout
 
 include = "signoff/eqt.common.toml"
 
-# The changed RTL and bench are the copy that make eco-src patches, and equivalence compares the layout with the
-# copy's synthesized netlist
+# The patch keeps the function, so the ECO build is compared with the base's synthesized netlist and bench
 [vars]
-design = "build/eco/src/design.json"
-base = "build/eco/eqt"
+design = "design.json"
+base = "build/eqt"
 build = "build/eco/eqt"
 
 [[goal]]

@@ -1,29 +1,23 @@
 #!/bin/bash
-# ECO mutants against the changed bench
+# Bench mutants of chosen lines, each to be caught by a bench run
 set -u
 cd "$(dirname "$0")/.." || exit 2
 
-src=${1:?usage: eco_mutants.sh SOURCE_COPY OUT_DIR}
-out=${2:?usage: eco_mutants.sh SOURCE_COPY OUT_DIR}
+mutant_dir=${1:?usage: bench_mutants.sh MUTANT_DIR OUT_DIR}
+out=${2:?usage: bench_mutants.sh MUTANT_DIR OUT_DIR}
 threads=${THREADS:-4}
-runs=${ECO_MUTANT_RUNS:-start_check faults}
-src=${src%/}
+runs=${MUTANT_RUNS:?MUTANT_RUNS names the bench runs}
+period=${MUTANT_PERIOD_NS:-6.944}
 
 fail() {
-    echo "eco-mutants: FAIL $*"
+    echo "bench-mutants: FAIL $*"
     exit 1
 }
 
-[ -f "$src/design.json" ] && [ -f "$src/tb/eqt_tb.f" ] || fail "$src is not a source copy (run make eco-src)"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 command -v verilator > /dev/null || fail "verilator is not installed"
-mutant_dir=${ECO_MUTANTS_DIR:-tests/cases/eco_mutants}
 mutants=("$mutant_dir"/*.patch)
 [ -f "${mutants[0]}" ] || fail "no mutants in $mutant_dir"
-
-# The copy's file list names its files under the path that make eco-src was given
-prefix=$(sed -n 's#/rtl/eqt_pkg\.sv$##p' "$src/tb/eqt_tb.f")
-[ -n "$prefix" ] || fail "$src/tb/eqt_tb.f does not list rtl/eqt_pkg.sv"
 
 # Copy the sources, apply a mutant, and build the bench as sign-off does
 build() {
@@ -31,20 +25,21 @@ build() {
     local work=$out/$name
     rm -rf "$work"
     mkdir -p "$work"
-    cp -r "$src" "$work/src"
+    mkdir -p "$work/src"
+    cp -r rtl tb design.json "$work/src"/
     if [ -n "$patch" ] && ! patch -p1 --batch --forward --silent --no-backup-if-mismatch -r - -d "$work/src" \
             < "$patch" > "$work/patch.log" 2>&1; then
         cat "$work/patch.log"
-        fail "$patch does not apply to $src"
+        fail "$patch does not apply to the sources"
     fi
-    sed -e "s#^$prefix/#$work/src/#" -e "s#\$PDK_ROOT#$PDK_ROOT#g" "$src/tb/eqt_tb.f" > "$work/files.f"
+    sed -e "s#^rtl/#$work/src/rtl/#" -e "s#^tb/#$work/src/tb/#" -e "s#\$PDK_ROOT#$PDK_ROOT#g" tb/eqt_tb.f > "$work/files.f"
     while read -r line; do
         case "$line" in
             +*) ;;
             *) [ -f "$line" ] || fail "$name: $line is missing" ;;
         esac
     done < "$work/files.f"
-    echo "eco-mutants: building $name"
+    echo "bench-mutants: building $name"
     verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
         -Wno-TIMESCALEMOD -Wno-ZERODLY -DUNIT_DELAY= --x-initial unique --x-assign unique \
         --Mdir "$work/obj" --cc --main --exe --prefix Vbench --top-module eqt_tb -o bench \
@@ -58,7 +53,7 @@ build() {
 run() {
     local work=$1 test=$2
     local log=$work/run.$test.log
-    timeout 300 "$work/obj/bench" +verilator+seed+1 +test="$test" +period_ns=6.944 > "$log" 2>&1
+    timeout 300 "$work/obj/bench" +verilator+seed+1 +test="$test" +period_ns="$period" > "$log" 2>&1
     local status=$?
     if [ "$status" -eq 0 ] && grep -q '^BENCH PASS$' "$log" && ! grep -q '%Error' "$log"; then
         echo pass
@@ -69,12 +64,12 @@ run() {
     fi
 }
 
-# Require the clean copy to pass
+# Require the unchanged sources to pass
 build clean ""
 for test in $runs; do
     verdict=$(run "$out/clean" "$test")
-    [ "$verdict" = pass ] || fail "the clean copy gives $verdict in run $test (see $out/clean/run.$test.log)"
-    echo "eco-mutants: clean passes run $test"
+    [ "$verdict" = pass ] || fail "the unchanged sources give $verdict in run $test (see $out/clean/run.$test.log)"
+    echo "bench-mutants: clean passes run $test"
 done
 
 # Require every mutant to fail a run
@@ -90,19 +85,19 @@ for patch in "${mutants[@]}"; do
         if [ "$verdict" = fail ]; then
             caught="$caught $test"
             reason=$(grep -m 1 -E '%Error|^BENCH FAIL' "$out/$name/run.$test.log" | sed 's/.*fail: //')
-            echo "eco-mutants: $name fails run $test: $reason"
+            echo "bench-mutants: $name fails run $test: $reason"
         fi
     done
     if [ -n "$caught" ]; then
         killed=$((killed + 1))
-        echo "eco-mutants: $name killed by$caught"
+        echo "bench-mutants: $name killed by$caught"
     else
         survived=$((survived + 1))
-        echo "eco-mutants: $name SURVIVED every run ($runs)"
+        echo "bench-mutants: $name SURVIVED every run ($runs)"
     fi
     rm -rf "$out/$name/obj"
 done
 
-echo "eco-mutants: $killed killed, $survived survived"
+echo "bench-mutants: $killed killed, $survived survived"
 [ "$survived" -eq 0 ] || fail "$survived mutants survived"
-echo "eco-mutants: PASS"
+echo "bench-mutants: PASS"
