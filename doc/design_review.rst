@@ -9,7 +9,9 @@ the plan. Rows P1 to P9 are from a review of the plan's power and capture
 changes of release 1.2 (the bank reads by phase, the zero-step writes, the
 clock gates, the power budget and the capture allowance). Rows L1 to L5 are
 from a review of layer revision 2 (the START check at the command and the
-``ID`` revision) in the plan and the interface document. Where a case rested
+``ID`` revision) in the plan and the interface document. Rows G1 to G6 are
+from a review of the release 2.0 plan (revision 2 in the RTL of new base
+layers, and the 160 MHz grade). Where a case rested
 on the plan's wording and the RTL already behaved as the fix describes, the
 fix is to the plan, and the row says so.
 
@@ -294,4 +296,63 @@ fix is to the plan, and the row says so.
        software is told to match [15:4] and decide on [3:0].
      - bench run ``start_check`` of revision 2 (``ID`` 0xE072), and the
        locked bench on release 1.3 (``ID`` 0xE071)
-
+   * - G1
+     - At 6.25 ns every path loses 0.694 ns, so ``write_mu`` to a bank's
+       ``B_DIN`` falls from +0.481 to about -0.21 ns and a lane's product to
+       its accumulator from +0.561 to about -0.13 ns. Both lie on the 7-cycle
+       LMS loop, and a stage on each makes 9 cycles against the limit of 8.
+       The bank read leaves about 0.1 ns, and ``A_CLK`` and ``B_CLK`` share
+       one net.
+     - serious
+     - Plan (Speed grades, Timing budget at 6.25 ns): the write path takes
+       the spare cycle (a write register, 8 of 8 cycles), the filter sum
+       closes without latency at the 160 MHz target, and read and write are
+       budgeted together on the one clock net, whose lead the write path
+       pays.
+     - the 160 MHz setup report at the slow corner (sign-off of
+       ``signoff/eqt_160.toml``), and the loop latency in the unit bench
+       ``eqt_tap_proc_latency_tb``
+   * - G2
+     - A die with a resistive via on a path with 0.1 ns of slack at 6.25 ns
+       works at 144 MHz, passes shift at 25 MHz and stuck-at capture at
+       40 ns, ships as a 160 MHz part and fails in the field.
+     - serious
+     - Every part is to meet 160 MHz. An at-speed capture mode on
+       ``core_clk`` at 6.25 ns is constrained, signed off and described to
+       the chip (integration notes, At-speed capture).
+     - sign-off of the mode ``at_speed`` at every corner in
+       ``signoff/eqt_160.toml``
+   * - G3
+     - After the fold the revision 2 patches no longer apply, the metal
+       patch names release 1.3's nets, CI runs the ECO configuration, and a
+       landing of the specification alone fails the lock check.
+     - serious
+     - One landing copies the lock, folds revision 2 and changes CI and
+       make. The ECO stage is proven again on the new base with a
+       function-keeping patch that finds its objects by name and place, and
+       its changed-path check holds at 6.25 ns as well as at 6.944 ns.
+     - CI on the first landing, and the ECO proof on the new base
+       (``make eco-signoff``, ``signoff/eqt_keep.toml``)
+   * - G4
+     - The locked 6.944 ns entry binds first, so a grade SDC left at 6.944 ns
+       passes the sdc check; the bench defaults to 6.944 ns, so the grade's
+       power would be the 144 MHz workload against 100 mW; the TRAIN16
+       window ends after a 160 MHz run does.
+     - serious
+     - The grade's configuration has a goal of ``period_ns`` at most 6.25,
+       its own design file with 6.25 ns clocks and ``+period_ns=6.25``, its
+       own TRAIN16 window, and its own modes.
+     - the grade's record rows (period and power) in ``runs/signoff.csv``
+   * - G5
+     - Both bases read 0xE072, which the locked bench expects.
+     - minor
+     - The interface states that ``ID`` names the function's revision, not
+       the base, and that the next change of function takes the next number
+       on any base.
+     - the locked bench (``ID`` 0xE072) on the new base
+   * - G6
+     - The count is 58,888 against the locked ceiling of 62,000; pipeline
+       registers and harder mapping at 6.25 ns use part of it.
+     - minor
+     - Cells are counted at the first synthesis of the new RTL.
+     - the synthesis cell count in run 021 and sign-off's size check

@@ -276,6 +276,46 @@ pins. The six trees then reach their registers within 0.232 ns of each other
 at the slow corner and 0.078 ns at the fast corner. Every chain stays inside
 one tree, so no chain needs a lockup latch.
 
+Speed grades
+------------
+
+Every part is rated at 144 MHz (7.2 MBd) and at 160 MHz (8.0 MBd, for
+shorter loops). The grade is set by the clocks that the chip supplies: the
+core clock stays 20 times the symbol rate and the rx clocks twice it, so the
+160 MHz grade runs ``core_clk`` at 6.25 ns and the rx clocks at 62.5 ns,
+with the ring clock at 20 ns as before. The hand-off gives each grade its own
+SDC and timing models (see `Hand-off`_); use the 160 MHz set for a chip that
+runs at 8.0 MBd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - What the top must meet
+     - 144 MHz
+     - 160 MHz
+     - Why
+   * - ``rx_sampleP`` after the ``rx_clkP`` edge at the pin
+     - 1.0 to 31.0 ns
+     - 1.0 to 31.0 ns
+     - the same front end at either rate
+   * - ``tx_*`` input, ``coef_*`` output
+     - 4.514 ns
+     - 4.0625 ns
+     - 65% of the core period
+   * - ``ring_*``
+     - 9 ns
+     - 9 ns
+     - the ring clock is unchanged
+   * - power budget, typical corner
+     - 90.0 mW
+     - 100.0 mW
+     - the same energy a symbol
+
+Every other budget and limit of this guide holds at both grades. The 160
+MHz grade adds an at-speed capture mode for the delay test that sorts out a
+die with a slow path (see `At-speed capture`_).
+
 Port budgets
 ------------
 
@@ -605,6 +645,31 @@ written from the ring's held words (the ``u_regs_sync`` registers loaded from
 ``hold_addr_q`` and ``hold_data_q``). Within the allowance no endpoint needs masking for timing:
 a synchronizer's first stage captures on the same edge as every other flop
 and meets hold and setup like them.
+
+At-speed capture
+~~~~~~~~~~~~~~~~
+
+A stuck-at capture at 40 ns cannot find a die with a resistive via on a
+path that has little slack at 6.25 ns, so parts sold at 160 MHz need a delay
+test. The block supports launch on capture on ``core_clk``:
+
+#. Shift the chains as usual, with ``test_mode`` 1, ``scan_en`` 1, ``rst_n``
+   1 and the 40 ns scan clock on all six clock pins.
+#. Set ``scan_en`` to 0, hold ``rst_n`` at 1, and let the chip's clock
+   controller give ``core_clk`` exactly two pulses 6.25 ns apart, from the
+   same source and through the same path as the functional clock. The rx
+   and ring clock pins take no pulse.
+#. Shift out and compare.
+
+The first pulse launches from the shifted state and the second captures. The
+rx and ring registers hold their shifted values, so compare only the core
+chains (5 to 15) and mask the flops of chains 0 to 4, the core registers that
+capture from another tree (the first stages of the synchronizers and the
+held words), and the scan outputs of chains 0 to 4. The block's
+``eqt.at_speed.sdc`` times this cycle: every path inside the core tree at
+6.25 ns with the functional uncertainty and derates, the functional bound on
+the paths between trees, and every port at half the period of its clock. No
+pattern generator was run, so the hand-off has no at-speed pattern set.
 
 Timing models
 -------------

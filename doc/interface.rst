@@ -19,7 +19,8 @@ Ports
    * - ``core_clk``
      - in
      -
-     - Core clock, 144 MHz (6.944 ns), 20 cycles per symbol.
+     - Core clock, 144 MHz (6.944 ns), or 160 MHz (6.25 ns) in the 160 MHz
+       grade, 20 cycles per symbol.
    * - ``rst_n``
      - in
      - async
@@ -84,6 +85,52 @@ Ports
 Every east port is registered in a flop at the east edge, so ``tx_symbol`` and
 ``tx_strobe`` are sampled at the rising edge that ends their cycle, and the
 export ports change only at rising edges.
+
+Speed grades
+------------
+
+Every part meets both grades. The 144 MHz grade serves a 7.2 MBd line and the
+160 MHz grade an 8.0 MBd line on shorter loops; a symbol is 20 core cycles and
+two samples at either. The chip owner picks the grade by the clocks that it
+supplies, and the block needs no setting for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock or port
+     - 144 MHz grade
+     - 160 MHz grade
+   * - ``core_clk`` period
+     - 6.944 ns
+     - 6.25 ns
+   * - ``rx_clk0`` to ``rx_clk3`` period
+     - 69.44 ns
+     - 62.5 ns
+   * - ``ring_clk`` period
+     - 20 ns
+     - 20 ns
+   * - ``rx_sample*`` valid after the rx clock edge at the pin
+     - 1.0 ns to 31.0 ns
+     - 1.0 ns to 31.0 ns
+   * - ``tx_*`` input delay, ``coef_*`` output delay
+     - 4.514 ns (65%)
+     - 4.0625 ns (65%)
+   * - ``ring_in*`` input delay, ``ring_out*`` output delay
+     - 9 ns
+     - 9 ns
+   * - scan ports in shift and capture (40 ns scan clock)
+     - 20 ns
+     - 20 ns
+   * - at-speed capture on ``core_clk``
+     - none
+     - 6.25 ns
+
+The sample window stays at the pin because the same front end delivers the
+samples at either rate. The east edge keeps 65% of the core period for the
+chip's own logic on that clock. The ring clock and the scan clock do not
+change with the line rate. Every other figure of this document holds at both
+grades.
 
 Symbol timing
 -------------

@@ -10,7 +10,8 @@ cancellers by joint LMS. It then exports the converged coefficients to the
 showtime filters.
 
 The block ``eqt`` is flat, in IHP SG13G2, with nine two-port SRAMs and a
-144 MHz core clock. The ports and registers are in the interface document
+144 MHz core clock. From release 2.0 one layout is also rated at 160 MHz for
+an 8.0 MBd line rate on shorter loops (see Speed grades). The ports and registers are in the interface document
 (Arkansas-EQT interface). This document gives the function, the number
 formats, the schedule, the memories, the clocks and the floorplan.
 
@@ -152,20 +153,31 @@ Relative to that edge R:
    * - g+4
      - update products e·X registered for group g (update regressors of group g)
    * - g+5
+     - the updated word of group g and its zero-step flags registered in the
+       write register
+   * - g+6
      - port B latches the updated word of group g
 
 For group 18, R+4 is the edge that ends slot 2 of the next pass, so the error
 of symbol n is in the lane copies from the end of slot 3 of pass n+1, in time
 for the update product of group 0 at the end of slot 4. The loop latency,
 from the last coefficient read of a symbol (end of slot 18) to the first
-write that uses its error (end of slot 5 of the next pass), is 7 core cycles,
-against the limit of 8. The coefficient read at R+1 waits four cycles in a
-per-lane delay line to meet its update product.
+write that uses its error (end of slot 6 of the next pass), is 8 core cycles,
+the limit. The coefficient read at R+1 waits four cycles in a per-lane delay
+line to meet its update product.
 
-Every group is written five slots after its read and fifteen slots before the
+The write register spends the loop's one spare cycle (releases 1.0 to 1.4
+wrote at g+5, 7 cycles) on the path from the step shift through the
+subtraction and saturation to the bank, which no longer carries the SRAM's
+0.8 ns write setup or the hold delay on its data pins (see Speed grades).
+
+Every group is written six slots after its read and fourteen slots before the
 next pass reads it, so the two ports of a bank never meet on one address.
-The writes of groups 15 to 18 land in slots 0 to 3 of the next pass, and the
-write of group 14 in slot 19.
+The writes of groups 14 to 18 land in slots 0 to 4 of the next pass. A SAVE
+or RESTORE starts in slot 4 and uses port B only from its third cycle, so the
+scheduled write of group 18 in that slot still lands, and a scheduled write
+gives way only to a copy's own port B write. INIT starts in slot 0 after a
+pass that writes nothing.
 
 Port A reads the groups only in the passes whose filter output is used: NEXT,
 TRAIN2 and TRAIN16, whose error adapts the taps (and in the training phases
@@ -442,10 +454,10 @@ Clocks, resets and crossings
      - Period
      - Source
    * - ``core_clk``
-     - 6.944 ns
+     - 6.944 ns (6.25 ns in the 160 MHz grade)
      - the chip synthesizer
    * - ``rx_clk0`` to ``rx_clk3``
-     - 69.44 ns
+     - 69.44 ns (62.5 ns in the 160 MHz grade)
      - each pair's timing recovery, asynchronous
    * - ``ring_clk``
      - 20 ns
@@ -621,6 +633,166 @@ and fails when the least hold slack between trees is below 0.25 ns. Sign-off
 times capture with the same constraints, and needs only that slack above
 zero.
 
+Speed grades
+------------
+
+For an 8.0 MBd line rate on shorter loops the core clock stays 20 times the
+symbol rate, 160 MHz, and the rx clocks twice it, 16 MHz. Every part is to
+meet 160 MHz at the slow corner, so one layout is signed off at both grades,
+and the 144 MHz rating stays for the 7.2 MBd service under the same limits
+as before. A part that met only 144 MHz would need a test that sorts parts by
+speed, which no stuck-at capture gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 144 MHz (7.2 MBd)
+     - 160 MHz (8.0 MBd)
+   * - ``core_clk``
+     - 6.944 ns
+     - 6.25 ns
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 69.44 ns
+     - 62.5 ns
+   * - ``ring_clk``, scan clock
+     - 20 ns, 40 ns
+     - 20 ns, 40 ns
+   * - ``rx_sample*`` against the pin
+     - 1.0 ns min, 31.0 ns max
+     - 1.0 ns min, 31.0 ns max
+   * - ``tx_*`` in, ``coef_*`` out (65%)
+     - 4.514 ns
+     - 4.0625 ns
+   * - ``ring_in*``, ``ring_out*``
+     - 9 ns
+     - 9 ns
+   * - power at the typical corner, sign-off workload
+     - 90.0 mW
+     - 100.0 mW
+   * - at-speed capture on ``core_clk``
+     - none
+     - 6.25 ns, every corner
+
+The uncertainties (0.2 ns setup on ``core_clk``, 2.0 ns on the rx clocks, 0.6
+ns on the ring and scan clocks, 0.05 ns hold) and the 5% derates are those of
+the 144 MHz rating. The samples keep their window at the pin, because the
+same front end delivers them at either rate, so at 62.5 ns the rx paths have
+less slack than before and the same hold. The east edge budgets stay 65% of
+the core period, as the chip's coefficient and transmit logic runs on the
+same clock. The ring clock belongs to the management controller and is
+unchanged. The power budget scales with the symbol rate, so a symbol costs
+the same energy at both grades (90.0 mW x 8.0 / 7.2 = 100.0 mW). Twenty
+cycles a symbol, no slip with 8 symbols of skew and plus or minus 4 samples
+of wander, a loop latency of at most 8 cycles, the capture allowance of 0.25
+ns, the clock tree limits and the Gray bus limits (1.0 ns skew, 6.0 ns delay)
+hold at both grades.
+
+The layout is built and repaired against the 160 MHz constraints, which are
+the tighter in every path but none, and signed off against each grade's
+constraints. The 144 MHz rating keeps the locked limits and configuration
+(``signoff/eqt.toml``); the grade has its own configuration
+(``signoff/eqt_160.toml``) with the same limits, its own functional and
+at-speed constraints, its own design file (6.25 ns and 62.5 ns clocks, and
+``+period_ns=6.25`` on every bench run, so that gate-level simulation and
+power run at 160 MHz), its own TRAIN16 window, and goals on the period
+(at most 6.25 ns, since the locked 6.944 ns entry binds first) and on power.
+
+Timing budget at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 6.25 ns every path has 0.694 ns less than at 144 MHz. On release 1.4's
+layout, timed with the 160 MHz constraints at the slow corner, 32 endpoints
+miss, all in the tap processors, by at most 0.213 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Endpoints
+     - Slack at 6.944 ns
+     - Slack at 6.25 ns
+   * - ``write_mu`` to a bank's ``B_DIN`` (step shift, subtraction,
+       saturation, port B multiplexer)
+     - 14
+     - +0.481
+     - -0.213
+   * - a lane's filter product to the accumulator
+     - 8
+     - +0.561
+     - -0.133
+   * - update operands to their products
+     - 2
+     - +0.579
+     - -0.115
+   * - filter operands to their products
+     - 7
+     - +0.616
+     - -0.078
+   * - a bank's read data to its capture register
+     - 1
+     - +0.678
+     - -0.016
+
+Both worst paths lie in the LMS loop, which had 7 of its 8 cycles. The write
+path takes the spare cycle: the write register (see Schedule and pipeline)
+ends it at a flip-flop beside its lanes, where a setup of 0.34 ns replaces
+the SRAM's 0.8 ns write setup and the 0.66 ns hold delay that its data pins
+needed, which is 1.1 ns back. The short path from the write register through
+the port B multiplexer to ``B_DIN`` then needs about 2.4 ns of the 6.25 ns.
+The filter side closes without latency: its four products and the
+accumulator are one sum of five operands, which synthesis and repair at the
+160 MHz target map as one carry-save tree into a single 36-bit carry chain,
+against two chained adders at 144 MHz. The multiplies close the same way at
+the target, with no change of function.
+
+The bank read is fixed by the macro: 5.62 ns from ``A_CLK`` to ``A_DOUT``
+at the slow corner with the derate, the capture flop's 0.34 ns setup and 0.2
+ns of uncertainty need 6.16 ns plus the wire, so the bank's clock pin must
+lead its capture flops by about 0.1 ns at the slow corner. A bank's ``A_CLK``
+and ``B_CLK`` are one net, so the lead also comes off the write path, which
+the write register leaves with over 3 ns to spare. Read and write are
+therefore budgeted together on the one net: the clock stage holds the bank
+clock pins at least 0.15 ns ahead of the middle of the core registers'
+arrivals at the slow corner, and the write path takes that lead from its
+spare time. The address and enable paths into port A had 5 ns to spare at
+144 MHz.
+
+At-speed capture
+~~~~~~~~~~~~~~~~
+
+A stuck-at capture at 40 ns passes a die with a slow via on a path that has
+0.1 ns of slack at 6.25 ns, so the 160 MHz grade adds an at-speed capture
+mode, launch on capture on ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - Clocks
+   * - ``at_speed``
+     - 1
+     - 0
+     - 1
+     - two ``core_clk`` pulses 6.25 ns apart; the rx and ring trees take no
+       pulse
+
+After the last shift the chip's clock controller gives ``core_clk`` two
+pulses 6.25 ns apart: the first launches from the shifted state and the
+second captures. The rx and ring trees take only the 40 ns shift clock, so
+their flops hold their shifted values through the capture, the paths from
+them into the core are launched long before it, and the core's paths into
+them are not captured. The constraints time every path inside the core tree
+at 6.25 ns with the functional uncertainty and derates, keep the functional
+bound on the paths between the core tree and the others (they are masked in
+the test), and budget the ports at half the period of the clock that they
+are timed on. ``rst_n`` is held at 1, since in test mode it reaches every
+reset pin directly. No pattern generator is on the project's machine, so no
+at-speed pattern set is made here.
+
 Corners
 -------
 
@@ -648,7 +820,8 @@ Power
 -----
 
 The power budget is 90.0 mW at the typical corner (typ_1p20V_25C) at 144 MHz,
-on the sign-off workload, simulated on the final netlist. Power is the sign-off
+and 100.0 mW at 160 MHz, on the sign-off workload, simulated on the final
+netlist at each grade's clocks. Power is the sign-off
 power check's: the run's switching activity on every pin, the extracted
 parasitics of the routed layout, the SDC's drivers and loads, and the kit's
 Liberty at the typical corner, averaged over the whole run. The sign-off
