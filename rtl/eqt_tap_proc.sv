@@ -60,6 +60,7 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   logic                             capture_clk;
   logic                             filter_clk;
   logic                             update_clk;
+  logic                             write_clk;
 
   logic [4:0]                       filter_group;
   logic [4:0]                       update_group;
@@ -112,10 +113,12 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   logic                             step_zero [LANES];
   logic [1:0]                       bank_step_zero;
   logic                             read_adapts;
-  logic [4:0]                       write_plan;
+  logic [5:0]                       write_plan;
   logic [4:0]                       write_mu;
   logic                             schedule_write;
   logic [1:0][1:0][15:0]            schedule_word;
+  logic [1:0][31:0]                 write_word;
+  logic [1:0]                       write_step_zero;
 
   logic                             copy_running;
   logic [4:0]                       copy_count;
@@ -134,6 +137,7 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   logic                             main_tap_valid;
   logic [1:0][1:0][15:0]            init_word;
   logic                             align_write;
+  logic                             copy_write;
   logic                             align_bank;
   logic [7:0]                       align_addr;
 
@@ -217,12 +221,20 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   );
 
   // The update operands, products and coefficient delays move only for a group that is to be written:
-  // such a group is read at edge R and written at R+5, and these registers load at R+2 to R+4.
+  // such a group is read at edge R and written at R+6, and these registers load at R+2 to R+4.
   eqt_clock_gate u_gate_update (
     .clk         (clk),
     .enable      (|write_plan[3:1]),
     .test_enable (scan_en),
     .gated_clk   (update_clk)
+  );
+
+  // Load the write register at R+5 of such a group, for port B at R+6
+  eqt_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_plan[4]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -236,7 +248,7 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   // groups handled in this slot
   assign filter_group = (slot == 5'd0) ? NO_GROUP : slot - 5'd1;
   assign update_group = (slot >= 5'd3) ? slot - 5'd3 : slot + 5'd17;
-  assign write_group = (slot >= 5'd5) ? slot - 5'd5 : slot + 5'd15;
+  assign write_group = (slot >= 5'd6) ? slot - 5'd6 : slot + 5'd14;
 
   // sample history, newest first
   always_ff @(posedge sample_clk or negedge rst_n) begin
@@ -510,19 +522,20 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   end
 
   // The write decision is taken with each read and carried to port B, so the
-  // last four writes of a pass keep that pass's enables after cfg and
+  // last five writes of a pass keep that pass's enables after cfg and
   // schedule_off have moved on to the next pass.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_plan <= '0;
     end else begin
-      write_plan <= {write_plan[3:0], schedule_read && read_adapts};
+      write_plan <= {write_plan[4:0], schedule_read && read_adapts};
     end
   end
 
-  // Load the step shift in the slot before the first write of each class. The
-  // NEXT value loaded in slot 14 also serves groups 15 to 18 in slots 0 to 3 of
-  // the next pass, because cfg still belonged to their pass in slot 14.
+  // Load the step shift in the slot before the first new coefficient of each
+  // class. The NEXT value loaded in slot 14 also serves groups 15 to 18 in
+  // slots 0 to 3 of the next pass, because cfg still belonged to their pass in
+  // slot 14.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_mu <= '0;
@@ -536,7 +549,10 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     end
   end
 
-  assign schedule_write = write_plan[4] && !copy_busy;
+  // A copy reads no scheduled group, so no write is planned during one, but the
+  // writes of groups 14 to 18 fall in slots 0 to 4 of the next pass and the
+  // copy starts in slot 4. Only the copy's own port B cycles hold them back.
+  assign schedule_write = write_plan[5] && !copy_write;
 
   // pack lanes into bank words
   for (genvar h = 0; h < 4; h++) begin : g_half
@@ -584,6 +600,7 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   assign init_write = copy_busy && (active_kind == COPY_INIT);
   assign main_tap_valid = (main_tap < 5'(FFE_GROUPS * LANES));
   assign align_write = copy_busy && (active_kind == COPY_SAVE) && (copy_step == 5'(GROUPS + 2));
+  assign copy_write = copy_move || init_write || align_write;
   assign align_bank = (active_set > 4'(META_SETS_PER_BANK));
   assign align_addr = (align_bank ? ALIGN_WORD_BANK1 : ALIGN_WORD_BANK0) + 8'(active_set);
 
@@ -607,7 +624,7 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
 
   // A scheduled write whose steps are all zero would write the word that the bank holds, so it is left out.
   // A half-word without a lane holds zero and counts as unchanged.
-  for (genvar b = 0; b < 2; b++) begin : g_port_b
+  for (genvar b = 0; b < 2; b++) begin : g_step_zero
     if (2 * b + 1 < LANES) begin : g_two
       assign bank_step_zero[b] = step_zero[2 * b] && step_zero[2 * b + 1];
     end else if (2 * b < LANES) begin : g_one
@@ -615,9 +632,24 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     end else begin : g_none
       assign bank_step_zero[b] = 1'b1;
     end
-    assign bank_write_en[b] = (schedule_write && !bank_step_zero[b]) || init_write || copy_move
+  end
+
+  // Register the new coefficients and zero-step flags at R+5, so that the step
+  // and its saturation get a cycle of their own ahead of the setup at B_DIN.
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word <= '0;
+      write_step_zero <= '0;
+    end else begin
+      write_word <= schedule_word;
+      write_step_zero <= bank_step_zero;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_port_b
+    assign bank_write_en[b] = (schedule_write && !write_step_zero[b]) || init_write || copy_move
                               || (align_write && (align_bank == 1'(b)));
-    assign bank_write_data[b] = copy_move ? bank_capture[b] : init_write ? init_word[b] : align_write ? {20'd0, align_word} : schedule_word[b];
+    assign bank_write_data[b] = copy_move ? bank_capture[b] : init_write ? init_word[b] : align_write ? {20'd0, align_word} : write_word[b];
   end
 
   // single reads for export, readback and the alignment check
@@ -653,5 +685,6 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   a_copy_slot: assert property (@(posedge clk) disable iff (!rst_n) !(copy_start && copy_kind != COPY_INIT) || (slot == 5'd4 && copy_set >= 4'd1 && copy_set <= 4'(LAST_SET)));
   a_sample_slot: assert property (@(posedge clk) disable iff (!rst_n) !sample_push || slot == 5'd0 || slot >= 5'd8);
   a_window_slot: assert property (@(posedge clk) disable iff (!rst_n) !window_push || (slot >= 5'd1 && slot <= 5'd10));
+  a_write_copy: assert property (@(posedge clk) disable iff (!rst_n) !(write_plan[5] && copy_write));
 
 endmodule

@@ -38,6 +38,7 @@ module eqt_tap_proc_latency_tb;
   logic [31:0] changed_read_word;
 
   int          limit = 8;
+  int          expected = 8;
   int          edge_count = 0;
   int          read_edge = -1;
   int          write_edge = -1;
@@ -202,6 +203,9 @@ module eqt_tap_proc_latency_tb;
     if ($value$plusargs("limit=%d", limit)) begin
       $display("latency: limit set to %0d cycles", limit);
     end
+    if ($value$plusargs("expected=%d", expected)) begin
+      $display("latency: expected figure set to %0d cycles", expected);
+    end
 
     // Reset, then write set 0 by INIT
     #(1ns);
@@ -230,11 +234,15 @@ module eqt_tap_proc_latency_tb;
       end else if (latency > limit) begin
         failures.push_back($sformatf("loop latency of %0d cycles exceeds the limit of %0d", latency, limit));
       end
+      // The write register adds exactly one cycle, so a shorter loop means port B bypasses it.
+      if (latency != expected) begin
+        failures.push_back($sformatf("loop latency of %0d cycles, expected %0d", latency, expected));
+      end
     end
 
     $display("FIGURE loop_latency_cycles %0d", latency);
     if (failures.size() == 0) begin
-      $display("latency: %0d cycles from the read edge to the write edge, limit %0d", latency, limit);
+      $display("latency: %0d cycles from the read edge to the write edge, expected %0d, limit %0d", latency, expected, limit);
       $display("1 passed, 0 failed");
     end else begin
       string reasons;

@@ -505,15 +505,27 @@ module eqt_tap_proc_tb;
     if (rst_n && quiet_from >= 0 && pass >= quiet_from && pass <= quiet_to) begin
       if (dut.bank_read_en != '0) quiet_reads++;
       if (!(pass == quiet_from && slot <= 5'd5)) begin
-        if (dut.filter_clk || dut.update_clk || dut.capture_clk) quiet_edges++;
+        if (dut.filter_clk || dut.update_clk || dut.capture_clk || dut.write_clk) quiet_edges++;
       end
     end
   end
 
   always @(negedge clk) begin
     if (rst_n && quiet_from >= 0 && pass >= quiet_from && pass <= quiet_to) begin
-      if (dut.filter_clk || dut.update_clk || dut.capture_clk) quiet_edges++;
+      if (dut.filter_clk || dut.update_clk || dut.capture_clk || dut.write_clk) quiet_edges++;
     end
+  end
+
+  // The write register loads once for each scheduled write and at no other edge
+  int          write_loads = 0;
+  int          write_slots = 0;
+
+  always @(posedge dut.write_clk) begin
+    if (rst_n) write_loads++;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && dut.schedule_write) write_slots++;
   end
 
   // reads through read_req, checked in the second cycle after the request
@@ -654,7 +666,7 @@ module eqt_tap_proc_tb;
       $display("pass %0d: %0d checks, %0d failures", n, checks, failures);
     end
 
-    // SAVE after the last adapting pass, whose last writes land in slots 0 to 3
+    // SAVE after the last adapting pass, whose last writes land in slots 0 to 4
     tail = RUN_PASSES + 1;
     for (int n = tail; n < PASSES; n++) pass_schedule_off[n] = 1'b1;
     for (int bank = 0; bank < 2; bank++) begin
@@ -739,11 +751,16 @@ module eqt_tap_proc_tb;
     if (quiet_reads != 0) fail($sformatf("%0d reads in passes %0d to %0d, whose phases use no filter output", quiet_reads, quiet_from, quiet_to));
     checks++;
     if (quiet_edges != 0) fail($sformatf("%0d gated clock edges in passes %0d to %0d, whose phases use no filter output", quiet_edges, quiet_from, quiet_to));
-    $display("passes %0d to %0d (IDLE, INIT, SEARCH, DESKEW): %0d reads, %0d filter and update clock edges", quiet_from, quiet_to, quiet_reads, quiet_edges);
+    $display("passes %0d to %0d (IDLE, INIT, SEARCH, DESKEW): %0d reads, %0d filter, update and write clock edges", quiet_from, quiet_to, quiet_reads, quiet_edges);
 
     repeat (30) @(negedge clk);
     checks++;
     if (read_due.size() != 0) fail("reads left unchecked");
+
+    // write register loads
+    checks++;
+    if (write_loads != write_slots) fail($sformatf("the write register loaded %0d times for %0d scheduled writes", write_loads, write_slots));
+    $display("write register: %0d loads for %0d scheduled writes", write_loads, write_slots);
 
     // writes left out
     checks++;
@@ -756,7 +773,7 @@ module eqt_tap_proc_tb;
       fail("latency probe saw no differing write");
     end else begin
       $display("loop latency: %0d cycles from the last read of symbol %0d to the first write with its error", write_edge - read_edge, probe_pass);
-      if (write_edge - read_edge != 7) fail("loop latency is not 7 cycles");
+      if (write_edge - read_edge != 8) fail("loop latency is not 8 cycles");
     end
 
     $display("%0d checks, %0d reads, %0d failures", checks, reads_done, failures);
