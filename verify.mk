@@ -2,7 +2,8 @@
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
         equiv equiv-final equiv-diff equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
-        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest check-spares start-mutants
+        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest check-spares start-mutants \
+        write-stage-mutants
 
 TEST ?= workload
 SEED ?= 1
@@ -92,6 +93,10 @@ check-spares: place
 # Mutants of the START check and the ID, each caught by the bench
 start-mutants:
 	@THREADS=$(THREADS) MUTANT_RUNS="start_check faults" scripts/bench_mutants.sh tests/cases/start_mutants build/mutants/start
+
+# Mutants of the tap processor's write register stage, each caught by the bench
+write-stage-mutants:
+	@THREADS=$(THREADS) MUTANT_RUNS="workload faults" scripts/bench_mutants.sh tests/cases/write_stage_mutants build/mutants/write_stage
 
 # Constraints and taps of the placed layout against the limits
 early: place
@@ -245,7 +250,7 @@ signoff-peak-selftest:
 # Surviving mutants that a unit bench catches: each patch goes into a copy of the sources, and the named
 # unit bench must fail on it
 MUTANT_UNITS = $(abspath $(BUILD_DIR)/mutant_units)
-MUTANT_UNIT_CASES = read_age_stuck:eqt_tap_proc_tb
+MUTANT_UNIT_CASES = read_age_stuck:eqt_tap_proc_tb write_held_by_copy_busy:eqt_tap_proc_tb
 
 mutant-units:
 	@for entry in $(MUTANT_UNIT_CASES); do \

@@ -32,6 +32,9 @@ step signoff-function signoff run signoff/eqt.toml --only lock,design,bench,cove
 # Mutants of the START check and the ID
 step start-mutants make --no-print-directory start-mutants THREADS="$THREADS"
 
+# Mutants of the tap processor's write register stage
+step write-stage-mutants make --no-print-directory write-stage-mutants THREADS="$THREADS"
+
 # Unit benches and the model's self-test, in Verilator and in the simulator
 step unit make --no-print-directory unit THREADS="$THREADS"
 step unit-sim make --no-print-directory unit-sim THREADS="$THREADS"

@@ -519,6 +519,7 @@ module eqt_tap_proc_tb;
   // The write register loads once for each scheduled write and at no other edge
   int          write_loads = 0;
   int          write_slots = 0;
+  int          copy_start_writes = 0;
 
   always @(posedge dut.write_clk) begin
     if (rst_n) write_loads++;
@@ -526,6 +527,7 @@ module eqt_tap_proc_tb;
 
   always @(posedge clk) begin
     if (rst_n && dut.schedule_write) write_slots++;
+    if (rst_n && dut.schedule_write && dut.copy_start) copy_start_writes++;
   end
 
   // reads through read_req, checked in the second cycle after the request
@@ -761,6 +763,11 @@ module eqt_tap_proc_tb;
     checks++;
     if (write_loads != write_slots) fail($sformatf("the write register loaded %0d times for %0d scheduled writes", write_loads, write_slots));
     $display("write register: %0d loads for %0d scheduled writes", write_loads, write_slots);
+
+    // Expect the write of group 18 in slot 4 beside the start of the SAVE after the adapting run
+    checks++;
+    if (copy_start_writes == 0) fail("no scheduled write in the first cycle of a copy, so group 18 was dropped");
+    $display("scheduled writes in the first cycle of a copy: %0d", copy_start_writes);
 
     // writes left out
     checks++;
