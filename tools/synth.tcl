@@ -1,7 +1,7 @@
 # eqt synthesis
 
 # Read the settings from make, as key=value words
-set options [dict create lanes 4 threads 8 sources build/eqt/synth/sources.f out build/eqt/synth top eqt]
+set options [dict create lanes 4 threads 8 sources build/eqt/synth/sources.f out build/eqt/synth top eqt sdc constraints/func.sdc]
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} { error "synth.tcl: expected key=value, got $word" }
     dict set options $key $value
@@ -66,7 +66,7 @@ read_rtl {*}$rtl_options {*}$files
 
 # Constrain, build and write
 step "reading constraints"
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff [dict get $options sdc]
 step "synthesizing"
 # Keep the inner stages as hints for the equivalence check, which leave the netlist as it is
 synthesize -stages $out/stages

@@ -8,7 +8,7 @@ EQUIV_TOOL ?= eqcheck
 # Synthesis: the script takes key=value words
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_INPUTS = $(SYNTH_SCRIPT)
-synth_command = $(SYNTH_TOOL) $(SYNTH_SCRIPT) lanes=$(LANES) threads=$(THREADS) sources=$(1) out=$(2)
+synth_command = $(SYNTH_TOOL) $(SYNTH_SCRIPT) lanes=$(LANES) threads=$(THREADS) sdc=$(SYNTH_SDC) sources=$(1) out=$(2)
 
 # Place and route: OpenROAD scripts, one session a stage, with the tool's own settings
 PNR_HOOKS = tools/pnr_hooks.tcl
