@@ -15,7 +15,9 @@ include tools/tools.mk
 STAGE = $(PYTHON) scripts/stage.py
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
-CONSTRAINTS = constraints/func.sdc constraints/scan_shift.sdc constraints/scan_capture.sdc constraints/eqt_common.tcl
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc)) constraints/eqt_common.tcl
+# Synthesis and the layout meet the 160 MHz grade, the tighter of the two
+SYNTH_SDC = constraints/func_160.sdc
 FLOW_SETUP = flow/eqt/setup.tcl flow/lib/common.tcl flow/eqt/capture_repair.sdc
 LAYOUT_SETTINGS = "threads=$(THREADS)" "tools=$(TOOL_VERSIONS)"
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) "density=$(PLACE_DENSITY)"
@@ -38,9 +40,11 @@ FINAL_GDS = $(FINAL_DIR)/eqt.gds
 FINAL_PNG = $(FINAL_DIR)/eqt.png
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow fast typ
-VIEW_MODES = func scan_shift scan_capture
-VIEW_CAPTURE_MODELS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.scan_capture.%.lib)
-VIEW_MODELS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.lib) $(VIEW_CAPTURE_MODELS)
+VIEW_MODES = func scan_shift scan_capture func_160 at_speed
+# Modes with a timing model besides the 144 MHz functional one, which keeps the plain name eqt.CORNER.lib
+VIEW_MODEL_MODES = scan_capture func_160 at_speed
+VIEW_MODE_MODELS = $(foreach mode,$(VIEW_MODEL_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.$(mode).%.lib))
+VIEW_MODELS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.lib) $(VIEW_MODE_MODELS)
 VIEW_FILES = $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEW_MODELS) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) $(VIEW_MODES:%=$(VIEWS_DIR)/eqt.%.sdc)
 VIEW_CHECK = CHECK_DEF=$(FINAL_DIR)/eqt.def CHECK_NETLIST=$(VIEWS_DIR)/eqt.v tclsh scripts/check_views.tcl
 READBACK_DIR = $(VIEWS_DIR)/readback
@@ -220,13 +224,13 @@ views: $(FINAL_STAGE)
 	            $$(test $$corner = slow && echo $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v) \
 	        -- env VIEW_CORNER=$$corner $(PNR_RUN) flow/eqt/views.tcl || exit 1; \
 	done
-	@for corner in $(VIEW_CORNERS); do \
-	    $(STAGE) $(VIEWS_DIR)/scan_capture.$$corner.stamp --name views-scan_capture-$$corner --log $(VIEWS_DIR)/scan_capture.$$corner.log \
+	@for mode in $(VIEW_MODEL_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(STAGE) $(VIEWS_DIR)/$$mode.$$corner.stamp --name views-$$mode-$$corner --log $(VIEWS_DIR)/$$mode.$$corner.log \
 	        --inputs $(FINAL_VIEWS) $(VIEWS_DIR)/eqt.$$corner.spef $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/eqt/views.tcl $(CONSTRAINTS) \
-	            flow/eqt/model_scan_capture.sdc \
-	        --settings $(LAYOUT_SETTINGS) --outputs $(VIEWS_DIR)/eqt.scan_capture.$$corner.lib \
-	        -- env VIEW_CORNER=$$corner VIEW_MODEL_MODE=scan_capture $(PNR_RUN) flow/eqt/views.tcl || exit 1; \
-	done
+	            $(wildcard flow/eqt/model_*.sdc) \
+	        --settings $(LAYOUT_SETTINGS) --outputs $(VIEWS_DIR)/eqt.$$mode.$$corner.lib \
+	        -- env VIEW_CORNER=$$corner VIEW_MODEL_MODE=$$mode $(PNR_RUN) flow/eqt/views.tcl || exit 1; \
+	done; done
 	@for mode in $(VIEW_MODES); do \
 	    $(STAGE) $(VIEWS_DIR)/$$mode.stamp --name views-$$mode --log $(VIEWS_DIR)/$$mode.log \
 	        --inputs $(FINAL_VIEWS) $(VIEWS_DIR)/eqt.slow.spef $(FLOW_SETUP) $(PNR_INPUTS) flow/eqt/views_sdc.tcl $(CONSTRAINTS) \
@@ -246,8 +250,8 @@ check-views: views check-readback-selftest
 	    -- env CHECK_LEF=$(VIEWS_DIR)/eqt.lef CHECK_LIBS="$(VIEW_MODELS)" CHECK_CASES=tests/cases/views CHECK_WORK=$(VIEWS_DIR)/selftest $(VIEW_CHECK)
 	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	    $(STAGE) $(READBACK_DIR)/top.$$corner.$$mode.stamp --name readback-top-$$corner-$$mode --log $(READBACK_DIR)/top.$$corner.$$mode.log \
-	        --inputs $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEWS_DIR)/eqt.$$corner.lib $(VIEWS_DIR)/eqt.scan_capture.$$corner.lib \
-	            $(VIEWS_DIR)/eqt.$$mode.sdc \
+	        --inputs $(VIEWS_DIR)/eqt.lef $(VIEWS_DIR)/eqt.v $(VIEWS_DIR)/eqt.$$corner.lib \
+	            $(foreach mode,$(VIEW_MODEL_MODES),$(VIEWS_DIR)/eqt.$(mode).$$corner.lib) $(VIEWS_DIR)/eqt.$$mode.sdc \
 	            $(FLOW_SETUP) $(PNR_INPUTS) $(READBACK_SCRIPTS) \
 	        --settings "tools=$(TOOL_VERSIONS)" --outputs $(READBACK_DIR)/top.$$corner.$$mode.ports \
 	        -- env READBACK_CORNER=$$corner READBACK_MODE=$$mode $(PNR_RUN) scripts/readback_top.tcl || exit 1; \
@@ -259,7 +263,7 @@ check-views: views check-readback-selftest
 	@$(STAGE) $(READBACK_DIR)/compare.stamp --name readback-compare --log $(READBACK_DIR)/compare.log \
 	    --inputs $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(READBACK_DIR)/top.$(corner).$(mode).ports $(READBACK_DIR)/block.$(corner).$(mode).ports)) \
 	        scripts/readback_compare.tcl --outputs $(READBACK_DIR)/eqt.readback.rpt \
-	    -- env READBACK_DIR=$(READBACK_DIR) tclsh scripts/readback_compare.tcl
+	    -- env READBACK_DIR=$(READBACK_DIR) READBACK_MODES="$(VIEW_MODES)" tclsh scripts/readback_compare.tcl
 
 # Show that the read-back comparison fails on doctored port figures, without a layout
 check-readback-selftest:

@@ -19,13 +19,16 @@ read_db $base
 read_timing_views
 set ::clock_tree_built 1
 read_flow_constraints
+# The flow times the 160 MHz grade; the changed paths are also checked at 144 MHz
+eco_add_mode func_144 $::sdc_func_144
+set scenes [concat $::corners [lmap corner $::corners { string cat func_144_ $corner }]]
 source $::rc_script
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 set_dont_use $::dont_use
 tool_hook loaded
 extract_for_timing [file join $eco_dir $::design.base.spef]
 report_stage_figures eco_metal eco_base
-set base_slacks [eco_register_slacks]
+set base_slacks [eco_register_slacks $scenes]
 
 # Apply the patch's connection edits, with every cell kept where it stands
 set before [instance_states]
@@ -63,8 +66,8 @@ global_connect
 write_final_views $dir
 extract_for_timing [file join $dir $::design.spef]
 report_stage_figures eco_metal
-set short [eco_slack_report $base_slacks $touched [file join $eco_dir $::design.eco_metal.slack.rpt]]
-lappend short {*}[eco_spare_paths [file join $eco_dir $::design.eco_metal.slack.rpt]]
+set short [eco_slack_report $base_slacks $touched [file join $eco_dir $::design.eco_metal.slack.rpt] $scenes]
+lappend short {*}[eco_spare_paths [file join $eco_dir $::design.eco_metal.slack.rpt] $scenes]
 if {[llength $short]} { fail "the changed paths miss the repair margins: [join $short {, }]" }
 set left [timing_misses]
 if {[llength $left]} { fail "the ECO layout misses: [join $left {, }]" }

@@ -9,7 +9,9 @@ proc setting {name default} {
 # Design and folders
 set ::design eqt
 set ::build_dir [setting BUILD_DIR build/eqt]
-set ::sdc_func constraints/func.sdc
+# The layout is built against the 160 MHz grade, the tighter of the two, and checked at 144 MHz where it changes
+set ::sdc_func constraints/func_160.sdc
+set ::sdc_func_144 constraints/func.sdc
 set ::sdc_shift constraints/scan_shift.sdc
 set ::sdc_capture constraints/scan_capture.sdc
 # Hold repair times capture with a clock on each tree, so that the paths between trees keep the capture allowance
@@ -137,9 +139,9 @@ set ::antenna_margin 10
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Hand-off views
-# Timing models are written for the functional mode and for scan capture, where test_mode changes the reset paths;
-# shift is read back on the functional model
-set ::model_modes {func scan_capture}
+# Timing models are written for the functional mode of each grade, for scan capture, where test_mode changes the reset
+# paths, and for the 160 MHz grade's at-speed capture; shift is read back on the functional model
+set ::model_modes {func scan_capture func_160 at_speed}
 # The kit's own min, nom and max extraction rules read 2.2 to 2.8 times the platform's capacitance, so every corner takes the platform's
 set ::rcx_corner_rules(slow) $::rcx_rules
 set ::rcx_corner_rules(fast) $::rcx_rules

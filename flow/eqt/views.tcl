@@ -59,7 +59,7 @@ write_timing_model -library_name ${::design}_$corner -cell_name $::design $model
 # subtracts that clock's insertion at the capturing flop. A top that keeps the bound then gains the whole insertion.
 # Adding the pin's latest insertion (max_clock_tree_path) leaves the arc pessimistic by the spread between the
 # tree's latest register and the capturing flop.
-set bounded_inputs [expr {$mode eq "func" ? {rst_n} : {}}]
+set bounded_inputs [expr {$mode in {func func_160} ? {rst_n} : {}}]
 if {[llength $bounded_inputs]} {
     set in [open $model]
     set text [read $in]

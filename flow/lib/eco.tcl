@@ -110,28 +110,37 @@ proc eco_pin_net {inst_name pin} {
     return [$net getName]
 }
 
-# Record the setup and hold slack of every register data pin at every corner
-proc eco_register_slacks {} {
+# Record the setup and hold slack of every register data pin in every scene that the report covers
+proc eco_register_slacks {scenes} {
     set slacks {}
     foreach pin [all_registers -data_pins] {
         set row {}
-        foreach corner $::corners {
-            lappend row [eco_slack $pin max $corner] [eco_slack $pin min $corner]
+        foreach scene $scenes {
+            lappend row [eco_slack $pin max $scene] [eco_slack $pin min $scene]
         }
         dict set slacks [get_full_name $pin] $row
     }
     return $slacks
 }
 
-proc eco_slack {pin path_delay corner} {
-    set paths [find_timing_paths -to $pin -path_delay $path_delay -corner $corner]
+proc eco_slack {pin path_delay scene} {
+    set paths [find_timing_paths -to $pin -path_delay $path_delay -scene $scene]
     if {![llength $paths]} { return - }
     return [format %.3f [get_property [lindex $paths 0] slack]]
 }
 
-# Write the slack of the register data pins that the touched nets reach, against the base's, at every corner
+# Time a second functional mode beside the flow's, at every corner, so that the changed paths are checked at both grades
+proc eco_add_mode {mode sdc} {
+    set_mode $mode
+    foreach corner $::corners { define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
+# Write the slack of the register data pins that the touched nets reach, against the base's, in every scene
 # The change's own paths must keep the repair margins, so the report fails below them.
-proc eco_slack_report {base_slacks nets file} {
+proc eco_slack_report {base_slacks nets file scenes} {
     set pins {}
     foreach net $nets {
         set name [$net getName]
@@ -141,21 +150,21 @@ proc eco_slack_report {base_slacks nets file} {
     }
     set out [open $file w]
     set header [format "%-64s" "register data pin"]
-    foreach corner $::corners {
-        append header [format " %9s %9s %9s %9s" "setup $corner" base "hold $corner" base]
+    foreach scene $scenes {
+        append header [format " %14s %9s %14s %9s" "setup $scene" base "hold $scene" base]
     }
     puts $out $header
     set worst {}
     foreach name [lsort [dict keys $pins]] {
         set pin [dict get $pins $name]
         set line [format "%-64s" $name]
-        foreach corner $::corners {base_setup base_hold} [dict get $base_slacks $name] {
-            set setup [eco_slack $pin max $corner]
-            set hold [eco_slack $pin min $corner]
-            append line [format " %9s %9s %9s %9s" $setup $base_setup $hold $base_hold]
+        foreach scene $scenes {base_setup base_hold} [dict get $base_slacks $name] {
+            set setup [eco_slack $pin max $scene]
+            set hold [eco_slack $pin min $scene]
+            append line [format " %14s %9s %14s %9s" $setup $base_setup $hold $base_hold]
             foreach kind {setup hold} value [list $setup $hold] {
-                if {$value ne "-" && (![dict exists $worst $kind $corner] || $value < [dict get $worst $kind $corner])} {
-                    dict set worst $kind $corner $value
+                if {$value ne "-" && (![dict exists $worst $kind $scene] || $value < [dict get $worst $kind $scene])} {
+                    dict set worst $kind $scene $value
                 }
             }
         }
@@ -164,13 +173,17 @@ proc eco_slack_report {base_slacks nets file} {
     puts $out ""
     set misses {}
     foreach kind {setup hold} margin [list $::setup_margin $::hold_margin] {
-        foreach corner $::corners {
-            if {![dict exists $worst $kind $corner]} continue
-            set value [dict get $worst $kind $corner]
+        foreach scene $scenes {
+            if {![dict exists $worst $kind $scene]} {
+                puts $out [format "FAIL  no %s path reaches the changed registers in %s" $kind $scene]
+                lappend misses "$kind in $scene (no path)"
+                continue
+            }
+            set value [dict get $worst $kind $scene]
             set verdict [expr {$value >= $margin ? "PASS" : "FAIL"}]
-            puts $out [format "%-4s  worst %s slack at %s: %.3f ns, margin %.3f ns" $verdict $kind $corner $value $margin]
-            puts "FIGURE eco_endpoint_${kind}_${corner}_ns $value"
-            if {$verdict eq "FAIL"} { lappend misses "$kind at $corner ($value ns)" }
+            puts $out [format "%-4s  worst %s slack in %s: %.3f ns, margin %.3f ns" $verdict $kind $scene $value $margin]
+            puts "FIGURE eco_endpoint_${kind}_${scene}_ns $value"
+            if {$verdict eq "FAIL"} { lappend misses "$kind in $scene ($value ns)" }
         }
     }
     close $out
@@ -178,12 +191,12 @@ proc eco_slack_report {base_slacks nets file} {
     return $misses
 }
 
-# Write the worst setup and hold slack of the paths through each spare cell that the patch used, at every corner
-proc eco_spare_paths {file} {
+# Write the worst setup and hold slack of the paths through each spare cell that the patch used, in every scene
+proc eco_spare_paths {file scenes} {
     set out [open $file a]
     puts $out ""
     set header [format "%-28s" "used spare, output"]
-    foreach corner $::corners { append header [format " %12s %12s" "setup $corner" "hold $corner"] }
+    foreach scene $scenes { append header [format " %16s %16s" "setup $scene" "hold $scene"] }
     puts $out $header
     set misses {}
     set count 0
@@ -191,12 +204,12 @@ proc eco_spare_paths {file} {
         if {![string match spare_* $name]} continue
         set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
         set line [format "%-28s" "$name/[get_property $pin lib_pin_name]"]
-        foreach corner $::corners {
+        foreach scene $scenes {
             foreach path_delay {max min} margin [list $::setup_margin $::hold_margin] {
-                set paths [find_timing_paths -through $pin -path_delay $path_delay -corner $corner]
+                set paths [find_timing_paths -through $pin -path_delay $path_delay -scene $scene]
                 set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "-"}]
-                append line [format " %12s" $slack]
-                if {$slack eq "-" || $slack < $margin} { lappend misses "$name $path_delay at $corner ($slack)" }
+                append line [format " %16s" $slack]
+                if {$slack eq "-" || $slack < $margin} { lappend misses "$name $path_delay in $scene ($slack)" }
             }
         }
         puts $out $line
@@ -204,7 +217,7 @@ proc eco_spare_paths {file} {
     }
     puts $out ""
     set verdict [expr {[llength $misses] ? "FAIL" : "PASS"}]
-    puts $out [format "%-4s  paths through the %d used spares: setup at least %.3f ns and hold at least %.3f ns at every corner" \
+    puts $out [format "%-4s  paths through the %d used spares: setup at least %.3f ns and hold at least %.3f ns in every scene" \
         $verdict $count $::setup_margin $::hold_margin]
     close $out
     puts "FIGURE eco_spares_used $count"
