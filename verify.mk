@@ -2,7 +2,8 @@
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
         equiv equiv-final equiv-diff equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
-        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest check-spares start-mutants
+        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest check-spares start-mutants \
+        hold-report hold-report-selftest
 
 TEST ?= workload
 SEED ?= 1
@@ -88,6 +89,28 @@ check-spares: place
 	@CHECK_DEF=$(PLACE_DEF) CHECK_SPARE_SHARE=1.0,2.2 CHECK_REPORT=$(BUILD_DIR)/place/eqt.place.spares.rpt $(PNR_RUN) scripts/spare_map.tcl | grep -E '^(PASS|FAIL|FIGURE|ERROR)'; \
 	    test $${PIPESTATUS[0]} -eq 0
 	@SELFTEST_CASES="$(wildcard tests/cases/reports/spares_*)" scripts/reports_selftest.sh $(PLACE_DEF) $(BUILD_DIR)/spares_selftest $(PNR_RUN)
+
+# Hold buffers of a layout database by place, final layout unless CHECK_DB names another
+CHECK_DB ?= $(FINAL_DIR)/eqt.odb
+HOLD_REPORT ?= $(REPORTS_DIR)/eqt.hold_buffers.rpt
+
+hold-report:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	@echo "hold-report: hold buffers of $(CHECK_DB)"
+	@CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(HOLD_REPORT) $(PNR_RUN) scripts/hold_buffers.tcl > $(HOLD_REPORT:.rpt=.log) 2>&1; \
+	status=$$?; grep -E '^(FIGURE|ERROR)' $(HOLD_REPORT:.rpt=.log) | sed 's/^/hold-report: /'; \
+	if [ $$status -ne 0 ]; then echo "hold-report: FAIL, see $(HOLD_REPORT:.rpt=.log)"; exit 1; fi; \
+	echo "hold-report: $(HOLD_REPORT)"
+
+# The report fails on a missing database and on a file that is no database
+hold-report-selftest:
+	@mkdir -p $(BUILD_DIR)/hold_selftest
+	@for db in $(BUILD_DIR)/hold_selftest/missing.odb verify.mk; do \
+	    if CHECK_DB=$$db $(PNR_RUN) scripts/hold_buffers.tcl > $(BUILD_DIR)/hold_selftest/run.log 2>&1; then \
+	        echo "hold-report-selftest: the report passed on $$db"; exit 1; \
+	    fi; \
+	    echo "hold-report-selftest: $$db failed, as it must: $$(grep -m1 '^ERROR' $(BUILD_DIR)/hold_selftest/run.log)"; \
+	done
 
 # Mutants of the START check and the ID, each caught by the bench
 start-mutants:
