@@ -22,7 +22,7 @@ step "$mended bare clock nets buffered"
 
 # Bring every tree to the latest one's latency, for scan capture, where one clock drives all six ports
 estimate_parasitics -placement
-set balance [balance_clock_roots $::clock_ports $::clock_balance_buffer slow]
+set balance [balance_clock_roots $::clock_ports $::clock_balance_buffer slow $::clock_balance_leads]
 set balance_report [open $dir/$::design.cts.balance.rpt w]
 puts $balance_report [format "%-9s %8s %10s %10s" clock buffers before_ns after_ns]
 dict for {clock figures} $balance {

@@ -127,6 +127,9 @@ set ::cts_leaf_buffer sg13g2_buf_4
 # Buffers and inverters both, since a tree of buffers alone came 0.5 ns later on the core
 set ::cts_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set ::clock_balance_buffer sg13g2_buf_4
+# The ring tree is balanced 0.15 ns ahead of the core, so that each of the 445 snapshot bits from the core into the
+# ring keeps its capture hold with one delay cell; balanced level, most took two
+set ::clock_balance_leads {ring_clk 0.15}
 set ::clock_insertion_limit 2.7
 set ::clock_skew_limits {core_clk 0.6 rx_clk0 0.5 rx_clk1 0.5 rx_clk2 0.5 rx_clk3 0.5}
 

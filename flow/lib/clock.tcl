@@ -125,13 +125,15 @@ proc mean_register_latency {clock corner {samples 96}} {
 # Delay the root of each early tree by a chain of buffers at its port, so that in scan capture, where one clock
 # drives all the ports, every tree reaches its registers with the latest one. Each clock's port has the clock's name.
 # Returns {clock {buffers before_ns after_ns}} at the matching corner.
-proc balance_clock_roots {clocks buffer_cell corner} {
+proc balance_clock_roots {clocks buffer_cell corner {leads {}}} {
     set latency {}
     foreach clock $clocks { dict set latency $clock [mean_register_latency $clock $corner] }
-    set target [tcl::mathfunc::max {*}[dict values $latency]]
-    step [format "balancing the trees to %.3f ns at the %s corner" $target $corner]
+    set latest [tcl::mathfunc::max {*}[dict values $latency]]
+    step [format "balancing the trees to %.3f ns at the %s corner" $latest $corner]
     set result {}
     foreach clock $clocks {
+        set target $latest
+        if {[dict exists $leads $clock]} { set target [expr {$latest - [dict get $leads $clock]}] }
         set before [dict get $latency $clock]
         set now $before
         set added 0
