@@ -9,18 +9,6 @@ synth = "$base/synth/eqt.synth.v"
 def = "$build/final/eqt.def"
 gds = "$build/final/eqt.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-[[mode]]
-name = "scan_capture"
-sdc = ["constraints/scan_capture.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -8,6 +8,19 @@ design = "design.json"
 base = "build/eqt"
 build = "build/eco/eqt"
 
+# Modes at the 144 MHz rating, the functional one first as the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc"]
+
 [[goal]]
 figure = "power_mw"
 max = 90.0

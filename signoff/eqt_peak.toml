@@ -7,6 +7,19 @@ design = "design.json"
 base = "build/eqt"
 build = "build/eqt"
 
+# Modes at the 144 MHz rating, the functional one first as the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc"]
+
 # TRAIN16 window
 # The sequencer's phase register holds TRAIN16 from 185845.744 ns to 292505.584 ns
 # (768 passes of 20 core_clk cycles), so the window is that span rounded inward to whole ns.
