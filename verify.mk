@@ -2,7 +2,8 @@
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
         equiv equiv-final equiv-diff equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
-        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-selftest check-spares start-mutants
+        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-160 signoff-peak-selftest check-spares \
+        start-mutants
 
 TEST ?= workload
 SEED ?= 1
@@ -227,6 +228,10 @@ signoff-peak: signoff-peak-selftest
 	    --report $(PEAK_RUN)/report.json $(POWER_LIBERTY:%=--liberty %) --out $(PEAK_RUN)/power_breakdown.md > /dev/null
 	@line=$$(grep -E '^Total' $(PEAK_RUN)/power_breakdown.md) || { echo "signoff-peak: FAIL the breakdown has no total"; exit 1; }; \
 	echo "signoff-peak: $$line"; echo "signoff-peak: $(PEAK_RUN)/power_breakdown.md"
+
+# Power and IR drop over the TRAIN16 phase of the workload at the 160 MHz grade, read and broken down alike
+signoff-peak-160:
+	@$(MAKE) --no-print-directory signoff-peak PEAK_CONFIG=signoff/eqt_peak_160.toml PEAK_RUN=build/signoff/peak_160
 
 # The reading of the report passes on a good report, and fails on each bad one
 PEAK_CASES = tests/cases/power
