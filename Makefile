@@ -16,6 +16,7 @@ STAGE = $(PYTHON) scripts/stage.py
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 CONSTRAINTS = constraints/func.sdc constraints/scan_shift.sdc constraints/scan_capture.sdc constraints/eqt_common.tcl
+CONSTRAINTS_160 = constraints/func_160.sdc constraints/at_speed_160.sdc
 FLOW_SETUP = flow/eqt/setup.tcl flow/lib/common.tcl flow/eqt/capture_repair.sdc
 LAYOUT_SETTINGS = "threads=$(THREADS)" "tools=$(TOOL_VERSIONS)"
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) "density=$(PLACE_DENSITY)"
@@ -72,7 +73,7 @@ IMAGE_WIDTH = 1200
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) | grep -v '^+')
 
 .PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-metal-selftest eco-build eco-equiv eco-handoff eco-masks eco-signoff gds views \
-        check-views check-readback-selftest handoff signoff signoff-base reports ci-flow \
+        check-views check-readback-selftest handoff signoff signoff-base signoff-160 reports ci-flow \
         check-floorplan check-floorplan-selftest
 
 # Synthesize the sources that design.json lists
@@ -277,8 +278,8 @@ handoff: gds views reports
 	        { echo "commit $(COMMIT)"; sha256sum $(notdir $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_EXTRA) $(HANDOFF_NOTES)); } > eqt.manifest.new; \
 	        mv eqt.manifest.new eqt.manifest; echo "handoff: $(HANDOFF_DIR), $$(($$(wc -l < eqt.manifest) - 1)) files"'
 
-# Sign off the layout; SIGNOFF_ARGS may add --record or --release
-signoff: signoff-base
+# Sign off the layout at the 144 MHz rating and at the 160 MHz grade; SIGNOFF_ARGS may add --record or --release
+signoff: signoff-base signoff-160
 
 SIGNOFF_INPUTS = $(wildcard signoff/*.toml signoff/pending tb/pending tb/*.sv tb/*.f tb/cells/*.v) scripts/signoff_checks.sh \
     $(wildcard scripts/gray_report.tcl scripts/clock_report.tcl scripts/utilization.tcl scripts/layout_checks.tcl \
@@ -293,6 +294,15 @@ signoff-base: gds views equiv-final
 	        $(CONSTRAINTS) $(SIGNOFF_INPUTS) \
 	    --settings "tools=$(TOOL_VERSIONS)" "arguments=$(SIGNOFF_ARGS)" \
 	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=signoff/eqt.toml BUILD_DIR=$(BUILD_DIR) scripts/signoff_checks.sh
+
+# Run the whole sign-off of the base at the 160 MHz grade, then the project's own layout checks on the grade's constraints
+signoff-160: gds views equiv-final
+	@$(STAGE) $(BUILD_DIR)/checks_160/signoff.stamp --name signoff-160 --log $(BUILD_DIR)/checks_160/signoff_checks.log \
+	    --inputs $(FINAL_VIEWS) $(FINAL_GDS) $(NETLIST) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) design_160.json $(RTL_FILES) \
+	        $(CONSTRAINTS) $(CONSTRAINTS_160) $(SIGNOFF_INPUTS) \
+	    --settings "tools=$(TOOL_VERSIONS)" "arguments=$(SIGNOFF_ARGS)" \
+	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=signoff/eqt_160.toml BUILD_DIR=$(BUILD_DIR) \
+	        SIGNOFF_CHECKS_DIR=$(BUILD_DIR)/checks_160 scripts/signoff_checks.sh
 
 # Sign off the ECO build of the function-keeping patch with its frozen base layers, then its own layout checks,
 # the changed paths and the masks

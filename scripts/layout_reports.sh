@@ -8,6 +8,8 @@ build=${BUILD_DIR:-build/eqt}
 def=${CHECK_DEF:-$build/final/eqt.def}
 views=$build/views
 out=${REPORTS_DIR:-$build/reports}
+# The functional constraints of the rating or of a speed grade
+func_sdc=${FUNC_SDC:-constraints/func.sdc}
 pnr_run=${PNR_RUN:?PNR_RUN names the place-and-route command}
 reports=("$@")
 [ ${#reports[@]} -gt 0 ] || reports=(clock gray reset_tree scan_chains worst_paths scan_en capture spares)
@@ -51,7 +53,7 @@ assemble() {
     say "wrote $file"
 }
 
-for file in "$def" "$views/eqt.slow.spef" "$views/eqt.typ.spef" "$views/eqt.fast.spef"; do
+for file in "$def" "$func_sdc" "$views/eqt.slow.spef" "$views/eqt.typ.spef" "$views/eqt.fast.spef"; do
     [ -f "$file" ] || { say "FAIL $file is missing"; exit 2; }
 done
 
@@ -59,7 +61,7 @@ for report in "${reports[@]}"; do
     case $report in
         clock)
             for corner in slow fast; do
-                session clock func.$corner scripts/clock_report.tcl $corner CHECK_SDC=constraints/func.sdc
+                session clock func.$corner scripts/clock_report.tcl $corner CHECK_SDC="$func_sdc"
                 session clock scan_shift.$corner scripts/clock_report.tcl $corner \
                     CHECK_SDC=constraints/scan_shift.sdc CHECK_CLOCKS=scan_clk
                 session clock scan_capture.$corner scripts/clock_report.tcl $corner \
@@ -67,7 +69,7 @@ for report in "${reports[@]}"; do
             done
             assemble clock func.slow func.fast scan_shift.slow scan_shift.fast scan_capture.slow scan_capture.fast ;;
         gray)
-            for corner in slow fast; do session gray $corner scripts/gray_report.tcl $corner; done
+            for corner in slow fast; do session gray $corner scripts/gray_report.tcl $corner CHECK_SDC="$func_sdc"; done
             assemble gray slow fast ;;
         reset_tree)
             for corner in slow fast; do session reset_tree $corner scripts/reset_tree_report.tcl $corner; done
@@ -77,8 +79,10 @@ for report in "${reports[@]}"; do
             assemble scan_chains layout ;;
         worst_paths)
             for mode in func scan_shift scan_capture; do
-                session worst_paths $mode.slow scripts/worst_paths.tcl slow CHECK_SDC=constraints/$mode.sdc CHECK_ANALYSIS=setup
-                session worst_paths $mode.fast scripts/worst_paths.tcl fast CHECK_SDC=constraints/$mode.sdc CHECK_ANALYSIS=hold
+                sdc=constraints/$mode.sdc
+                [ "$mode" = func ] && sdc=$func_sdc
+                session worst_paths $mode.slow scripts/worst_paths.tcl slow CHECK_SDC="$sdc" CHECK_ANALYSIS=setup
+                session worst_paths $mode.fast scripts/worst_paths.tcl fast CHECK_SDC="$sdc" CHECK_ANALYSIS=hold
             done
             assemble worst_paths func.slow func.fast scan_shift.slow scan_shift.fast scan_capture.slow scan_capture.fast ;;
         scan_en)

@@ -8,9 +8,8 @@ name=$(basename "$config" .toml)
 build=${BUILD_DIR:-build/eqt}
 final=$build/final
 views=$build/views
-out=${SIGNOFF_CHECKS_DIR:-$build/checks}
+threads=${THREADS:-4}
 pnr_run=${PNR_RUN:?PNR_RUN names the place-and-route command}
-mkdir -p "$out"
 failed=()
 
 say() {
@@ -40,19 +39,30 @@ run_check() {
 }
 
 # Check the inputs, which must be the ones that the configuration names
+# Each configuration has its functional constraints and power budget, and the grade keeps its checks apart
+func_sdc=constraints/func.sdc
+power_budget=90.0
+checks=checks
 case $name in
     eqt) expected=build/eqt ;;
     eqt_keep) expected=build/eco/eqt ;;
+    eqt_160)
+        expected=build/eqt
+        func_sdc=constraints/func_160.sdc
+        power_budget=100.0
+        checks=checks_160 ;;
     *) say "FAIL no build is known for $config"; exit 1 ;;
 esac
 [ "$build" = "$expected" ] || { say "FAIL $config reads $expected, not $build"; exit 1; }
+out=${SIGNOFF_CHECKS_DIR:-$build/$checks}
+mkdir -p "$out"
 for file in "$final/eqt.def" "$final/eqt.gds" "$final/eqt.v" "$views/eqt.slow.spef" "$views/eqt.fast.spef"; do
     [ -f "$file" ] || { say "FAIL $file is missing"; exit 1; }
 done
 
 # Run the whole sign-off; SIGNOFF_ARGS may add --record or --release
-say "signoff run $config ${SIGNOFF_ARGS:-}"
-signoff run "$config" ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1
+say "signoff run $config -j $threads ${SIGNOFF_ARGS:-}"
+signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1
 status=$?
 tail -n 5 "$out/signoff.log" | sed "s/^/[signoff]   /"
 if [ "$status" -ne 0 ]; then
@@ -62,7 +72,7 @@ fi
 
 # Run the project's layout checks on the final layout
 # Each report times one corner a session and writes its file into the reports folder
-reports=(env BUILD_DIR="$build" REPORTS_DIR="$out/reports" PNR_RUN="$pnr_run" scripts/layout_reports.sh)
+reports=(env BUILD_DIR="$build" REPORTS_DIR="$out/reports" PNR_RUN="$pnr_run" FUNC_SDC="$func_sdc" scripts/layout_reports.sh)
 run_check gray scripts/gray_report.tcl "${reports[@]}" gray
 run_check clock scripts/clock_report.tcl "${reports[@]}" clock
 run_check reset_tree scripts/reset_tree_report.tcl "${reports[@]}" reset_tree
@@ -77,7 +87,8 @@ run_check reset_x scripts/check_reset_x.sh env RESET_X_DIR="$out/reset_x" RESET_
 run_check spares scripts/spare_map.tcl "${reports[@]}" spares
 
 # Count the power again at full enable duty, against the budget
-run_check power_breakdown scripts/power_breakdown.py make --no-print-directory power-breakdown POWER_RUN="build/signoff/$name"
+run_check power_breakdown scripts/power_breakdown.py make --no-print-directory power-breakdown POWER_RUN="build/signoff/$name" \
+    POWER_BUDGET_MW="$power_budget"
 
 # An ECO build keeps its changed paths within the repair margins and keeps the base layers
 if [ "$name" = eqt_keep ]; then
