@@ -29,6 +29,10 @@ step() {
 step signoff-function signoff run signoff/eqt.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function -j "$THREADS"
 
+# The design and bench at the 160 MHz grade
+step signoff-function-160 signoff run signoff/eqt_160.toml --only design,bench \
+    --out build/signoff/ci-function-160 -j "$THREADS"
+
 # Mutants of the START check and the ID
 step start-mutants make --no-print-directory start-mutants THREADS="$THREADS"
 
@@ -48,6 +52,8 @@ step flow make --no-print-directory ci-flow THREADS="$THREADS" BUILD_DIR="$BUILD
 step equivalence make --no-print-directory equiv THREADS="$THREADS" BUILD_DIR="$BUILD_DIR"
 step early signoff run signoff/eqt.toml --early "$BUILD_DIR/place/eqt.place.def" \
     --out build/signoff/ci-early -j "$THREADS"
+step early-160 signoff run signoff/eqt_160.toml --early "$BUILD_DIR/place/eqt.place.def" \
+    --out build/signoff/ci-early-160 -j "$THREADS"
 step spares make --no-print-directory check-spares THREADS="$THREADS" BUILD_DIR="$BUILD_DIR"
 step scan-shift make --no-print-directory check-scan BUILD_DIR="$BUILD_DIR"
 step reset-x make --no-print-directory check-reset-x
