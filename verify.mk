@@ -3,7 +3,7 @@
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
         equiv equiv-final equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
         mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-160 signoff-peak-selftest check-spares \
-        start-mutants write-stage-mutants hold-report hold-report-selftest
+        start-mutants write-stage-mutants hold-report hold-report-selftest check-grade-design
 
 TEST ?= workload
 SEED ?= 1
@@ -110,6 +110,15 @@ hold-report-selftest:
 	        echo "hold-report-selftest: the report passed on $$db"; exit 1; \
 	    fi; \
 	    echo "hold-report-selftest: $$db failed, as it must: $$(grep -m1 '^ERROR' $(BUILD_DIR)/hold_selftest/run.log)"; \
+	done
+
+# The 160 MHz grade's design file against design.json, and its bad cases
+check-grade-design:
+	@python3 scripts/check_grade_design.py
+	@for case in tests/cases/grade_design/*.json; do \
+	    if python3 scripts/check_grade_design.py --grade $$case > /dev/null 2>&1; then \
+	        echo "check-grade-design: FAIL the bad case $$case passed"; exit 1; \
+	    else echo "check-grade-design: the bad case $$case failed, as it must"; fi; \
 	done
 
 # Mutants of the START check and the ID, each caught by the bench

@@ -33,6 +33,9 @@ step signoff-function signoff run signoff/eqt.toml --only lock,design,bench,cove
 step signoff-function-160 signoff run signoff/eqt_160.toml --only design,bench \
     --out build/signoff/ci-function-160 -j "$THREADS"
 
+# The grade's design file follows design.json
+step grade-design make --no-print-directory check-grade-design
+
 # Mutants of the START check and the ID
 step start-mutants make --no-print-directory start-mutants THREADS="$THREADS"
 
