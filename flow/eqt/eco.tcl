@@ -35,10 +35,15 @@ remove_fillers
 set before [instance_states]
 global_route -start_incremental
 
-# Repair limits, setup and hold
-repair_design
-repair_timing -setup -setup_margin $::setup_margin
-repair_timing -hold -hold_margin $::hold_margin
+# Repair only the kinds that miss, each with the flow's margin
+# A hold repair of a layout without a hold miss buffers every endpoint below the margin, about 2,000 cells at 160 MHz.
+set kinds [lsort -unique [lmap miss $misses { expr {[regexp {^(setup|hold) } $miss -> kind] ? $kind : "design"} }]]
+step "repairing [join $kinds {, }]"
+if {"design" in $kinds} { repair_design }
+if {"setup" in $kinds} { repair_timing -setup -setup_margin $::setup_margin }
+if {"hold" in $kinds || [llength [lsearch -all -inline [timing_misses] "hold *"]]} {
+    repair_timing -hold -hold_margin $::hold_margin
+}
 
 # Move only new and resized cells into legal places
 lock_instances $before
