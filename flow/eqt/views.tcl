@@ -3,6 +3,7 @@
 source flow/eqt/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/route.tcl
+source flow/lib/clock.tcl
 
 set corner [setting VIEW_CORNER slow]
 if {$corner ni [array names ::cell_lib]} { fail "no corner $corner" }
@@ -57,8 +58,8 @@ write_timing_model -library_name ${::design}_$corner -cell_name $::design $model
 # Put the clock insertion back into the setup arcs of the inputs that are bounded without clock latency
 # The writer drops set_max_delay -ignore_clock_latency and writes a setup arc against each capturing clock, which
 # subtracts that clock's insertion at the capturing flop. A top that keeps the bound then gains the whole insertion.
-# Adding the pin's latest insertion (max_clock_tree_path) leaves the arc pessimistic by the spread between the
-# tree's latest register and the capturing flop.
+# The pin's latest insertion (max_clock_tree_path) is that of the tree's latest register, so the spread between it
+# and the latest register that the input reaches is taken off again.
 set bounded_inputs [expr {$mode in {func func_160} ? {rst_n} : {}}]
 if {[llength $bounded_inputs]} {
     set in [open $model]
@@ -93,6 +94,31 @@ if {[llength $bounded_inputs]} {
         dict set insertion $port falling [list $index [split $fall ,]]
     }
 
+    # Take from the layout how much earlier the registers that each input's bound reaches are clocked than the
+    # tree's latest register, which the insertion tables give; the bound is checked at those registers alone
+    set reach_lead {}
+    set scene [get_name [lindex [get_scenes] 0]]
+    foreach input $bounded_inputs {
+        set reached {}
+        foreach path [find_timing_paths -from [get_ports $input] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+            set endpoint [get_property $path endpoint]
+            foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_register_clock"] {
+                dict set reached [get_full_name $clock_pin] $clock_pin
+            }
+        }
+        foreach port $::clock_ports {
+            set latest ""
+            foreach clock_pin [dict values $reached] {
+                if {[catch {late_clock_arrival $clock_pin $port $scene} arrival]} continue
+                if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+            }
+            if {$latest eq ""} continue
+            set tree_latest [tcl::mathfunc::max {*}[lmap clock_pin [clock_register_pins $port] { late_clock_arrival $clock_pin $port $scene }]]
+            dict set reach_lead $input $port [expr {$tree_latest - $latest}]
+            step [format "%s: the registers it reaches on %s lead the tree's latest by %.3f ns" $input $port [expr {$tree_latest - $latest}]]
+        }
+    }
+
     # Interpolate an insertion table at one slew, straight on past its ends as the timer does
     proc insertion_at {table slew} {
         lassign $table index values
@@ -125,7 +151,9 @@ if {[llength $bounded_inputs]} {
                     fail "$input: a setup arc on $clock_pin without the clock's slew as an axis ($template)"
                 }
                 if {![dict exists $insertion $clock_pin]} { fail "$input: a setup arc on $clock_pin, which has no insertion" }
+                if {![dict exists $reach_lead $input $clock_pin]} { fail "$input: a setup arc on $clock_pin, which it reaches no register of" }
                 set table [dict get $insertion $clock_pin $edge]
+                set lead [dict get $reach_lead $input $clock_pin]
                 set row 0
             } elseif {$table_axes ne "" && [regexp {^\s*\}\s*$} $line]} {
                 set table_axes ""
@@ -134,7 +162,7 @@ if {[llength $bounded_inputs]} {
                 set column 0
                 foreach value [split $values ,] {
                     set slew [expr {[lindex $table_axes 0] eq "related_pin_transition" ? [lindex $table_axes 1 $row] : [lindex $table_axes 3 $column]}]
-                    lappend shifted [format %.5f [expr {$value + [insertion_at $table $slew]}]]
+                    lappend shifted [format %.5f [expr {$value + [insertion_at $table $slew] - $lead}]]
                     incr column
                 }
                 lset lines $at "$head\"[join $shifted ,]\"$tail"
