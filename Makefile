@@ -50,7 +50,7 @@ VIEW_CHECK = CHECK_DEF=$(FINAL_DIR)/eqt.def CHECK_NETLIST=$(VIEWS_DIR)/eqt.v tcl
 READBACK_DIR = $(VIEWS_DIR)/readback
 READBACK_SCRIPTS = scripts/readback_top.tcl scripts/readback_block.tcl scripts/readback_ports.tcl
 REPORTS_DIR = $(BUILD_DIR)/reports
-HANDOFF_REPORTS = $(addprefix $(REPORTS_DIR)/eqt.,gray.rpt clock.rpt scan_chains.rpt reset_tree.rpt worst_paths.rpt scan_en.rpt capture.rpt spares.rpt)
+HANDOFF_REPORTS = $(addprefix $(REPORTS_DIR)/eqt.,gray.rpt clock.rpt scan_chains.rpt reset_tree.rpt worst_paths.rpt scan_en.rpt capture.rpt spares.rpt hold_buffers.rpt)
 HANDOFF_NOTES = doc/eco.rst
 HANDOFF_EXTRA ?=
 HANDOFF_DIR = $(BUILD_DIR)/handoff
@@ -270,7 +270,7 @@ check-readback-selftest:
 	@READBACK_CASES=tests/cases/readback READBACK_WORK=$(BUILD_DIR)/readback_selftest tclsh scripts/readback_selftest.tcl
 
 # Collect the hand-off: the GDS, the views, the reports, and a manifest of them with the commit
-handoff: gds views reports
+handoff: gds views reports hold-report
 	@missing=""; for report in $(HANDOFF_REPORTS) $(HANDOFF_EXTRA); do test -f $$report || missing="$$missing $$report"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: FAIL, reports missing (make reports writes them):$$missing"; exit 1; fi
 	@$(STAGE) $(VIEWS_DIR)/handoff.stamp --name handoff --log $(VIEWS_DIR)/handoff.log \

@@ -19,10 +19,8 @@ figures are the same except where `Layer revision`_ says otherwise.
 Hand-off
 --------
 
-``make eco-handoff`` builds release 1.4's GDS, views and layout reports
-where they are out of date, and copies them into
-``build/eco/eqt/handoff/`` (``make handoff`` does the same for release
-1.3's layout, in ``build/eqt/handoff/``):
+``make handoff`` builds the GDS, views and layout reports where they are out
+of date, and copies them into ``build/eqt/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -38,15 +36,22 @@ where they are out of date, and copies them into
    * - ``eqt.v``
      - Netlist with the scan chains stitched, without fill cells
    * - ``eqt.slow.lib``, ``eqt.typ.lib``, ``eqt.fast.lib``
-     - Timing models of the functional mode, each written in a session with
-       its corner alone
+     - Timing models of the functional mode at 144 MHz, each written in a
+       session with its corner alone
+   * - ``eqt.func_160.slow.lib``, ``.typ.lib``, ``.fast.lib``
+     - Timing models of the functional mode at 160 MHz, one a corner
+   * - ``eqt.at_speed.slow.lib``, ``.typ.lib``, ``.fast.lib``
+     - Timing models of the 160 MHz grade's at-speed capture, one a corner
    * - ``eqt.scan_capture.slow.lib``, ``.typ.lib``, ``.fast.lib``
-     - Timing models of scan capture, one a corner
+     - Timing models of scan capture, one a corner, for both grades
    * - ``eqt.slow.spef``, ``eqt.typ.spef``, ``eqt.fast.spef``
      - Parasitics of the routed block
    * - ``eqt.func.sdc``, ``eqt.scan_shift.sdc``, ``eqt.scan_capture.sdc``
-     - The block's constraints of each mode, written flat as timed on the
-       routed layout
+     - The block's constraints of each mode at 144 MHz, written flat as timed
+       on the routed layout
+   * - ``eqt.func_160.sdc``, ``eqt.at_speed.sdc``
+     - The 160 MHz grade's functional and at-speed constraints, written
+       alike; scan shift and capture are the same at both grades
    * - ``eqt.clock.rpt``
      - Insertion and skew of every clock tree at the slow and fast corners
    * - ``eqt.gray.rpt``
@@ -67,15 +72,12 @@ where they are out of date, and copies them into
    * - ``eqt.spares.rpt``
      - The spare cell map: every spare cell with its cell, cluster, place and
        state, and the share, reach and open-input checks
-   * - ``eqt.masks.rpt``
-     - Release 1.4 only: the layers whose shapes differ from release 1.3's
-       GDS, and the check that every cell is where it was
-   * - ``eqt.eco_metal.slack.rpt``
-     - Release 1.4 only: the slack of the paths that the change touches at
-       every corner, against release 1.3, and through each used spare
+   * - ``eqt.hold_buffers.rpt``
+     - The hold buffers by where they sit: SRAM inputs, input ports, the
+       register handshakes between the ring and core trees, and the rest
    * - ``eco.rst``
-     - The change of release 1.4 at the gate level, and how to make a change
-       in metal alone on this layout with the spare cells
+     - How to make a change in metal alone on this layout with the spare
+       cells
    * - ``eqt.manifest``
      - The commit, then the SHA-256 sum of every file above
 
@@ -90,23 +92,12 @@ top and compares them with the routed block (see `Timing models`_).
 Layer revision
 --------------
 
-Bits [3:0] of the ``ID`` register give the layer revision of the part. Every
-release that changes the function in metal alone increments it, so that
-software can tell the parts apart by reading ``ID``. Release 1.3's masks are
-revision 1 (0xE071). Release 1.4 keeps their base layers and changes the
-metal, and is revision 2 (0xE072), in which START checks ``SAVE_SET`` at the
-command (see the interface document, Commands).
-
-The two revisions have the same outline, pins, abstract, supply grid and
-clock trees, and the same cells in the same places. Nine masks differ,
-Metal1 to Metal5 and Via1 to Via4, and ``eco.rst`` in the hand-off gives the
-change at the gate level. At the block's ports, run 020's read-back differs
-from release 1.3's in one place: ``ring_in_frame`` now also reaches the
-``ID`` decode, so its setup requirement at the slow corner is 2.248 ns
-(1.569 ns in release 1.3), with 7.1 ns of slack on the 20 ns ring clock.
-Every other port's figure moved by at most 0.005 ns, and the ``ring_clk``
-tree's insertion at the slow corner by 0.003 ns (1.622 ns), from the
-coupling of the wires that the change moved.
+Bits [3:0] of the ``ID`` register give the revision of the function, not of
+the masks (see the interface document, Layer revisions). Release 2.0 is new
+base layers with revision 2 in the RTL, so it reads 0xE072 like release 1.4,
+which carried revision 2 as a change in metal on release 1.3's base layers.
+The next change of function takes 0xE073, in metal or in a new base. The
+locked bench of the sign-off is revision 2's from release 2.0 on.
 
 Pins
 ----
