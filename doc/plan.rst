@@ -752,10 +752,10 @@ ns of uncertainty need 6.16 ns plus the wire, so the bank's clock pin must
 lead its capture flops by about 0.1 ns at the slow corner. A bank's ``A_CLK``
 and ``B_CLK`` are one net, so the lead also comes off the write path, which
 the write register leaves with over 3 ns to spare. Read and write are
-therefore budgeted together on the one net: the clock stage holds the bank
-clock pins at least 0.15 ns ahead of the middle of the core registers'
-arrivals at the slow corner, and the write path takes that lead from its
-spare time. The address and enable paths into port A had 5 ns to spare at
+therefore budgeted together on the one net: the clock stage requires the
+bank clock pins to lead the middle of the core registers' arrivals, the tree
+puts them about 0.15 ns ahead at the slow corner, and the write path takes
+that lead from its spare time. The address and enable paths into port A had 5 ns to spare at
 144 MHz.
 
 At-speed capture
