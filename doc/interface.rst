@@ -597,7 +597,7 @@ Requests on one resource
    * - Requests that meet
      - Outcome
    * - SRAM port A and port B on one address in one cycle
-     - Never happens: writes land five slots after their read, the readback
+     - Never happens: writes land six slots after their read, the readback
        reads saved sets or a frozen live set, and copies read and write
        different sets. Each SRAM wrapper asserts it.
    * - Readback against a copy in slot 19

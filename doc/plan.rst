@@ -18,7 +18,8 @@ formats, the schedule, the memories, the clocks and the floorplan.
 Rates and sizes
 ---------------
 
-One symbol lasts exactly 20 core cycles (6.944 ns each), and two 12-bit
+One symbol lasts exactly 20 core cycles (6.944 ns each, 6.25 ns in the
+160 MHz grade), and two 12-bit
 samples arrive per symbol on the pair's ``rx_clk``. A pass is the 20 cycles
 of one symbol, slots 0 to 19.
 
@@ -231,7 +232,7 @@ Per-pass settings
 ~~~~~~~~~~~~~~~~~
 
 A pass is not a pipeline boundary: symbol n is sliced in slot 2 of pass n+1,
-and the last four writes of pass n land in slots 0 to 3 of pass n+1. The
+and the last five writes of pass n land in slots 0 to 4 of pass n+1. The
 sequencer therefore latches, at slot 0 of every pass, the phase, the slicer
 mode, the step shifts and the adapt enables, and these travel with that pass:
 the slicer of y(n) uses the mode of pass n, and every write of pass n uses the
