@@ -54,3 +54,11 @@ max = 6.25
 [[goal]]
 figure = "power_mw"
 max = 100.0
+
+# In at-speed capture the core tree runs at 6.25 ns and the ring tree takes only the shift clock, so the core-ready
+# flag crosses into the ring's synchronizer there too; the shared entry of the functional mode does not cover this mode
+[[crossing]]
+scheme = "reset"
+modes = ["at_speed"]
+from = ["u_regs_sync.core_ready_q"]
+reason = "the core-ready flag is taken into the ring tree as a level through its two-flop synchronizer, as in the functional mode"
