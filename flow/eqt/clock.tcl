@@ -41,7 +41,7 @@ report_stage_figures cts cts_built
 
 # Repair setup, then hold at both corners
 step "setup repair"
-repair_timing -setup -setup_margin $::setup_margin
+repair_timing -setup -setup_margin $::setup_repair_margin
 step "hold repair"
 repair_timing -hold -hold_margin $::hold_margin
 step "setup and hold after repair: [format %.3f [worst_slack -max -corner slow]] ns, [format %.3f [worst_slack -min -corner fast]] ns"

@@ -22,8 +22,12 @@ tool_hook loaded
 extract_for_timing [file join [stage_dir eco] $::design.before.spef]
 report_stage_figures eco eco_before
 
-# Leave a clean layout as it is
+# Leave a clean layout as it is, one whose setup slack reaches the repair's aim among them
 set misses [timing_misses]
+set setup_slack [worst_slack -max -scene slow]
+if {$setup_slack >= 0 && $setup_slack < $::setup_repair_margin} {
+    lappend misses [format "setup %.3f ns in slow, below the repair's aim of %.2f ns" $setup_slack $::setup_repair_margin]
+}
 if {![llength $misses]} {
     step "no setup, hold, slew or capacitance violation: the routed layout stays"
     exit 0
@@ -40,7 +44,7 @@ global_route -start_incremental
 set kinds [lsort -unique [lmap miss $misses { expr {[regexp {^(setup|hold) } $miss -> kind] ? $kind : "design"} }]]
 step "repairing [join $kinds {, }]"
 if {"design" in $kinds} { repair_design }
-if {"setup" in $kinds} { repair_timing -setup -setup_margin $::setup_margin }
+if {"setup" in $kinds} { repair_timing -setup -setup_margin $::setup_repair_margin }
 if {"hold" in $kinds || [llength [lsearch -all -inline [timing_misses] "hold *"]]} {
     repair_timing -hold -hold_margin $::hold_margin
 }

@@ -20,7 +20,7 @@ report_stage_figures groute groute_first
 step "repair on global routes"
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::setup_margin
+repair_timing -setup -setup_margin $::setup_repair_margin
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 global_route -end_incremental

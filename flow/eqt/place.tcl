@@ -60,14 +60,14 @@ place_spares $::spare_cells {*}$::spare_tie $::max_fanout $::spare_pitch $::spar
 # Repair setup at the slow corner
 step "setup repair"
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $::setup_repair_margin -repair_tns 100
 step "setup after repair: [format %.3f [worst_slack -max -corner slow]] ns"
 
 # Strip long series of repair buffers on side paths, then repair once more
 if {[remove_rebuffer_chains $::rebuffer_pattern $::rebuffer_chain_length]} {
     estimate_parasitics -placement
     repair_design
-    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $::setup_repair_margin -repair_tns 100
     step "setup after the chains went: [format %.3f [worst_slack -max -corner slow]] ns"
 }
 

@@ -113,6 +113,9 @@ set ::spare_row_width 24.0
 # Timing repair
 set ::max_fanout 8
 set ::setup_margin 0.05
+# Setup repairs aim 0.1 ns above the margin: at 160 MHz the flow's routed timing read 0.087 ns better than sign-off's
+# on the worst path at the slow corner (+0.036 against -0.051 ns, a lane's filter multiply)
+set ::setup_repair_margin 0.15
 set ::rebuffer_pattern rebuffer*
 set ::rebuffer_chain_length 8
 # Hold into the SRAM inputs needs 0.1 ns in hand, and the same margin elsewhere costs few buffers
