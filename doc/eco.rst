@@ -74,9 +74,12 @@ the ECO build in ``build/eco/eqt``:
    globally and in detail. The fill, the supply grid and every other net's
    wires are left as they are, apart from neighbours that the router moves.
 #. It fails on a router violation, an antenna violation, a changed cell, a
-   changed path below the repair margins at any corner, or a setup, hold,
-   slew or capacitance miss on the extracted result.
-#. It writes the slack report described above to
+   changed path below the repair margins (0.05 ns setup, 0.1 ns hold) at
+   any corner of either grade, or a setup, hold, slew or capacitance miss
+   on the extracted result.
+#. It writes the slack of the register pins that the touched nets reach,
+   against the base, and of the paths through each used spare, in the
+   160 MHz functional mode and in the 144 MHz one at every corner, to
    ``build/eco/eqt/eco_metal/eqt.eco_metal.slack.rpt``.
 #. The final database, DEF, netlist, GDS and views are then written as for
    the base.
