@@ -5,10 +5,12 @@ SHELL := /bin/bash
 LANES ?= 3
 # Runs repeat exactly only at one thread count, so the count is part of every stage's settings
 THREADS ?= 4
+# Checks that sign-off runs side by side, which change no result
+SIGNOFF_JOBS ?= $(THREADS)
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/eqt
 PYTHON ?= python3
-export BUILD_DIR THREADS PLACE_DENSITY
+export BUILD_DIR THREADS PLACE_DENSITY SIGNOFF_JOBS
 
 include tools/tools.mk
 

@@ -9,6 +9,8 @@ build=${BUILD_DIR:-build/eqt}
 final=$build/final
 views=$build/views
 threads=${THREADS:-4}
+# Sign-off runs its checks side by side; its results do not depend on how many
+jobs=${SIGNOFF_JOBS:-$threads}
 pnr_run=${PNR_RUN:?PNR_RUN names the place-and-route command}
 failed=()
 
@@ -61,8 +63,8 @@ for file in "$final/eqt.def" "$final/eqt.gds" "$final/eqt.v" "$views/eqt.slow.sp
 done
 
 # Run the whole sign-off; SIGNOFF_ARGS may add --record or --release
-say "signoff run $config -j $threads ${SIGNOFF_ARGS:-}"
-signoff run "$config" -j "$threads" ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1
+say "signoff run $config -j $jobs ${SIGNOFF_ARGS:-}"
+signoff run "$config" -j "$jobs" ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1
 status=$?
 tail -n 5 "$out/signoff.log" | sed "s/^/[signoff]   /"
 if [ "$status" -ne 0 ]; then
