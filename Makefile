@@ -158,9 +158,11 @@ final: route
 	    -- $(PNR_RUN) flow/eqt/final.tcl
 
 # Repair what the routed layout still misses, rewriting the final views
+# The stage follows the final stage's log, not the views that it rewrites itself, so that it runs once on each new
+# final layout and a later call finds it up to date.
 eco: final
 	@$(STAGE) $(BUILD_DIR)/eco/eco.stamp --name eco --log $(BUILD_DIR)/eco/eco.log \
-	    --inputs $(FINAL_VIEWS) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/route.tcl flow/eqt/eco.tcl $(CONSTRAINTS) \
+	    --inputs $(FINAL_DIR)/final.log $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/route.tcl flow/eqt/eco.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(FINAL_VIEWS) \
 	    -- $(PNR_RUN) flow/eqt/eco.tcl
 
