@@ -1105,3 +1105,8 @@ of both multipliers and a coefficient delay line, which the estimate left out,
 and the search keeps 12 correlators of 32 bits with their magnitude sums.
 Three lanes land nearer the estimate, so the design has three. The remaining
 gap is reported here; neither padding nor cutting function closes it.
+
+Release 2.0 synthesizes against the 160 MHz constraints, with the write
+register in each tap processor: 60,378 cells as sign-off counts them (58,888
+for release 1.4's RTL at 144 MHz), 10,349 in each tap processor,
+against the locked ceiling of 62,000.
