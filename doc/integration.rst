@@ -3,18 +3,18 @@ Integrating eqt
 
 ``eqt`` is the training engine of a four-pair long-reach Ethernet extender,
 delivered as one flat hard block in IHP SG13G2. The block is 2727.84 x
-1360.80 um and holds nine two-port SRAMs among 73,496 cells. It runs
+1360.80 um and holds nine two-port SRAMs among 75,210 cells. It runs
 on six clocks (``core_clk``, ``rx_clk0`` to ``rx_clk3`` and
 ``ring_clk``) and has full scan in 16 chains. Signals use Metal1 to Metal5,
 the supply straps lie on TopMetal1, and TopMetal2 is left to the chip. This
 guide gives what you need to place, power, clock, reset and test the block at
 the chip top. The ports and registers are in the interface document and the
-function in the specification. Release 1.4 is layer revision 2, a change
-in metal alone on release 1.3's base layers (see `Layer revision`_). Every
-figure below is from run 018, the clean-clone build of release 1.3, which
-sign-off passed in the functional, scan shift and scan capture modes.
-Run 020 built and signed off release 1.4 from a clean clone, and its
-figures are the same except where `Layer revision`_ says otherwise.
+function in the specification. Release 2.0 is new base layers, rated at
+144 MHz and 160 MHz on one layout (see `Speed grades`_). Every figure below
+is from run 022, the clean-clone build of release 2.0 (commit 7836562), which
+sign-off passed at both grades: at 144 MHz in the functional, scan shift and
+scan capture modes, and at 160 MHz in the same modes and at-speed capture.
+Where a figure depends on the grade, both are given.
 
 Hand-off
 --------
@@ -175,23 +175,73 @@ straps are therefore free in the abstract, as they are in the layout. This
 abstract has not yet been tried with a chip-level grid or router.
 
 The static IR-drop limit of 3% of 1.2 V (36 mV) covers the block and the chip
-together. The block's own drop, computed at the typical corner with ideal
-supplies at every one of its TopMetal1 pins, is 0.050% (0.605 mV) on VDD and
-0.042% (0.504 mV) on VSS (at the sign-off workload's 68.0 mW), so the chip
-grid down to the TopMetal1 pins may use the rest of the 3%.
+together. The block's own drop is computed at the typical corner with ideal
+supplies at every one of its TopMetal1 pins, and is given below for the
+sign-off workload at each grade. The chip grid down to the TopMetal1 pins may
+use the rest of the 3%.
 
-The block draws 68.0 mW at the typical corner on the sign-off workload (the
-bench's ``workload`` run, a whole cold-start in short form, simulated on the
-final netlist), against the specification's budget of 90.0 mW: the SRAMs
-24.2 mW, registers 22.1 mW, clock trees 9.2 mW and the rest 12.5 mW. Over the
-TRAIN16 phase of the workload alone (185,846 to 292,505 ns), the power and the
-IR drop are 88.2 mW (the SRAMs 34.5 mW), 0.064% (0.76 mV) on VDD and 0.049%
-(0.59 mV) on VSS, so plan the chip grid's share for that phase. Power follows the phase: the tap processors
-read their coefficient banks only in NEXT, ALIGN, TRAIN2 and TRAIN16, and
-register groups that hold their data have their clocks gated. The power check
-counts an SRAM access at the square of its enable's duty. With every SRAM
-access counted at its duty the SRAMs draw 39.4 mW and the block 83.2 mW
-(run 018), also inside the budget. Glitch power is not counted.
+The block's power is computed at the typical corner on the sign-off workload
+(the bench's ``workload`` run, a whole cold-start in short form, simulated on
+the final netlist) and checked against the specification's budget of each
+grade. The power check counts an SRAM access at the square of its enable's
+duty. With every SRAM access counted at its duty the block is also inside the
+budget at both grades. Glitch power is not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Sign-off workload, typical corner (run 022)
+     - 144 MHz
+     - 160 MHz
+   * - Power
+     - 70.1 mW
+     - 77.3 mW
+   * - SRAMs, registers, clock trees, the rest
+     - 24.2, 23.7, 9.2 and 13.0 mW
+     - 26.5, 26.2, 10.2 and 14.4 mW
+   * - Power with every SRAM access at its duty (SRAMs)
+     - 85.3 mW (39.4 mW)
+     - 94.3 mW (43.5 mW)
+   * - Budget
+     - 90.0 mW
+     - 100.0 mW
+   * - IR drop on VDD
+     - 0.061% (0.735 mV)
+     - 0.068% (0.821 mV)
+   * - IR drop on VSS
+     - 0.047% (0.561 mV)
+     - 0.052% (0.624 mV)
+
+Power follows the phase: the tap processors read their coefficient banks
+only in NEXT, ALIGN, TRAIN2 and TRAIN16, and register groups that hold their
+data have their clocks gated. Over the TRAIN16 phase of the workload alone
+the power and the IR drop are higher, so plan the chip grid's share for that
+phase. The TRAIN16 figures below were measured on a development layout of
+run 021, not on the release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - TRAIN16 phase alone, typical corner
+     - 144 MHz
+     - 160 MHz
+   * - Window of the workload
+     - 185,846 to 292,505 ns
+     - 168,316 to 264,315 ns
+   * - Power (SRAMs)
+     - 91.6 mW (34.5 mW)
+     - 101.4 mW (38.0 mW)
+   * - Power with every SRAM access at its duty
+     - 102.4 mW
+     - 113.4 mW
+   * - IR drop on VDD
+     - 0.069% (0.83 mV)
+     - 0.077% (0.92 mV)
+   * - IR drop on VSS
+     - 0.052% (0.63 mV)
+     - 0.056% (0.67 mV)
 
 Clocks
 ------
@@ -201,52 +251,52 @@ Clocks
    :widths: 16 12 14 29 29
 
    * - Clock
-     - Period (ns)
+     - Period at 144 / 160 MHz (ns)
      - Uncertainty setup / hold (ns)
      - Insertion at slow, first to last register (ns)
      - Insertion at fast, first to last register (ns)
    * - ``core_clk``
-     - 6.944
+     - 6.944 / 6.25
      - 0.2 / 0.05
-     - 1.577 to 1.704
-     - 0.699 to 0.758
+     - 1.506 to 1.686
+     - 0.655 to 0.735
    * - ``rx_clk0``
-     - 69.44
+     - 69.44 / 62.5
      - 2.0 / 0.05
-     - 1.652 to 1.726
-     - 0.706 to 0.736
+     - 1.542 to 1.610
+     - 0.669 to 0.698
    * - ``rx_clk1``
-     - 69.44
+     - 69.44 / 62.5
      - 2.0 / 0.05
-     - 1.754 to 1.804
-     - 0.749 to 0.769
+     - 1.549 to 1.598
+     - 0.669 to 0.688
    * - ``rx_clk2``
-     - 69.44
+     - 69.44 / 62.5
      - 2.0 / 0.05
-     - 1.683 to 1.725
-     - 0.722 to 0.739
+     - 1.626 to 1.674
+     - 0.695 to 0.718
    * - ``rx_clk3``
-     - 69.44
+     - 69.44 / 62.5
      - 2.0 / 0.05
-     - 1.614 to 1.667
-     - 0.690 to 0.711
+     - 1.594 to 1.727
+     - 0.677 to 0.736
    * - ``ring_clk``
      - 20.0
      - 0.6 / 0.05
-     - 1.572 to 1.619
-     - 0.696 to 0.728
+     - 1.501 to 1.543
+     - 0.639 to 0.667
    * - ``scan_clk`` (shift and capture, all six pins)
      - 40.0
      - 0.6 / 0.05
-     - 1.572 to 1.804
-     - 0.690 to 0.769
+     - 1.501 to 1.727
+     - 0.639 to 0.736
 
 Insertion is the clock's late arrival at the block's registers, counted from
 the edge at its pin. Use the middle of each range to balance the block
 against the chip's own trees. The uncertainty is what the block's timing
 assumes for the jitter and skew that the top adds. The SRAM clock pins are not
-in the ranges. At the slow corner they see ``core_clk`` at 1.392 to
-1.483 ns.
+in the ranges. At the slow corner they see ``core_clk`` at 1.327 to
+1.414 ns.
 
 The six trees are built to one latency, for scan capture (see `Scan
 capture`_): each tree that came out earlier than the core's has a chain of
@@ -258,13 +308,13 @@ The four rx clocks and ``ring_clk`` are asynchronous to ``core_clk`` and to
 each other. Every crossing inside the block ends on a two-flop synchronizer
 or on held data that one qualifies, so the top needs no timing between these
 clocks. The Gray pointer buses reach their first synchronizer flop within
-1.348 ns, with at most 0.146 ns between the bits of a bus, against 6.0 and
+1.224 ns, with at most 0.117 ns between the bits of a bus, against 6.0 and
 1.0 ns (slow corner), the hold buffers that the capture allowance needs on
 the pointers included.
 
 In scan shift and scan capture, drive one 40 ns scan clock on all six clock
-pins. The six trees then reach their registers within 0.232 ns of each other
-at the slow corner and 0.078 ns at the fast corner. Every chain stays inside
+pins. The six trees then reach their registers within 0.226 ns of each other
+at the slow corner and 0.097 ns at the fast corner. Every chain stays inside
 one tree, so no chain needs a lockup latch.
 
 Speed grades
@@ -303,6 +353,28 @@ runs at 8.0 MBd.
      - 100.0 mW
      - the same energy a symbol
 
+Sign-off of run 022 passed both grades with the least slacks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Least slack at sign-off (ns)
+     - 144 MHz
+     - 160 MHz
+   * - Functional setup, slow corner
+     - 0.770
+     - 0.076
+   * - Functional hold, fast corner
+     - 0.056
+     - 0.056
+   * - Scan capture setup, slow corner
+     - 14.249
+     - 14.249
+   * - At-speed capture setup, slow corner
+     - not a mode of the grade
+     - 0.076
+
 Every other budget and limit of this guide holds at both grades. The 160
 MHz grade adds an at-speed capture mode for the delay test that sorts out a
 die with a slow path (see `At-speed capture`_).
@@ -331,12 +403,13 @@ against the pin.
        both at the block's ``rx_clkP`` pin.
    * - ``tx_symbol[15:0]``, ``tx_strobe``
      - ``core_clk``
-     - Arrive at most 4.514 ns (65% of the period) after the clock edge and
-       change no earlier than the edge.
+     - Arrive at most 4.514 ns at 144 MHz or 4.0625 ns at 160 MHz (65% of
+       the period) after the clock edge and change no earlier than the edge.
    * - ``coef_wr_en``, ``coef_wr_addr[7:0]``, ``coef_wr_data[31:0]``
      - ``core_clk``
      - The block delivers them within 35% of the period. The receiver has
-       4.514 ns (65%) of setup path and must need no hold beyond the edge.
+       4.514 ns at 144 MHz or 4.0625 ns at 160 MHz (65%) of setup path and
+       must need no hold beyond the edge.
    * - ``ring_in[7:0]``, ``ring_in_frame``
      - ``ring_clk``
      - Arrive at most 9.0 ns after the clock edge, change no earlier than the
@@ -348,7 +421,8 @@ against the pin.
    * - ``scan_in[k]``, ``scan_out[k]``
      - chain k's clock
      - Half of that clock's period in each direction (3.472 ns on
-       ``core_clk``, 10.0 ns on ``ring_clk``, 34.72 ns on an rx clock).
+       ``core_clk`` and 34.72 ns on an rx clock at 144 MHz, 3.125 and
+       31.25 ns at 160 MHz, and 10.0 ns on ``ring_clk`` at both grades).
    * - ``rst_n``
      - none
      - Asynchronous. The block bounds its path to the reset synchronizers at
@@ -371,7 +445,7 @@ Resets
 domains at once. Each domain has its own synchronizer, which releases the
 domain at the second rising edge of its own clock after ``rst_n`` rises, so a
 domain whose clock does not run stays in reset. In the functional mode
-``rst_n`` reaches only the twelve synchronizer flops, within 2.428 ns at the
+``rst_n`` reaches only the twelve synchronizer flops, within 2.677 ns at the
 slow corner against the 6.0 ns bound. The interface document (Resets)
 describes what each domain does in reset and which transfer each port takes
 first.
@@ -384,14 +458,14 @@ reset through its own synchronizer as after ``rst_n``.
 
 In test mode (``test_mode`` at 1) the synchronizers are bypassed and the
 restarts are gated off, so ``rst_n`` drives every reset pin directly. It
-reaches all 11,334 reset pins (218 more are tied off, 170 of them on the spare
+reaches all 11,602 reset pins (224 more are tied off, 176 of them on the spare
 flip-flops). The port's own net carries it across the die to the six test-mode
 selectors and the twelve synchronizer flops, through the repeaters that repair
 put on its long wires. Behind each selector the reset is a balanced buffer
 tree, built by location at placement and held until routing: five levels and
-1,059 buffers to the core's 7,388 pins, four levels and 110 buffers to the
+1,097 buffers to the core's 7,656 pins, four levels and 110 buffers to the
 ring's 746, and four levels and 116 buffers to each pair's 797. From the pin
-to a reset pin that makes 8 to 26 cells, 1,683 in all:
+to a reset pin that makes 8 to 25 cells, 1,725 in all:
 
 .. list-table::
    :header-rows: 1
@@ -400,26 +474,26 @@ to a reset pin that makes 8 to 26 cells, 1,683 in all:
      - Slow
      - Fast
    * - Earliest arrival at a reset pin
-     - 0.919
-     - 0.396
+     - 0.901
+     - 0.398
    * - Latest arrival at a reset pin
-     - 3.794
-     - 1.606
+     - 3.852
+     - 1.619
    * - ``rst_n`` settled before a capture edge
-     - 3.190
-     - 1.673
+     - 3.224
+     - 1.687
    * - ``rst_n`` held after a capture edge
-     - 0.655
-     - 0.324
+     - 0.571
+     - 0.271
 
 The times are in ns from the clock edge at the block's clock pins and include
 recovery, removal, the uncertainty and the derates of the capture constraints,
 which also time ``rst_n`` as a port with half the period on each side. When
 the tester changes ``rst_n`` in a capture cycle, it must be settled at least
-3.190 ns before the capture edge. The held time is positive, set by the
+3.224 ns before the capture edge. The held time is positive, set by the
 removal check of the core's first reset synchronizer stage
 (``u_core_reset.meta_q``), so ``rst_n`` must keep its value for at least
-0.655 ns after the capture edge at the pins (0.324 ns at the fast corner).
+0.571 ns after the capture edge at the pins (0.271 ns at the fast corner).
 During shift ``rst_n`` must stay at 1, because a reset would clear the chains.
 
 Scan
@@ -427,7 +501,7 @@ Scan
 
 For shift, set ``test_mode``, ``scan_en`` and ``rst_n`` to 1 and drive one
 40 ns scan clock on all six clock pins. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. All 11,382 scan flops are on a chain, and no chain ends on
+``scan_out[k]``. All 11,650 scan flops are on a chain, and no chain ends on
 the first stage of a synchronizer.
 
 .. list-table::
@@ -465,63 +539,63 @@ the first stage of a synchronizer.
      - ``scan_out[4]``
    * - 5
      - ``core_clk``
-     - 671
+     - 696
      - ``scan_in[5]``
      - ``scan_out[5]``
    * - 6
      - ``core_clk``
-     - 672
+     - 696
      - ``scan_in[6]``
      - ``scan_out[6]``
    * - 7
      - ``core_clk``
-     - 672
+     - 696
      - ``scan_in[7]``
      - ``scan_out[7]``
    * - 8
      - ``core_clk``
-     - 672
+     - 696
      - ``scan_in[8]``
      - ``scan_out[8]``
    * - 9
      - ``core_clk``
-     - 672
+     - 696
      - ``scan_in[9]``
      - ``scan_out[9]``
    * - 10
      - ``core_clk``
-     - 671
+     - 697
      - ``scan_in[10]``
      - ``scan_out[10]``
    * - 11
      - ``core_clk``
-     - 672
+     - 696
      - ``scan_in[11]``
      - ``scan_out[11]``
    * - 12
      - ``core_clk``
-     - 672
+     - 696
      - ``scan_in[12]``
      - ``scan_out[12]``
    * - 13
      - ``core_clk``
-     - 672
+     - 696
      - ``scan_in[13]``
      - ``scan_out[13]``
    * - 14
      - ``core_clk``
-     - 672
+     - 696
      - ``scan_in[14]``
      - ``scan_out[14]``
    * - 15
      - ``core_clk``
-     - 672
+     - 697
      - ``scan_in[15]``
      - ``scan_out[15]``
 
 ``scan_en`` is also the test enable of every clock gate. It reaches the
-11,382 flop scan enables and 360 clock-gate enables through a balanced tree
-of 1,679 cells, five cells deep on every path and held from placement until
+11,650 flop scan enables and 364 clock-gate enables through a balanced tree
+of 1,718 cells, five cells deep on every path and held from placement until
 routing. The figures below time ``scan_en`` launched at a scan clock edge at
 the pins, against the capture constraints with ``scan_en`` left free
 (``eqt.scan_en.rpt``):
@@ -533,23 +607,23 @@ the pins, against the capture constraints with ``scan_en`` left free
      - Slow
      - Fast
    * - Earliest arrival at an enable
-     - 2.003
-     - 0.852
+     - 2.058
+     - 0.882
    * - Latest arrival at an enable
-     - 2.407
-     - 1.025
+     - 2.484
+     - 1.085
    * - Settled before a capture edge (setup of the latest enable)
-     - 2.290
-     - 1.267
+     - 2.451
+     - 1.374
    * - Held after a capture edge
-     - −0.111
-     - −0.014
+     - −0.196
+     - −0.049
 
-Lower ``scan_en`` at least 2.290 ns before the capture edge. The held time
-is negative: every enable sees a change of ``scan_en`` at least 0.111 ns
-(slow) and 0.014 ns (fast) after the hold window of its own register has
+Lower ``scan_en`` at least 2.451 ns before the capture edge. The held time
+is negative: every enable sees a change of ``scan_en`` at least 0.196 ns
+(slow) and 0.049 ns (fast) after the hold window of its own register has
 closed, so ``scan_en`` may rise again as soon as the capture edge has passed
-the pins. Raise it at least 2.290 ns before the first shift edge. The 20 ns
+the pins. Raise it at least 2.451 ns before the first shift edge. The 20 ns
 that the scan port budgets leave inside the block bound the tree with room
 to spare.
 
@@ -564,7 +638,7 @@ the constraints of this cycle: the shift mode's clock, uncertainty and
 derates, every port at half the period, ``rst_n`` timed as an input, and no
 exception. The paths between the six trees, which are crossings in the
 functional mode, are timed in capture like any other path, and sign-off
-passes them at the slow, typical and fast corners (run 018).
+passes them at the slow, typical and fast corners at both grades (run 022).
 
 .. list-table:: Least hold slack by crossing group in capture, ns (``eqt.capture.rpt``)
    :header-rows: 1
@@ -574,34 +648,34 @@ passes them at the slow, typical and fast corners (run 018).
      - Typical
      - Fast
    * - Gray pointers
-     - 0.832
-     - 0.519
-     - 0.341
+     - 0.873
+     - 0.538
+     - 0.345
    * - handshakes (toggles, acknowledges, held words, snapshots)
-     - 0.917
-     - 0.561
-     - 0.365
+     - 0.881
+     - 0.540
+     - 0.352
    * - elastic-buffer words into the deskew
-     - 1.074
-     - 0.633
-     - 0.387
+     - 0.972
+     - 0.582
+     - 0.370
    * - flags and reset synchronizers
-     - 1.086
-     - 0.639
-     - 0.402
+     - 1.030
+     - 0.620
+     - 0.405
    * - inside one tree
-     - 0.297
-     - 0.173
-     - 0.101
+     - 0.321
+     - 0.187
+     - 0.107
 
 Setup in capture has at least 33 ns of slack on every path between
 registers. The least hold slack between trees is the skew that the chip may
-add between any two of the six clock pins before a hold check fails: 0.832 ns
-at the slow corner, 0.519 ns at the typical one and 0.341 ns at the fast one,
+add between any two of the six clock pins before a hold check fails: 0.873 ns
+at the slow corner, 0.538 ns at the typical one and 0.345 ns at the fast one,
 against the specification's 0.25 ns at every corner. It is taken after the
 0.05 ns of hold uncertainty that the block's constraints already hold, and
 the fast corner governs. Balance the chip's scan clock to the six pins within
-0.341 ns, or time the capture paths with the block's views and your own
+0.345 ns, or time the capture paths with the block's views and your own
 skew.
 
 The allowance is hold delay on the paths between trees, added by the flow's
@@ -609,23 +683,23 @@ hold repair in capture alone: the repair times capture with a clock on each
 tree and 0.25 ns more hold uncertainty between trees than inside one, and
 keeps its usual 0.1 ns margin on top, while the functional paths keep the
 usual margin alone. The endpoints that set the allowance at the fast corner
-are the read pointer's first synchronizer stage in pair 1 (from
-``read_gray_q[2]`` in the core tree to ``u_read_sync.meta_q[2]`` in
-``rx_clk1``'s, 0.341 ns), then the snapshot acknowledge from the ring into
-the core's synchronizer (``u_regs_sync.snapshot_ack_q`` to
-``u_snapshot_ack_sync.meta_q``, 0.365 ns), pair 2's elastic-buffer words
-into the deskew unit (0.387 ns) and pair 1's overflow flag into the core's
-synchronizer (0.402 ns).
+are the read pointer's first synchronizer stage in pair 2 (from
+``read_gray_q[6]`` in the core tree to ``u_read_sync.meta_q[6]`` in
+``rx_clk2``'s, 0.345 ns), then a snapshot word from the core into the
+ring's status copy (``u_regs_sync.snapshot_q[286]`` to
+``u_regs_sync.ring_status_q[286]``, 0.352 ns), pair 0's elastic-buffer words
+into the deskew unit (0.370 ns) and pair 3's overflow flag into the core's
+synchronizer (0.405 ns).
 
 The repair budgets each port from the tree that it enters or leaves, so no
-port takes the allowance between trees. The input ports carry 115 hold
-buffers (``rx_sample0`` 33, ``rx_sample1`` 24, ``rx_sample2`` 27,
-``rx_sample3`` 27 and ``scan_in`` 4), against 136 in release 1.2 and 98 in
-release 1.1. The sample inputs' hold delay is set by the functional hold at
-the slow corner, where a sample may change 1.0 ns after its clock pin while
-the rx trees reach their registers at about 1.7 ns. Capture does not set it,
-since the sample inputs keep at least 0.665 ns of hold slack there at the
-fast corner.
+port takes the allowance between trees. Of the block's 1,167 hold buffers,
+the input ports carry 88 (``rx_sample0`` 25, ``rx_sample1`` 14,
+``rx_sample2`` 24, ``rx_sample3`` 24 and ``scan_in`` 1), against 115 in
+release 1.3, 136 in release 1.2 and 98 in release 1.1. The sample inputs'
+hold delay is set by the functional hold at the slow corner, where a sample
+may change 1.0 ns after its clock pin while the rx trees reach their
+registers at 1.542 to 1.727 ns. Capture does not set it, since the sample
+inputs keep at least 0.511 ns of hold slack there at the fast corner.
 
 Where the chip cannot keep the pins that close, the patterns must mask the
 capture endpoints of the paths between trees: the first stage (``meta_q``) of
@@ -665,13 +739,17 @@ pattern generator was run, so the hand-off has no at-speed pattern set.
 Timing models
 -------------
 
-``make views`` writes two timing models a corner from the routed block timed
-on its SPEF: ``eqt.CORNER.lib`` for the functional mode and shift, and
+``make views`` writes four timing models a corner from the routed block timed
+on its SPEF: ``eqt.CORNER.lib`` for the 144 MHz functional mode and shift,
+``eqt.func_160.CORNER.lib`` for the 160 MHz functional mode,
 ``eqt.scan_capture.CORNER.lib`` for capture, where ``test_mode`` gives
-``rst_n`` paths to every reset pin. Shift has no model of its own because the
-same flops start and end the port paths as in the functional mode. Both
-models are written without the constraints' driving cells, which would
-otherwise count in every arc.
+``rst_n`` paths to every reset pin, and ``eqt.at_speed.CORNER.lib`` for the
+160 MHz grade's at-speed capture. Shift has no model of its own because the
+same flops start and end the port paths as in the functional mode. Every
+model is written without the constraints' driving cells, which would
+otherwise count in every arc. The at-speed models, like the capture models,
+are written from constraints of their own (``flow/eqt/model_at_speed.sdc``),
+with a clock on each clock pin.
 
 The model writer relates the setup and hold arcs of an input, and the
 clock-to-output arcs of an output, to the pins of the clock that captures or
@@ -716,8 +794,8 @@ in release 1.2). The views stage therefore adds each clock pin's latest
 insertion, which the model holds as its ``max_clock_tree_path``, to the
 ``rst_n`` setup arcs at the clock slew of every table entry. The arcs are
 then pessimistic by the spread between a tree's latest register and the
-synchronizer flops: 0.097 ns at the slow corner, 0.060 ns at the typical
-corner and 0.040 ns at the fast corner. If you time ``rst_n`` against the
+synchronizer flops: 0.072 ns at the slow corner, 0.045 ns at the typical
+corner and 0.030 ns at the fast corner. If you time ``rst_n`` against the
 clocks at the top rather than with the bound, the arcs are pessimistic by
 the whole insertion.
 
@@ -748,7 +826,7 @@ The 10 ps allow for the rounding of the figures and the interpolation of the
 model's tables, which came to 2 ps at most. Optimism beyond that can hide a
 failing path at the top. Pessimism only costs margin, and the 0.15 ns limit
 covers the designed pessimism of ``rst_n`` with room for the rx trees to
-change with the layout. It stays below the 0.195 ns by which the port slacks
+change with the layout. It stays below the 0.153 ns by which the port slacks
 already differ, for the reason below, so that the model is never the larger
 error at the top. Slacks are reported but not checked.
 
@@ -759,7 +837,7 @@ figure and an unreadable line must each fail on their own finding, and good
 figures must pass. It needs no layout, and ``make check-views`` runs it
 first.
 
-.. list-table:: Model figure against the block's in the read-back of the release build (run 018), largest optimism / largest pessimism of the group's requirements and clock-to-output delays, ps
+.. list-table:: Model figure against the block's in the read-back of the release build (run 022) at 144 MHz, largest optimism / largest pessimism of the group's requirements and clock-to-output delays, ps
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -776,17 +854,17 @@ first.
      - 1/2, 1/1, 1/1
      - 1/2, 1/1, 1/1
    * - ``rx_sample0`` to ``rx_sample3``
-     - 1/1, 0/1, 0/0
-     - 1/1, 0/1, 0/0
-     - 1/1, 0/1, 0/0
+     - 1/1, 0/0, 0/0
+     - 1/1, 0/0, 0/0
+     - 1/1, 0/0, 0/0
    * - ``ring_in``, ``ring_in_frame``
      - 0/1, 0/0, 0/0
      - 0/1, 0/0, 0/0
      - 0/1, 0/0, 0/0
    * - ``ring_out``, ``ring_out_frame``
-     - 1/1, 0/1, 0/1
-     - 1/1, 0/1, 0/1
-     - 1/1, 0/1, 0/1
+     - 1/1, 1/1, 0/1
+     - 1/1, 1/1, 0/1
+     - 1/1, 1/1, 0/1
    * - ``scan_in``
      - 1/1, 1/1, 1/1
      - 1/1, 1/1, 1/1
@@ -796,9 +874,44 @@ first.
      - 2/2, 1/1, 1/1
      - 1/2, 1/1, 1/1
    * - ``rst_n``
-     - none/97, none/60, none/40
+     - none/72, none/45, none/30
      - not timed
      - 0/0, 0/0, 0/0
+
+The 160 MHz grade's models are read back the same way. Shift and capture
+are the same at both grades.
+
+.. list-table:: Model figure against the block's in the read-back of the release build (run 022) at 160 MHz, largest optimism / largest pessimism, ps
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Ports
+     - Functional at 160 MHz, slow / typical / fast
+     - At-speed capture, slow / typical / fast
+   * - ``tx_symbol``, ``tx_strobe``
+     - 1/1, 1/1, 1/1
+     - 1/1, 1/1, 1/1
+   * - ``coef_wr_*``
+     - 1/2, 1/1, 1/1
+     - 1/2, 1/1, 1/1
+   * - ``rx_sample0`` to ``rx_sample3``
+     - 1/1, 0/0, 0/0
+     - 1/1, 0/0, 0/0
+   * - ``ring_in``, ``ring_in_frame``
+     - 0/1, 0/0, 0/0
+     - 0/1, 0/0, 0/0
+   * - ``ring_out``, ``ring_out_frame``
+     - 1/1, 1/1, 0/1
+     - 1/1, 1/1, 0/1
+   * - ``scan_in``
+     - 1/1, 1/1, 1/1
+     - 1/1, 1/1, 1/1
+   * - ``scan_out``
+     - 1/2, 1/1, 1/1
+     - 1/2, 1/1, 1/1
+   * - ``rst_n``
+     - none/72, none/45, none/30
+     - not timed
 
 Before these models, ``rst_n`` was 1.428 ns optimistic in the functional
 model at the slow corner, and the ring, rx sample and scan ports up to
@@ -807,9 +920,10 @@ model at the slow corner, and the ring, rx sample and scan ports up to
 The slacks differ more than the requirements because the block counts the
 east, ring and scan port budgets from a register's mean clock arrival, which
 the top cannot see. The top counts from the model's mean insertion of the
-clock pin instead. That moves a port's slack by up to 0.166 ns in the
-functional mode (``rst_n`` aside) and 0.195 ns in shift and capture, where
-the block counts all six trees from one register. To reproduce the block's
+clock pin instead. That moves a port's slack by up to 0.132 ns in the
+functional mode at either grade (``rst_n`` aside), 0.153 ns in shift and
+capture and 0.146 ns in at-speed capture, where the block counts all six
+trees from one register. To reproduce the block's
 budgets exactly, use the mean insertion per clock and corner from the clock
 report.
 
@@ -826,9 +940,9 @@ Some parts of the views are estimates:
 Spare cells and late changes
 ----------------------------
 
-The base layers carry 85 clusters of 16 spare cells, 1,360 cells in all.
-They are 1.85% of the block's 73,496 cells, take 18,970 um2 and leak about
-0.19 uW at the typical corner. Every register lies within 153 um of a
+The base layers carry 88 clusters of 16 spare cells, 1,408 cells in all.
+They are 1.87% of the block's 75,210 cells, take 19,639 um2 and leak about
+0.20 uW at the typical corner. Every register lies within 151 um of a
 cluster centre. The spare inputs are tied low through ``sg13g2_tielo`` cells
 and their outputs are left open. The spare flip-flops are held in reset with
 their clock and data tied low, so they are on no clock tree and in no scan
@@ -862,7 +976,8 @@ Not checked
 * The kit's extra DRC rules were not run, as the sign-off command allows for
   a block of over 10,000 cells.
 * Scan capture is constrained for one capture edge of the 40 ns scan clock,
-  as stuck-at patterns use it. Capture at the functional clock rates
-  (launch on shift or on capture, for transition faults) is not constrained.
+  as stuck-at patterns use it, and at 160 MHz for launch on capture on
+  ``core_clk`` (see `At-speed capture`_). Launch on shift, and launch on
+  capture on the rx and ring clocks or at 144 MHz, are not constrained.
 * No pattern set was generated or simulated on the block; the capture
   timing is static only.
