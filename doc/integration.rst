@@ -217,8 +217,8 @@ Power follows the phase: the tap processors read their coefficient banks
 only in NEXT, ALIGN, TRAIN2 and TRAIN16, and register groups that hold their
 data have their clocks gated. Over the TRAIN16 phase of the workload alone
 the power and the IR drop are higher, so plan the chip grid's share for that
-phase. The TRAIN16 figures below were measured on a development layout of
-run 021, not on the release layout.
+phase. The figures below are from run 022 (``make signoff-peak`` and
+``make signoff-peak-160``).
 
 .. list-table::
    :header-rows: 1
@@ -231,17 +231,17 @@ run 021, not on the release layout.
      - 185,846 to 292,505 ns
      - 168,316 to 264,315 ns
    * - Power (SRAMs)
-     - 91.6 mW (34.5 mW)
-     - 101.4 mW (38.0 mW)
+     - 91.5 mW (34.5 mW)
+     - 101.3 mW (38.0 mW)
    * - Power with every SRAM access at its duty
-     - 102.4 mW
-     - 113.4 mW
+     - 102.3 mW
+     - 113.3 mW
    * - IR drop on VDD
-     - 0.069% (0.83 mV)
-     - 0.077% (0.92 mV)
+     - 0.067% (0.80 mV)
+     - 0.075% (0.90 mV)
    * - IR drop on VSS
-     - 0.052% (0.63 mV)
-     - 0.056% (0.67 mV)
+     - 0.048% (0.58 mV)
+     - 0.053% (0.64 mV)
 
 Clocks
 ------

@@ -207,3 +207,21 @@ table.
      - 0
      - 0
      - 1.36
+   * - `021 <021-grade-160.rst>`_
+     - 6d38bab to b43a2c9
+     - revision 2 in the RTL and the 160 MHz grade: calibration of release 1.4's RTL at 6.25 ns, the write register, the ring tree's lead, the routed repair by kind; SIGNOFF PASS at 144 MHz on the second layout, the 160 MHz grade missing setup by 0.051 ns there and passing slack on the third
+     - +0.076 (160 MHz)
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1.38
+   * - `022 <022-release-2.0.rst>`_
+     - 7836562
+     - clean clone of the release commit to GDS, hand-off of both grades read back, sign-off at 144 and 160 MHz: SIGNOFF PASS for both; release bars for both; the ECO proof on it; the layout of 021
+     - +0.076 (160 MHz), +0.770 (144 MHz)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1.38
