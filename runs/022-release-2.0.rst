@@ -13,13 +13,13 @@ sign-off jobs, while CI ran on a second clone beside it:
    signoff run signoff/eqt.toml --release --out build/signoff-release -j 10      # 12 min
    signoff run signoff/eqt_160.toml --release --out build/signoff-release-160 -j 10   # 13 min
    make eco-handoff eco-equiv                                                    # the ECO proof on the released layout
-   make eco-signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10                        # XXM3
+   make eco-signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10                        # 15 min
    make signoff-peak signoff-peak-160                                            # TRAIN16 at both grades
 
 The final DEF is byte for byte that of the development build (run 021, its
 last layout). ``--record`` wrote the rows of ``runs/signoff.csv`` for
-``eqt``, ``eqt_160`` and ``eqt_keep`` (committed after this run); the rows
-of release 1.4's ECO configuration are gone with it.
+``eqt``, ``eqt_160`` and ``eqt_keep`` (committed after this run), and the
+rows of release 1.4's retired ECO configuration were taken out.
 
 Sign-off
 --------
@@ -50,19 +50,19 @@ over 10,000 cells.
    * - func
      - +0.770
      - +0.076
-     - +0.057
+     - +0.056
    * - at_speed
      - (none)
      - +0.076
-     - +0.057
+     - +0.056
    * - scan_shift
      - +16.529
      - +16.529
-     - +0.057
+     - +0.056
    * - scan_capture
      - +14.249
      - +14.249
-     - +0.057
+     - +0.056
 
 The worst 160 MHz paths are a bank read into its capture register and a
 lane's filter multiply; the at-speed mode times the same core paths at the
@@ -109,7 +109,11 @@ The changed paths, against the base (ns):
 Both pairs keep well over the 0.05 ns setup and 0.1 ns hold margins at
 every corner of both grades, and so do the paths through the four used
 spares. Nine masks changed (Metal1 to Metal5, Via1 to Via4), and every cell
-and its layout is as in the base. XXECOSIGN
+and its layout is as in the base. Its whole sign-off then gave ``SIGNOFF PASS eqt_keep: 30 passed``, with its
+record written: frozen 9 of 9 (0 cells added, removed, resized or moved, and
+no change in the base layers, pins, pin order, outline, clock trees or the
+layers above Metal5), equiv and rtl against the unchanged RTL, and the
+project's checks, the changed paths and the masks among them.
 
 TRAIN16
 -------

@@ -221,7 +221,7 @@ table.
      - clean clone of the release commit to GDS, hand-off of both grades read back, sign-off at 144 and 160 MHz: SIGNOFF PASS for both; release bars for both; the ECO proof on it; the layout of 021
      - +0.076 (160 MHz), +0.770 (144 MHz)
      - 0
-     - +0.057
+     - +0.056
      - 0
      - 0
      - 1.38
