@@ -11,7 +11,8 @@ clock gates, the power budget and the capture allowance). Rows L1 to L5 are
 from a review of layer revision 2 (the START check at the command and the
 ``ID`` revision) in the plan and the interface document. Rows G1 to G6 are
 from a review of the release 2.0 plan (revision 2 in the RTL of new base
-layers, and the 160 MHz grade). Where a case rested
+layers, and the 160 MHz grade). Rows C1 to C5 are from a review of the
+release 2.1 plan (the compact derivative at 65% starting utilization). Where a case rested
 on the plan's wording and the RTL already behaved as the fix describes, the
 fix is to the plan, and the row says so.
 
@@ -356,3 +357,61 @@ fix is to the plan, and the row says so.
      - minor
      - Cells are counted at the first synthesis of the new RTL.
      - the synthesis cell count in run 021 and sign-off's size check
+   * - C1
+     - The compact core's placeable rows are about 1.93 mm2 and the first
+       placement holds about 1.2 mm2 of cells after the scan flop swap (62%),
+       against the flow's fixed density of 0.60; the placer stops on it. The
+       routed cells fill about 72% of the rows.
+     - serious
+     - The plan derives the placeable rows (1.91 mm2 as built) and the
+       placement density is a setting of the outline: 0.72 for the compact
+       outline (at 0.75 a lane channel reached 75.1% after global routing)
+       and 0.60 kept for release 2.0's.
+     - the compact placement of run 023 (74.3% of the core, no placer
+       stop), and the default outline's final DEF, byte for byte that of
+       release 2.0 (run 023)
+   * - C2
+     - Only Metal2 and Metal4 run north to south beside the bank band, whose
+       width falls from 1592 to 1323 um; release 2.0's worst channel edges
+       already sat at their derated capacity, and the flow counted an
+       overflow of the derated capacity as none.
+     - serious
+     - Before the outline was frozen, release 2.0's whole-cut use of each
+       channel was scaled to the compact channel and fits (worst 82.0% of the
+       derated Metal4 cut). Global routing records the overflow of the derated
+       capacity per layer. Release 2.0's layout has none; the compact layout
+       ends with one track on one Metal4 edge, where the router reports free
+       tracks, after three attempts to remove it (listed as open).
+     - ``make supply`` (the vertical supply report) and the per-layer
+       overflow figures of the compact global routing in run 023
+   * - C3
+     - The worst channel becomes about 73.5% in the compact outline against
+       a 75% rule; the channel report ran only at placement and covered the
+       channels and the south band; the floorplan check failed above 75% of
+       the core at placement, where the compact outline sits at about 75%.
+     - serious
+     - Every channel and band, the north band and the east strip included,
+       is reported after placement, the clock stage and global routing. The
+       plan's estimate from release 2.0's own cells is 75.0% after global
+       routing, at the rule. The floorplan check holds the placed channels to
+       75%, and its utilization bar is set by outline (75% and 78%) with its
+       reason.
+     - the density reports of run 023 at each stage, and the floorplan check
+       on both outlines in CI
+   * - C4
+     - With its own halo and the bank halo below it, 7 free rows stay under
+       the 256x16 macro in the compact north band, against 21 in release
+       2.0; the floorplan's guard compared the band with the bare macro.
+     - minor
+     - The guard counts 136.97 + 2 x 10 um and the rows that release 2.0's
+       layout placed under the macro's pins (6.0 rows' worth), 179.65 um,
+       against 189.25 um in the compact band.
+     - the floorplan stage of both outlines (run 023)
+   * - C5
+     - The plan gave 2466 x 1233 um and a south band of 296 um; the
+       derivation gives 2462.40 x 1228.50 um and 291.06 um.
+     - minor
+     - The plan quotes the derivation's snapped figures. Each side is
+       snapped down on its own, as at freeze, which gives 2459.52 x 1228.50
+       um (3,021,520 um2); the ``die_area_um2`` goal takes that figure.
+     - ``make derive-outline`` and the outline check of both outlines

@@ -132,6 +132,104 @@ chip's own logic on that clock. The ring clock and the scan clock do not
 change with the line rate. Every other figure of this document holds at both
 grades.
 
+Outlines and pins
+-----------------
+
+``eqt`` is built in two outlines with the same ports, function, registers
+and grades: release 2.0's outline and the compact outline of release 2.1,
+for a chip with less room. Both are 2:1 rectangles, and every port keeps its
+edge, its group and its order. Pins stand on Metal2 on the north and south
+edges and on Metal3 on the east and west edges, 4.8 um apart within a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Compact (release 2.1)
+   * - die (um)
+     - 2727.84 x 1360.80
+     - 2459.52 x 1228.50
+   * - die area (um2)
+     - 3,712,045
+     - 3,021,520
+   * - core (um), inset from the die
+     - 2687.52 x 1315.44, 20.16 east and west, 22.68 north and south
+     - 2419.20 x 1183.14, the same insets
+
+Each group's span runs along its edge, in um from the die's south-west
+corner (x on the north and south edges, y on the east and west edges), from
+the first pin's centre to the last one's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 24 24
+
+   * - Group
+     - Edge
+     - Pins
+     - Release 2.0
+     - Compact
+   * - ``core_clk``, ``rst_n``
+     - north
+     - 2
+     - 1361.28 to 1366.08
+     - 1227.36 to 1232.16
+   * - ``ring_clk``, ``ring_in*``, ``ring_out*``
+     - north
+     - 19
+     - 293.76 to 380.16
+     - 260.16 to 346.56
+   * - ``rx_clk0``, ``rx_sample0``
+     - south
+     - 13
+     - 308.16 to 365.76
+     - 274.56 to 332.16
+   * - ``rx_clk1``, ``rx_sample1``
+     - south
+     - 13
+     - 952.32 to 1009.92
+     - 851.52 to 909.12
+   * - ``rx_clk2``, ``rx_sample2``
+     - south
+     - 13
+     - 1596.48 to 1654.08
+     - 1428.96 to 1486.56
+   * - ``rx_clk3``, ``rx_sample3``
+     - south
+     - 13
+     - 2241.12 to 2298.72
+     - 2006.40 to 2064.00
+   * - ``tx_symbol``, ``tx_strobe``
+     - east
+     - 17
+     - 884.94 to 961.80
+     - 804.30 to 881.16
+   * - ``coef_wr_*``
+     - east
+     - 41
+     - 475.86 to 667.80
+     - 395.22 to 587.16
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - west
+     - 18
+     - 168.42 to 250.32
+     - 128.10 to 209.58
+   * - ``scan_out``
+     - west
+     - 16
+     - 1182.30 to 1254.54
+     - 1076.04 to 1147.86
+
+Within a group the pins run in the same order in both outlines, from the low
+end of the span: ``rx_clkP`` then ``rx_sampleP[0]`` to ``[11]``;
+``tx_symbol[15]`` to ``[0]`` then ``tx_strobe``; ``coef_wr_en``,
+``coef_wr_addr[7:0]``, ``coef_wr_data[31:0]``; ``ring_clk``,
+``ring_in[7:0]``, ``ring_in_frame``, ``ring_out[7:0]``, ``ring_out_frame``;
+``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[15]``; ``scan_out[0]`` to
+``[15]``.
+
 Symbol timing
 -------------
 

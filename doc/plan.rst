@@ -951,6 +951,168 @@ the cells land, so the floorplan check reads about 1.5 points less. The lane
 channels come out 360 um wide (the plan's 320 um, grown with the cell area),
 the south band 374 um and the north band 239 um.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 2.1 carries the same RTL, function, ``ID`` (0xE072), bench and both
+grades in a smaller outline, for a chip with less room. Release 2.0's outline
+stays the default build. The compact outline is selected with
+``make OUTLINE=compact`` and builds in ``build/eqt_compact``. Its settings
+(die, core, placement density and the floorplan check's utilization bar)
+stand beside release 2.0's in the flow's setup, and every size below them is
+derived from the core as before.
+
+The outline is derived from release 2.0's synthesized netlist at 65%
+starting utilization, exactly as at RTL freeze (``make derive-outline``).
+The netlist holds 1,035,150 um2 of standard cells and the same 827,654 um2
+of macros, 1,862,804 um2 in all, so the core needs 2,865,852 um2. With the
+same margins, (2h − 40.32)(h − 45.36) = 2,865,852 gives h = 1229.88 um and a
+core of 2419.43 x 1184.52 um, snapped down to 2419.20 x 1183.14 um (313
+rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Compact
+   * - die (um)
+     - 2727.84 x 1360.80
+     - 2459.52 x 1228.50
+   * - die area (um2)
+     - 3,712,045
+     - 3,021,520 (18.6% less)
+   * - core (um)
+     - 2687.52 x 1315.44
+     - 2419.20 x 1183.14
+   * - cells and macros over the core, at synthesis
+     - 52.7%
+     - 65.1%
+   * - lane channel width (um)
+     - 360.44
+     - 293.36
+   * - south band, north band as placed (um)
+     - 370.44, 242.17
+     - 291.06, 189.25
+   * - width beside the bank band for vertical wires (um)
+     - 1591.76
+     - 1323.44
+   * - placeable rows (um2)
+     - 2,586,000
+     - 1,913,000
+   * - placement density
+     - 0.60
+     - 0.72
+
+The ``die_area_um2`` goal of both compact configurations is 3,021,520.32
+um2. Snapping each side down on its own, as at freeze, gives a core 2.88 um
+narrower than taking the width from the snapped height. The floorplan keeps
+the pair columns, the bank orientations, the 10 um column gaps, the 120 um
+east strip and the 256x16 macro at the north band's east end. The trees are
+built from each clock pin by the tree builder, so their roots follow the
+pins; no tap or trunk is placed by hand. The spare clusters stand on the same
+220 um grid over the smaller core, and every register keeps a cluster within
+about 150 um.
+
+The north band must hold the 256x16 macro (136.97 um), its own halo and the
+bank halo below it (2 x 10 um), and the rows for the cells at its pins. In
+release 2.0 the strip under the macro held 622 cells, 6.0 rows of its width,
+so the floorplan's guard is 136.97 + 20 + 6 x 3.78 = 179.65 um, which the
+compact band's 189.25 um meets with 2.5 rows to spare.
+
+Pins keep their edges, groups and order, centred on the same features (the
+die's centre, the lane channels, the bank band), so every group moves with
+the smaller core. The interface document lists both outlines' pin spans.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The placeable rows of the compact core (the core less the macros, their halo
+rows and the column gaps) are about 1.91 mm2. After the scan flop swap the
+first placement holds about 1.2 mm2 of cells, 62% of the rows, and the routed
+cells fill about 72% of them. Release 2.0's density of 0.60 is below that
+fill, so the placer could not spread the cells. The review proposed about
+0.75. At 0.75 the lane channels filled to 72.2% at placement and channel 0
+reached 75.1% after global routing, over the channel rule below, while the
+east strip stayed at 29%. At 0.72 the placer moves lane logic into the east
+strip (42%), the channels stay at 74.2% or less after global routing, and
+setup at global routing improves from +0.005 to +0.094 ns (run 023). The
+compact outline takes 0.72, and release 2.0's outline keeps 0.60, so that its
+layout stays exactly as released.
+
+The floorplan check holds the cells and macros over the core to a bar set by
+outline. Release 2.0's placement sits at about 60%, and its bar stays at 75%.
+The compact placement sits at about 74%, because the outline starts at 65%
+and the scan flop swap, port buffers and spare cells add about 9 points, so
+its bar is 78%.
+
+Channel and band density
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane channel's cells may cover at most 75% of its area (the channel
+rule). The density of every channel, the south and north bands and the east
+strip is reported after placement, after the clock stage and after global
+routing, and the floorplan check holds the placed channels to the rule.
+
+The expected densities take release 2.0's cells in each region (runs 022 and
+023) into the compact region's area. The channels hold the lane logic beside
+the bank pins, so their cells stay where they are and their density rises
+with 360.44 / 293.36 = 1.23. The bands keep their width less the columns'
+shrink and hold more than their share of the cells that the channels give
+up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Release 2.0, placed / clock stage / global route
+     - Compact, expected from release 2.0's cells
+   * - worst lane channel
+     - 58.9% / 60.9% / 61.0%
+     - 72.5% / 74.8% / 75.0%
+   * - south band
+     - 45.6% / 48.2% / 48.5%
+     - 64.5% / 68.2% / 68.6%
+   * - north band (less the 256x16 macro and its halo)
+     - 47.4% / 50.3% / 50.4%
+     - 70.7% / 75.0% / 75.1%
+   * - east strip
+     - 2.7% / 2.9% / 2.9%
+     - 2.9% / 3.2% / 3.2%
+
+The worst channel is thus expected at the rule after the trees and hold
+repair, with no margin. The measured figures are in the run records.
+
+Vertical routing supply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only Metal2 and Metal4 run north to south, and both are blocked over the
+banks, so every vertical wire beside the 703 um bank band passes through the
+channels, the gaps or the east strip. That width falls from 1591.76 to
+1323.44 um at an unchanged wire length. The vertical supply report
+(``make supply``) counts, on the global routes, the tracks that cross each
+gcell edge of a horizontal cut through the bank band, against the derated
+capacity that the router is given.
+
+The global router fills the edges it uses up to their derated capacity, so
+the worst single edge of every channel reads 100% in both outlines and
+scales to 123%, which says nothing about fit. The whole cut across a channel
+is the measure that scales: release 2.0's worst cut was channel 1 on Metal4,
+350 of 524 derated tracks (66.8%), which at the compact width becomes 82.0%
+of the 428 tracks there. Every channel fits, on both layers, with at least 18
+points to spare, so the floorplan stays. The compact layout measured 80.1%
+on that cut (run 023).
+
+Global routing now records the overflow of the derated capacity per layer
+and counts it as overflow. Release 2.0's layout has none at any global
+routing. The compact layout's routings end with at most one track over the
+derated capacity, on one Metal4 edge (at the top of column gap 1, or beside
+a bank's pin edge in channel 2), where the router reports free tracks and the
+detailed router finishes clean. Neither a lower placement density, nor
+taking the column gaps out of global routing, nor closing the overflowing
+gcells and routing again removed it, so it is listed as open, and the flow
+fails only on an overflow that has no free track.
+
 Spare cells
 ~~~~~~~~~~~
 
