@@ -8,9 +8,13 @@ THREADS ?= 4
 # Checks that sign-off runs side by side, which change no result
 SIGNOFF_JOBS ?= $(THREADS)
 DESIGN_JSON ?= design.json
-BUILD_DIR ?= build/eqt
+# The outline: release 2.0's (standard, the default) or the compact derivative's, each built in its own folder
+OUTLINE ?= standard
+OUTLINE_SUFFIX = $(if $(filter standard,$(OUTLINE)),,_$(OUTLINE))
+OUTLINE_NAME = eqt$(OUTLINE_SUFFIX)
+BUILD_DIR ?= build/$(OUTLINE_NAME)
 PYTHON ?= python3
-export BUILD_DIR THREADS PLACE_DENSITY SIGNOFF_JOBS
+export OUTLINE BUILD_DIR THREADS PLACE_DENSITY SIGNOFF_JOBS
 
 include tools/tools.mk
 
@@ -21,7 +25,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc)) constraints/eqt_common.tcl
 # Synthesis and the layout meet the 160 MHz grade, the tighter of the two
 SYNTH_SDC = constraints/func_160.sdc
 FLOW_SETUP = flow/eqt/setup.tcl flow/lib/common.tcl flow/eqt/capture_repair.sdc
-LAYOUT_SETTINGS = "threads=$(THREADS)" "tools=$(TOOL_VERSIONS)"
+LAYOUT_SETTINGS = "threads=$(THREADS)" "tools=$(TOOL_VERSIONS)" "outline=$(OUTLINE)"
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) "density=$(PLACE_DENSITY)"
 
 SYNTH_DIR = $(BUILD_DIR)/synth
@@ -58,8 +62,8 @@ HANDOFF_EXTRA ?=
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 # The stage that writes the final views: the repair of the routed layout, or a metal-only ECO in an ECO build
 FINAL_STAGE ?= eco
-ECO_BASE_DIR ?= build/eqt
-ECO_BUILD_DIR ?= build/eco/eqt
+ECO_BASE_DIR ?= build/$(OUTLINE_NAME)
+ECO_BUILD_DIR ?= build/eco/$(OUTLINE_NAME)
 # A function-keeping patch that proves the stage on the current layout
 ECO_PATCH ?= flow/eqt/patches/spare_inverter_pairs.tcl
 COMMIT := $(shell git rev-parse HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo ' with uncommitted changes')
@@ -77,8 +81,8 @@ IMAGE_WIDTH = 1200
 
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) | grep -v '^+')
 
-.PHONY: synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-metal-selftest eco-build eco-equiv eco-handoff eco-masks eco-signoff gds views \
-        check-views check-readback-selftest handoff signoff signoff-base signoff-160 reports ci-flow \
+.PHONY: derive-outline pin-groups supply supply-selftest density-selftest synth floorplan floorplan-init scan pdn place place-image cts groute route final eco eco-metal eco-metal-selftest eco-build eco-equiv eco-handoff eco-masks eco-signoff gds views \
+        check-views check-readback-selftest handoff signoff signoff-outline signoff-base signoff-160 reports ci-flow \
         check-floorplan check-floorplan-selftest
 
 # Synthesize the sources that design.json lists
@@ -90,6 +94,21 @@ synth:
 	    --inputs $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_INPUTS) $(CONSTRAINTS) \
 	    --settings "lanes=$(LANES)" "threads=$(THREADS)" "tools=$(TOOL_VERSIONS)" --outputs $(NETLIST) \
 	    -- $(call synth_command,$(SYNTH_DIR)/sources.f,$(SYNTH_DIR))
+
+# Derive an outline from the synthesized netlist at OUTLINE_UTILIZATION, as at RTL freeze
+OUTLINE_UTILIZATION ?= 0.65
+derive-outline: synth
+	@mkdir -p $(BUILD_DIR)/floorplan
+	@env OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) OUTLINE_REPORT=$(BUILD_DIR)/floorplan/outline.rpt \
+	    $(PNR_RUN) scripts/derive_outline.tcl > $(BUILD_DIR)/floorplan/derive_outline.log 2>&1 || \
+	    { tail -n 5 $(BUILD_DIR)/floorplan/derive_outline.log; exit 1; }
+	@cat $(BUILD_DIR)/floorplan/outline.rpt
+
+# List the pin groups of both outlines, with their edges and spans, from their floorplans
+pin-groups:
+	@$(MAKE) --no-print-directory OUTLINE=standard BUILD_DIR=build/eqt floorplan-init
+	@$(MAKE) --no-print-directory OUTLINE=compact BUILD_DIR=build/eqt_compact floorplan-init
+	@$(PYTHON) scripts/pin_groups.py standard=build/eqt/floorplan/eqt.floorplan.def compact=build/eqt_compact/floorplan/eqt.floorplan.def
 
 # Size the core, place macros and pins
 floorplan-init: synth
@@ -132,19 +151,37 @@ place-image:
 # Build the clock trees, then repair setup and hold
 cts: place
 	@$(STAGE) $(BUILD_DIR)/cts/cts.stamp --name cts --log $(BUILD_DIR)/cts/cts.log \
-	    --inputs $(PLACE_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/clock.tcl flow/eqt/clock.tcl $(CONSTRAINTS) \
+	    --inputs $(PLACE_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/clock.tcl flow/eqt/clock.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(CTS_DB) \
 	    -- $(PNR_RUN) flow/eqt/clock.tcl
 
 # Route globally, then repair on the routes
 groute: cts
 	@$(STAGE) $(BUILD_DIR)/groute/groute.stamp --name groute --log $(BUILD_DIR)/groute/groute.log \
-	    --inputs $(CTS_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/route.tcl flow/eqt/groute.tcl $(CONSTRAINTS) \
+	    --inputs $(CTS_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/route.tcl flow/eqt/groute.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(GROUTE_DB) \
 	    -- $(PNR_RUN) flow/eqt/groute.tcl
 
+# Report the vertical routing supply beside the banks on the global routes, which fails on an edge over its capacity
+GROUTE_SUPPLY = $(BUILD_DIR)/groute/eqt.groute.supply.rpt
+# A channel width in um, to which the report also scales each lane channel's use
+SUPPLY_SCALE_TO ?=
+supply: groute
+	@$(STAGE) $(BUILD_DIR)/groute/supply.stamp --name supply --log $(BUILD_DIR)/groute/supply.log \
+	    --inputs $(GROUTE_DB) flow/eqt/setup.tcl flow/lib/common.tcl $(PNR_INPUTS) scripts/vertical_supply.tcl \
+	    --settings $(LAYOUT_SETTINGS) "scale=$(SUPPLY_SCALE_TO)" --outputs $(GROUTE_SUPPLY) \
+	    -- env SUPPLY_DB=$(GROUTE_DB) SUPPLY_REPORT=$(GROUTE_SUPPLY) SUPPLY_SCALE_TO=$(SUPPLY_SCALE_TO) $(PNR_RUN) scripts/vertical_supply.tcl
+
+# Show that the supply report fails on its bad cases
+supply-selftest: groute
+	@tests/cases/run_supply_selftest.sh $(GROUTE_DB) $(BUILD_DIR)/supply_selftest $(PNR_RUN)
+
+# Show that the density report fails on its bad cases
+density-selftest: place
+	@tests/cases/run_density_selftest.sh $(PLACE_DB) $(BUILD_DIR)/density_selftest $(PNR_RUN)
+
 # Repair antennas and route in detail
-route: groute
+route: supply
 	@$(STAGE) $(BUILD_DIR)/route/route.stamp --name route --log $(BUILD_DIR)/route/route.log \
 	    --inputs $(GROUTE_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/lib/scan.tcl flow/eqt/route.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(ROUTE_DB) \
@@ -285,8 +322,19 @@ handoff: gds views reports hold-report
 	        { echo "commit $(COMMIT)"; sha256sum $(notdir $(FINAL_GDS) $(VIEW_FILES) $(HANDOFF_REPORTS) $(HANDOFF_EXTRA) $(HANDOFF_NOTES)); } > eqt.manifest.new; \
 	        mv eqt.manifest.new eqt.manifest; echo "handoff: $(HANDOFF_DIR), $$(($$(wc -l < eqt.manifest) - 1)) files"'
 
-# Sign off the layout at the 144 MHz rating and at the 160 MHz grade; SIGNOFF_ARGS may add --record or --release
-signoff: signoff-base signoff-160
+# Sign off both outlines, each at the 144 MHz rating and at the 160 MHz grade; SIGNOFF_ARGS may add --record or --release
+signoff:
+	@$(MAKE) --no-print-directory OUTLINE=standard BUILD_DIR=build/eqt ECO_BASE_DIR=build/eqt ECO_BUILD_DIR=build/eco/eqt signoff-outline
+	@$(MAKE) --no-print-directory OUTLINE=compact BUILD_DIR=build/eqt_compact ECO_BASE_DIR=build/eqt_compact \
+	    ECO_BUILD_DIR=build/eco/eqt_compact signoff-outline
+
+# Sign off the outline that OUTLINE names at both grades
+signoff-outline: signoff-base signoff-160
+
+# Each outline has a configuration for each grade and one for its ECO proof
+SIGNOFF_CONFIG = signoff/$(OUTLINE_NAME).toml
+SIGNOFF_CONFIG_160 = signoff/$(OUTLINE_NAME)_160.toml
+SIGNOFF_CONFIG_KEEP = signoff/$(OUTLINE_NAME)_keep.toml
 
 SIGNOFF_INPUTS = $(wildcard signoff/*.toml signoff/pending tb/pending tb/*.sv tb/*.f tb/cells/*.v) scripts/signoff_checks.sh \
     $(wildcard scripts/gray_report.tcl scripts/clock_report.tcl scripts/utilization.tcl scripts/layout_checks.tcl \
@@ -300,7 +348,7 @@ signoff-base: gds views equiv-final
 	    --inputs $(FINAL_VIEWS) $(FINAL_GDS) $(NETLIST) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) $(DESIGN_JSON) $(RTL_FILES) \
 	        $(CONSTRAINTS) $(SIGNOFF_INPUTS) \
 	    --settings "tools=$(TOOL_VERSIONS)" "arguments=$(SIGNOFF_ARGS)" \
-	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=signoff/eqt.toml BUILD_DIR=$(BUILD_DIR) scripts/signoff_checks.sh
+	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) BUILD_DIR=$(BUILD_DIR) scripts/signoff_checks.sh
 
 # Run the whole sign-off of the base at the 160 MHz grade, then the project's own layout checks on the grade's constraints
 signoff-160: gds views equiv-final
@@ -308,7 +356,7 @@ signoff-160: gds views equiv-final
 	    --inputs $(FINAL_VIEWS) $(FINAL_GDS) $(NETLIST) $(VIEW_CORNERS:%=$(VIEWS_DIR)/eqt.%.spef) design_160.json $(RTL_FILES) \
 	        $(CONSTRAINTS) $(SIGNOFF_INPUTS) \
 	    --settings "tools=$(TOOL_VERSIONS)" "arguments=$(SIGNOFF_ARGS)" \
-	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=signoff/eqt_160.toml BUILD_DIR=$(BUILD_DIR) \
+	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_160) BUILD_DIR=$(BUILD_DIR) \
 	        SIGNOFF_CHECKS_DIR=$(BUILD_DIR)/checks_160 scripts/signoff_checks.sh
 
 # Sign off the ECO build of the function-keeping patch with its frozen base layers, then its own layout checks,
@@ -320,7 +368,7 @@ eco-signoff: eco-build eco-equiv eco-masks
 	        $(ECO_PATCH) $(RTL_FILES) $(ECO_MASKS) $(ECO_BUILD_DIR)/eco_metal/eqt.eco_metal.slack.rpt \
 	        $(CONSTRAINTS) $(SIGNOFF_INPUTS) \
 	    --settings "tools=$(TOOL_VERSIONS)" "arguments=$(SIGNOFF_ARGS)" \
-	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=signoff/eqt_keep.toml BUILD_DIR=$(ECO_BUILD_DIR) scripts/signoff_checks.sh
+	    -- env PNR_RUN='$(PNR_RUN)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_KEEP) BUILD_DIR=$(ECO_BUILD_DIR) scripts/signoff_checks.sh
 
 # Write the layout reports of the final layout: clocks, Gray buses, reset and scan_en trees, scan chains, worst paths,
 # the paths between trees in scan capture, and the spare cell map

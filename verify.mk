@@ -131,7 +131,7 @@ write-stage-mutants:
 
 # Constraints and taps of the placed layout against the limits
 early: place
-	@signoff run signoff/eqt.toml --early $(PLACE_DEF) --out build/signoff/early -j $(THREADS)
+	@signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/early$(OUTLINE_SUFFIX) -j $(THREADS)
 
 # Sources, bench and mutants against the limits
 signoff-function:
@@ -188,12 +188,12 @@ power-breakdown-selftest:
 	    echo "power-breakdown-selftest: a total over its budget passed"; exit 1; \
 	else echo "power-breakdown-selftest: a total over its budget failed, as it must"; fi
 
-# Power and IR drop over the TRAIN16 phase of the workload, on the final layout in build/eqt
+# Power and IR drop over the TRAIN16 phase of the workload, on the final layout of the outline that OUTLINE names
 # The run carries no power goal. It must end in SIGNOFF PARTIAL with both checks passed, and its report.json must
 # give the window, every figure of PEAK_FIGURES and the drop on every rail of PEAK_RAILS. The breakdown then
 # counts the SRAM accesses at their duty over the window, with no budget, since the budget is the whole run's.
 PEAK_CONFIG = signoff/eqt_peak.toml
-PEAK_RUN = build/signoff/peak
+PEAK_RUN = build/signoff/peak$(OUTLINE_SUFFIX)
 PEAK_RAILS = VDD VSS
 PEAK_FIGURES = power_mw internal_power_mw switching_power_mw leakage_power_mw clock_power_mw sequential_power_mw \
                combinational_power_mw macro_power_mw workload_ns workload_energy_nj ir_drop_pct ir_drop_mv
@@ -253,7 +253,7 @@ signoff-peak: signoff-peak-selftest
 	@mkdir -p $(dir $(PEAK_RUN))
 	@echo "signoff-peak: power and ir of $(PEAK_CONFIG) on $(THREADS) cores, log in $(PEAK_RUN).log"
 	@start=$$SECONDS; \
-	signoff run $(PEAK_CONFIG) --only power,ir --out $(PEAK_RUN) -j $(THREADS) 2>&1 | tee $(PEAK_RUN).log; \
+	signoff run $(PEAK_CONFIG) -D base=$(BUILD_DIR) -D build=$(BUILD_DIR) --only power,ir --out $(PEAK_RUN) -j $(THREADS) 2>&1 | tee $(PEAK_RUN).log; \
 	status=$${PIPESTATUS[0]}; elapsed=$$((SECONDS - start)); \
 	echo "signoff-peak: the run took $$((elapsed / 60)) min $$((elapsed % 60)) s"; \
 	if [ $$status -ne 0 ]; then echo "signoff-peak: FAIL the run exited with $$status"; exit 1; fi; \
@@ -266,7 +266,7 @@ signoff-peak: signoff-peak-selftest
 
 # Power and IR drop over the TRAIN16 phase of the workload at the 160 MHz grade, read and broken down alike
 signoff-peak-160:
-	@$(MAKE) --no-print-directory signoff-peak PEAK_CONFIG=signoff/eqt_peak_160.toml PEAK_RUN=build/signoff/peak_160
+	@$(MAKE) --no-print-directory signoff-peak PEAK_CONFIG=signoff/eqt_peak_160.toml PEAK_RUN=build/signoff/peak_160$(OUTLINE_SUFFIX)
 
 # The reading of the report passes on a good report, and fails on each bad one
 PEAK_CASES = tests/cases/power
@@ -307,7 +307,7 @@ mutant-units:
 ci:
 	@THREADS=$(THREADS) BUILD_DIR=$(BUILD_DIR) scripts/ci.sh
 
-# The layout picture of the README, drawn from the final layout
+# The layout picture of the README, drawn from the final layout of the outline that OUTLINE names
 doc-image: gds
 	@$(KLAYOUT_PYTHON) flow/lib/doc_image.py --def $(FINAL_DIR)/eqt.def \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM_DIR)/lef/%.lef) --out doc/images/eqt_layout.png
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM_DIR)/lef/%.lef) --out doc/images/$(OUTLINE_NAME)_layout.png

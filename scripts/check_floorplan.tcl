@@ -4,6 +4,7 @@ source flow/eqt/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
+source scripts/channel_density.tcl
 
 set def_file $::env(CHECK_DEF)
 set stage [setting CHECK_STAGE place]
@@ -95,7 +96,7 @@ set core_area [expr {$layout_core_width * $layout_core_height}]
 set used [cell_area_um2 1]
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "FIGURE %s_utilization_pct %.1f" $stage $utilization]
-verdict [expr {$utilization <= 75.0}] utilization [format "%.1f%% at the %s stage, at most 75%%" $utilization $stage]
+verdict [expr {$utilization <= $::utilization_limit}] utilization [format "%.1f%% at the %s stage, at most %.0f%% for the %s outline" $utilization $stage $::utilization_limit $::outline]
 
 # Check the macros
 set banks [macro_instances $::bank_master]
@@ -207,6 +208,14 @@ verdict [expr {$high eq "Metal5" && [regexp {^Metal[1-5]$} $low]}] clock_layers 
 if {$stage eq "floorplan"} {
     puts "[expr {$::failures ? "FAILED" : "PASSED"}]: $::failures failed"
     exit [expr {$::failures ? 1 : 0}]
+}
+
+# Hold every lane channel to the channel rule
+set densities [channel_density_report $::bank_master $::history_master [file rootname $def_file].check_density.rpt]
+foreach channel [lsort [dict keys $densities channel*]] {
+    set density [dict get $densities $channel]
+    verdict [expr {$density <= $::channel_density_limit}] channel_density \
+        [format "%s %.1f%% of its area, at most %.0f%%" $channel $density $::channel_density_limit]
 }
 
 # Check the supply straps

@@ -4,6 +4,7 @@ source flow/eqt/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/repair.tcl
 source flow/lib/clock.tcl
+source scripts/channel_density.tcl
 
 load_stage place
 set dir [stage_dir cts]
@@ -80,6 +81,9 @@ dict for {clock corners} $trees {
         }
     }
 }
+
+# Report the density of every channel and band with the trees and hold cells in
+channel_density_report $::bank_master $::history_master $dir/$::design.cts.density.rpt
 
 # Report timing
 report_stage_figures cts

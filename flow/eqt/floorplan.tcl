@@ -40,18 +40,22 @@ source flow/eqt/tracks.tcl
 
 # Derive the channel and band sizes
 lassign [master_size $::bank_master] bank_length bank_depth
-set channels_total [expr {$core_width - $::east_strip - 3.0 * $::column_gap - 8.0 * $bank_depth}]
-set channel [expr {$channels_total / 4.0}]
-set free_height [expr {$core_height - $bank_length}]
-set south_band [expr {$free_height * $::south_share}]
-set north_band [expr {$free_height - $south_band}]
+lassign [derive_bands $core_width $core_height] channel south_band north_band
 step [format "lane channel %.2f um, south band %.2f um, north band %.2f um" $channel $south_band $north_band]
-if {$channel < 4.0 * $::macro_halo || $north_band < [lindex [master_size $::history_master] 1]} {
-    fail "the core is too small for the macro columns"
+if {$channel < 4.0 * $::macro_halo} { fail "the core is too small for the macro columns" }
+
+# Set the bank band on a row
+set bank_y [snap_down [expr {$core_y0 + $south_band}] $core_y0 $row_height]
+
+# Hold the north band to the history macro with its halo, the bank halo below it and the rows for its pins' hold cells
+set placed_north [expr {$core_y1 - $bank_y - $bank_length}]
+set north_guard [north_band_guard $row_height]
+step [format "north band %.2f um as placed, guard %.2f um" $placed_north $north_guard]
+if {$placed_north < $north_guard} {
+    fail [format "the north band of %.2f um is below its guard of %.2f um" $placed_north $north_guard]
 }
 
 # Place the bank columns
-set bank_y [snap_down [expr {$core_y0 + $south_band}] $core_y0 $row_height]
 set bank_macros [macro_instances $::bank_master]
 if {[llength $bank_macros] != 8} { fail "expected 8 bank macros, found [llength $bank_macros]" }
 foreach inst $bank_macros {

@@ -4,6 +4,7 @@ source flow/eqt/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/repair.tcl
 source flow/lib/route.tcl
+source scripts/channel_density.tcl
 
 set ::clock_tree_built 1
 load_stage cts
@@ -33,6 +34,7 @@ set overflow [route_globally $report]
 estimate_parasitics -global_routing
 report_stage_figures groute
 puts "FIGURE overflow_tracks $overflow"
+channel_density_report $::bank_master $::history_master $dir/$::design.groute.density.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} > $dir/$::design.groute.timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 >> $dir/$::design.groute.timing.rpt
 report_checks -path_delay min -scene scan_shift_fast -group_path_count 5 >> $dir/$::design.groute.timing.rpt

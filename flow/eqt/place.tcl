@@ -93,7 +93,7 @@ step "reports"
 estimate_parasitics -placement
 report_design_area
 report_design_area > $dir/$::design.place.area.rpt
-channel_density_report $::bank_master $dir/$::design.place.density.rpt
+set densities [channel_density_report $::bank_master $::history_master $dir/$::design.place.density.rpt]
 set density [open $dir/$::design.place.density.rpt]
 puts [read $density]
 close $density

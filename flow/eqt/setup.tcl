@@ -35,13 +35,39 @@ set ::rc_script $::platform_dir/setRC.tcl
 
 # Floorplan
 set ::site CoreSite
-# The outline was frozen with the RTL, from a 52% starting utilization of the netlist of that day
-set ::die_width 2727.84
-set ::die_height 1360.80
+
+# Outline settings
+# Release 2.0's outline (standard) stays the default. Its figures were frozen with the RTL, from a 52% starting
+# utilization of the netlist of that day. The compact derivative's were derived from release 2.0's netlist at 65%
+# (make derive-outline). Every size below the die and core is derived from them by query.
+set ::outline [setting OUTLINE standard]
+switch $::outline {
+    standard {
+        set ::die_width 2727.84
+        set ::die_height 1360.80
+        set ::core_width 2687.52
+        set ::core_height 1315.44
+        set place_density_default 0.60
+        # Cells and macros cover about 60% of the core at placement, so 75% leaves room for the trees and repair
+        set ::utilization_limit 75.0
+    }
+    compact {
+        set ::die_width 2459.52
+        set ::die_height 1228.50
+        set ::core_width 2419.20
+        set ::core_height 1183.14
+        # The placeable rows are about 1.91 mm2 and the first placement holds about 1.2 mm2 after the scan flop swap,
+        # more than release 2.0's density allows. At 0.75 the worst lane channel reached 75.1% after global routing,
+        # over the channel rule; 0.72 moves lane logic into the east strip and keeps the channels within it.
+        set place_density_default 0.72
+        # The outline starts at 65% and the scan flop swap, port buffers, spares and repair bring it to about 75% at
+        # placement, so the bar stands 3 points above that estimate
+        set ::utilization_limit 78.0
+    }
+    default { error "unknown outline $::outline: standard or compact" }
+}
 set ::die_margin_x 20.16
 set ::die_margin_y 22.68
-set ::core_width 2687.52
-set ::core_height 1315.44
 set ::east_strip 120.0
 set ::column_gap 10.0
 set ::south_share 0.61
@@ -50,6 +76,9 @@ set ::history_master RM_IHPSG13_2P_256x16_c2_bm_bist
 set ::bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set ::bank_orient {0 R90 1 R270}
 set ::history_orient R0
+# Rows under the history macro's pins for the cells at its pins, beyond the halos: release 2.0 placed 6.0 rows' worth
+# of cells there (622 cells under its 440 um width)
+set ::history_pin_rows 6
 
 # Pin edges, by port name
 set ::pin_edges {
@@ -95,7 +124,9 @@ set ::scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set ::reset_buffers {sg13g2_buf_4 sg13g2_buf_8}
 
 # Placement
-set ::place_density [setting PLACE_DENSITY 0.60]
+set ::place_density [setting PLACE_DENSITY $place_density_default]
+# A lane channel's cells may cover at most this share of its area
+set ::channel_density_limit 75.0
 set ::dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Spare cells, for changes in metal alone

@@ -32,6 +32,22 @@ proc master_size {name} {
     return [list [dbu_to_um [$master getWidth]] [dbu_to_um [$master getHeight]]]
 }
 
+# Derive the lane channel width and the band heights from the core, as the floorplan places them
+proc derive_bands {core_width core_height} {
+    lassign [master_size $::bank_master] bank_length bank_depth
+    set channels_total [expr {$core_width - $::east_strip - 3.0 * $::column_gap - 8.0 * $bank_depth}]
+    set channel [expr {$channels_total / 4.0}]
+    set free_height [expr {$core_height - $bank_length}]
+    set south_band [expr {$free_height * $::south_share}]
+    return [list $channel $south_band [expr {$free_height - $south_band}]]
+}
+
+# Give the north band's least height: the history macro, its halo and the bank halo below it, and its pins' hold rows
+proc north_band_guard {row_height} {
+    set history_height [lindex [master_size $::history_master] 1]
+    return [expr {$history_height + 2.0 * $::macro_halo + $::history_pin_rows * $row_height}]
+}
+
 # Tell a bank macro's pair and bank from its path, with '.' or '/' separators
 proc bank_slot {inst} {
     set name [string map {\\ ""} [$inst getName]]

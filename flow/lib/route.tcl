@@ -5,31 +5,87 @@ proc set_routing_adjustments {} {
     foreach {layers share} $::groute_adjustments { set_global_routing_layer_adjustment $layers $share }
 }
 
-# Route globally and return the overflow of the final congestion table
+# Route globally, record the overflow of the derated capacity per layer, and return the overflow that has no free track
 proc route_globally {report} {
     file delete $report
     set_routing_adjustments
     tee -variable routed [list global_route -allow_congestion -congestion_iterations $::groute_iterations \
         -congestion_report_file $report -verbose]
-    set overflow [final_overflow $routed]
-    # An overflow of the derated capacity alone leaves real tracks, which the detailed router may use
+    set layers [layer_overflows $routed]
+    write_layer_table [layer_table_file $report] $layers
+    set total 0
+    foreach {layer resource demand overflow} $layers {
+        puts "FIGURE overflow_${layer}_tracks $overflow"
+        incr total $overflow
+    }
+    puts "FIGURE overflow_derated_tracks $total"
+
+    # An overflow of the derated capacity on edges that still have free tracks is left to the detailed router
     set pattern [tool_pattern derated_overflow]
-    if {$overflow && $pattern ne "" && [regexp $pattern $routed -> derated]} {
+    if {$total && $pattern ne "" && [regexp $pattern $routed -> derated] && $derated == $total} {
         step "$derated tracks over the derated capacity, on edges that still have free tracks"
-        puts "FIGURE overflow_derated_tracks $derated"
         return 0
     }
-    return $overflow
+    return $total
 }
 
-# Read the total overflow from the last congestion table in a router's output
-proc final_overflow {text} {
-    set total ""
-    foreach line [split $text \n] {
-        if {[regexp {^Total\s.*/\s*(\d+)\s*$} $line -> count]} { set total $count }
+# Read each layer's capacity, demand and overflow from the last congestion table in a router's output
+# A line of the table that does not parse stops the run, so that it never reads as no overflow.
+proc layer_overflows {text} {
+    set lines [split $text \n]
+    set start ""
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        if {[regexp {^Layer\s+Resource\s+Demand\s+Usage} [lindex $lines $index]]} { set start $index }
     }
-    if {$total eq ""} { fail "the global router printed no congestion table" }
-    return $total
+    if {$start eq ""} { fail "the global router printed no congestion table" }
+    set number {(\d+)\s+(\d+)\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)}
+    set layers {}
+    set total ""
+    foreach line [lrange $lines [expr {$start + 1}] end] {
+        set line [string trim $line]
+        if {[regexp {^-+$} $line]} continue
+        if {[regexp "^Total\\s+$number\$" $line -> resource demand total]} break
+        if {![regexp "^(\\S+)\\s+$number\$" $line -> layer resource demand overflow]} {
+            fail "cannot read the congestion table line '$line'"
+        }
+        if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} { fail "the congestion table names an unknown layer $layer" }
+        lappend layers $layer $resource $demand $overflow
+    }
+    if {$total eq ""} { fail "the congestion table has no total line" }
+
+    # Check the table against the signal layers and its own total
+    lassign [split $::signal_layers -] bottom top
+    set tech [ord::get_db_tech]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set level [$layer getRoutingLevel]
+        if {$level < [[$tech findLayer $bottom] getRoutingLevel] || $level > [[$tech findLayer $top] getRoutingLevel]} continue
+        if {[lsearch -exact [lmap {name resource demand overflow} $layers { set name }] [$layer getName]] < 0} {
+            fail "the congestion table has no line for [$layer getName]"
+        }
+    }
+    set sum [tcl::mathop::+ {*}[lmap {name resource demand overflow} $layers { set overflow }]]
+    if {$sum != $total} { fail "the congestion table's layers add up to $sum tracks of overflow, its total to $total" }
+    return $layers
+}
+
+# Name the per-layer table beside a congestion report
+proc layer_table_file {report} {
+    if {[regsub {\.congestion\.rpt$} $report .layers.rpt file]} { return $file }
+    return [file rootname $report].layers.rpt
+}
+
+# Write a routing's per-layer table, after those of the earlier routings of the same run
+proc write_layer_table {file layers} {
+    if {![info exists ::layer_tables($file)]} { set ::layer_tables($file) 0 }
+    set out [open $file [expr {[incr ::layer_tables($file)] == 1 ? "w" : "a"}]]
+    if {$::layer_tables($file) > 1} { puts $out "" }
+    puts $out "Global routing $::layer_tables($file), overflow of the derated capacity"
+    puts $out [format "%-10s %12s %12s %10s" layer capacity demand overflow]
+    foreach {layer resource demand overflow} $layers {
+        puts $out [format "%-10s %12d %12d %10d" $layer $resource $demand $overflow]
+    }
+    close $out
 }
 
 # Extract the routed wires with the platform's rules and hand them to the timer
