@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 BUILD_DIR=${BUILD_DIR:-build/eqt}
+COMPACT_DIR=${COMPACT_DIR:-build/eqt_compact}
 passed=0
 failed=0
 failures=()
@@ -64,8 +65,16 @@ step spares make --no-print-directory check-spares THREADS="$THREADS" BUILD_DIR=
 step scan-shift make --no-print-directory check-scan BUILD_DIR="$BUILD_DIR"
 step reset-x make --no-print-directory check-reset-x
 
+# The compact outline through placement, with the floorplan and scan target check and the constraint check at both grades
+step flow-compact make --no-print-directory check-floorplan OUTLINE=compact THREADS="$THREADS" BUILD_DIR="$COMPACT_DIR"
+step early-compact signoff run signoff/eqt_compact.toml --early "$COMPACT_DIR/place/eqt.place.def" \
+    --out build/signoff/ci-early-compact -j "$THREADS"
+step early-compact-160 signoff run signoff/eqt_compact_160.toml --early "$COMPACT_DIR/place/eqt.place.def" \
+    --out build/signoff/ci-early-compact-160 -j "$THREADS"
+
 # Each own check fails on its bad input
 step floorplan-selftest make --no-print-directory check-floorplan-selftest BUILD_DIR="$BUILD_DIR"
+step density-selftest make --no-print-directory density-selftest BUILD_DIR="$BUILD_DIR"
 step scan-selftest tests/cases/run_scan_selftest.sh
 step reset-x-selftest make --no-print-directory check-reset-x-selftest
 step sim-check-selftest make --no-print-directory sim-check-selftest

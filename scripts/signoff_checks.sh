@@ -46,10 +46,10 @@ func_sdc=constraints/func.sdc
 power_budget=90.0
 checks=checks
 case $name in
-    eqt) expected=build/eqt ;;
-    eqt_keep) expected=build/eco/eqt ;;
-    eqt_160)
-        expected=build/eqt
+    eqt|eqt_compact) expected=build/$name ;;
+    eqt_keep|eqt_compact_keep) expected=build/eco/${name%_keep} ;;
+    eqt_160|eqt_compact_160)
+        expected=build/${name%_160}
         func_sdc=constraints/func_160.sdc
         power_budget=100.0
         checks=checks_160 ;;
@@ -93,7 +93,7 @@ run_check power_breakdown scripts/power_breakdown.py make --no-print-directory p
     POWER_BUDGET_MW="$power_budget"
 
 # An ECO build keeps its changed paths within the repair margins and keeps the base layers
-if [ "$name" = eqt_keep ]; then
+if [[ $name == *_keep ]]; then
     run_check eco_paths "$build/eco_metal/eqt.eco_metal.slack.rpt" \
         bash -c "cat '$build/eco_metal/eqt.eco_metal.slack.rpt' | grep -E '^(PASS|FAIL)'; ! grep -q '^FAIL' '$build/eco_metal/eqt.eco_metal.slack.rpt' && grep -q '^PASS' '$build/eco_metal/eqt.eco_metal.slack.rpt'"
     run_check masks "$build/reports/eqt.masks.rpt" \

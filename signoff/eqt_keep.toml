@@ -1,29 +1,12 @@
 # Sign-off configuration of the ECO stage's proof: a function-keeping patch in metal alone on the release layout
 
-include = "signoff/eqt.common.toml"
+include = ["signoff/eqt.common.toml", "signoff/eqt.rating_144.toml"]
 
 # The patch keeps the function, so the ECO build is compared with the base's synthesized netlist and bench
 [vars]
 design = "design.json"
 base = "build/eqt"
 build = "build/eco/eqt"
-
-# Modes at the 144 MHz rating, the functional one first as the main mode
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-[[mode]]
-name = "scan_capture"
-sdc = ["constraints/scan_capture.sdc"]
-
-[[goal]]
-figure = "power_mw"
-max = 90.0
 
 # A change in metal alone keeps the base masks (every cell and fill cell in its place), the pins, their order and
 # the outline that the chip integrates, and the clock trees, since no spare flop joins one. The layers above the
