@@ -162,7 +162,8 @@ groute: cts
 	    --settings $(PLACE_SETTINGS) --outputs $(GROUTE_DB) \
 	    -- $(PNR_RUN) flow/eqt/groute.tcl
 
-# Report the vertical routing supply beside the banks on the global routes, which fails on an edge over its capacity
+# Report the vertical routing supply beside the banks on the global routes, which fails on an edge over its derated
+# capacity
 GROUTE_SUPPLY = $(BUILD_DIR)/groute/eqt.groute.supply.rpt
 # A channel width in um, to which the report also scales each lane channel's use
 SUPPLY_SCALE_TO ?=
@@ -181,7 +182,7 @@ density-selftest: place
 	@tests/cases/run_density_selftest.sh $(PLACE_DB) $(BUILD_DIR)/density_selftest $(PNR_RUN)
 
 # Repair antennas and route in detail
-route: supply
+route: groute
 	@$(STAGE) $(BUILD_DIR)/route/route.stamp --name route --log $(BUILD_DIR)/route/route.log \
 	    --inputs $(GROUTE_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/route.tcl flow/lib/scan.tcl flow/eqt/route.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(ROUTE_DB) \
