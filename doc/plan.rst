@@ -759,6 +759,30 @@ puts them about 0.15 ns ahead at the slow corner, and the write path takes
 that lead from its spare time. The address and enable paths into port A had 5 ns to spare at
 144 MHz.
 
+The flow's repairs time the routed layout on their own extraction, which
+reads the slow corner better than sign-off does, for two causes found on
+the compact layout (run 023). Sign-off takes the platform's extraction rules
+as nominal and scales every capacitance by 1.12 at the slow corner and 0.88
+at the fast one; the flow reads the nominal parasitics at every corner. The
+rules hold no via resistance, so extraction takes the cut resistance that
+the platform's RC setup gives for placement estimates, about a tenth of the
+technology LEF's 20 ohm a cut that sign-off uses; the summed resistance of
+the flow's parasitics is 4.8 times below sign-off's. On the compact layout
+the flow reads the worst path (a bank read into its capture flop) 0.033 ns
+better than sign-off, the worst 20 endpoints 0.043 ns better on average,
+and the filter products and accumulators 0.06 to 0.09 ns better, which
+matches the 0.087 ns of release 2.0's development. Read into the flow's
+timer, sign-off's own parasitics reproduce sign-off's slacks within 0.003 ns
+on the worst path, so the timer, derates, clock latency, pessimism removal
+and SRAM arcs agree. With both causes mended in a trial session the flow
+read the worst 200 endpoints 0.016 ns pessimistic on average, but up to
+0.11 ns on multiply paths, because its extractor gives short nets more
+capacitance than sign-off's. The fix was not taken into the flow: it changes
+release 2.0's routed repair, whose layout must stay as released. The setup
+repairs keep their aim of 0.15 ns, 0.1 ns above the margin, which covers the
+measured gap of the worst paths and of the filter paths, though not of every
+endpoint: one of the worst 200 read 0.173 ns better than sign-off.
+
 At-speed capture
 ~~~~~~~~~~~~~~~~
 
