@@ -121,3 +121,72 @@ Release 2.0's outline
 A clean clone of b5e728a, release 2.0's last commit, built to the final DEF
 with sha256 ``1df3f1a0...10fd``. The development build of release 2.0's
 outline with this flow reached the same DEF.
+
+The flow's timing against sign-off's
+------------------------------------
+
+``signoff run signoff/eqt_compact_160.toml --only timing`` passed the slack
+check on the compact layout (setup +0.086 ns at the slow corner) and
+``signoff/eqt_160.toml`` on release 2.0's (+0.076 ns). A laypnr session on
+each final database timed the same endpoints with the flow's parasitics,
+with sign-off's own SPEF, and with each difference of extraction alone.
+
+Worst path of the compact layout, func at 6.25 ns, slow corner:
+
+.. code-block:: text
+
+   term                                   flow     flow, fixed  sign-off SPEF  sign-off
+                                                                in flow timer
+   launch clock at A_CLK (cells/wires)    1.6707   1.8228       1.8217         1.8219
+                                          (1.5839/0.0868) (1.6119/0.2109) (1.6110/0.2105)
+   A_CLK to A_DOUT[0]                     5.5851   5.5876       5.5872         5.5871
+   data arrival                           7.3713   7.5317       7.5305         7.5282
+   capture clock                          1.7116   1.8354       1.8332         1.8334
+   pessimism removal                      0.0471   0.0499       0.0501         0.0501
+   uncertainty / setup                    0.2 / 0.3181  0.2 / 0.3185  0.2 / 0.3189  0.2 / 0.3189
+   slack                                  0.1194   0.0850       0.0840         0.0864
+
+   path: g_pair[1] bank 1 A_CLK to bank_capture[32]
+
+The libraries, the SDC as read (0.95/1.05 derates on cells and nets, 0.2 ns
+uncertainty, propagated clocks with pessimism removal) and the SRAM arcs
+are the same on both sides, and sign-off's SPEF in the flow's timer gives
+sign-off's slack within 0.003 ns. The gap lies in the parasitics:
+
+* sign-off scales the capacitance of the platform's nominal rules by 1.12 at
+  the slow corner and 0.88 at the fast one, and the flow reads nominal
+  parasitics at every corner;
+* the rules carry no via resistance, so extraction takes the cut resistance
+  that the platform's RC setup gives for estimates, 2 ohm a cut on Via1 to
+  Via4 against the technology LEF's 20 that sign-off uses, and the flow's
+  summed net resistance is 4.8 times below sign-off's.
+
+The low via resistance shortens both clock branches by about 0.1 ns and the
+SRAM's launch branch 0.025 ns more than the capture branch, which is the
+worst path's gap. On the filter products and accumulators the missing 1.12
+scale dominates. Mean flow-minus-sign-off slack, in ns:
+
+.. code-block:: text
+
+   endpoints                   gap     vias    extractor  1.12 scale  timer   after the fix
+   bank_capture[32]           +0.033  +0.039   +0.001     -0.005      -0.003  -0.001
+   accumulator[23]            +0.088  -0.016   -0.102     +0.205       0.000  -0.114
+   worst 20                   +0.043  +0.026   -0.006     +0.025      -0.002  -0.009
+   worst 200                  +0.039  +0.021   -0.013     +0.033      -0.002  -0.016
+   worst 20 filter products   +0.058  +0.008   -0.059     +0.109       0.000  -0.065
+   worst 20 accumulators      +0.067  -0.009   -0.065     +0.142       0.000  -0.074
+
+On release 2.0's layout the worst path (a bank read) differs by 0.002 ns,
+and the worst accumulator reads 0.221 ns in the flow against 0.128 ns in
+sign-off, the 0.087 ns of release 2.0's development in kind. With both
+causes mended in a trial session (the LEF's cut resistance during
+extraction, and the SPEF's capacitance scaled at the slow and fast corners),
+the flow read the compact worst path 0.085 ns against sign-off's 0.086, but
+the multiply paths up to 0.11 ns pessimistic: against sign-off's extractor,
+the flow's reads 15% more capacitance on nets under 2 fF and 4% more on nets
+of 10 to 20 fF, and none of its options changes that. The fix also moves
+the routed repair of release 2.0's layout, which must stay as released, so
+it was not taken into the flow; the README lists it. The repairs keep their
+0.15 ns aim, 0.1 ns above the margin, which covers the measured gap of the
+worst paths and the filter paths; one of the worst 200 endpoints read
+0.173 ns better in the flow than in sign-off.
