@@ -1,12 +1,18 @@
 # Port timing figures for the read-back
 
-# Find the worst constrained path end from an input or to an output
+# Find the worst constrained path end from an input or to an output, the worst clocked one where there is one
+# A bound without a clock, such as rst_n's into the reset synchronizers, has no arc in a timing model, so it is
+# compared only where a port has nothing else.
 proc worst_port_end {direction port delay} {
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    foreach end [find_timing_paths $side $port -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
-        if {![$end is_unconstrained]} { return $end }
+    set unclocked ""
+    foreach end [find_timing_paths $side $port -path_delay $delay -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
+        if {[$end is_unconstrained]} continue
+        set clock [expr {$direction eq "input" ? [$end target_clk] : [$end startpoint_clock]}]
+        if {$clock ni {"" NULL}} { return $end }
+        if {$unclocked eq ""} { set unclocked $end }
     }
-    return ""
+    return $unclocked
 }
 
 # Give the arrival at a path's first point, the port
