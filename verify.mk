@@ -177,13 +177,17 @@ power-breakdown:
 	@grep -E '^(Total|Budget)' $(POWER_RUN)/power_breakdown.md | sed 's/^/power-breakdown: /'
 	@echo "power-breakdown: $(POWER_RUN)/power_breakdown.md"
 
-# The breakdown reads a good table, and fails on a row that lacks fields and on a total over its budget
+# The breakdown reads a good table, and fails on a row that lacks fields, on a negative power and on a total over its
+# budget
 power-breakdown-selftest:
 	@$(PYTHON) scripts/power_breakdown.py tests/cases/power/good_rows.tsv --budget 1.0 > /dev/null || \
 	    { echo "power-breakdown-selftest: the good table failed"; exit 1; }
 	@if $(PYTHON) scripts/power_breakdown.py tests/cases/power/short_row.tsv > /dev/null 2>&1; then \
 	    echo "power-breakdown-selftest: the table with a short row passed"; exit 1; \
 	else echo "power-breakdown-selftest: the table with a short row failed, as it must"; fi
+	@if $(PYTHON) scripts/power_breakdown.py tests/cases/power/negative_row.tsv > /dev/null 2>&1; then \
+	    echo "power-breakdown-selftest: the table with a negative power passed"; exit 1; \
+	else echo "power-breakdown-selftest: the table with a negative power failed, as it must"; fi
 	@if $(PYTHON) scripts/power_breakdown.py tests/cases/power/good_rows.tsv --budget 0.001 > /dev/null 2>&1; then \
 	    echo "power-breakdown-selftest: a total over its budget passed"; exit 1; \
 	else echo "power-breakdown-selftest: a total over its budget failed, as it must"; fi

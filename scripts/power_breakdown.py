@@ -125,7 +125,8 @@ def read_instances(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 raise Failure(f"{path}:{number}: a power field is not a number: {fields[2:]}")
-            if any(value < 0 for value in values):
+            # A cell's tables can give a few femtowatts below zero (an antenna diode read -1 fW), which is no fault
+            if any(value < -1e-9 for value in values):
                 raise Failure(f"{path}:{number}: negative power {values}")
             if abs(sum(values[:3]) - values[3]) > 1e-9 + 1e-6 * values[3]:
                 raise Failure(f"{path}:{number}: internal, switching and leakage do not add up to the total")
