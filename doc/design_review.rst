@@ -369,7 +369,7 @@ fix is to the plan, and the row says so.
        and 0.60 kept for release 2.0's.
      - the compact placement of run 023 (74.3% of the core, no placer
        stop), and the default outline's final DEF, byte for byte that of
-       release 2.0 (run 023)
+       release 2.0 (run 024)
    * - C2
      - Only Metal2 and Metal4 run north to south beside the bank band, whose
        width falls from 1592 to 1323 um; release 2.0's worst channel edges

@@ -10,17 +10,21 @@ the supply straps lie on TopMetal1, and TopMetal2 is left to the chip. This
 guide gives what you need to place, power, clock, reset and test the block at
 the chip top. The ports and registers are in the interface document and the
 function in the specification. Release 2.0 is new base layers, rated at
-144 MHz and 160 MHz on one layout (see `Speed grades`_). Every figure below
-is from run 022, the clean-clone build of release 2.0 (commit 7836562), which
-sign-off passed at both grades: at 144 MHz in the functional, scan shift and
-scan capture modes, and at 160 MHz in the same modes and at-speed capture.
-Where a figure depends on the grade, both are given.
+144 MHz and 160 MHz on one layout (see `Speed grades`_). Release 2.1 adds a
+compact outline of the same block, 2459.52 x 1228.50 um (see `Compact
+outline`_). Every figure below is of release 2.0's outline, from run 022,
+the clean-clone build of release 2.0 (commit 7836562), which sign-off passed
+at both grades: at 144 MHz in the functional, scan shift and scan capture
+modes, and at 160 MHz in the same modes and at-speed capture. Run 024
+rebuilt that outline byte for byte and signed it off again. Where a figure
+depends on the grade, both are given.
 
 Hand-off
 --------
 
 ``make handoff`` builds the GDS, views and layout reports where they are out
-of date, and copies them into ``build/eqt/handoff/``:
+of date, and copies them into ``build/eqt/handoff/`` (``make OUTLINE=compact
+handoff``: ``build/eqt_compact/handoff/``, with the same files):
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +93,110 @@ stage is redone only when the content of its inputs changes, and a new commit
 redoes the copy. ``make check-views`` reads the views back in a one-instance
 top and compares them with the routed block (see `Timing models`_).
 
+Compact outline
+---------------
+
+Release 2.1 builds the same block in a second, smaller outline for a chip
+with less room. It has the same RTL, ports, registers, function, ``ID``
+(0xE072), grades, modes, port budgets, power budgets and hand-off files as
+release 2.0's outline, and every port keeps its edge, group and order. Build
+it with ``make OUTLINE=compact handoff``; its hand-off lands in
+``build/eqt_compact/handoff/``, and ``signoff/eqt_compact.toml`` and
+``signoff/eqt_compact_160.toml`` sign it off at 144 MHz and 160 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Compact
+   * - die (um)
+     - 2727.84 x 1360.80
+     - 2459.52 x 1228.50
+   * - die area (um2)
+     - 3,712,045
+     - 3,021,520
+   * - core (um)
+     - 2687.52 x 1315.44
+     - 2419.20 x 1183.14
+   * - lane channel width (um)
+     - 360.44
+     - 293.36
+   * - cells routed, utilization
+     - 75,210, 62.5%
+     - 74,381, 77.0%
+
+The pin positions of both outlines are in `Pins`_. The figures that differ
+from release 2.0's outline are below, from run 024, the clean-clone build of
+release 2.1, which sign-off passed at both grades in every mode; the rest of
+this guide gives release 2.0's outline, and its budgets and limits hold for
+both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.0
+     - Compact
+   * - setup slack, func, slow corner, 144 / 160 MHz
+     - 0.770 / 0.076 ns
+     - @@SETUP@@
+   * - hold slack, every mode, fast corner
+     - 0.056 ns
+     - @@HOLD@@
+   * - power, sign-off workload, 144 / 160 MHz
+     - 70.1 / 77.3 mW
+     - @@POWER@@
+   * - power with every SRAM access at its duty, 144 / 160 MHz
+     - 85.3 / 94.3 mW
+     - @@POWERDUTY@@
+   * - power over TRAIN16, 144 / 160 MHz, and at full duty
+     - 91.5 / 101.3 mW, 102.3 / 113.3 mW
+     - @@TRAIN16@@
+   * - static IR drop, worst rail, 144 / 160 MHz
+     - 0.061% / 0.068%
+     - @@IR@@
+   * - ``core_clk`` insertion and skew, slow corner
+     - 1.686 ns, 0.180 ns
+     - 1.951 ns, 0.151 ns
+   * - rx trees, latest insertion, slow corner
+     - 1.727 ns
+     - 2.042 ns
+   * - ``ring_clk`` insertion, slow corner
+     - 1.543 ns
+     - 1.776 ns
+   * - skew the chip may add between the clock pins in scan capture, slow /
+       typical / fast
+     - 0.873 / 0.538 / 0.345 ns
+     - 0.796 / 0.505 / 0.330 ns
+   * - ``rst_n`` held after a capture edge, slow / fast
+     - 0.571 / 0.271 ns
+     - 0.912 / 0.453 ns
+   * - ``scan_en`` held after a capture edge, slow / fast
+     - none (it may change 0.196 / 0.049 ns before the edge)
+     - 0.127 / 0.092 ns
+   * - Gray buses, worst bit skew / delay, slow corner
+     - 0.117 / 1.224 ns
+     - 0.259 / 1.351 ns
+   * - timing models against the block, worst optimism / pessimism
+     - 0.002 / 0.072 ns (``rst_n``)
+     - 0.002 / 0.094 ns (``rst_n``)
+   * - spare cells
+     - 1,408 in 88 clusters, 1.87%, 150.9 um
+     - 1,136 in 71 clusters, 1.53%, 149.8 um
+   * - hold buffers (SRAM inputs, ports, handshakes, rest)
+     - 1,167 (324, 88, 526, 229)
+     - 1,355 (377, 144, 520, 314)
+
+The compact layout's trees reach their registers later, because the tree
+builder built a core tree about 0.3 ns later on the denser placement, and
+the other trees are balanced to it. So ``rst_n`` and ``scan_en`` must be
+held longer after a capture edge, and the rx sample inputs take more hold
+delay. The timing models and SPEF of each outline belong to that outline
+alone.
+
 Layer revision
 --------------
 
@@ -113,38 +221,46 @@ of each group in the abstract.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 8 36 28 28
 
    * - Edge
      - Pins, in order
-     - Position
+     - Release 2.0 (um)
+     - Compact (um)
    * - North
      - ``ring_clk``, ``ring_in[7:0]``, ``ring_in_frame``, ``ring_out[7:0]``,
-       ``ring_out_frame``, west to east
-     - x = 293.63 to 380.03 um, above pair 0's column
+       ``ring_out_frame``, west to east, above pair 0's column
+     - x = 293.63 to 380.03
+     - x = 260.03 to 346.43
    * - North
-     - ``core_clk``, ``rst_n``
-     - x = 1361.15 and 1365.95 um, at the centre of the edge
+     - ``core_clk``, ``rst_n``, at the centre of the edge
+     - x = 1361.15 and 1365.95
+     - x = 1227.23 and 1232.03
    * - South
      - per pair P, ``rx_clkP`` then ``rx_sampleP[0]`` to ``rx_sampleP[11]``,
-       west to east, pairs 0 to 3 from west to east
-     - centred under each pair's lane channel, x = 308.03 to 365.63 um
-       (pair 0), 952.19 to 1009.79 um (pair 1), 1596.35 to 1653.95 um
-       (pair 2) and 2240.99 to 2298.59 um (pair 3)
+       west to east, centred under each pair's lane channel
+     - x = 308.03 to 365.63 (pair 0), 952.19 to 1009.79 (pair 1), 1596.35
+       to 1653.95 (pair 2), 2240.99 to 2298.59 (pair 3)
+     - x = 274.43 to 332.03, 851.39 to 908.99, 1428.83 to 1486.43, 2006.27
+       to 2063.87
    * - East
      - ``coef_wr_en``, ``coef_wr_addr[7:0]``, ``coef_wr_data[31:0]``, south
        to north
-     - y = 475.73 to 667.67 um
+     - y = 475.73 to 667.67
+     - y = 395.09 to 587.03
    * - East
      - ``tx_symbol[15:0]``, ``tx_strobe``, south to north
-     - y = 884.81 to 961.67 um
+     - y = 884.81 to 961.67
+     - y = 804.17 to 881.03
    * - West
      - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, south
        to north
-     - y = 168.29 to 250.19 um
+     - y = 168.29 to 250.19
+     - y = 127.97 to 209.45
    * - West
      - ``scan_out[0]`` to ``scan_out[15]``, south to north
-     - y = 1182.17 to 1254.41 um
+     - y = 1182.17 to 1254.41
+     - y = 1075.91 to 1147.73
 
 Each pair's sample pins lie under its own column of SRAMs and lanes, and each
 east port has its flop at the east edge, so keep the top's drivers and
@@ -158,7 +274,10 @@ south over the whole core (VDD from y = 22.46 to 1338.34 um, VSS from y =
 22.05 to at most 1338.75 um) and alternate VSS and VDD from west to east.
 Each net has 71 straps of 2.2 um at a pitch of 37.8 um, so a VDD strap and
 the next VSS strap are 18.9 um apart centre to centre. The first VSS strap
-starts at x = 32.66 um and the first VDD strap at x = 51.56 um.
+starts at x = 32.66 um and the first VDD strap at x = 51.56 um. In the
+compact outline each net has 64 straps at the same places from the west
+edge, from y = 22.46 um to at most 1206.45 um (VDD) and from y = 22.05 to
+1206.04 um (VSS).
 
 Inside the block the grid is the Metal1 rails (0.44 um), Metal5 straps of
 1.8 um at a 75.6 um pitch connected to TopMetal1, and Metal5 straps at a

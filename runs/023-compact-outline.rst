@@ -119,8 +119,10 @@ Release 2.0's outline
 ---------------------
 
 A clean clone of b5e728a, release 2.0's last commit, built to the final DEF
-with sha256 ``1df3f1a0...10fd``. The development build of release 2.0's
-outline with this flow reached the same DEF.
+with sha256 ``1df3f1a0...10fd``. A development build of release 2.0's
+outline, started before the flow's changes and taking some of them on at
+its later stages, reached the same DEF; the clean-clone build of run 024
+checked the final flow.
 
 The flow's timing against sign-off's
 ------------------------------------
