@@ -142,22 +142,22 @@ both.
      - Compact
    * - setup slack, func, slow corner, 144 / 160 MHz
      - 0.770 / 0.076 ns
-     - @@SETUP@@
+     - 0.780 / 0.086 ns
    * - hold slack, every mode, fast corner
      - 0.056 ns
-     - @@HOLD@@
+     - 0.039 ns
    * - power, sign-off workload, 144 / 160 MHz
      - 70.1 / 77.3 mW
-     - @@POWER@@
+     - 69.7 / 76.8 mW
    * - power with every SRAM access at its duty, 144 / 160 MHz
      - 85.3 / 94.3 mW
-     - @@POWERDUTY@@
+     - 84.9 / 93.8 mW
    * - power over TRAIN16, 144 / 160 MHz, and at full duty
      - 91.5 / 101.3 mW, 102.3 / 113.3 mW
-     - @@TRAIN16@@
+     - 90.9 / 100.7 mW, 101.8 / 112.6 mW
    * - static IR drop, worst rail, 144 / 160 MHz
      - 0.061% / 0.068%
-     - @@IR@@
+     - 0.053% / 0.060%
    * - ``core_clk`` insertion and skew, slow corner
      - 1.686 ns, 0.180 ns
      - 1.951 ns, 0.151 ns

@@ -225,3 +225,21 @@ table.
      - 0
      - 0
      - 1.38
+   * - `023 <023-compact-outline.rst>`_
+     - 7302776 to da38c1b
+     - the compact outline: derivation, vertical supply, placement density 0.75 and 0.72, the column gaps and the overflowing gcells at global routing; the compact layout routed, and the flow's timing against sign-off's traced on it
+     - +0.086 (160 MHz, sign-off)
+     - 0
+     - +0.039
+     - 1 (derated, free tracks)
+     - 0
+     - 1.38
+   * - `024 <024-release-2.1.rst>`_
+     - a06d326
+     - clean clone of both outlines to GDS, hand-off of both grades read back, sign-off of the four configurations with the record, release bars; the ECO proof on the compact layout; release 2.0's outline byte for byte
+     - +0.086 (compact, 160 MHz), +0.780 (compact, 144 MHz)
+     - 0
+     - +0.039
+     - 1 (derated, free tracks)
+     - 0
+     - 1.38
