@@ -56,7 +56,11 @@ is release 2.0's byte for byte. Sign-off gave the same figures as run 022
    project checks        PASSED: sign-off and every layout check (both)
    power breakdown       85.338 mW and 94.252 mW at full duty, within 90.0 and 100.0 mW
 
-@@STDRELEASE@@
+.. code-block:: text
+
+   signoff/eqt.toml --release      SIGNOFF PASS eqt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff/eqt_160.toml --release  SIGNOFF PASS eqt_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   report.json of each: verdict PASS, release true, nothing unrun
 
 The compact outline
 -------------------
@@ -131,7 +135,15 @@ s). The changed paths at every corner of both grades:
    masks changed: 7 (Metal1, Metal2, Metal3, Metal4, Via1, Via2, Via3)
    PASS  base_layers   every cell and its layout as in the base
 
-@@ECOSIGNOFF@@
+``make OUTLINE=compact eco-signoff SIGNOFF_ARGS=--record`` on
+``signoff/eqt_compact_keep.toml`` (the compact layout's final DEF frozen):
+
+.. code-block:: text
+
+   SIGNOFF PASS eqt_compact_keep: 30 passed; not applicable: rebuilt, levels, faults, record
+   setup_slack_ns=0.78042 hold_slack_ns=0.038795 power_mw=69.711 die_area_um2=3.0215e+06
+   frozen, equiv, rtl, goals among the 30; frozen 9 of 9
+   project checks: PASSED, sign-off and every layout check, the changed paths and the masks among them
 
 TRAIN16
 -------
