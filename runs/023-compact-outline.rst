@@ -129,7 +129,7 @@ The flow's timing against sign-off's
 
 ``signoff run signoff/eqt_compact_160.toml --only timing`` passed the slack
 check on the compact layout (setup +0.086 ns at the slow corner) and
-``signoff/eqt_160.toml`` on release 2.0's (+0.076 ns). A laypnr session on
+``signoff/eqt_160.toml`` on release 2.0's (+0.076 ns). A session of the place-and-route tool on
 each final database timed the same endpoints with the flow's parasitics,
 with sign-off's own SPEF, and with each difference of extraction alone.
 
