@@ -362,7 +362,7 @@ registers and are refused with 0x02 while the core is not ready.
      - 0
      - [3:0] command, [7:4] set number of SAVE, RESTORE and EXPORT (START
        and ABORT ignore it). Commands: 1 START, 2 ABORT, 3 SAVE, 4 RESTORE,
-       5 EXPORT. Each write issues the command once.
+       5 EXPORT, 6 MBIST (revision 3). Each write issues the command once.
    * - 0x11
      - ``PAIR_RESTART``
      - 0
@@ -436,6 +436,11 @@ registers and are refused with 0x02 while the core is not ready.
      - 0
      - Readback request: [15:14] pair, [13] bank, [11:8] set, [4:0] word.
        Each write issues one request.
+   * - 0x23
+     - ``MBIST_SEL``
+     - 0
+     - [3:0] macro whose first-fail record ``MBIST_RECORD`` shows (see
+       `Memory self-test`_).
 
 .. list-table:: Status registers (read only)
    :header-rows: 1
@@ -446,8 +451,8 @@ registers and are refused with 0x02 while the core is not ready.
      - Fields
    * - 0x00
      - ``ID``
-     - 0xE072: [15:4] 0xE07, the block; [3:0] the function's revision, 2
-       (0xE071 on revision 1, see `Layer revisions`_).
+     - 0xE073: [15:4] 0xE07, the block; [3:0] the function's revision, 3
+       (0xE071 and 0xE072 on revisions 1 and 2, see `Layer revisions`_).
    * - 0x01
      - ``READY``
      - [0] core ready; [4:1] pair P ready (from the last snapshot).
@@ -483,6 +488,18 @@ registers and are refused with 0x02 while the core is not ready.
    * - 0x49
      - ``RB_DATA_HI``
      - Last readback word [31:16].
+   * - 0x4A
+     - ``MBIST_STATUS``
+     - [0] a memory self-test is running, [1] the last test finished, [2] the
+       last test was stopped by ABORT, [12:4] fail flag of macro m in bit
+       4 + m.
+   * - 0x4B
+     - ``MBIST_RECORD``
+     - First-fail record of the macro that ``MBIST_SEL`` names: [15] the
+       macro failed, [14:12] element, [11] background, [7:0] address.
+   * - 0x4C
+     - ``MBIST_TIME``
+     - Core cycles from the take of the last MBIST command to its end.
    * - 0x50 + 8P
      - ``READ_START``
      - Symbol number of the pass in which pair P read samples 0 and 1.
@@ -503,7 +520,7 @@ registers and are refused with 0x02 while the core is not ready.
      - [7:0] slips of pair P since its last reset or restart.
 
 Phases: 0 IDLE, 1 INIT, 2 SEARCH, 3 NEXT, 4 ALIGN, 5 DESKEW, 6 TRAIN2,
-7 TRAIN16, 8 SAVE, 9 RESTORE, 10 EXPORT.
+7 TRAIN16, 8 SAVE, 9 RESTORE, 10 EXPORT, 11 MBIST (revision 3).
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -514,10 +531,10 @@ Phases: 0 IDLE, 1 INIT, 2 SEARCH, 3 NEXT, 4 ALIGN, 5 DESKEW, 6 TRAIN2,
      - Set when
    * - 1
      - ``DONE``
-     - A training run or an EXPORT command finished.
+     - A training run, an EXPORT command or a memory self-test finished.
    * - 2
      - ``ABORTED``
-     - ABORT was written outside IDLE.
+     - ABORT was written outside IDLE, a memory self-test included.
    * - 3
      - ``SKEW``
      - The measured skew exceeded 13 symbols.
@@ -547,7 +564,9 @@ Phases: 0 IDLE, 1 INIT, 2 SEARCH, 3 NEXT, 4 ALIGN, 5 DESKEW, 6 TRAIN2,
        the current alignment is not valid.
    * - 11
      - ``BUSY``
-     - A command other than ABORT arrived outside IDLE.
+     - A command other than ABORT arrived outside IDLE, MBIST arrived while a
+       readback request waited for its answer, or ``PAIR_RESTART`` was
+       written during a memory self-test.
    * - 12
      - ``PAIR_RESTART``
      - A pair was restarted outside IDLE.
@@ -591,6 +610,9 @@ rows below are those of layer revision 2 (see `Layer revisions`_).
      - ``BUSY`` outside IDLE, ``SET_INVALID`` if the set number is outside 1
        to 12, then ``SET_EMPTY`` if the set's valid bit is 0. RESTORE also
        stops with ``ALIGN_MISMATCH`` in its first pass.
+   * - MBIST
+     - ``BUSY`` outside IDLE, then ``BUSY`` if a readback request waits for
+       its answer.
 
 START reads the ``SAVE_SET`` value that the core holds when it takes the
 command. That value includes every control write that reached the core before
@@ -621,6 +643,10 @@ such a START at once, as described above. The two revisions behave the same
 in every other way. Software should match [15:4] against 0xE07 and decide on
 [3:0].
 
+Revision 3 (0xE073, release 3.0) adds the memory self-test (command 6, phase
+11, registers 0x23 and 0x4A to 0x4C, readback code 5) and behaves as revision
+2 in every other way, as long as no test is run.
+
 Revision 2 first came as a change in metal on the base layers of revision 1
 (release 1.4), and from release 2.0 on it is in the RTL of new base layers.
 Both read 0xE072, because they behave alike. The next change of function
@@ -643,11 +669,189 @@ A write to ``RB_REQ`` asks for one word of one bank. The core answers in slot
 19 of a later pass. It checks the request again in that slot and refuses it
 with a code when a copy (INIT, SAVE, RESTORE or EXPORT) is running (code 2),
 when it names set 0 in a pass that adapts any tap class (code 3; NEXT, TRAIN2
-and TRAIN16 adapt from their second pass), or when the set
-is above 12 or the word above 18 (code 4). Otherwise it reads the word and
+and TRAIN16 adapt from their second pass), when the set
+is above 12 or the word above 18 (code 4), or while a memory self-test runs
+(code 5, revision 3). Otherwise it reads the word and
 answers with code 1. Every answer, served or refused, increments the sequence
 count in ``RB_STATUS``, so you read ``RB_STATUS`` until the count moves and
 then the data. The answer normally arrives within about 300 ns.
+
+Memory self-test
+----------------
+
+The MBIST command tests the nine SRAM macros through their own BIST ports with
+March C-, at the core clock, on either grade. It needs no port or mode of its
+own: you start it and read its result through the ring while the chip runs
+functionally (``test_mode`` 0). The training function does not run during the
+test, and the test leaves test patterns in every macro.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Macro m
+     - Instance
+     - Word
+   * - 2P + b
+     - bank b of pair P (P 0 to 3, b 0 or 1)
+     - 256 words of 32 bits
+   * - 8
+     - transmit history
+     - 256 words of 16 bits
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- twice, first with the solid background and then with
+the checkerboard. The nine macros run in lockstep on one address sequence, one
+operation a cycle. Each write is a whole word through port B, and each read
+goes through port A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Element
+     - Operations
+     - Order
+   * - 0
+     - w0
+     - addresses 0 to 255
+   * - 1
+     - r0, w1
+     - addresses 0 to 255, the read and then the write of each address
+   * - 2
+     - r1, w0
+     - addresses 0 to 255
+   * - 3
+     - r0, w1
+     - addresses 255 to 0
+   * - 4
+     - r1, w0
+     - addresses 255 to 0
+   * - 5
+     - r0
+     - addresses 0 to 255
+
+"0" is the background word and "1" its inverse. The solid background is all
+zeros. In the checkerboard, bit i of the word at address a is (i + a) mod 2,
+so address 0 holds 0xAAAAAAAA (0xAAAA in the history). A read fails when its
+word differs from the expected one in any bit.
+
+One idle cycle separates two elements, and one more separates the two
+backgrounds, so a write and a read of one address never fall in adjacent
+cycles. The two backgrounds make 2 x 2,560 operations in 5,131 cycles.
+
+Timing
+~~~~~~
+
+The core takes the command in cycle 0, the cycle in which the ``CMD`` write
+reaches it. All further cycles count from there, at the macros' pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Event
+   * - 0
+     - The command is taken. ``PHASE`` reads 11 (MBIST) in the next snapshot.
+   * - 1
+     - The transmit history stops writing, reading and pushing NEXT window
+       words.
+   * - 3
+     - ``BIST_EN`` rises at the nine macros.
+   * - 5
+     - First operation: element 0, w0 of address 0 with the solid background.
+   * - 5,135
+     - Last operation: element 5, r0 of address 255 with the checkerboard.
+   * - 5,138
+     - ``BIST_EN`` falls.
+   * - 5,140
+     - The transmit history runs again.
+   * - 5,142
+     - The test ends: ``PHASE`` returns to IDLE with status ``DONE``,
+       ``MBIST_STATUS`` shows done, and ``MBIST_TIME`` reads 5,142.
+
+No macro is accessed in the two cycles before and the two cycles after a
+change of ``BIST_EN``, where the macros' datasheet asks for one. The test takes
+5,142 cycles, 35.7 us at 144 MHz and 32.1 us at 160 MHz. Every fail record is
+complete when the test ends.
+
+Result
+~~~~~~
+
+``MBIST_STATUS`` gives a fail flag per macro. For a macro that failed, the
+first-fail record holds the address, the element (1 to 5) and the background
+(0 solid, 1 checkerboard) of its first failing read. Later fails of that macro
+change nothing. Write the macro number to ``MBIST_SEL`` and read
+``MBIST_RECORD`` once ``CTRL_COUNT`` has moved and the snapshot age has
+passed. For a macro without a fail, or a number above 8, ``MBIST_RECORD``
+reads 0. Taking an MBIST command clears the flags, the records, done and
+aborted. You can read the result while the test runs and after it.
+
+A passing part shows ``MBIST_STATUS`` = 0x0002 and ``MBIST_TIME`` = 5,142
+after the test.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - MBIST outside IDLE, or while a readback request waits for its answer
+     - Refused with ``BUSY``. Nothing else changes.
+   * - A command other than ABORT during the test
+     - Refused with ``BUSY``. The test goes on.
+   * - ABORT during the test, taken in cycle a
+     - No operation after cycle a + 1. With the last operation in cycle L,
+       ``BIST_EN`` falls in cycle L + 3 and the history runs again in cycle
+       L + 5, as at the normal end, and the test ends in cycle L + 7. Without
+       an operation, ``BIST_EN`` falls in cycle 6 and the test ends in cycle
+       10. The test ends with status ``ABORTED``, and ``MBIST_STATUS`` shows
+       aborted and not done. The fail flags and records keep what the test
+       found so far.
+   * - ``PAIR_RESTART`` written during the test
+     - No pair restarts, and the status code becomes ``BUSY``. The test goes
+       on.
+   * - ``RB_REQ`` written during the test
+     - Answered in slot 19 with code 5, without a read.
+   * - Other control writes during the test
+     - Taken as usual. ``MBIST_SEL`` selects at once.
+   * - ``rst_n`` low during the test
+     - The test stops at once, ``BIST_EN`` falls asynchronously, and every
+       result register clears. An access can be cut, so the macros' contents
+       are undefined, as after any reset.
+   * - ``ring_clk`` stops during the test
+     - The test runs to its end. The result is read when the ring clock
+       returns, from the first fresh snapshot.
+   * - ``test_mode`` 1
+     - ``BIST_EN`` is held low, so scan and capture see the macros as in
+       revision 2.
+   * - Samples, strobes and export during the test
+     - The sample ports and elastic buffers run on, the slot counter keeps
+       checking ``tx_strobe`` as in IDLE, and ``coef_wr_en`` stays 0.
+
+After a test, finished or aborted, every saved set is invalid
+(``SET_VALID`` reads 0) and the alignment is not valid, so SAVE stops with
+``NOT_ALIGNED`` and RESTORE and EXPORT with ``SET_EMPTY``. START initializes
+set 0 as usual, and INIT hands over to SEARCH only once the transmit history
+holds 256 symbols written after the test (about 36 us at 144 MHz), so the
+bulk-delay search never reads a test pattern. A readback returns the stored
+word, which is a test pattern until the set is written again. The transmit
+symbols of the test's symbols are not kept.
+
+What it does not cover
+~~~~~~~~~~~~~~~~~~~~~~
+
+The test does not cover port A's write path, port B's read path, the byte
+mask (the function writes whole words, so ``B_BM`` and ``B_BIST_BM`` are tied
+high), and the functional leg of each macro's input multiplexer, which the
+training function uses. The comparison reads the functional read capture
+registers, so it covers them and the read data path to them.
 
 Resets
 ------
@@ -662,7 +866,8 @@ Resets
      - Every domain resets: the phase returns to IDLE, saved-set valid bits
        clear, control registers take their reset values, buffers empty,
        ``ring_out`` and ``ring_out_frame`` are 0, ``coef_wr_en`` is 0. The
-       SRAM contents are not cleared. Each domain leaves reset at the second
+       SRAM contents are not cleared. A memory self-test stops, and its
+       results clear. Each domain leaves reset at the second
        rising edge of its clock after ``rst_n`` rises.
    * - Pair restart
      - Both sides of the pair's buffer reset together. The pair's deskew, ``SLIPS``,
@@ -720,3 +925,8 @@ Requests on one resource
      - The second is refused with 0x04 until the first has reached the core.
    * - Pair restart against reading
      - The restart wins; the pair reads again from a fill of 16.
+   * - A memory self-test against the transmit history
+     - The test wins. The history neither writes nor reads from cycle 1 of the
+       test until two cycles after ``BIST_EN`` falls.
+   * - A memory self-test against a readback, a restart or another command
+     - The test wins; see `Memory self-test`_.

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Twice the specification's estimate of 31,000 cells, because synthesis settings alone move the count by half
-cells = 62000
+# Twice the estimate of 33,000 cells (the specification's 31,000 and 2,000 for the memory self-test), because synthesis settings alone move the count by half
+cells = 66000
 
 [limits]
 ir_drop_pct = 3
