@@ -117,6 +117,32 @@ module eqt
   logic              read_bank;
   logic [7:0]        read_addr;
 
+  logic              mbist_start;
+  logic              mbist_abort;
+  logic              mbist_running;
+  logic              mbist_finish;
+  logic              mbist_finish_aborted;
+  logic              mbist_bist_en;
+  logic              mbist_read;
+  logic              mbist_write;
+  logic [7:0]        mbist_addr;
+  logic              mbist_even;
+  logic              mbist_odd;
+  logic              history_hold;
+  logic              history_refreshed;
+  logic [MBIST_MACROS-1:0] mbist_fail;
+  mbist_status_t     mbist_status;
+  logic              history_bist_en;
+  logic              history_bist_read;
+  logic              history_bist_write;
+  logic [7:0]        history_bist_addr;
+  logic              history_bist_even;
+  logic              history_bist_odd;
+  logic              history_read_age;
+  logic              history_compare_en;
+  logic              history_expected_even;
+  logic              history_expected_odd;
+
   assign rx_clk = {rx_clk3, rx_clk2, rx_clk1, rx_clk0};
   assign rx_sample = {rx_sample3, rx_sample2, rx_sample1, rx_sample0};
 
@@ -180,59 +206,110 @@ module eqt
     .core_status (core_status)
   );
 
-  // Pair restarts are off in test mode
-  assign restart_req = request.restart & {4{!test_mode}};
+  // Pair restarts are off in test mode and during a memory self-test
+  assign restart_req = request.restart & {4{!test_mode && !mbist_running}};
 
   // Sequencer
   eqt_sequencer u_sequencer (
+    .clk                  (core_clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .tx_strobe            (tx_strobe_q),
+    .ctrl                 (ctrl),
+    .request              (request),
+    .restart              (restart_req),
+    .slot                 (slot),
+    .symbol               (symbol),
+    .cfg                  (cfg),
+    .phase_first          (phase_first),
+    .schedule_off         (schedule_off),
+    .ctrl_pass            (ctrl_pass),
+    .search_delay         (search_delay),
+    .trial_first          (trial_first),
+    .trial_last           (trial_last),
+    .deskew               (deskew),
+    .hold                 (hold),
+    .window_start         (window_start),
+    .reading              (reading),
+    .releasing            (releasing),
+    .slip                 (slip),
+    .y                    (y),
+    .energy               (energy),
+    .energy_add           (energy_add),
+    .energy_restart       (energy_restart),
+    .copy_start           (copy_start),
+    .copy_kind            (copy_kind),
+    .copy_set             (copy_set),
+    .copy_busy            (copy_busy),
+    .read_req             (sequencer_read_req),
+    .read_bank            (sequencer_read_bank),
+    .read_addr            (sequencer_read_addr),
+    .read_word            (read_word),
+    .export_stop          (export_stop),
+    .export_done          (export_done),
+    .code                 (code),
+    .aligned              (aligned),
+    .start_sym            (start_sym),
+    .search_sym           (search_sym),
+    .ctrl_count           (ctrl_count),
+    .ctrl_sym             (ctrl_sym),
+    .set_valid            (set_valid),
+    .rb_seq               (rb_seq),
+    .rb_code              (rb_code),
+    .rb_data              (rb_data),
+    .onset                (onset),
+    .energy_level         (energy_level),
+    .mbist_start          (mbist_start),
+    .mbist_abort          (mbist_abort),
+    .mbist_running        (mbist_running),
+    .mbist_finish         (mbist_finish),
+    .mbist_finish_aborted (mbist_finish_aborted),
+    .history_refreshed    (history_refreshed)
+  );
+
+  // Memory self-test
+  eqt_mbist u_mbist (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .tx_strobe      (tx_strobe_q),
-    .ctrl           (ctrl),
-    .request        (request),
-    .restart        (restart_req),
-    .slot           (slot),
-    .symbol         (symbol),
-    .cfg            (cfg),
-    .phase_first    (phase_first),
-    .schedule_off   (schedule_off),
-    .ctrl_pass      (ctrl_pass),
-    .search_delay   (search_delay),
-    .trial_first    (trial_first),
-    .trial_last     (trial_last),
-    .deskew         (deskew),
-    .hold           (hold),
-    .window_start   (window_start),
-    .reading        (reading),
-    .releasing      (releasing),
-    .slip           (slip),
-    .y              (y),
-    .energy         (energy),
-    .energy_add     (energy_add),
-    .energy_restart (energy_restart),
-    .copy_start     (copy_start),
-    .copy_kind      (copy_kind),
-    .copy_set       (copy_set),
-    .copy_busy      (copy_busy),
-    .read_req       (sequencer_read_req),
-    .read_bank      (sequencer_read_bank),
-    .read_addr      (sequencer_read_addr),
-    .read_word      (read_word),
-    .export_stop    (export_stop),
-    .export_done    (export_done),
-    .code           (code),
-    .aligned        (aligned),
-    .start_sym      (start_sym),
-    .search_sym     (search_sym),
-    .ctrl_count     (ctrl_count),
-    .ctrl_sym       (ctrl_sym),
-    .set_valid      (set_valid),
-    .rb_seq         (rb_seq),
-    .rb_code        (rb_code),
-    .rb_data        (rb_data),
-    .onset          (onset),
-    .energy_level   (energy_level)
+    .start          (mbist_start),
+    .abort          (mbist_abort),
+    .select         (ctrl.mbist_sel),
+    .fail           (mbist_fail),
+    .bist_en        (mbist_bist_en),
+    .op_read        (mbist_read),
+    .op_write       (mbist_write),
+    .op_addr        (mbist_addr),
+    .op_even        (mbist_even),
+    .op_odd         (mbist_odd),
+    .history_hold   (history_hold),
+    .running        (mbist_running),
+    .finish         (mbist_finish),
+    .finish_aborted (mbist_finish_aborted),
+    .status         (mbist_status)
+  );
+
+  // Station of the transmit history's macro
+  eqt_mbist_station u_history_station (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .bist_en       (mbist_bist_en),
+    .op_read       (mbist_read),
+    .op_write      (mbist_write),
+    .op_addr       (mbist_addr),
+    .op_even       (mbist_even),
+    .op_odd        (mbist_odd),
+    .macro_bist_en (history_bist_en),
+    .macro_read    (history_bist_read),
+    .macro_write   (history_bist_write),
+    .macro_addr    (history_bist_addr),
+    .macro_even    (history_bist_even),
+    .macro_odd     (history_bist_odd),
+    .read_age      (history_read_age),
+    .compare_en    (history_compare_en),
+    .expected_even (history_expected_even),
+    .expected_odd  (history_expected_odd)
   );
 
   // Transmit history
@@ -254,7 +331,21 @@ module eqt
     .newest_sample (newest_sample),
     .window_push   (window_push),
     .window_word   (window_word),
-    .window_start  (window_start)
+    .window_start  (window_start),
+    .test_start    (mbist_start),
+    .test_hold     (history_hold),
+    .bist_en       (history_bist_en),
+    .bist_read     (history_bist_read),
+    .bist_write    (history_bist_write),
+    .bist_addr     (history_bist_addr),
+    .bist_even     (history_bist_even),
+    .bist_odd      (history_bist_odd),
+    .test_read_age (history_read_age),
+    .compare_en    (history_compare_en),
+    .expected_even (history_expected_even),
+    .expected_odd  (history_expected_odd),
+    .test_fail     (mbist_fail[HISTORY_MACRO]),
+    .refreshed     (history_refreshed)
   );
 
   // Deskew unit
@@ -313,6 +404,16 @@ module eqt
     logic       rx_rst_n;
     logic       hold_q;
     logic [4:0] hold_count;
+    logic       bist_en;
+    logic       bist_read;
+    logic       bist_write;
+    logic [7:0] bist_addr;
+    logic       bist_even;
+    logic       bist_odd;
+    logic       test_read_age;
+    logic       compare_en;
+    logic       expected_even;
+    logic       expected_odd;
 
     // Hold the pair's reset after a restart until its ready flag has fallen, for 32 cycles at most
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -354,6 +455,29 @@ module eqt
       .overflow   (overflow[pair])
     );
 
+    // Station of the pair's two banks
+    eqt_mbist_station u_mbist_station (
+      .clk           (core_clk),
+      .rst_n         (core_rst_n),
+      .test_mode     (test_mode),
+      .bist_en       (mbist_bist_en),
+      .op_read       (mbist_read),
+      .op_write      (mbist_write),
+      .op_addr       (mbist_addr),
+      .op_even       (mbist_even),
+      .op_odd        (mbist_odd),
+      .macro_bist_en (bist_en),
+      .macro_read    (bist_read),
+      .macro_write   (bist_write),
+      .macro_addr    (bist_addr),
+      .macro_even    (bist_even),
+      .macro_odd     (bist_odd),
+      .read_age      (test_read_age),
+      .compare_en    (compare_en),
+      .expected_even (expected_even),
+      .expected_odd  (expected_odd)
+    );
+
     eqt_tap_proc #(
       .LANES (LANES),
       .PAIR  (pair)
@@ -385,14 +509,26 @@ module eqt
       .read_req       (read_req[pair]),
       .read_bank      (read_bank),
       .read_addr      (read_addr),
-      .read_word      (read_word[pair])
+      .read_word      (read_word[pair]),
+      .bist_en        (bist_en),
+      .bist_read      (bist_read),
+      .bist_write     (bist_write),
+      .bist_addr      (bist_addr),
+      .bist_even      (bist_even),
+      .bist_odd       (bist_odd),
+      .test_read_age  (test_read_age),
+      .test_hold      (history_hold),
+      .compare_en     (compare_en),
+      .expected_even  (expected_even),
+      .expected_odd   (expected_odd),
+      .test_fail      (mbist_fail[2 * pair +: 2])
     );
   end
 
   // Status snapshot, all from registers
   always_comb begin
     core_status = '0;
-    core_status.phase = cfg.phase;
+    core_status.phase = mbist_running ? PHASE_MBIST : cfg.phase;
     core_status.code = code;
     core_status.aligned = aligned;
     core_status.symbol = symbol;
@@ -415,6 +551,7 @@ module eqt
       core_status.pair[pair].slips = slips[pair];
       core_status.pair[pair].fill = fill_seen[pair];
     end
+    core_status.mbist = mbist_status;
   end
 
   // Scan chains are stitched in the layout

@@ -34,6 +34,11 @@ package eqt_pkg;
   localparam int EB_START_FILL = 16;
   localparam int EB_HIGH_FILL = 61;
 
+  // memory self-test
+  localparam int MBIST_MACROS = 9;
+  localparam int MBIST_TIME_WIDTH = 13;
+  localparam int HISTORY_MACRO = 8;
+
   // alignment
   localparam int MAX_DESKEW = 13;
   localparam int WINDOW_MAX_START = 230;
@@ -55,7 +60,8 @@ package eqt_pkg;
     PHASE_TRAIN16 = 4'd7,
     PHASE_SAVE    = 4'd8,
     PHASE_RESTORE = 4'd9,
-    PHASE_EXPORT  = 4'd10
+    PHASE_EXPORT  = 4'd10,
+    PHASE_MBIST   = 4'd11
   } phase_t;
 
   // sequencer status codes
@@ -85,7 +91,8 @@ package eqt_pkg;
     CMD_ABORT    = 4'd2,
     CMD_SAVE     = 4'd3,
     CMD_RESTORE  = 4'd4,
-    CMD_EXPORT   = 4'd5
+    CMD_EXPORT   = 4'd5,
+    CMD_MBIST    = 4'd6
   } command_t;
 
   // slicer modes
@@ -100,6 +107,7 @@ package eqt_pkg;
   localparam logic [3:0] RB_REFUSED_COPY = 4'd2;
   localparam logic [3:0] RB_REFUSED_ADAPTING = 4'd3;
   localparam logic [3:0] RB_REFUSED_RANGE = 4'd4;
+  localparam logic [3:0] RB_REFUSED_MBIST = 4'd5;
 
   // ring frame status byte
   localparam logic [7:0] RING_OK = 8'h01;
@@ -109,7 +117,7 @@ package eqt_pkg;
   localparam logic [7:0] RING_READ_ONLY = 8'h05;
 
   localparam logic [7:0] NODE_ADDRESS = 8'h2C;
-  localparam logic [15:0] BLOCK_ID = 16'hE072;
+  localparam logic [15:0] BLOCK_ID = 16'hE073;
 
   // ring register addresses
   localparam logic [6:0] REG_ID            = 7'h00;
@@ -133,8 +141,9 @@ package eqt_pkg;
   localparam logic [6:0] REG_SAVE_SET      = 7'h20;
   localparam logic [6:0] REG_PAM2_LEVEL    = 7'h21;
   localparam logic [6:0] REG_RB_REQ        = 7'h22;
+  localparam logic [6:0] REG_MBIST_SEL     = 7'h23;
   localparam logic [6:0] REG_FIRST_CONTROL = 7'h10;
-  localparam logic [6:0] REG_LAST_CONTROL  = 7'h22;
+  localparam logic [6:0] REG_LAST_CONTROL  = 7'h23;
 
   localparam logic [6:0] REG_PHASE         = 7'h40;
   localparam logic [6:0] REG_SYMBOL        = 7'h41;
@@ -146,6 +155,9 @@ package eqt_pkg;
   localparam logic [6:0] REG_RB_STATUS     = 7'h47;
   localparam logic [6:0] REG_RB_DATA_LO    = 7'h48;
   localparam logic [6:0] REG_RB_DATA_HI    = 7'h49;
+  localparam logic [6:0] REG_MBIST_STATUS  = 7'h4A;
+  localparam logic [6:0] REG_MBIST_RECORD  = 7'h4B;
+  localparam logic [6:0] REG_MBIST_TIME    = 7'h4C;
   localparam logic [6:0] REG_PAIR_BASE     = 7'h50;
   localparam int PAIR_REG_STRIDE = 8;
   localparam int PAIR_REG_READ_START = 0;
@@ -194,6 +206,7 @@ package eqt_pkg;
     logic [15:0] energy_thr;
     logic [3:0]  save_set;
     logic [11:0] pam2_level;
+    logic [3:0]  mbist_sel;
   } ctrl_t;
 
   // one-cycle requests delivered to the core
@@ -223,6 +236,19 @@ package eqt_pkg;
     logic [6:0]  fill;
   } pair_status_t;
 
+  // memory self-test results
+  typedef struct packed {
+    logic                         running;
+    logic                         done;
+    logic                         aborted;
+    logic [MBIST_MACROS-1:0]      fail;
+    logic                         record_fail;
+    logic [2:0]                   record_element;
+    logic                         record_background;
+    logic [7:0]                   record_address;
+    logic [MBIST_TIME_WIDTH-1:0]  time_count;
+  } mbist_status_t;
+
   // status snapshot sent to the ring
   typedef struct packed {
     phase_t          phase;
@@ -238,6 +264,7 @@ package eqt_pkg;
     logic [3:0]      rb_code;
     logic [31:0]     rb_data;
     pair_status_t [3:0] pair;
+    mbist_status_t   mbist;
   } status_t;
 
 endpackage

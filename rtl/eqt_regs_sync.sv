@@ -35,7 +35,8 @@ module eqt_regs_sync
     train16_len:   16'd16384,
     energy_thr:    16'd0,
     save_set:      4'd1,
-    pam2_level:    12'd1152
+    pam2_level:    12'd1152,
+    mbist_sel:     4'd0
   };
 
   logic        hold_clk;
@@ -63,6 +64,8 @@ module eqt_regs_sync
   logic [15:0] energy_thr_q;
   logic [3:0]  save_set_q;
   logic [11:0] pam2_level_q;
+  logic        mbist_sel_clk;
+  logic [3:0]  mbist_sel_q;
 
   logic        core_ready_q;
 
@@ -267,6 +270,21 @@ module eqt_regs_sync
     end
   end
 
+  eqt_clock_gate u_mbist_sel_gate (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || write_take && hold_addr_q == REG_MBIST_SEL),
+    .test_enable (scan_en),
+    .gated_clk   (mbist_sel_clk)
+  );
+
+  always_ff @(posedge mbist_sel_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mbist_sel_q <= CTRL_RESET.mbist_sel;
+    end else begin
+      mbist_sel_q <= hold_data_q[3:0];
+    end
+  end
+
   assign ctrl = '{
     main_tap:      main_tap_q,
     main_value:    main_value_q,
@@ -283,7 +301,8 @@ module eqt_regs_sync
     train16_len:   train16_len_q,
     energy_thr:    energy_thr_q,
     save_set:      save_set_q,
-    pam2_level:    pam2_level_q
+    pam2_level:    pam2_level_q,
+    mbist_sel:     mbist_sel_q
   };
 
   // One-cycle requests

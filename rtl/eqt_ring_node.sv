@@ -34,7 +34,8 @@ module eqt_ring_node
     train16_len:   16'd16384,
     energy_thr:    16'd0,
     save_set:      4'd1,
-    pam2_level:    12'd1152
+    pam2_level:    12'd1152,
+    mbist_sel:     4'd0
   };
 
   localparam int FRAME_BYTES = 5;
@@ -83,6 +84,7 @@ module eqt_ring_node
   logic [15:0] energy_thr_q;
   logic [3:0]  save_set_q;
   logic [11:0] pam2_level_q;
+  logic [3:0]  mbist_sel_q;
 
   logic [7:0]  ring_out_next;
   logic [7:0]  ring_out_q;
@@ -151,6 +153,7 @@ module eqt_ring_node
       REG_SAVE_SET:      read_value = {12'b0, save_set_q};
       REG_PAM2_LEVEL:    read_value = {4'b0, pam2_level_q};
       REG_RB_REQ:        read_value = {readback_q[11:9], 1'b0, readback_q[8:5], 3'b0, readback_q[4:0]};
+      REG_MBIST_SEL:     read_value = {12'b0, mbist_sel_q};
       REG_PHASE:         read_value = {7'b0, status.aligned, status.code, status.phase};
       REG_SYMBOL:        read_value = status.symbol;
       REG_START_SYM:     read_value = status.start_sym;
@@ -161,6 +164,10 @@ module eqt_ring_node
       REG_RB_STATUS:     read_value = {status.rb_seq, 4'b0, status.rb_code};
       REG_RB_DATA_LO:    read_value = status.rb_data[15:0];
       REG_RB_DATA_HI:    read_value = status.rb_data[31:16];
+      REG_MBIST_STATUS:  read_value = {3'b0, status.mbist.fail, 1'b0, status.mbist.aborted, status.mbist.done, status.mbist.running};
+      REG_MBIST_RECORD:  read_value = {status.mbist.record_fail, status.mbist.record_element, status.mbist.record_background,
+                                       3'b0, status.mbist.record_address};
+      REG_MBIST_TIME:    read_value = 16'(status.mbist.time_count);
       default: begin
         register_found = 1'b0;
         if (address_q >= REG_PAIR_BASE && address_q <= REG_LAST_STATUS) begin
@@ -388,6 +395,14 @@ module eqt_ring_node
       readback_q <= '0;
     end else begin
       readback_q <= {write_high_q[7:5], write_high_q[3:0], write_low_q[4:0]};
+    end
+  end
+
+  always_ff @(posedge copy_clk[REG_MBIST_SEL] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      mbist_sel_q <= CTRL_RESET.mbist_sel;
+    end else begin
+      mbist_sel_q <= write_low_q[3:0];
     end
   end
 

@@ -50,7 +50,13 @@ module eqt_sequencer
   output logic [3:0]        rb_code,
   output logic [31:0]       rb_data,
   output logic [3:0][15:0]  onset,
-  output logic [3:0][15:0]  energy_level
+  output logic [3:0][15:0]  energy_level,
+  output logic              mbist_start,
+  output logic              mbist_abort,
+  input  logic              mbist_running,
+  input  logic              mbist_finish,
+  input  logic              mbist_finish_aborted,
+  input  logic              history_refreshed
 );
 
   localparam logic [4:0] LAST_SLOT = 5'(SLOTS - 1);
@@ -90,6 +96,8 @@ module eqt_sequencer
   logic              abort_event;
   logic              abort_pending;
   logic              abort_now;
+  logic              readback_waiting;
+  logic              mbist_refuse;
 
   logic              init_timeout;
   logic              skew_error;
@@ -227,8 +235,9 @@ module eqt_sequencer
   end
 
   // Check commands
-  // A command waiting for its first pass, or a copy left running by a stop, counts as outside IDLE.
-  assign idle = !active && !command_pending && !abort_pending && !copy_active;
+  // A command waiting for its first pass, a copy left running by a stop, or a memory self-test
+  // counts as outside IDLE.
+  assign idle = !active && !command_pending && !abort_pending && !copy_active && !mbist_running;
   assign set_in_range = (request.command_set >= 4'd1) && (request.command_set <= 4'(LAST_SET));
 
   // START checks the save set that the core holds when it takes the command
@@ -236,7 +245,15 @@ module eqt_sequencer
   assign start_set_in_range = (ctrl.save_set >= 4'd1) && (ctrl.save_set <= 4'(LAST_SET));
   assign command_set_valid = (request.command_code == CMD_START) ? start_set_in_range : set_in_range;
   assign set_filled = {3'b000, set_valid, 1'b0};
-  assign abort_event = request.command && (request.command_code == CMD_ABORT) && !idle;
+  assign abort_event = request.command && (request.command_code == CMD_ABORT) && !idle && !mbist_running;
+
+  // Memory self-test: taken in IDLE with no readback waiting, stopped by ABORT
+  // A pair restart written during the test is refused, and eqt masks its request.
+  assign readback_waiting = rb_pending || rb_answer;
+  assign mbist_start = request.command && (request.command_code == CMD_MBIST) && idle && !readback_waiting;
+  assign mbist_abort = request.command && (request.command_code == CMD_ABORT) && mbist_running;
+  assign mbist_refuse = (request.command && (request.command_code == CMD_MBIST) && !mbist_start)
+                        || (mbist_running && (|request.restart));
 
   always_comb begin
     command_accept = 1'b0;
@@ -526,10 +543,14 @@ module eqt_sequencer
     if (!rst_n) begin
       code <= STAT_NONE;
     end else begin
-      if (pass_edge && boundary_code_valid) begin
+      if (mbist_finish) begin
+        code <= mbist_finish_aborted ? STAT_ABORTED : STAT_DONE;
+      end else if (pass_edge && boundary_code_valid) begin
         code <= boundary_code;
       end else if (command_refuse) begin
         code <= refuse_code;
+      end else if (mbist_refuse) begin
+        code <= STAT_BUSY;
       end
     end
   end
@@ -581,7 +602,7 @@ module eqt_sequencer
     end else begin
       case (cfg.phase)
         PHASE_INIT: begin
-          if (slot == 5'd2 && init_found && init_count == 5'(INIT_SETTLE_PASSES - 1)) begin
+          if (slot == 5'd2 && init_found && init_count >= 5'(INIT_SETTLE_PASSES - 1) && history_refreshed) begin
             phase_done <= 1'b1;
           end
         end
@@ -754,7 +775,7 @@ module eqt_sequencer
           hold[pair] <= (cfg.phase == PHASE_DESKEW) && (phase_count < 16'(deskew[pair]));
         end
       end
-      if (|restart) begin
+      if (|restart || mbist_start) begin
         aligned <= 1'b0;
       end else if (pass_edge && phase_change && phase_next == PHASE_INIT) begin
         aligned <= 1'b0;
@@ -858,7 +879,9 @@ module eqt_sequencer
       end else if (!(|copy_busy)) begin
         copy_active <= 1'b0;
       end
-      if (copy_finished && cfg.phase == PHASE_SAVE) begin
+      if (mbist_start) begin
+        set_valid <= '0;
+      end else if (copy_finished && cfg.phase == PHASE_SAVE) begin
         set_valid[copy_set] <= 1'b1;
       end
     end
@@ -900,7 +923,9 @@ module eqt_sequencer
       if (slot == LAST_SLOT - 5'd1 && rb_pending) begin
         rb_answer <= 1'b1;
         rb_answer_pair <= rb_pair;
-        if (copy_owned) begin
+        if (mbist_running) begin
+          rb_answer_code <= RB_REFUSED_MBIST;
+        end else if (copy_owned) begin
           rb_answer_code <= RB_REFUSED_COPY;
         end else if (rb_set == '0 && adapting) begin
           rb_answer_code <= RB_REFUSED_ADAPTING;

@@ -28,7 +28,19 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
   input  logic             read_req,
   input  logic             read_bank,
   input  logic [7:0]       read_addr,
-  output logic [31:0]      read_word
+  output logic [31:0]      read_word,
+  input  logic             bist_en,
+  input  logic             bist_read,
+  input  logic             bist_write,
+  input  logic [7:0]       bist_addr,
+  input  logic             bist_even,
+  input  logic             bist_odd,
+  input  logic             test_read_age,
+  input  logic             test_hold,
+  input  logic             compare_en,
+  input  logic             expected_even,
+  input  logic             expected_odd,
+  output logic [1:0]       test_fail
 );
 
   localparam int SAMPLE_TAPS = 6 * LANES + 2;
@@ -204,10 +216,10 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     .gated_clk   (hold_clk)
   );
 
-  // Read data reaches the capture flops one edge after a read
+  // Read data reaches the capture flops one edge after a read, a test read included
   eqt_clock_gate u_gate_capture (
     .clk         (clk),
-    .enable      (read_age[0]),
+    .enable      (read_age[0] || test_read_age),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -283,7 +295,13 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     .read_data  (bank_read_data[0]),
     .write_en   (bank_write_en[0]),
     .write_addr (bank_write_addr),
-    .write_data (bank_write_data[0])
+    .write_data (bank_write_data[0]),
+    .bist_en    (bist_en),
+    .bist_read  (bist_read),
+    .bist_write (bist_write),
+    .bist_addr  (bist_addr),
+    .bist_even  (bist_even),
+    .bist_odd   (bist_odd)
   );
 
   eqt_sram_2p256x32 u_bank1 (
@@ -294,7 +312,13 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     .read_data  (bank_read_data[1]),
     .write_en   (bank_write_en[1]),
     .write_addr (bank_write_addr),
-    .write_data (bank_write_data[1])
+    .write_data (bank_write_data[1]),
+    .bist_en    (bist_en),
+    .bist_read  (bist_read),
+    .bist_write (bist_write),
+    .bist_addr  (bist_addr),
+    .bist_even  (bist_even),
+    .bist_odd   (bist_odd)
   );
 
   // capture read data at the macro pins
@@ -304,6 +328,21 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     end else begin
       bank_capture <= bank_read_data;
     end
+  end
+
+  // Compare the captured words during a memory self-test
+  for (genvar b = 0; b < 2; b++) begin : g_compare
+    eqt_mbist_compare #(
+      .WIDTH (32)
+    ) u_compare (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .capture       (bank_capture[b]),
+      .compare_en    (compare_en),
+      .expected_even (expected_even),
+      .expected_odd  (expected_odd),
+      .fail          (test_fail[b])
+    );
   end
 
   // regressor multiplexers and lanes
@@ -646,9 +685,11 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     end
   end
 
+  // A memory self-test taken just after a training pass holds back that pass's last writes, which
+  // would otherwise meet the rise of BIST_EN. The test overwrites them anyway.
   for (genvar b = 0; b < 2; b++) begin : g_port_b
-    assign bank_write_en[b] = (schedule_write && !write_step_zero[b]) || init_write || copy_move
-                              || (align_write && (align_bank == 1'(b)));
+    assign bank_write_en[b] = ((schedule_write && !write_step_zero[b]) || init_write || copy_move
+                               || (align_write && (align_bank == 1'(b)))) && !test_hold;
     assign bank_write_data[b] = copy_move ? bank_capture[b] : init_write ? init_word[b] : align_write ? {20'd0, align_word} : write_word[b];
   end
 

@@ -20,7 +20,21 @@ module eqt_tx_history
   input  logic [3:0][11:0]  newest_sample,
   output logic [3:0]        window_push,
   output logic [3:0][11:0]  window_word,
-  output logic [3:0][7:0]   window_start
+  output logic [3:0][7:0]   window_start,
+  input  logic              test_start,
+  input  logic              test_hold,
+  input  logic              bist_en,
+  input  logic              bist_read,
+  input  logic              bist_write,
+  input  logic [7:0]        bist_addr,
+  input  logic              bist_even,
+  input  logic              bist_odd,
+  input  logic              test_read_age,
+  input  logic              compare_en,
+  input  logic              expected_even,
+  input  logic              expected_odd,
+  output logic              test_fail,
+  output logic              refreshed
 );
 
   logic              searching;
@@ -34,6 +48,10 @@ module eqt_tx_history
   logic [15:0]       history_word;
   logic [7:0]        lead_q;
   logic [3:0][7:0]   best_delay;
+  logic              history_write;
+  logic              history_read;
+  logic [3:0]        push_q;
+  logic [7:0]        refresh_count;
 
   assign searching = (phase == PHASE_SEARCH);
 
@@ -68,16 +86,42 @@ module eqt_tx_history
     end
   end
 
+  // No access while a memory self-test holds the history
+  assign history_write = write_en && !test_hold;
+  assign history_read = read_en && !test_hold;
+
   eqt_sram_2p256x16 u_sram (
     .clk        (clk),
     .rst_n      (rst_n),
-    .read_en    (read_en),
+    .read_en    (history_read),
     .read_addr  (read_addr),
     .read_data  (read_data),
-    .write_en   (write_en),
+    .write_en   (history_write),
     .write_addr (symbol),
-    .write_data (symbols_q)
+    .write_data (symbols_q),
+    .bist_en    (bist_en),
+    .bist_read  (bist_read),
+    .bist_write (bist_write),
+    .bist_addr  (bist_addr),
+    .bist_even  (bist_even),
+    .bist_odd   (bist_odd)
   );
+
+  // Count the symbols written after a test, up to a full history
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refreshed <= 1'b1;
+      refresh_count <= '0;
+    end else if (test_start) begin
+      refreshed <= 1'b0;
+      refresh_count <= '0;
+    end else if (history_write && !refreshed) begin
+      refresh_count <= refresh_count + 8'd1;
+      if (refresh_count == 8'd255) begin
+        refreshed <= 1'b1;
+      end
+    end
+  end
 
   // Capture the read data at the macro pins
   // The capture clock runs only after a read, so the search word stays put for the correlators.
@@ -85,13 +129,13 @@ module eqt_tx_history
     if (!rst_n) begin
       capture_en <= 1'b0;
     end else begin
-      capture_en <= read_en;
+      capture_en <= history_read;
     end
   end
 
   eqt_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (capture_en),
+    .enable      (capture_en || test_read_age),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -104,16 +148,31 @@ module eqt_tx_history
     end
   end
 
+  // Compare the captured word during a memory self-test
+  eqt_mbist_compare #(
+    .WIDTH (16)
+  ) u_compare (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .capture       (history_word),
+    .compare_en    (compare_en),
+    .expected_even (expected_even),
+    .expected_odd  (expected_odd),
+    .fail          (test_fail)
+  );
+
   // push pair P's window word in slot 5 + P
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_push <= '0;
+      push_q <= '0;
     end else begin
       for (int pair = 0; pair < 4; pair++) begin
-        window_push[pair] <= (slot == 5'(4 + pair));
+        push_q[pair] <= (slot == 5'(4 + pair));
       end
     end
   end
+
+  assign window_push = push_q & {4{!test_hold}};
 
   // aggressors in increasing pair order
   for (genvar pair = 0; pair < 4; pair++) begin : g_window
