@@ -7,6 +7,9 @@
     "rtl/eqt_clock_gate.sv",
     "rtl/eqt_sram_2p256x32.sv",
     "rtl/eqt_sram_2p256x16.sv",
+    "rtl/eqt_mbist_compare.sv",
+    "rtl/eqt_mbist_station.sv",
+    "rtl/eqt_mbist.sv",
     "rtl/eqt_rx_align.sv",
     "rtl/eqt_ring_node.sv",
     "rtl/eqt_regs_sync.sv",
@@ -62,6 +65,8 @@
     "files": [
       "tb/eqt_model_pkg.sv",
       "tb/eqt_tb_pkg.sv",
+      "tb/mbist/eqt_mbist_model_pkg.sv",
+      "tb/mbist/eqt_mbist_pkg.sv",
       "tb/eqt_tb.sv"
     ],
     "inc": [],
@@ -79,7 +84,8 @@
       "+test=strobe",
       "+test=onsets",
       "+test=rephase",
-      "+test=start_check"
+      "+test=start_check",
+      "+test=mbist +mbist_fault_test=2 +mbist_fault=coupling +mbist_macro=5 +mbist_address=150 +mbist_bit=12"
     ],
     "defines": [
       "FUNCTIONAL"

@@ -9,11 +9,15 @@ synth = "$base/synth/eqt.synth.v"
 def = "$build/final/eqt.def"
 gds = "$build/final/eqt.gds"
 
+# The bench's fault shim stands around the kit's model of each macro; without a fault plusarg it is the kit's model,
+# with a monitor of the BIST pins against March C- and the datasheet's BIST_EN rule
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/mbist/eqt_sram_shim.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/mbist/eqt_sram_shim.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [sim]
 models = ["tb/cells/sg13g2_slgcp_1.v"]

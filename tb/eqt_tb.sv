@@ -5,6 +5,7 @@
 module eqt_tb;
 
   import eqt_tb_pkg::*;
+  import eqt_mbist_pkg::*;
 
   eqt_tb_if bus ();
 
@@ -35,7 +36,7 @@ module eqt_tb;
     .scan_out       (bus.scan_out)
   );
 
-  eqt_bench bench;
+  eqt_mbist_bench bench;
 
   // Drive every clock from module scope, because Verilator misses the edges
   // behind the clock gates when a class drives a clock through a virtual interface.

@@ -1587,7 +1587,7 @@ package eqt_tb_pkg;
       settle_writes(pass);
       wait_phase(PHASE_INIT, 10, value);
       expect_register(REG_START_SYM, pass & 'hFFFF, $sformatf("START_SYM of the first START after %s", what));
-      expect_register(REG_ID, 'hE072, $sformatf("ID after %s", what));
+      expect_register(REG_ID, 'hE073, $sformatf("ID after %s", what));
       command(CMD_ABORT, 0, pass);
       wait_idle(10, code);
       expect_equal($sformatf("status after ABORT of the first START after %s", what), code, STAT_ABORTED);
@@ -1722,7 +1722,7 @@ package eqt_tb_pkg;
       note($sformatf("%s refused, CTRL_COUNT %0d", what, ctrl_count));
     endtask
 
-    function void configure_test();
+    virtual function void configure_test();
       case (test_name)
         "workload": begin
           watchdog_us = 700.0;
@@ -1738,7 +1738,7 @@ package eqt_tb_pkg;
       endcase
     endfunction
 
-    task run_test();
+    virtual task run_test();
       case (test_name)
         "workload": test_workload();
         "settings": test_settings();
@@ -2249,7 +2249,7 @@ package eqt_tb_pkg;
       int status;
       int pass;
       int code;
-      int holes [] = '{'h02, 'h0F, 'h23, 'h3F, 'h4A, 'h4F, 'h56, 'h57, 'h6E, 'h6F, 'h70, 'h7F};
+      int holes [] = '{'h02, 'h0F, 'h24, 'h3F, 'h4D, 'h4F, 'h56, 'h57, 'h6E, 'h6F, 'h70, 'h7F};
       int read_only [] = '{REG_ID, REG_READY, REG_PHASE, REG_SYMBOL, REG_SET_VALID, REG_RB_DATA_HI,
                            'h50, 'h55, 'h6A};
 
@@ -2683,7 +2683,7 @@ package eqt_tb_pkg;
       line.set_next(0, 4, 819);
       line.set_next(2, 9, 819);
       power_up();
-      expect_register(REG_ID, 'hE072, "ID of layer revision 2");
+      expect_register(REG_ID, 'hE073, "ID of layer revision 3");
       profile.search_last = 3;
       profile.train2_len = 64;
       profile.train16_len = 64;
