@@ -262,6 +262,7 @@ module eqt_ring_node_tb;
       REG_ENERGY_THR:    return ctrl.energy_thr;
       REG_SAVE_SET:      return 16'(ctrl.save_set);
       REG_PAM2_LEVEL:    return 16'(ctrl.pam2_level);
+      REG_MBIST_SEL:     return 16'(ctrl.mbist_sel);
       default:           return 16'hxxxx;
     endcase
   endfunction
@@ -303,6 +304,7 @@ module eqt_ring_node_tb;
       REG_SAVE_SET:      return 16'h000F;
       REG_PAM2_LEVEL:    return 16'h0FFF;
       REG_RB_REQ:        return 16'hEF1F;
+      REG_MBIST_SEL:     return 16'h000F;
       default:           return 16'hFFFF;
     endcase
   endfunction
@@ -322,6 +324,15 @@ module eqt_ring_node_tb;
     pattern.rb_seq = 8'h7E;
     pattern.rb_code = 4'h9;
     pattern.rb_data = 32'hDEAD_BEEF;
+    pattern.mbist.running = 1'b1;
+    pattern.mbist.done = 1'b0;
+    pattern.mbist.aborted = 1'b1;
+    pattern.mbist.fail = 9'h15A;
+    pattern.mbist.record_fail = 1'b1;
+    pattern.mbist.record_element = 3'd5;
+    pattern.mbist.record_background = 1'b0;
+    pattern.mbist.record_address = 8'hB7;
+    pattern.mbist.time_count = 13'd5142;
     for (int pair = 0; pair < 4; pair++) begin
       pattern.pair[pair].ready = pair[0];
       pattern.pair[pair].running = !pair[0];
@@ -344,7 +355,7 @@ module eqt_ring_node_tb;
   int          symbol_count;
   realtime     change_time;
   realtime     worst_age;
-  logic [6:0]  bad_addresses [13] = '{7'h02, 7'h0F, 7'h23, 7'h3F, 7'h4A, 7'h4F, 7'h56, 7'h57, 7'h5E, 7'h6E, 7'h6F, 7'h70, 7'h7F};
+  logic [6:0]  bad_addresses [13] = '{7'h02, 7'h0F, 7'h24, 7'h3F, 7'h4D, 7'h4F, 7'h56, 7'h57, 7'h5E, 7'h6E, 7'h6F, 7'h70, 7'h7F};
 
   initial begin
     // Give the reset synchronizers a falling edge
@@ -380,7 +391,7 @@ module eqt_ring_node_tb;
     $display("ring: reset values of the control registers");
     for (int address = REG_FIRST_CONTROL; address <= REG_LAST_CONTROL; address++) begin
       expect_read(7'(address), reset_value(7'(address)));
-      if (address >= REG_MAIN_TAP && address <= REG_PAM2_LEVEL) begin
+      if (address >= REG_MAIN_TAP && address <= REG_MBIST_SEL && address != REG_RB_REQ) begin
         check(core_value(7'(address)) == reset_value(7'(address)),
               $sformatf("core copy of 0x%02h is not at its reset value", address));
       end
@@ -388,7 +399,8 @@ module eqt_ring_node_tb;
     check(write_pulses == 0, "request pulse without a write");
 
     $display("ring: writes to every control register");
-    for (int address = REG_MAIN_TAP; address <= REG_PAM2_LEVEL; address++) begin
+    for (int address = REG_MAIN_TAP; address <= REG_MBIST_SEL; address++) begin
+      if (address == REG_RB_REQ) continue;
       for (int round = 0; round < 3; round++) begin
         written = round == 0 ? 16'hFFFF : 16'($urandom());
         pulses = write_pulses;
@@ -460,7 +472,11 @@ module eqt_ring_node_tb;
     expect_write(REG_PHASE, 16'h0001, RING_READ_ONLY);
     expect_write(7'h54, 16'h0001, RING_READ_ONLY);
     expect_write(REG_RB_DATA_HI, 16'h0001, RING_READ_ONLY);
-    expect_write(7'h23, 16'h0001, RING_BAD_ADDRESS);
+    expect_write(REG_MBIST_STATUS, 16'h0001, RING_READ_ONLY);
+    expect_write(REG_MBIST_RECORD, 16'h0001, RING_READ_ONLY);
+    expect_write(REG_MBIST_TIME, 16'h0001, RING_READ_ONLY);
+    expect_write(7'h24, 16'h0001, RING_BAD_ADDRESS);
+    expect_write(7'h4D, 16'h0001, RING_BAD_ADDRESS);
     expect_write(7'h7F, 16'h0001, RING_BAD_ADDRESS);
     foreach (bad_addresses[index]) begin
       expect_refused_read(bad_addresses[index], RING_BAD_ADDRESS);
@@ -490,6 +506,9 @@ module eqt_ring_node_tb;
     expect_read(REG_RB_STATUS, 16'h7E09);
     expect_read(REG_RB_DATA_LO, 16'hBEEF);
     expect_read(REG_RB_DATA_HI, 16'hDEAD);
+    expect_read(REG_MBIST_STATUS, 16'h15A5);
+    expect_read(REG_MBIST_RECORD, 16'hD0B7);
+    expect_read(REG_MBIST_TIME, 16'd5142);
     for (int pair = 0; pair < 4; pair++) begin
       logic [6:0] base;
       base = 7'(REG_PAIR_BASE + 8 * pair);

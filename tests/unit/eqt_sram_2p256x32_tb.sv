@@ -30,26 +30,47 @@ module eqt_sram_2p256x32_tb;
 
   always #(PERIOD / 2) clk = !clk;
 
+  // Hold the wrappers in reset over the first edge
+  // Their assertions look one edge back, and in a four-state simulator that edge has no history.
+  logic        rst_n = 1'b0;
+
+  initial begin
+    @(negedge clk);
+    rst_n = 1'b1;
+  end
+
   eqt_sram_2p256x32 u_wide (
     .clk        (clk),
-    .rst_n      (1'b1),
+    .rst_n      (rst_n),
     .read_en    (read_en),
     .read_addr  (read_addr),
     .read_data  (read_data_wide),
     .write_en   (write_en),
     .write_addr (write_addr),
-    .write_data (write_data)
+    .write_data (write_data),
+    .bist_en    (1'b0),
+    .bist_read  (1'b0),
+    .bist_write (1'b0),
+    .bist_addr  (8'd0),
+    .bist_even  (1'b0),
+    .bist_odd   (1'b0)
   );
 
   eqt_sram_2p256x16 u_narrow (
     .clk        (clk),
-    .rst_n      (1'b1),
+    .rst_n      (rst_n),
     .read_en    (read_en),
     .read_addr  (read_addr),
     .read_data  (read_data_narrow),
     .write_en   (write_en),
     .write_addr (write_addr),
-    .write_data (write_data[15:0])
+    .write_data (write_data[15:0]),
+    .bist_en    (1'b0),
+    .bist_read  (1'b0),
+    .bist_write (1'b0),
+    .bist_addr  (8'd0),
+    .bist_even  (1'b0),
+    .bist_odd   (1'b0)
   );
 
   function automatic logic [31:0] pattern(logic [7:0] address, bit second);

@@ -121,7 +121,19 @@ module eqt_tap_proc_latency_tb;
     .read_req       (1'b0),
     .read_bank      (1'b0),
     .read_addr      (8'd0),
-    .read_word      (base_read_word)
+    .read_word      (base_read_word),
+    .bist_en        (1'b0),
+    .bist_read      (1'b0),
+    .bist_write     (1'b0),
+    .bist_addr      (8'd0),
+    .bist_even      (1'b0),
+    .bist_odd       (1'b0),
+    .test_read_age  (1'b0),
+    .test_hold      (1'b0),
+    .compare_en     (1'b0),
+    .expected_even  (1'b0),
+    .expected_odd   (1'b0),
+    .test_fail      ()
   );
 
   eqt_tap_proc #(.LANES(LANES), .PAIR(0)) u_changed (
@@ -152,7 +164,19 @@ module eqt_tap_proc_latency_tb;
     .read_req       (1'b0),
     .read_bank      (1'b0),
     .read_addr      (8'd0),
-    .read_word      (changed_read_word)
+    .read_word      (changed_read_word),
+    .bist_en        (1'b0),
+    .bist_read      (1'b0),
+    .bist_write     (1'b0),
+    .bist_addr      (8'd0),
+    .bist_even      (1'b0),
+    .bist_odd       (1'b0),
+    .test_read_age  (1'b0),
+    .test_hold      (1'b0),
+    .compare_en     (1'b0),
+    .expected_even  (1'b0),
+    .expected_odd   (1'b0),
+    .test_fail      ()
   );
 
   // Tap port B of both banks

@@ -132,7 +132,19 @@ module eqt_tap_proc_tb;
     .read_req       (read_req),
     .read_bank      (read_bank),
     .read_addr      (read_addr),
-    .read_word      (read_word)
+    .read_word      (read_word),
+    .bist_en        (1'b0),
+    .bist_read      (1'b0),
+    .bist_write     (1'b0),
+    .bist_addr      (8'd0),
+    .bist_even      (1'b0),
+    .bist_odd       (1'b0),
+    .test_read_age  (1'b0),
+    .test_hold      (1'b0),
+    .compare_en     (1'b0),
+    .expected_even  (1'b0),
+    .expected_odd   (1'b0),
+    .test_fail      ()
   );
 
   // A second processor sees one changed window word, so the first write that
@@ -165,7 +177,19 @@ module eqt_tap_proc_tb;
     .read_req       (read_req),
     .read_bank      (read_bank),
     .read_addr      (read_addr),
-    .read_word      (probe_read_word)
+    .read_word      (probe_read_word),
+    .bist_en        (1'b0),
+    .bist_read      (1'b0),
+    .bist_write     (1'b0),
+    .bist_addr      (8'd0),
+    .bist_even      (1'b0),
+    .bist_odd       (1'b0),
+    .test_read_age  (1'b0),
+    .test_hold      (1'b0),
+    .compare_en     (1'b0),
+    .expected_even  (1'b0),
+    .expected_odd   (1'b0),
+    .test_fail      ()
   );
 
   // random numbers

@@ -14,7 +14,7 @@ prove: smtbmc yices
 bad: abc bmc3
 
 [script]
-read_slang sg13g2_slgcp_1.v proof_macros.sv eqt_pkg.sv eqt_clock_gate.sv eqt_lane.sv eqt_sram_2p256x32.sv eqt_tap_proc.sv eqt_export.sv eqt_sequencer.sv align_write_early_proof.sv --top align_write_early_proof
+read_slang sg13g2_slgcp_1.v proof_macros.sv eqt_pkg.sv eqt_clock_gate.sv eqt_lane.sv eqt_sram_2p256x32.sv eqt_mbist_compare.sv eqt_tap_proc.sv eqt_export.sv eqt_sequencer.sv align_write_early_proof.sv --top align_write_early_proof
 prep -top align_write_early_proof
 setundef -undriven -anyseq
 
@@ -25,6 +25,7 @@ eqt_pkg.sv
 eqt_clock_gate.sv
 eqt_lane.sv
 eqt_sram_2p256x32.sv
+eqt_mbist_compare.sv
 eqt_tap_proc.sv
 eqt_export.sv
 eqt_sequencer.sv

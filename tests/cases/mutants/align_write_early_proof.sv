@@ -55,7 +55,9 @@ module align_write_early_proof
     .copy_busy(copy_busy_all), .read_req(sequencer_read_req), .read_bank(sequencer_read_bank),
     .read_addr(sequencer_read_addr), .read_word(read_word_all), .export_stop(export_stop),
     .export_done(export_done), .code(), .aligned(), .start_sym(), .search_sym(), .ctrl_count(), .ctrl_sym(),
-    .set_valid(set_valid), .rb_seq(), .rb_code(), .rb_data(), .onset(), .energy_level());
+    .set_valid(set_valid), .rb_seq(), .rb_code(), .rb_data(), .onset(), .energy_level(),
+    .mbist_start(), .mbist_abort(), .mbist_running(1'b0), .mbist_finish(1'b0), .mbist_finish_aborted(1'b0),
+    .history_refreshed(1'b1));
 
   eqt_export u_export (
     .clk(clk), .rst_n(rst_n), .slot(slot), .phase(cfg.phase), .phase_first(phase_first), .export_set(copy_set),
@@ -69,7 +71,9 @@ module align_write_early_proof
     .energy_restart(energy_restart), .energy(), .copy_start(copy_start), .copy_kind(copy_kind),
     .copy_set(copy_set), .main_tap(ctrl_pass.main_tap), .main_value(ctrl_pass.main_value),
     .align_word({deskew[3], window_start[3]}), .copy_busy(copy_busy), .read_req(read_req[3]),
-    .read_bank(read_bank), .read_addr(read_addr), .read_word(read_word));
+    .read_bank(read_bank), .read_addr(read_addr), .read_word(read_word),
+    .bist_en(1'b0), .bist_read(1'b0), .bist_write(1'b0), .bist_addr(8'd0), .bist_even(1'b0), .bist_odd(1'b0),
+    .test_read_age(1'b0), .test_hold(1'b0), .compare_en(1'b0), .expected_even(1'b0), .expected_odd(1'b0), .test_fail());
 
   // Sets whose alignment word the mutant has written and the design not yet
   // The SRAM keeps its words through rst_n, so these flags have no reset either.

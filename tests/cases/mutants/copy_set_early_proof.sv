@@ -32,7 +32,9 @@ module copy_set_early_proof
     .energy_restart(), .copy_start(copy_start), .copy_kind(copy_kind), .copy_set(copy_set), .copy_busy(copy_busy),
     .read_req(), .read_bank(), .read_addr(), .read_word(read_word), .export_stop(), .export_done(export_done),
     .code(), .aligned(), .start_sym(), .search_sym(), .ctrl_count(), .ctrl_sym(), .set_valid(), .rb_seq(),
-    .rb_code(), .rb_data(), .onset(), .energy_level());
+    .rb_code(), .rb_data(), .onset(), .energy_level(),
+    .mbist_start(), .mbist_abort(), .mbist_running(1'b0), .mbist_finish(1'b0), .mbist_finish_aborted(1'b0),
+    .history_refreshed(1'b1));
 
   // The mutant's copy set, which reads bit 2 of the phase as 1 in its TRAIN16 test
   // Nothing else of the sequencer reads the copy set, so all its other registers are the mutant's too.

@@ -55,7 +55,9 @@ module release_push_lost_proof
     .energy_restart(energy_restart), .copy_start(copy_start), .copy_kind(copy_kind), .copy_set(copy_set),
     .copy_busy(copy_busy_all), .read_req(), .read_bank(), .read_addr(), .read_word(read_word_other),
     .export_stop(), .export_done(export_done), .code(), .aligned(), .start_sym(), .search_sym(),
-    .ctrl_count(), .ctrl_sym(), .set_valid(), .rb_seq(), .rb_code(), .rb_data(), .onset(), .energy_level());
+    .ctrl_count(), .ctrl_sym(), .set_valid(), .rb_seq(), .rb_code(), .rb_data(), .onset(), .energy_level(),
+    .mbist_start(), .mbist_abort(), .mbist_running(1'b0), .mbist_finish(1'b0), .mbist_finish_aborted(1'b0),
+    .history_refreshed(1'b1));
 
   eqt_deskew u_deskew (
     .clk(clk), .rst_n(rst_n), .slot(slot), .symbol(symbol), .phase(cfg.phase), .phase_first(phase_first),
@@ -70,7 +72,9 @@ module release_push_lost_proof
     .energy_restart(energy_restart), .energy(tap_energy), .copy_start(copy_start), .copy_kind(copy_kind),
     .copy_set(copy_set), .main_tap(ctrl_pass.main_tap), .main_value(ctrl_pass.main_value),
     .align_word({deskew[1], window_start[1]}), .copy_busy(copy_busy), .read_req(read_req),
-    .read_bank(read_bank), .read_addr(read_addr), .read_word(read_word));
+    .read_bank(read_bank), .read_addr(read_addr), .read_word(read_word),
+    .bist_en(1'b0), .bist_read(1'b0), .bist_write(1'b0), .bist_addr(8'd0), .bist_even(1'b0), .bist_odd(1'b0),
+    .test_read_age(1'b0), .test_hold(1'b0), .compare_en(1'b0), .expected_even(1'b0), .expected_odd(1'b0), .test_fail());
 
   // The mutant's history, which misses the pushes of a release
   logic mutant_push;
@@ -127,6 +131,8 @@ module release_push_lost_proof
       if (u_sequencer.phase_first && slot == 5'd0) assert (!init_found);
       assert (u_sequencer.pending_phase inside {PHASE_IDLE, PHASE_INIT, PHASE_SAVE, PHASE_RESTORE, PHASE_EXPORT});
       if (phase == PHASE_INIT && u_sequencer.phase_done) assert (init_found && init_count == 5'(INIT_SETTLE_PASSES - 1));
+      if (phase == PHASE_INIT) assert (init_count <= 5'(INIT_SETTLE_PASSES - 1));
+      if (phase == PHASE_INIT && init_count == 5'(INIT_SETTLE_PASSES - 1) && slot > 5'd2) assert (u_sequencer.phase_done);
       if (phase != PHASE_INIT && slot != 5'd0) assert (u_deskew.g_pair[1].release_left == '0);
       if (read_four && slot >= 5'd10) assert (phase == PHASE_INIT && !init_found);
       if (phase == PHASE_INIT && init_found) assert (u_deskew.g_pair[1].release_left == '0);

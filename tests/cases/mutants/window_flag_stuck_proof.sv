@@ -57,14 +57,18 @@ module window_flag_stuck_proof
     .energy_restart(energy_restart), .copy_start(copy_start), .copy_kind(copy_kind), .copy_set(copy_set),
     .copy_busy(copy_busy_all), .read_req(), .read_bank(), .read_addr(), .read_word(read_word_other),
     .export_stop(), .export_done(export_done), .code(), .aligned(), .start_sym(), .search_sym(),
-    .ctrl_count(), .ctrl_sym(), .set_valid(), .rb_seq(), .rb_code(), .rb_data(), .onset(), .energy_level());
+    .ctrl_count(), .ctrl_sym(), .set_valid(), .rb_seq(), .rb_code(), .rb_data(), .onset(), .energy_level(),
+    .mbist_start(), .mbist_abort(), .mbist_running(1'b0), .mbist_finish(1'b0), .mbist_finish_aborted(1'b0),
+    .history_refreshed(1'b1));
 
   eqt_tx_history u_tx_history (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .slot(slot), .symbol(symbol[7:0]), .phase(cfg.phase),
     .phase_first(phase_first), .tx_symbol(tx_symbol), .tx_strobe(tx_strobe), .search_delay(search_delay),
     .trial_first(trial_first), .trial_last(trial_last), .search_lead(ctrl_pass.search_lead), .deskew(deskew),
-    .newest_sample(newest_sample), .window_push(window_push), .window_word(window_word),
-    .window_start(window_start));
+    .newest_sample(newest_sample), .window_push(window_push), .window_word(window_word), .window_start(window_start),
+    .test_start(1'b0), .test_hold(1'b0), .bist_en(1'b0), .bist_read(1'b0), .bist_write(1'b0), .bist_addr(8'd0),
+    .bist_even(1'b0), .bist_odd(1'b0), .test_read_age(1'b0), .compare_en(1'b0), .expected_even(1'b0),
+    .expected_odd(1'b0), .test_fail(), .refreshed());
 
   eqt_tap_proc #(.LANES(3), .PAIR(2)) u_tap_proc (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .slot(slot), .cfg(cfg), .schedule_off(schedule_off),
@@ -73,7 +77,9 @@ module window_flag_stuck_proof
     .energy_restart(energy_restart), .energy(tap_energy), .copy_start(copy_start), .copy_kind(copy_kind),
     .copy_set(copy_set), .main_tap(ctrl_pass.main_tap), .main_value(ctrl_pass.main_value),
     .align_word({deskew[2], window_start[2]}), .copy_busy(copy_busy), .read_req(read_req),
-    .read_bank(read_bank), .read_addr(read_addr), .read_word(read_word));
+    .read_bank(read_bank), .read_addr(read_addr), .read_word(read_word),
+    .bist_en(1'b0), .bist_read(1'b0), .bist_write(1'b0), .bist_addr(8'd0), .bist_even(1'b0), .bist_odd(1'b0),
+    .test_read_age(1'b0), .test_hold(1'b0), .compare_en(1'b0), .expected_even(1'b0), .expected_odd(1'b0), .test_fail());
 
   // Start from the chip reset
   logic started = 1'b0;
@@ -100,6 +106,8 @@ module window_flag_stuck_proof
       if (!init_found) assert (init_count == 5'd0);
       assert (u_sequencer.pending_phase inside {PHASE_IDLE, PHASE_INIT, PHASE_SAVE, PHASE_RESTORE, PHASE_EXPORT});
       if (phase == PHASE_INIT && u_sequencer.phase_done) assert (init_found && init_count == 5'(INIT_SETTLE_PASSES - 1));
+      if (phase == PHASE_INIT) assert (init_count <= 5'(INIT_SETTLE_PASSES - 1));
+      if (phase == PHASE_INIT && init_count == 5'(INIT_SETTLE_PASSES - 1) && slot > 5'd2) assert (u_sequencer.phase_done);
       if (phase == PHASE_INIT && init_found && slot >= 5'd8) assert (loaded[(init_count > 5'd9) ? 9 : init_count]);
       if (phase == PHASE_INIT && init_found && slot < 5'd8 && init_count != 5'd0)
         assert (loaded[(init_count > 5'd10) ? 9 : init_count - 5'd1]);

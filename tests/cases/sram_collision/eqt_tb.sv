@@ -30,7 +30,13 @@ module eqt_tb;
     .read_data  (read_data_wide),
     .write_en   (write_en),
     .write_addr (write_addr),
-    .write_data (write_data)
+    .write_data (write_data),
+    .bist_en    (1'b0),
+    .bist_read  (1'b0),
+    .bist_write (1'b0),
+    .bist_addr  (8'd0),
+    .bist_even  (1'b0),
+    .bist_odd   (1'b0)
   );
 
   eqt_sram_2p256x16 u_narrow (
@@ -41,7 +47,13 @@ module eqt_tb;
     .read_data  (read_data_narrow),
     .write_en   (write_en),
     .write_addr (write_addr),
-    .write_data (write_data[15:0])
+    .write_data (write_data[15:0]),
+    .bist_en    (1'b0),
+    .bist_read  (1'b0),
+    .bist_write (1'b0),
+    .bist_addr  (8'd0),
+    .bist_even  (1'b0),
+    .bist_odd   (1'b0)
   );
 
   // Write words 0x10 to 0x13, then read 0x11 beside the write of 0x13.

@@ -3,6 +3,8 @@ rtl/eqt_pkg.sv
 rtl/eqt_sync.sv
 rtl/eqt_reset_sync.sv
 rtl/eqt_clock_gate.sv
+rtl/eqt_mbist_compare.sv
+rtl/eqt_mbist_station.sv
 rtl/eqt_sram_2p256x32.sv
 rtl/eqt_sram_2p256x16.sv
 rtl/eqt_rx_align.sv
@@ -15,6 +17,7 @@ rtl/eqt_tx_history.sv
 rtl/eqt_deskew.sv
 rtl/eqt_export.sv
 rtl/eqt_sequencer.sv
+rtl/eqt_mbist.sv
 rtl/eqt.sv
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v

@@ -8,8 +8,18 @@ module eqt_sram_2p256x32 (
   output logic [31:0] read_data,
   input  logic        write_en,
   input  logic [7:0]  write_addr,
-  input  logic [31:0] write_data
+  input  logic [31:0] write_data,
+  input  logic        bist_en,
+  input  logic        bist_read,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_even,
+  input  logic        bist_odd
 );
+
+  logic [31:0] bist_data;
+
+  assign bist_data = {16{bist_odd, bist_even}};
 
   localparam logic [7:0] HIGH_FIRST = 8'd247;
 
@@ -32,7 +42,7 @@ module eqt_sram_2p256x32 (
 
   always_ff @(posedge clk) begin
     if (high_write) high_word[4'(write_addr - HIGH_FIRST)] <= write_data;
-    if (read_en) high_shown <= high_read;
+    if (read_en || bist_read) high_shown <= high_read;
     if (high_read) high_data <= high_word[4'(read_addr - HIGH_FIRST)];
   end
 
@@ -50,14 +60,14 @@ module eqt_sram_2p256x32 (
     .A_DLY       (1'b1),
     .A_DOUT      (macro_data),
     .A_BM        ('1),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_read),
     .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR ('0),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  ('0),
-    .A_BIST_BM   ('0),
+    .A_BIST_BM   ('1),
     .B_CLK       (clk),
     .B_MEN       (macro_write),
     .B_WEN       (macro_write),
@@ -67,14 +77,14 @@ module eqt_sram_2p256x32 (
     .B_DLY       (1'b1),
     .B_DOUT      (),
     .B_BM        ('1),
-    .B_BIST_CLK  (1'b0),
-    .B_BIST_EN   (1'b0),
-    .B_BIST_MEN  (1'b0),
-    .B_BIST_WEN  (1'b0),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_en),
+    .B_BIST_MEN  (bist_write),
+    .B_BIST_WEN  (bist_write),
     .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR ('0),
-    .B_BIST_DIN  ('0),
-    .B_BIST_BM   ('0)
+    .B_BIST_ADDR (bist_addr),
+    .B_BIST_DIN  (bist_data),
+    .B_BIST_BM   ('1)
   );
 
 endmodule
