@@ -137,7 +137,8 @@ floorplan: pdn
 # Place, stitch the chains and report
 place: pdn
 	@$(STAGE) $(BUILD_DIR)/place/place.stamp --name place --log $(BUILD_DIR)/place/place.log \
-	    --inputs $(PDN_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/scan.tcl flow/lib/repair.tcl flow/lib/spares.tcl flow/eqt/place.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
+	    --inputs $(PDN_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/scan.tcl flow/lib/repair.tcl flow/lib/spares.tcl flow/lib/floorplan.tcl flow/lib/stations.tcl \
+	        flow/eqt/place.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(PLACE_DB) $(PLACE_DEF) \
 	    -- $(PNR_RUN) flow/eqt/place.tcl
 	@$(MAKE) --no-print-directory place-image
@@ -151,14 +152,16 @@ place-image:
 # Build the clock trees, then repair setup and hold
 cts: place
 	@$(STAGE) $(BUILD_DIR)/cts/cts.stamp --name cts --log $(BUILD_DIR)/cts/cts.log \
-	    --inputs $(PLACE_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/clock.tcl flow/eqt/clock.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
+	    --inputs $(PLACE_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/clock.tcl flow/lib/floorplan.tcl flow/lib/stations.tcl \
+	        flow/eqt/clock.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(CTS_DB) \
 	    -- $(PNR_RUN) flow/eqt/clock.tcl
 
 # Route globally, then repair on the routes
 groute: cts
 	@$(STAGE) $(BUILD_DIR)/groute/groute.stamp --name groute --log $(BUILD_DIR)/groute/groute.log \
-	    --inputs $(CTS_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/route.tcl flow/eqt/groute.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
+	    --inputs $(CTS_DB) $(FLOW_SETUP) $(PNR_INPUTS) flow/lib/repair.tcl flow/lib/route.tcl flow/lib/floorplan.tcl flow/lib/stations.tcl \
+	        flow/eqt/groute.tcl scripts/channel_density.tcl $(CONSTRAINTS) \
 	    --settings $(PLACE_SETTINGS) --outputs $(GROUTE_DB) \
 	    -- $(PNR_RUN) flow/eqt/groute.tcl
 

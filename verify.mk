@@ -2,8 +2,10 @@
 
 .PHONY: doc-image unit sim bench-verilator check-reset-x check-reset-x-selftest check-scan check-scan-selftest \
         equiv equiv-final equiv-selftest early signoff-function ci reports-selftest unit-sim sim-check sim-check-selftest \
-        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-160 signoff-peak-selftest check-spares \
-        start-mutants write-stage-mutants hold-report hold-report-selftest check-grade-design
+        mutant-proofs mutant-units power-breakdown power-breakdown-selftest signoff-peak signoff-peak-160 signoff-peak-selftest \
+        signoff-mbist signoff-mbist-160 check-spares \
+        start-mutants write-stage-mutants hold-report hold-report-selftest check-grade-design \
+        mbist-bench mbist-faults mbist-selftest
 
 TEST ?= workload
 SEED ?= 1
@@ -50,6 +52,22 @@ sim-check:
 
 sim-check-selftest:
 	@tests/cases/run_sim_selftest.sh
+
+# Memory self-test runs in the simulator, the macros behind the fault shim: the fault-free test at both grades,
+# the command in every slot, the refused and reset cases and one fault of each kind, and then every fault of
+# each kind in every macro at its first, middle and last address
+MBIST_DIR ?= build/mbist
+
+mbist-bench:
+	@THREADS=$(THREADS) SIM_RUN='$(SIM_RUN)' scripts/mbist_bench.sh bench $(MBIST_DIR)/bench
+
+mbist-faults:
+	@THREADS=$(THREADS) SIM_RUN='$(SIM_RUN)' scripts/mbist_bench.sh faults $(MBIST_DIR)/faults
+
+# The self-test runs fail on a design whose comparison misses a fault, and on a record that the model
+# does not give
+mbist-selftest:
+	@THREADS=$(THREADS) SIM_RUN='$(SIM_RUN)' MBIST_DIR=$(MBIST_DIR) tests/cases/mbist/run_selftest.sh
 
 # Four-state check that no control output is unknown after reset, and its bad case
 check-reset-x:
@@ -122,12 +140,14 @@ check-grade-design:
 	done
 
 # Mutants of the START check and the ID, each caught by the bench
+BENCH_MUTANTS ?= build/mutants
+
 start-mutants:
-	@THREADS=$(THREADS) MUTANT_RUNS="start_check faults" scripts/bench_mutants.sh tests/cases/start_mutants build/mutants/start
+	@THREADS=$(THREADS) MUTANT_RUNS="start_check faults" scripts/bench_mutants.sh tests/cases/start_mutants $(BENCH_MUTANTS)/start
 
 # Mutants of the tap processor's write register stage, each caught by the bench
 write-stage-mutants:
-	@THREADS=$(THREADS) MUTANT_RUNS="workload faults" scripts/bench_mutants.sh tests/cases/write_stage_mutants build/mutants/write_stage
+	@THREADS=$(THREADS) MUTANT_RUNS="workload faults" scripts/bench_mutants.sh tests/cases/write_stage_mutants $(BENCH_MUTANTS)/write_stage
 
 # Constraints and taps of the placed layout against the limits
 early: place
@@ -139,7 +159,7 @@ signoff-function:
 
 # Proofs that the surviving mutants change no output, each seen to fail on its bad case
 # The RTL's own assertions are left out of the copies, because the proofs drive the units'
-# other inputs freely.
+# other inputs freely. The memory self-test stays idle in them, with its ports tied off.
 MUTANT_CASES = tests/cases/mutants
 MUTANT_PROOFS = $(BUILD_DIR)/mutant_proofs
 MUTANT_PROOF_NAMES = align_write_early copy_set_early window_flag_stuck release_push_lost
@@ -164,6 +184,8 @@ mutant-proofs:
 	        echo "mutant-proofs: $$name proved, and its bad case failed, as it must"; \
 	    else tail -n 5 $$dir/bad.log; echo "mutant-proofs: the bad case of $$name did not run"; exit 1; fi; \
 	done
+
+POWER_CASES = tests/cases/power
 
 # Power of a sign-off run by unit and cell kind, with the SRAMs' enable duty, and the budget held against both the
 # check's figure and the one with every SRAM access counted at its duty
@@ -191,11 +213,25 @@ power-breakdown-selftest:
 	@if $(PYTHON) scripts/power_breakdown.py tests/cases/power/good_rows.tsv --budget 0.001 > /dev/null 2>&1; then \
 	    echo "power-breakdown-selftest: a total over its budget passed"; exit 1; \
 	else echo "power-breakdown-selftest: a total over its budget failed, as it must"; fi
+	@$(PYTHON) scripts/power_breakdown.py $(POWER_CASES)/mbist_rows.tsv --activity $(POWER_CASES)/mbist_activity.tcl \
+	    $(POWER_LIBERTY:%=--liberty %) --budget 9.4 > /dev/null || \
+	    { echo "power-breakdown-selftest: the self-test's table at 9.344 mW with its BIST accesses failed a budget of 9.4 mW"; exit 1; }
+	@for case in "mbist_activity.tcl --budget 9.3:a total over its budget by the BIST ports' accesses alone" \
+	             "mbist_unequal_activity.tcl:BIST enables of one port with different duties" \
+	             "mbist_missing_activity.tcl:an activity without a BIST enable"; do \
+	    arguments=$${case%%:*}; name=$${case#*:}; \
+	    if result=$$($(PYTHON) scripts/power_breakdown.py $(POWER_CASES)/mbist_rows.tsv --activity $(POWER_CASES)/$$arguments \
+	        $(POWER_LIBERTY:%=--liberty %) 2>&1 > /dev/null); then \
+	        echo "power-breakdown-selftest: $$name passed"; exit 1; \
+	    fi; \
+	    echo "power-breakdown-selftest: $$name failed, as it must ($${result##*FAIL })"; \
+	done
 
 # Power and IR drop over the TRAIN16 phase of the workload, on the final layout of the outline that OUTLINE names
 # The run carries no power goal. It must end in SIGNOFF PARTIAL with both checks passed, and its report.json must
 # give the window, every figure of PEAK_FIGURES and the drop on every rail of PEAK_RAILS. The breakdown then
-# counts the SRAM accesses at their duty over the window, with no budget, since the budget is the whole run's.
+# counts the SRAM accesses at their duty over the window, with no budget for TRAIN16, since the budget is the whole
+# run's.
 PEAK_CONFIG = signoff/eqt_peak.toml
 PEAK_RUN = build/signoff/peak$(OUTLINE_SUFFIX)
 PEAK_RAILS = VDD VSS
@@ -206,9 +242,10 @@ define PEAK_READ
 import json, re, sys
 
 path, rails, names = sys.argv[1], sys.argv[2].split(), sys.argv[3].split()
+label = sys.argv[4] if len(sys.argv) > 4 else "signoff-peak"
 
 def fail(message):
-    print(f"signoff-peak: FAIL {path}: {message}")
+    print(f"{label}: FAIL {path}: {message}")
     sys.exit(1)
 
 # read the report
@@ -232,14 +269,14 @@ for note in power.get("notes", []):
     window = window or re.fullmatch(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)", note)
 if not window:
     fail("the power check names no window")
-print(f"signoff-peak: window {window[1]} to {window[2]} ns of the run's {window[3]} ns")
+print(f"{label}: window {window[1]} to {window[2]} ns of the run's {window[3]} ns")
 
 # print the figures
 for name in names:
     value = figures.get(name)
     if not isinstance(value, (int, float)):
         fail(f"no figure {name}")
-    print(f"signoff-peak: {name:24} {value:12.4f}")
+    print(f"{label}: {name:24} {value:12.4f}")
 
 # print the drop on each rail
 items = {item.get("name"): item.get("text", "") for item in ir.get("items", [])}
@@ -249,28 +286,48 @@ for rail in rails:
     drop = re.match(r"([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.+)", items[f"drop/{rail}"])
     if not drop:
         fail(f"unparsed drop on {rail}: {items[f'drop/{rail}']}")
-    print(f"signoff-peak: drop on {rail:4} {float(drop[1]):.4f} % of the supply (limit {drop[2]} %), {drop[3]} mV, at {drop[4]}")
+    print(f"{label}: drop on {rail:4} {float(drop[1]):.4f} % of the supply (limit {drop[2]} %), {drop[3]} mV, at {drop[4]}")
 endef
 export PEAK_READ
 
+# A budget in PEAK_BUDGET_MW is held against both the check's figure and the one with every SRAM access at its duty
+PEAK_LABEL ?= signoff-peak
+PEAK_BUDGET_MW ?=
+
 signoff-peak: signoff-peak-selftest
 	@mkdir -p $(dir $(PEAK_RUN))
-	@echo "signoff-peak: power and ir of $(PEAK_CONFIG) on $(THREADS) cores, log in $(PEAK_RUN).log"
+	@echo "$(PEAK_LABEL): power and ir of $(PEAK_CONFIG) on $(THREADS) cores, log in $(PEAK_RUN).log"
 	@start=$$SECONDS; \
 	signoff run $(PEAK_CONFIG) -D base=$(BUILD_DIR) -D build=$(BUILD_DIR) --only power,ir --out $(PEAK_RUN) -j $(THREADS) 2>&1 | tee $(PEAK_RUN).log; \
 	status=$${PIPESTATUS[0]}; elapsed=$$((SECONDS - start)); \
-	echo "signoff-peak: the run took $$((elapsed / 60)) min $$((elapsed % 60)) s"; \
-	if [ $$status -ne 0 ]; then echo "signoff-peak: FAIL the run exited with $$status"; exit 1; fi; \
-	tail -n 1 $(PEAK_RUN).log | grep -q '^SIGNOFF PARTIAL ' || { echo "signoff-peak: FAIL the run did not end in SIGNOFF PARTIAL"; exit 1; }
-	@$(PYTHON) -c "$$PEAK_READ" $(PEAK_RUN)/report.json "$(PEAK_RAILS)" "$(PEAK_FIGURES)"
-	@$(PYTHON) scripts/power_breakdown.py $(PEAK_RUN)/power/instances.tsv --activity $(PEAK_RUN)/activity/activity.tcl \
-	    --report $(PEAK_RUN)/report.json $(POWER_LIBERTY:%=--liberty %) --out $(PEAK_RUN)/power_breakdown.md > /dev/null
-	@line=$$(grep -E '^Total' $(PEAK_RUN)/power_breakdown.md) || { echo "signoff-peak: FAIL the breakdown has no total"; exit 1; }; \
-	echo "signoff-peak: $$line"; echo "signoff-peak: $(PEAK_RUN)/power_breakdown.md"
+	echo "$(PEAK_LABEL): the run took $$((elapsed / 60)) min $$((elapsed % 60)) s"; \
+	if [ $$status -ne 0 ]; then echo "$(PEAK_LABEL): FAIL the run exited with $$status"; exit 1; fi; \
+	tail -n 1 $(PEAK_RUN).log | grep -q '^SIGNOFF PARTIAL ' || { echo "$(PEAK_LABEL): FAIL the run did not end in SIGNOFF PARTIAL"; exit 1; }
+	@$(PYTHON) -c "$$PEAK_READ" $(PEAK_RUN)/report.json "$(PEAK_RAILS)" "$(PEAK_FIGURES)" $(PEAK_LABEL)
+	@rm -f $(PEAK_RUN)/power_breakdown.md; \
+	$(PYTHON) scripts/power_breakdown.py $(PEAK_RUN)/power/instances.tsv --activity $(PEAK_RUN)/activity/activity.tcl \
+	    --report $(PEAK_RUN)/report.json $(POWER_LIBERTY:%=--liberty %) $(if $(PEAK_BUDGET_MW),--budget $(PEAK_BUDGET_MW)) \
+	    --out $(PEAK_RUN)/power_breakdown.md > /dev/null; \
+	status=$$?; test -f $(PEAK_RUN)/power_breakdown.md || { echo "$(PEAK_LABEL): FAIL the breakdown wrote nothing"; exit 1; }; \
+	grep -E '^(Total|Budget)' $(PEAK_RUN)/power_breakdown.md | sed 's/^/$(PEAK_LABEL): /'; \
+	grep -q '^Total' $(PEAK_RUN)/power_breakdown.md || { echo "$(PEAK_LABEL): FAIL the breakdown has no total"; exit 1; }; \
+	echo "$(PEAK_LABEL): $(PEAK_RUN)/power_breakdown.md"; \
+	if [ $$status -ne 0 ]; then echo "$(PEAK_LABEL): FAIL the breakdown exited with $$status"; exit 1; fi
 
 # Power and IR drop over the TRAIN16 phase of the workload at the 160 MHz grade, read and broken down alike
 signoff-peak-160:
 	@$(MAKE) --no-print-directory signoff-peak PEAK_CONFIG=signoff/eqt_peak_160.toml PEAK_RUN=build/signoff/peak_160$(OUTLINE_SUFFIX)
+
+# Power and IR drop over the memory self-test's window of the bench's mbist run, read like TRAIN16's, with each
+# grade's budget held against the check's figure and against the count with every SRAM access at its duty, the BIST
+# ports' included, since the check counts a test access at the square of its enable's duty
+signoff-mbist:
+	@$(MAKE) --no-print-directory signoff-peak PEAK_LABEL=signoff-mbist PEAK_CONFIG=signoff/$(OUTLINE_NAME)_mbist.toml \
+	    PEAK_RUN=build/signoff/mbist$(OUTLINE_SUFFIX) PEAK_BUDGET_MW=90.0
+
+signoff-mbist-160:
+	@$(MAKE) --no-print-directory signoff-peak PEAK_LABEL=signoff-mbist PEAK_CONFIG=signoff/$(OUTLINE_NAME)_mbist_160.toml \
+	    PEAK_RUN=build/signoff/mbist_160$(OUTLINE_SUFFIX) PEAK_BUDGET_MW=100.0
 
 # The reading of the report passes on a good report, and fails on each bad one
 PEAK_CASES = tests/cases/power

@@ -85,10 +85,33 @@ proc first_match {table names} {
     return ""
 }
 
+# List the macro pins that an input pin reaches, itself or through plain buffers and further hold buffers, which
+# repair puts between a hold chain and the many pins of a BIST net
+proc macro_pins_behind {iterm {depth 8}} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} { return [list "[$inst getName]/[[$iterm getMTerm] getName]"] }
+    if {$depth == 0} { return {} }
+    if {![string match hold* [$inst getName]] && ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} { return {} }
+    set found {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend found {*}[macro_pins_behind $load [expr {$depth - 1}]] }
+        }
+    }
+    return $found
+}
+
 # Place a chain in a group and sub-group
-proc chain_place {launches sinks} {
+# A chain into a macro's BIST pins counts among the SRAM inputs, in a sub-group of its own
+proc chain_place {launches sinks macro_sinks} {
     set sink_cells [lmap sink $sinks { lindex [split $sink /] 0 }]
-    foreach sink $sinks { if {[regexp {u_mem/} $sink]} { return {"SRAM inputs" "SRAM inputs"} } }
+    if {[llength $macro_sinks]} {
+        if {[llength [lsearch -all -regexp $macro_sinks {/[AB]_BIST_[A-Z]+(\[\d+\])?$}]] == [llength $macro_sinks]} {
+            return {"SRAM inputs" "BIST pins"}
+        }
+        return {"SRAM inputs" "functional pins"}
+    }
     set ports [lsearch -all -inline $launches port:*]
     if {[llength $ports] && [llength $ports] == [llength $launches]} { return {"input ports" "input ports"} }
     set group [first_match $::handshake_launch $launches]
@@ -125,6 +148,7 @@ foreach inst [$block getInsts] {
     set buffers 0
     set area 0.0
     set sinks {}
+    set macro_sinks {}
     set cells {}
     set pending [list $inst]
     while {[llength $pending]} {
@@ -144,12 +168,13 @@ foreach inst [$block getInsts] {
                 lappend pending $load
             } else {
                 lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+                lappend macro_sinks {*}[macro_pins_behind $iterm]
             }
         }
         foreach bterm [$out getBTerms] { lappend sinks port:[$bterm getName] }
     }
     set launches [launch_points [$input getNet]]
-    lassign [chain_place $launches $sinks] group subgroup
+    lassign [chain_place $launches $sinks $macro_sinks] group subgroup
     lappend chains [dict create head [$inst getName] group $group subgroup $subgroup buffers $buffers area $area \
         sinks $sinks launches $launches cells $cells]
 }
@@ -225,3 +250,4 @@ foreach group $groups {
     regsub -all { } $group _ name
     puts "FIGURE hold_buffers_[string tolower $name] [figure_of $totals $group buffers]"
 }
+puts "FIGURE hold_buffers_sram_bist_pins [figure_of $subtotals [list "SRAM inputs" "BIST pins"] buffers]"

@@ -12,12 +12,14 @@ REPORT_JSON is the run's report.json; with it, the sum of the table must equal t
 The power check takes the state of an SRAM's enables from each pin's duty as if the pins were independent, so a
 port whose memory enable and read (or write) enable are one net is charged its access energy at the square of the
 duty. With --liberty (the SRAMs' Liberty at the run's corner, with --activity) the script adds back the access
-energy between the square and the duty itself, at the rate of each macro's clock pin, and gives that total beside
-the check's. With --budget, it fails when either total exceeds the budget.
+energy between the square and the duty itself, at the rate of the port's clock pin, for the functional ports and
+for the BIST ports of the memory self-test alike, and gives that total beside the check's. With --budget, it fails
+when either total exceeds the budget.
 
 The script fails (exit 1) on a missing or empty file, a header that is not the one above, a row that does not
-have six fields or whose power fields are not numbers, an SRAM without both enable duties in the annotation, and
-a sum that differs from the report.
+have six fields or whose power fields are not numbers, an SRAM without the enable duties in the annotation, a
+port whose two enables differ in duty or rate (so that they are not one signal), and a sum that differs from the
+report.
 """
 
 import argparse
@@ -43,6 +45,8 @@ KIND_BY_NAME = [
 
 # Units, by the start of the instance name; the first match wins
 UNITS = [
+    ("memory self-test", re.compile(r"^(u_mbist\.|g_pair\[\d\]\.u_mbist_station\.|u_history_station\."
+                                    r"|g_pair\[\d\]\.u_tap_proc\.g_compare\[\d\]\.u_compare\.|u_tx_history\.u_compare\.)")),
     ("tap processor lanes", re.compile(r"^g_pair\[\d\]\.u_tap_proc\.g_lane\[\d\]\.u_lane\.")),
     ("tap processor banks", re.compile(r"^g_pair\[\d\]\.u_tap_proc\.u_bank\d\.")),
     ("tap processor control and histories", re.compile(r"^g_pair\[\d\]\.u_tap_proc\.")),
@@ -66,6 +70,7 @@ TREE_UNITS = [
     ("sequencer gated clocks", re.compile(r"u_sequencer__")),
     ("search gated clocks", re.compile(r"u_tx_history_u_search__")),
     ("transmit history gated clocks", re.compile(r"u_tx_history__")),
+    ("memory self-test gated clocks", re.compile(r"u_mbist__")),
     ("core_clk", re.compile(r"core_clk")),
     ("rx_clk trees", re.compile(r"rx_clk\d")),
     ("ring_clk", re.compile(r"ring_clk")),
@@ -136,11 +141,19 @@ def read_instances(path):
     return rows
 
 
-ACCESS_STATES = {"read": ("A_CLK", "A_MEN&!A_WEN&A_REN"), "write": ("B_CLK", "B_MEN&B_WEN&!B_REN")}
+# Each access: its clock pin, the state in which the clock edge is charged its energy, and the two enables that the
+# RTL drives from one signal
+ACCESSES = {
+    "read": ("A_CLK", "A_MEN&!A_WEN&A_REN", ("A_MEN", "A_REN")),
+    "write": ("B_CLK", "B_MEN&B_WEN&!B_REN", ("B_MEN", "B_WEN")),
+    "test read": ("A_BIST_CLK", "A_BIST_MEN&!A_BIST_WEN&A_BIST_REN", ("A_BIST_MEN", "A_BIST_REN")),
+    "test write": ("B_BIST_CLK", "B_BIST_MEN&B_BIST_WEN&!B_BIST_REN", ("B_BIST_MEN", "B_BIST_WEN")),
+}
+ACCESS_PINS = sorted({pin for clock, _, enables in ACCESSES.values() for pin in (clock, *enables)})
 
 
 def read_access_energies(paths):
-    """Return {macro cell: {"read": pJ, "write": pJ}} from the rise energy of each port's clock pin in its access state."""
+    """Return {macro cell: {access: pJ}} from the rise energy of each access's clock pin in its access state."""
     energies = {}
     for path in paths:
         try:
@@ -154,7 +167,7 @@ def read_access_energies(paths):
         if not cell:
             raise Failure(f"{path}: no cell")
         found = {}
-        for kind, (pin, state) in ACCESS_STATES.items():
+        for kind, (pin, state, _) in ACCESSES.items():
             start = re.search(r'pin\s*\(\s*%s\s*\)' % pin, text)
             if not start:
                 raise Failure(f"{path}: no pin {pin}")
@@ -170,26 +183,13 @@ def read_access_energies(paths):
     return energies
 
 
-def read_clock_rates(path, macros):
-    """Return {macro instance: clock edges per second} from the toggle rate of its port A clock pin."""
-    text = open(path).read()
-    rates = {}
-    for macro in macros:
-        name = re.escape(macro.replace("[", "\\[").replace("]", "\\]"))
-        match = re.search(r'^set "::so::activity\(%s\.A_CLK\)" \{(\S+) (\S+)\}$' % name, text, re.M)
-        if not match:
-            raise Failure(f"{path}: no clock activity for {macro}")
-        rates[macro] = float(match.group(1)) / 2.0
-    return rates
-
-
 def read_duties(path, macros):
-    """Return {macro instance: {pin: (toggle rate, duty)}} for the SRAM enables of the annotation."""
+    """Return {macro instance: {pin: (toggle rate, duty)}} for the SRAM clock and enable pins of the annotation."""
     try:
         text = open(path).read()
     except OSError as error:
         raise Failure(f"cannot read {path}: {error}")
-    pattern = re.compile(r'^set "::so::activity\((.+)\.(A_MEN|B_MEN)\)" \{(\S+) (\S+)\}$', re.M)
+    pattern = re.compile(r'^set "::so::activity\((.+)\.(%s)\)" \{(\S+) (\S+)\}$' % "|".join(ACCESS_PINS), re.M)
     duties = defaultdict(dict)
     for match in pattern.finditer(text):
         name = match.group(1).replace("\\", "")
@@ -198,9 +198,24 @@ def read_duties(path, macros):
         except ValueError:
             raise Failure(f"{path}: unparsed activity of {name}.{match.group(2)}")
     for macro in macros:
-        if set(duties.get(macro, {})) != {"A_MEN", "B_MEN"}:
-            raise Failure(f"{path}: no A_MEN and B_MEN activity for {macro}")
+        missing = sorted(set(ACCESS_PINS) - set(duties.get(macro, {})))
+        if missing:
+            raise Failure(f"{path}: no activity of {', '.join(missing)} for {macro}")
     return duties
+
+
+def access_duty(duties, macro, access):
+    """Return the duty of an access's enables, which must be one signal for the square to stand for their product."""
+    first, second = (duties[macro][pin] for pin in ACCESSES[access][2])
+    if abs(first[0] - second[0]) > 1e-6 * max(first[0], 1.0) or abs(first[1] - second[1]) > 1e-6:
+        raise Failure(f"{macro}: {' and '.join(ACCESSES[access][2])} differ in activity ({first} against {second}), "
+                      f"so they are not one signal and their product is not the square of a duty")
+    return first[1]
+
+
+def access_rate(duties, macro, access):
+    """Return the clock edges per second of an access's clock pin."""
+    return duties[macro][ACCESSES[access][0]][0] / 2.0
 
 
 def milliwatts(value):
@@ -276,35 +291,40 @@ def main():
     lines += table("Clock trees and gates, by the clock or unit they serve", sorted(by_tree, key=lambda t: -by_tree[t][3]), by_tree, tree_count)
     if args.activity:
         duties = read_duties(args.activity, macros)
-        lines += ["## SRAMs", "", "| instance | macro | total mW | read enable duty | write enable duty |", "|---|---|---|---|---|"]
+        lines += ["## SRAMs", "", "| instance | macro | total mW | read enable duty | write enable duty "
+                  "| test read enable duty | test write enable duty |", "|---|---|---|---|---|---|---|"]
         for instance in sorted(macros):
             cell, values = macros[instance]
-            read = duties[instance]["A_MEN"][1]
-            write = duties[instance]["B_MEN"][1]
-            lines.append(f"| {instance} | {cell} | {milliwatts(values[3])} | {read:.4f} | {write:.4f} |")
+            shown = " | ".join(f"{access_duty(duties, instance, access):.4f}" for access in ACCESSES)
+            lines.append(f"| {instance} | {cell} | {milliwatts(values[3])} | {shown} |")
         lines.append("")
     corrected = None
     if args.liberty:
         if not args.activity:
             raise Failure("--liberty needs --activity")
         energies = read_access_energies(args.liberty)
-        rates = read_clock_rates(args.activity, macros)
         lines += ["## SRAM access energy at the duty", "",
-                  "| instance | check's mW | added mW | at the duty mW |", "|---|---|---|---|"]
+                  "| instance | check's mW | added mW, functional ports | added mW, BIST ports | at the duty mW |",
+                  "|---|---|---|---|---|"]
         added_total = 0.0
+        test_total = 0.0
         for instance in sorted(macros):
             cell, values = macros[instance]
             if cell not in energies:
                 raise Failure(f"no Liberty given for {cell}")
-            read = duties[instance]["A_MEN"][1]
-            write = duties[instance]["B_MEN"][1]
-            added = rates[instance] * 1e-12 * (energies[cell]["read"] * (read - read * read)
-                                               + energies[cell]["write"] * (write - write * write))
-            added_total += added
-            lines.append(f"| {instance} | {milliwatts(values[3])} | {milliwatts(added)} | {milliwatts(values[3] + added)} |")
+            added = {}
+            for access in ACCESSES:
+                duty = access_duty(duties, instance, access)
+                added[access] = access_rate(duties, instance, access) * 1e-12 * energies[cell][access] * (duty - duty * duty)
+            functional = added["read"] + added["write"]
+            test = added["test read"] + added["test write"]
+            added_total += functional + test
+            test_total += test
+            lines.append(f"| {instance} | {milliwatts(values[3])} | {milliwatts(functional)} | {milliwatts(test)} "
+                         f"| {milliwatts(values[3] + functional + test)} |")
         corrected = total + added_total
         lines += ["", f"Total with the SRAM accesses at their duty: {milliwatts(corrected)} mW "
-                  f"(the check's {milliwatts(total)} mW).", ""]
+                  f"(the check's {milliwatts(total)} mW, {milliwatts(test_total)} mW of it added on the BIST ports).", ""]
     if args.budget is not None:
         worst = max(total, corrected if corrected is not None else total)
         verdict = "within" if worst * 1e3 <= args.budget else "over"

@@ -4,6 +4,8 @@ source flow/eqt/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/repair.tcl
 source flow/lib/clock.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/stations.tcl
 source scripts/channel_density.tcl
 
 load_stage place
@@ -47,7 +49,8 @@ step "hold repair"
 repair_timing -hold -hold_margin $::hold_margin
 step "setup and hold after repair: [format %.3f [worst_slack -max -corner slow]] ns, [format %.3f [worst_slack -min -corner fast]] ns"
 
-# Legalize the new cells
+# Legalize the new cells, the hold cells of the BIST inputs in their stations' boxes
+join_station_hold_cells
 step "detailed placement"
 detailed_placement
 if {[catch {check_placement -verbose} result]} { fail "illegal placement: $result" }
@@ -84,6 +87,7 @@ dict for {clock corners} $trees {
 
 # Report the density of every channel and band with the trees and hold cells in
 channel_density_report $::bank_master $::history_master $dir/$::design.cts.density.rpt
+station_report $dir/$::design.cts.stations.rpt
 
 # Report timing
 report_stage_figures cts

@@ -4,6 +4,8 @@ source flow/eqt/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/repair.tcl
 source flow/lib/route.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/stations.tcl
 source scripts/channel_density.tcl
 
 set ::clock_tree_built 1
@@ -23,6 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::setup_repair_margin
 repair_timing -hold -hold_margin $::hold_margin
+join_station_hold_cells
 detailed_placement
 global_route -end_incremental
 if {[catch {check_placement -verbose} result]} { fail "illegal placement: $result" }
@@ -35,6 +38,7 @@ estimate_parasitics -global_routing
 report_stage_figures groute
 puts "FIGURE overflow_tracks $overflow"
 channel_density_report $::bank_master $::history_master $dir/$::design.groute.density.rpt
+station_report $dir/$::design.groute.stations.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} > $dir/$::design.groute.timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 >> $dir/$::design.groute.timing.rpt
 report_checks -path_delay min -scene scan_shift_fast -group_path_count 5 >> $dir/$::design.groute.timing.rpt

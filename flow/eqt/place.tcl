@@ -5,10 +5,15 @@ source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/repair.tcl
 source flow/lib/spares.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/stations.tcl
 source scripts/channel_density.tcl
 
 load_stage pdn
 set dir [stage_dir place]
+
+# Hold the memory self-test's stations at the north ends of their lane channels
+create_station_regions $::station_rows
 
 # Place once for the flops' locations
 step "first global placement"
@@ -97,6 +102,7 @@ set densities [channel_density_report $::bank_master $::history_master $dir/$::d
 set density [open $dir/$::design.place.density.rpt]
 puts [read $density]
 close $density
+station_report $dir/$::design.place.stations.rpt
 report_stage_figures place
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} \
     > $dir/$::design.place.timing.rpt

@@ -127,6 +127,8 @@ set ::reset_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set ::place_density [setting PLACE_DENSITY $place_density_default]
 # A lane channel's cells may cover at most this share of its area
 set ::channel_density_limit 75.0
+# Rows of each memory self-test station's box in the north band, which stops short of the history macro's halo
+set ::station_rows 7
 set ::dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Spare cells, for changes in metal alone
