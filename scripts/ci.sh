@@ -54,6 +54,10 @@ step mutant-units make --no-print-directory mutant-units THREADS="$THREADS" BUIL
 # One bench run in the simulator, with the RTL's assertions
 step sim-check make --no-print-directory sim-check
 
+# The memory self-test: fault-free at both grades, its cases and one fault of each kind, and its bad cases
+step mbist-bench make --no-print-directory mbist-bench THREADS="$THREADS"
+step mbist-selftest make --no-print-directory mbist-selftest THREADS="$THREADS"
+
 # Flow through global placement, with its checks
 step flow make --no-print-directory ci-flow THREADS="$THREADS" BUILD_DIR="$BUILD_DIR"
 step equivalence make --no-print-directory equiv THREADS="$THREADS" BUILD_DIR="$BUILD_DIR"
