@@ -12,7 +12,9 @@ from a review of layer revision 2 (the START check at the command and the
 ``ID`` revision) in the plan and the interface document. Rows G1 to G6 are
 from a review of the release 2.0 plan (revision 2 in the RTL of new base
 layers, and the 160 MHz grade). Rows C1 to C5 are from a review of the
-release 2.1 plan (the compact derivative at 65% starting utilization). Where a case rested
+release 2.1 plan (the compact derivative at 65% starting utilization). Rows M1 to M7
+are from a review of the release 3.0 plan (the memory self-test through the
+macros' BIST ports). Where a case rested
 on the plan's wording and the RTL already behaved as the fix describes, the
 fix is to the plan, and the row says so.
 
@@ -415,3 +417,79 @@ fix is to the plan, and the row says so.
        snapped down on its own, as at freeze, which gives 2459.52 x 1228.50
        um (3,021,520 um2); the ``die_area_um2`` goal takes that figure.
      - ``make derive-outline`` and the outline check of both outlines
+   * - M1
+     - The bank captures load through a gate enabled by the functional
+       read-valid, and the history's captures by its own read, so in IDLE a
+       test read leaves the capture registers holding the last functional
+       word: a good macro fails, or a stale word hides a fault. The plan also
+       named bank clock gates that do not exist.
+     - serious
+     - The test's read-valid joins both capture enables; the enable paths are
+       timed as changed functional paths; the plan names no bank clock gate.
+     - the fault-free test at both grades and every injected fault
+       (``make mbist-bench``, ``make mbist-faults``); bench run ``mbist``
+   * - M2
+     - The history is written once a symbol and read in four slots of every
+       pass in IDLE too, so a ``BIST_EN`` change next to a functional access
+       breaks the datasheet's rule in about 7 of 20 slot phases, and NEXT
+       window pushes load test words.
+     - serious
+     - From the take to the end of the release guard the history neither
+       writes, reads nor pushes, with two idle cycles on each side of each
+       ``BIST_EN`` edge; each wrapper asserts the rule.
+     - the wrapper assertions in every bench run; the command taken in each
+       of the 20 slot phases (``make mbist-bench``)
+   * - M3
+     - A station with two records of 32-bit syndromes, flags, a stream stage,
+       64 XORs and the hold cells in the lane channel adds about 3.5 points
+       to the compact channel 0 (74.2% after global routing), about 77.7%.
+     - serious
+     - Only a gated XOR per capture bit, an OR tree and a fail pulse stay
+       beside the captures; the first-fail record without syndrome is kept
+       in ``u_mbist``; stations, drivers and hold cells go to the band at the
+       channel's end; the channel density is taken from a compact trial
+       placement at three stages before the plan is fixed.
+     - the compact trial's density reports at placement, the clock stage and
+       global routing (run 025), and the release build's
+   * - M4
+     - The bank captures are the coefficient operand of the lanes' filter
+       multiply, the 160 MHz grade's worst path (+0.086 ns on the compact
+       outline); 64 compare loads per pair routed to one station and a new
+       capture gate term take that margin.
+     - serious
+     - One gate input per Q, beside its flop, quiet outside a test; the
+       multiply endpoints and the capture gate enables are timed at 6.25 ns
+       at the slow corner on the compact trial placement.
+     - the compact trial's timing (run 025); sign-off of both grades on both
+       outlines
+   * - M5
+     - The power check counts a macro access at the square of its enable
+       duty, so for the test's half-busy ports it charges about a quarter of
+       the access energy: about 9 to 10 mW against the 37 to 41 mW that the
+       nine macros draw, and the test's power configurations would pass
+       whatever it draws.
+     - serious
+     - The test's window is held to 90 and 100 mW on sign-off's figure and on
+       the project's own count at the test's duty, which adds the BIST pins'
+       access energy back; both are recorded.
+     - ``signoff/eqt_mbist.toml``, ``eqt_mbist_160.toml``,
+       ``eqt_compact_mbist.toml``, ``eqt_compact_mbist_160.toml`` and the
+       power breakdown at the test's duty
+   * - M6
+     - All sixteen status codes are in use; the ring has no reset of its own;
+       the function writes whole words, so a half-word mask element tests a
+       path that the function never uses.
+     - minor
+     - A refused test gets ``BUSY`` and a finished one ``DONE``; the ring's
+       case is a ``ring_clk`` stopped in mid-test; ``B_BIST_BM`` is tied high
+       and the mask is listed as untested in the interface document.
+     - the refused cases and the stopped ring clock in ``make mbist-bench``
+   * - M7
+     - ``rst_n`` aborts asynchronously and can cut an access; the kit gives
+       no collision window between the ports.
+     - minor
+     - The macros' contents are undefined after a reset in mid-test, and the
+       wrapper assertion is disabled in reset; one idle cycle separates two
+       elements, so a write and a read of one address are never adjacent.
+     - ``rst_n`` in mid-test in ``make mbist-bench``; the element timing in
+       the fault-free test's cycle count

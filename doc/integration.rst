@@ -204,8 +204,78 @@ Bits [3:0] of the ``ID`` register give the revision of the function, not of
 the masks (see the interface document, Layer revisions). Release 2.0 is new
 base layers with revision 2 in the RTL, so it reads 0xE072 like release 1.4,
 which carried revision 2 as a change in metal on release 1.3's base layers.
-The next change of function takes 0xE073, in metal or in a new base. The
-locked bench of the sign-off is revision 2's from release 2.0 on.
+Release 3.0 is new base layers with revision 3 (0xE073), which adds the memory
+self-test and behaves as revision 2 while no test runs. Its bench is revision
+2's with the expected ``ID``, two unused register addresses and one run of the
+self-test changed or added.
+
+Memory self-test
+----------------
+
+Release 3.0 tests the nine SRAM macros through their BIST ports, at the
+functional clock, from the register ring (see the interface document, Memory
+self-test). The chip needs no test mode, pattern or port for it, and you can
+run it at wafer sort, at final test or in the field.
+
+Production test
+~~~~~~~~~~~~~~~
+
+1. Supply the chip's clocks at either grade (``core_clk``, ``ring_clk``;
+   the rx clocks may be absent), hold ``test_mode`` and ``scan_en`` at 0,
+   and release ``rst_n``.
+2. Read ``ID`` (0xE073) and ``CTRL_COUNT``, and check that ``PHASE`` reads
+   IDLE.
+3. Write 6 to ``CMD``, and read ``CTRL_COUNT`` until it has moved.
+4. Wait at least 36 us at 144 MHz (32.2 us at 160 MHz) and the snapshot age
+   of about 0.2 us, then read ``MBIST_STATUS`` until bit 0 (running) is 0.
+5. A good part reads ``MBIST_STATUS`` = 0x0002 and ``MBIST_TIME`` = 5,142,
+   and ``PHASE`` shows IDLE with status code 1 (``DONE``).
+6. For a failing part, bits [12:4] of ``MBIST_STATUS`` name the failing
+   macros (bank b of pair P is bit 4 + 2P + b, the transmit history bit 12).
+   For each, write its number to ``MBIST_SEL``, wait for ``CTRL_COUNT`` and
+   the snapshot age, and read ``MBIST_RECORD``: [7:0] address, [11]
+   background (0 solid, 1 checkerboard), [14:12] element (1 to 5) of its
+   first failing read.
+
+The test leaves test patterns in every macro and invalidates every saved set
+and the alignment. A training run afterwards needs START as usual; its INIT
+phase waits until the transmit history holds 256 new symbols (about 36 us at
+144 MHz), so ``tx_strobe`` must run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Test
+     - 144 MHz
+     - 160 MHz
+   * - Cycles from the command to the end
+     - 5,142
+     - 5,142
+   * - Time
+     - 35.7 us
+     - 32.1 us
+
+The power over the test's window is given with the sign-off figures in the
+README, at both grades and on both outlines. The test holds the block's
+power budgets.
+
+Not covered by the test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Port A's write path and port B's read path of each macro, which the
+  function never uses.
+* The byte mask: the function writes whole words, so ``B_BM`` and
+  ``B_BIST_BM`` are tied high and the mask is not exercised.
+* The functional leg of each macro's input multiplexer (``A_ADDR``,
+  ``B_ADDR``, ``B_DIN`` and the functional enables). Only a training run
+  uses it, and no production test of this release covers it.
+* Retention and timing margins: the test runs at the functional clock only,
+  once, at whatever supply and temperature the tester applies.
+
+While ``test_mode`` is 1, ``BIST_EN`` is held low, so scan patterns and the
+at-speed capture see the macros exactly as in release 2.1. The BIST inputs are
+then ignored by the macros, and their drivers' flops are on the scan chains.
 
 Pins
 ----

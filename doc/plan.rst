@@ -1217,6 +1217,182 @@ The checks see the spares as follows:
   the spares leave the 1 to 2% band, when a register lies more than 165 um
   from its nearest cluster, or when a spare input is open.
 
+Memory self-test
+----------------
+
+Release 3.0 tests the nine macros through their own BIST ports, with March C-
+over a solid and a checkerboard background, started and read through the
+ring. The interface document (Memory self-test) gives the algorithm, the cycle
+count, the registers and every case. This section derives the units, their
+places, the guard sequence, the cells and the power.
+
+Units and places
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 46
+
+   * - Unit
+     - Place
+     - Function
+   * - ``u_mbist`` (``eqt_mbist``)
+     - north band, beside the sequencer
+     - Element, address and background counters, one operation stream for
+       all macros, the guard sequence, and per macro a fail flag and a
+       first-fail record. The record is taken from a delay line of the
+       stream's address, element and background that matches the compare
+       pipeline, so no syndrome is stored.
+   * - ``g_pair[P].u_mbist_station``, ``u_history_station``
+       (``eqt_mbist_station``)
+     - north band, over the north end of pair P's lane channel, and beside
+       the 256x16
+     - One register stage of the stream. Drives its macros' BIST pins, and
+       the compare enable and expected bits of their slices. ``BIST_EN`` is
+       gated by ``test_mode``.
+   * - ``g_compare[b].u_compare`` in each tap processor, ``u_compare`` in the
+       transmit history (``eqt_mbist_compare``)
+     - beside the read capture registers
+     - One AND gate per capture bit with the compare enable, an XOR with the
+       expected bit, a pipelined OR and one fail pulse per macro.
+
+Each macro's two BIST address buses share one net per bit, because the read
+and the write of an address use the same address. The write data takes two
+nets per macro (the background value of even and of odd bits), and
+``A_BIST_DIN`` is tied low, since port A only reads. ``B_BIST_BM`` and
+``A_BIST_BM`` are tied high, as the function writes whole words.
+``A_BIST_CLK`` and ``B_BIST_CLK`` are tied to the wrapper's clock net, so the
+macro's internal clock multiplexer selects between two pins of one net and a
+change of ``BIST_EN`` cannot glitch the clock. The BIST clock pins are then
+sinks of the core tree like the functional ones. The BIST read and write
+enables are low outside an operation, because the views charge a BIST clock
+edge with either enable high (0.30 and 0.50 pJ) even with the memory enable
+low.
+
+Read data path
+~~~~~~~~~~~~~~
+
+The comparison reads the existing read capture registers, so ``A_DOUT`` gains
+no load, and ``A_DOUT`` carries the 160 MHz grade's worst path. The bank
+capture registers load through the tap processor's capture gate, enabled by
+the functional read-valid of the cycle before (``read_age[0]``), and the
+history's captures through its own enable. Both enables gain the test's
+read-valid as a second term, so a test read reaches the captures one cycle
+after it, as a functional read does. ``read_age`` itself is unchanged, so the
+filter and update registers stay still during a test.
+
+Each capture bit's Q gains one gate input, an AND with the compare enable
+placed beside its flop. The enable is low outside a test, so training reads
+do not toggle the slice. The bank captures are the coefficient operand of the
+lanes' filter multiply, so the added load and the new enable term are timed at
+6.25 ns on the compact trial placement below.
+
+.. list-table:: Pipeline of a test read
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Stage
+   * - k
+     - Read at the macro's pins (``A_BIST_MEN``, ``A_BIST_REN``)
+   * - k + 1
+     - ``A_DOUT`` valid; the capture enable is high
+   * - k + 2
+     - Capture registers hold the word; the slice's first stage compares
+   * - k + 3 to k + 5
+     - OR stages, fail pulse, and the record register in ``u_mbist``
+
+The last read (cycle 5,135) therefore reaches its record before the test ends
+in cycle 5,142.
+
+Guard sequence
+~~~~~~~~~~~~~~
+
+The macros' datasheet (Operation Tables) allows no read, write or write-through
+in the cycle before and the cycle after a change of ``BIST_EN``, with both
+``MEN`` and ``BIST_MEN`` low. The banks have no access in IDLE once readback
+requests are refused, but the transmit history is written once a symbol and
+read in four slots of every pass, IDLE included. The test therefore holds the
+history's writes, reads and NEXT window pushes from cycle 1, raises ``BIST_EN``
+in cycle 3 and makes its first access in cycle 5. After the last access
+(cycle 5,135) it drops ``BIST_EN`` in cycle 5,138 and releases the history in
+cycle 5,140. Each edge of ``BIST_EN`` so has two idle cycles on either side,
+whatever slot the command is taken in. Each SRAM wrapper asserts the
+datasheet's rule, with the assertion disabled in reset, because ``rst_n``
+drops ``BIST_EN`` asynchronously.
+
+The history misses the symbols of the test, about 257 of them, and holds test
+patterns. The search and the NEXT windows read words less than 256 symbols
+old, so after a test INIT waits until the history holds 256 symbols written
+after it.
+
+Elements and the idle cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit gives no collision window between the two ports, so one idle cycle
+separates two elements, and a write and then a read of one address never fall
+in adjacent cycles. Inside an element the read of an address precedes its
+write by one cycle, and the next address follows. Each background takes
+2,560 operations and five idle cycles, and one idle cycle separates the
+backgrounds: 5,131 cycles from the first operation to the last, and 5,142
+from the take to the end.
+
+Power of the test
+~~~~~~~~~~~~~~~~~
+
+Each macro's ports are each busy half of the test's operations: 2,560 reads
+and 2,560 writes in 5,131 cycles. With the typical access energies (26.0 and
+33.4 pJ for a 256x32 read and write, 14.2 and 18.5 pJ for the 256x16), the
+nine macros draw 253 pJ a cycle, 36.5 mW at 144 MHz and 40.5 mW at 160 MHz.
+The sign-off power check counts each access at the square of its enable duty
+(see Power), about a quarter of the access energy instead of a half, so the
+test is held to the block's budgets both on sign-off's figure
+(``signoff/eqt_mbist.toml``, ``eqt_mbist_160.toml``,
+``eqt_compact_mbist.toml``, ``eqt_compact_mbist_160.toml``, over the bench's
+``mbist`` run) and on the project's own count, which adds the difference back
+for the BIST pins as it does for the functional ones.
+
+Cells and the compact channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis counts 61,678 cells, 1,300 more than release 2.0's and 2.1's
+60,378, under the locked ceiling of 66,000: 443 in ``u_mbist``, 21 in each
+station, 75 in each tap processor (two compare slices and the capture term),
+71 in the transmit history, and 311 in the register handshake, the ring node
+and the sequencer for the registers and the command, and 70 at the top level
+and in other units.
+
+The compact channels held 74.2% after global routing in release 2.1, about
+1,650 um2 under the 75% rule in channel 0. A pair's compare slices are about
+2,300 um2, so only the slices go into the channel, and the stations, their
+drivers and the BIST inputs' hold cells go to a box over the north end of the
+channel, in the north band. That band held 67.5%. The trial placement of the
+compact outline (the run record of the self-test's compact trial) decided the
+plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst lane channel, release 2.1
+     - Worst lane channel, with the test
+   * - placement
+     - 69.6%
+     - 70.4%
+   * - clock stage
+     - 73.9%
+     - 73.0%
+   * - global routing
+     - 74.2%
+     - 73.2%
+
+The placer spreads the lanes' logic further into the south band (72.2%) and
+the east strip (58.3%), global routing has no overflow of the derated
+capacity, and the slow-corner setup at 6.25 ns was +0.109 ns against
++0.094 ns. The channel figure moved by 1.6 points between two nearly equal
+netlists, which is about the room that is left, so the density reports of
+every build are read against the rule.
+
 Layer revisions
 ---------------
 
@@ -1240,6 +1416,11 @@ differs.
      - START checks ``SAVE_SET`` at the command (see INIT). Release 1.4
        carried it in metal on the base layers of revision 1; from release
        2.0 on it is in the RTL.
+   * - 3
+     - 0xE073
+     - The memory self-test (see Memory self-test), from release 3.0 on, in
+       new base layers of both outlines. Without a test it behaves as
+       revision 2.
 
 The number follows the function, not the masks: every change of function,
 in metal or in new base layers, takes the next number, and new base layers
