@@ -340,7 +340,7 @@ SIGNOFF_CONFIG = signoff/$(OUTLINE_NAME).toml
 SIGNOFF_CONFIG_160 = signoff/$(OUTLINE_NAME)_160.toml
 SIGNOFF_CONFIG_KEEP = signoff/$(OUTLINE_NAME)_keep.toml
 
-SIGNOFF_INPUTS = $(wildcard signoff/*.toml signoff/pending tb/pending tb/*.sv tb/*.f tb/cells/*.v) scripts/signoff_checks.sh \
+SIGNOFF_INPUTS = $(wildcard signoff/*.toml signoff/pending tb/pending tb/*.sv tb/*.f tb/cells/*.v tb/mbist/*.sv) scripts/signoff_checks.sh \
     $(wildcard scripts/gray_report.tcl scripts/clock_report.tcl scripts/utilization.tcl scripts/layout_checks.tcl \
         scripts/scan_shift_check.py scripts/check_reset_x.sh scripts/layout_reports.sh scripts/reset_tree_report.tcl \
         scripts/scan_chain_report.tcl scripts/worst_paths.tcl scripts/scan_en_report.tcl scripts/capture_report.tcl \
