@@ -293,6 +293,7 @@ module eqt
   eqt_mbist_station u_history_station (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
     .bist_en       (mbist_bist_en),
     .op_read       (mbist_read),
@@ -459,6 +460,7 @@ module eqt
     eqt_mbist_station u_mbist_station (
       .clk           (core_clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .test_mode     (test_mode),
       .bist_en       (mbist_bist_en),
       .op_read       (mbist_read),

@@ -3,6 +3,7 @@
 module eqt_mbist_station (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       test_mode,
   input  logic       bist_en,
   input  logic       op_read,
@@ -24,9 +25,18 @@ module eqt_mbist_station (
 
   logic       bist_en_q;
   logic [1:0] expected_age;
+  logic       station_clk;
+
+  // Clock the station only from BIST_EN's rise until its last compare has passed
+  eqt_clock_gate u_station_gate (
+    .clk         (clk),
+    .enable      (bist_en || bist_en_q || macro_read || read_age || compare_en || (|expected_age)),
+    .test_enable (scan_en),
+    .gated_clk   (station_clk)
+  );
 
   // Stream stage at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge station_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en_q <= 1'b0;
       macro_read <= 1'b0;
@@ -49,7 +59,7 @@ module eqt_mbist_station (
 
   // Age the read to the capture enable, then to the compare with the captured word
   // The expected bits are low without a read, so the compare slices stay still.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge station_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_age <= 1'b0;
       compare_en <= 1'b0;

@@ -337,6 +337,7 @@ module eqt_tap_proc import eqt_pkg::*; #(parameter int LANES = 4, parameter int 
     ) u_compare (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .capture       (bank_capture[b]),
       .compare_en    (compare_en),
       .expected_even (expected_even),

@@ -154,6 +154,7 @@ module eqt_tx_history
   ) u_compare (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .capture       (history_word),
     .compare_en    (compare_en),
     .expected_even (expected_even),
