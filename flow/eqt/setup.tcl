@@ -173,6 +173,11 @@ set ::clock_skew_limits {core_clk 0.6 rx_clk0 0.5 rx_clk1 0.5 rx_clk2 0.5 rx_clk
 set ::groute_adjustments {Metal2 0.5 Metal3 0.5 Metal4-Metal5 0.15}
 set ::groute_iterations 100
 set ::rcx_rules $::platform_dir/rcx_patterns.rules
+# The routed stages time each corner as sign-off does: cuts at the technology LEF's resistance (the platform's
+# estimate takes 2 ohm a cut), and capacitance at 1.12 times nominal at the slow corner and 0.88 at the fast one
+set ::rc_capacitance_scale(slow) 1.12
+set ::rc_capacitance_scale(fast) 0.88
+set ::rc_capacitance_scale(typ) 1
 set ::antenna_cell sg13g2_antennanp
 set ::antenna_margin 10
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

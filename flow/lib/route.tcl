@@ -90,9 +90,65 @@ proc write_layer_table {file layers} {
 
 # Extract the routed wires with the platform's rules and hand them to the timer
 proc extract_for_timing {spef} {
+    set platform_cuts [set_cut_resistances [lef_cut_resistances $::tech_lef]]
     extract_parasitics -ext_model_file $::rcx_rules
+    set_cut_resistances $platform_cuts
     write_spef $spef
-    read_spef $spef
+    foreach corner $::corners {
+        set scaled [file rootname $spef].$corner.spef
+        write_scaled_spef $spef $::rc_capacitance_scale($corner) $scaled
+        foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+            if {[lindex [split $scene _] end] eq $corner} { read_spef -corner $scene $scaled }
+        }
+    }
+}
+
+# Read each cut layer's resistance a cut from a technology LEF
+proc lef_cut_resistances {lef} {
+    set in [open $lef]
+    set cuts {}
+    set layer ""
+    set cut 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $in
+    if {![dict size $cuts]} { fail "no cut layer with a resistance in $lef" }
+    return $cuts
+}
+
+# Set the cut layers' resistances and return the ones they had
+proc set_cut_resistances {cuts} {
+    set tech [ord::get_db_tech]
+    set before {}
+    dict for {name ohms} $cuts {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} { fail "no layer $name in the database" }
+        dict set before $name [$layer getResistance]
+        $layer setResistance $ohms
+    }
+    return $before
+}
+
+# Copy a SPEF with its capacitance unit scaled, as the corner's extraction rules would give
+proc write_scaled_spef {spef scale scaled} {
+    set in [open $spef]
+    set text [read $in]
+    close $in
+    if {![regsub {(?n)^\*C_UNIT\s+1\s+PF\s*$} $text "*C_UNIT $scale PF" text]} { fail "$spef has no capacitance unit of 1 PF" }
+    set out [open $scaled w]
+    puts -nonewline $out $text
+    close $out
 }
 
 # Route in detail and return the violations left, the larger of the router's last count and its report's
