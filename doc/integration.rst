@@ -124,78 +124,81 @@ it with ``make OUTLINE=compact handoff``; its hand-off lands in
      - 360.44
      - 293.36
    * - cells routed, utilization
-     - 75,210, 62.5%
-     - 74,381, 77.0%
+     - 77,489, 63.9%
+     - 77,416, 78.8%
 
 The pin positions of both outlines are in `Pins`_. The figures that differ
-from release 2.0's outline are below, from run 024, the clean-clone build of
-release 2.1, which sign-off passed at both grades in every mode; the rest of
-this guide gives release 2.0's outline, and its budgets and limits hold for
-both.
+from release 2.0's outline are below, from run 026, the clean-clone build of
+release 3.0, which sign-off passed at both grades in every mode. The TRAIN16
+figures are release 2.1's (run 024), since run 026 did not measure them. The
+rest of this guide gives release 2.0's outline, and its budgets and limits
+hold for both.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
    * - Figure
-     - Release 2.0
+     - Release 2.0's outline
      - Compact
    * - setup slack, func, slow corner, 144 / 160 MHz
-     - 0.770 / 0.076 ns
-     - 0.780 / 0.086 ns
+     - 0.725 / 0.031 ns
+     - 0.694 / 0.048 ns
    * - hold slack, every mode, fast corner
-     - 0.056 ns
-     - 0.039 ns
+     - 0.036 ns
+     - 0.046 ns
    * - power, sign-off workload, 144 / 160 MHz
-     - 70.1 / 77.3 mW
-     - 69.7 / 76.8 mW
+     - 71.5 / 78.8 mW
+     - 71.0 / 78.2 mW
    * - power with every SRAM access at its duty, 144 / 160 MHz
-     - 85.3 / 94.3 mW
-     - 84.9 / 93.8 mW
+     - 86.7 / 95.8 mW
+     - 86.2 / 95.2 mW
    * - power over TRAIN16, 144 / 160 MHz, and at full duty
      - 91.5 / 101.3 mW, 102.3 / 113.3 mW
      - 90.9 / 100.7 mW, 101.8 / 112.6 mW
    * - static IR drop, worst rail, 144 / 160 MHz
-     - 0.061% / 0.068%
-     - 0.053% / 0.060%
+     - 0.060% / 0.067%
+     - 0.058% / 0.066%
    * - ``core_clk`` insertion and skew, slow corner
-     - 1.686 ns, 0.180 ns
-     - 1.951 ns, 0.151 ns
+     - 1.703 ns, 0.221 ns
+     - 1.686 ns, 0.184 ns
    * - rx trees, latest insertion, slow corner
-     - 1.727 ns
-     - 2.042 ns
+     - 1.651 ns
+     - 1.677 ns
    * - ``ring_clk`` insertion, slow corner
-     - 1.543 ns
-     - 1.776 ns
+     - 1.421 ns
+     - 1.506 ns
    * - skew the chip may add between the clock pins in scan capture, slow /
        typical / fast
-     - 0.873 / 0.538 / 0.345 ns
-     - 0.796 / 0.505 / 0.330 ns
+     - 0.879 / 0.535 / 0.346 ns
+     - 0.800 / 0.478 / 0.307 ns
    * - ``rst_n`` held after a capture edge, slow / fast
-     - 0.571 / 0.271 ns
-     - 0.912 / 0.453 ns
+     - 0.584 / 0.279 ns
+     - 0.764 / 0.353 ns
    * - ``scan_en`` held after a capture edge, slow / fast
-     - none (it may change 0.196 / 0.049 ns before the edge)
-     - 0.127 / 0.092 ns
+     - none (it may change 0.391 / 0.131 ns before the edge)
+     - none (it may change 0.476 / 0.167 ns before the edge)
    * - Gray buses, worst bit skew / delay, slow corner
-     - 0.117 / 1.224 ns
-     - 0.259 / 1.351 ns
+     - 0.213 / 1.375 ns
+     - 0.311 / 1.356 ns
    * - timing models against the block, worst optimism / pessimism
-     - 0.002 / 0.072 ns (``rst_n``)
-     - 0.002 / 0.094 ns (``rst_n``)
+     - 0.001 / 0.074 ns (``rst_n``)
+     - 0.001 / 0.071 ns (``rst_n``)
    * - spare cells
-     - 1,408 in 88 clusters, 1.87%, 150.9 um
-     - 1,136 in 71 clusters, 1.53%, 149.8 um
-   * - hold buffers (SRAM inputs, ports, handshakes, rest)
-     - 1,167 (324, 88, 526, 229)
-     - 1,355 (377, 144, 520, 314)
+     - 1,344 in 84 clusters, 1.73%, 152.1 um
+     - 1,200 in 75 clusters, 1.55%, 149.1 um
+   * - hold buffers (SRAM inputs with the BIST pins, ports, handshakes, rest)
+     - 1,439 (446 with 81, 83, 580, 330)
+     - 1,276 (411 with 81, 82, 552, 231)
 
-The compact layout's trees reach their registers later, because the tree
-builder built a core tree about 0.3 ns later on the denser placement, and
-the other trees are balanced to it. So ``rst_n`` and ``scan_en`` must be
-held longer after a capture edge, and the rx sample inputs take more hold
-delay. The timing models and SPEF of each outline belong to that outline
-alone.
+In release 3.0 the two outlines' trees reach their registers within 0.02 ns
+of each other at the slow corner. ``rst_n`` must still be held 0.18 ns
+longer after a capture edge on the compact outline, and ``scan_en`` may
+change before the edge on both. The timing models and SPEF of each outline
+belong to that outline alone. The sections below give release 2.1's figures
+for release 2.0's outline where release 3.0's differ (trees, the capture
+allowance and ``rst_n``'s times); the table above and the README hold release
+3.0's.
 
 Layer revision
 --------------

@@ -243,3 +243,21 @@ table.
      - 1 (derated, free tracks)
      - 0
      - 1.38
+   * - `025 <025-self-test-trial.rst>`_
+     - 1edac5e (base), the self-test RTL before 2fb35fc
+     - the memory self-test's compact trial placement to global routing against release 2.1's, with the station boxes: channel and band densities at three stages, overflow, timing of the filter products and capture gate enables at 6.25 ns (flow)
+     - +0.109 (160 MHz, flow, global route)
+     - 0
+     - +0.077 (flow)
+     - 0
+     - -
+     - -
+   * - `026 <026-release-3.0.rst>`_
+     - afbde4e, then 9a07be4 and e302526
+     - clean clones of both outlines to GDS with the self-test, hand-off of both grades read back; the first build failed standard 160 MHz setup and hold, the fix of the routed stages' extraction and the test's clock gates; sign-off of the four configurations with the record, release bars, test power, ECO proofs
+     - +0.031 (standard, 160 MHz), +0.048 (compact, 160 MHz)
+     - 0
+     - +0.036
+     - 2 (standard, derated, free tracks)
+     - 0
+     - 1.43
