@@ -129,10 +129,9 @@ it with ``make OUTLINE=compact handoff``; its hand-off lands in
 
 The pin positions of both outlines are in `Pins`_. The figures that differ
 from release 2.0's outline are below, from run 026, the clean-clone build of
-release 3.0, which sign-off passed at both grades in every mode. The TRAIN16
-figures are release 2.1's (run 024), since run 026 did not measure them. The
-rest of this guide gives release 2.0's outline, and its budgets and limits
-hold for both.
+release 3.0, which sign-off passed at both grades in every mode. The rest of
+this guide gives release 2.0's outline, and its budgets and limits hold for
+both.
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +153,8 @@ hold for both.
      - 86.7 / 95.8 mW
      - 86.2 / 95.2 mW
    * - power over TRAIN16, 144 / 160 MHz, and at full duty
-     - 91.5 / 101.3 mW, 102.3 / 113.3 mW
-     - 90.9 / 100.7 mW, 101.8 / 112.6 mW
+     - 93.1 / 103.1 mW, 103.9 / 115.0 mW
+     - 92.7 / 102.6 mW, 103.5 / 114.6 mW
    * - static IR drop, worst rail, 144 / 160 MHz
      - 0.060% / 0.067%
      - 0.058% / 0.066%

@@ -124,3 +124,115 @@ outline left 2 tracks over the derated Metal4 capacity in global routing.
        cell out of a region
 
 Both misses stay listed in the README; the dies were not grown.
+
+The functional bench against release 2.1's
+------------------------------------------
+
+``git diff a06d326 -- tb/eqt_tb_pkg.sv tb/eqt_tb.sv tb/eqt_tb.f``, every
+changed line:
+
+.. code-block:: text
+
+   +rtl/eqt_mbist_compare.sv, +rtl/eqt_mbist_station.sv, +rtl/eqt_mbist.sv,
+   +tb/mbist/eqt_mbist_model_pkg.sv, +tb/mbist/eqt_mbist_pkg.sv       (eqt_tb.f)
+   +  import eqt_mbist_pkg::*;                                        (eqt_tb.sv)
+   -  eqt_bench bench;            +  eqt_mbist_bench bench;           (eqt_tb.sv)
+   -  expect_register(REG_ID, 'hE072, ... "ID after %s"
+   +  expect_register(REG_ID, 'hE073, ... "ID after %s"
+   -  function void configure_test();  +  virtual function void configure_test();
+   -  task run_test();                 +  virtual task run_test();
+   -  holes = '{'h02, 'h0F, 'h23, 'h3F, 'h4A, 'h4F, ...}
+   +  holes = '{'h02, 'h0F, 'h24, 'h3F, 'h4D, 'h4F, ...}
+   -  expect_register(REG_ID, 'hE072, "ID of layer revision 2");
+   +  expect_register(REG_ID, 'hE073, "ID of layer revision 3");
+
+``eqt_mbist_bench`` extends the functional bench with the self-test's runs,
+so the eleven functional runs run as before. ``design.json`` and
+``design_160.json`` add the 12th run, ``mbist``.
+
+Memory self-test
+----------------
+
+In the release clone: ``make mbist-faults``: ``FIGURE mbist_faults_caught
+108 of 108`` (57 s). In the development tree at 2d7503a: ``make mbist-bench``
+19 of 19 runs, ``make mbist-selftest`` every bad case failed.
+
+Power and IR over the test's window (``make signoff-mbist``,
+``signoff-mbist-160``, sign-off's power and IR checks alone, with the
+project's count at the test's duty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off's power
+     - At the test's duty (budget)
+     - IR drop, worst rail
+   * - ``eqt_mbist`` (144 MHz)
+     - 46.333 mW
+     - 64.631 mW (90)
+     - 0.060%
+   * - ``eqt_mbist_160``
+     - 51.366 mW
+     - 71.696 mW (100)
+     - 0.067%
+   * - ``eqt_compact_mbist`` (144 MHz)
+     - 45.648 mW
+     - 63.946 mW (90)
+     - 0.057%
+   * - ``eqt_compact_mbist_160``
+     - 50.609 mW
+     - 70.939 mW (100)
+     - 0.063%
+
+The window runs from 4,139.4 to 38,690.8 ns of the ``mbist`` run at 144 MHz.
+The power breakdown adds 18.3 mW (20.3 mW at 160 MHz) back on the BIST ports,
+so the nine macros draw 39 mW at 144 MHz, against the plan's 36.5 mW from the
+typical access energies. The first run of ``eqt_compact_mbist_160`` failed on
+its workload: sign-off names a run by its plusargs cut at 100 characters, and
+the 160 MHz run's name is longer; the configurations now give the plusargs
+(e302526). The whole runs of the four configurations, with the record, were
+not made.
+
+TRAIN16
+-------
+
+.. code-block:: text
+
+   make OUTLINE=compact signoff-peak       92.662 mW, at full duty 103.483 mW, IR 0.072%
+   make OUTLINE=compact signoff-peak-160  102.590 mW, at full duty 114.559 mW, IR 0.081%
+
+Incident
+--------
+
+``make doc-image THREADS=2`` in the release clone, with the thread count
+among every stage's settings, ran synthesis, floorplan, scan, power grid and
+placement of release 2.0's outline again at 2 threads and had started the
+clock stage when it was stopped. ``make place THREADS=4`` and ``make cts
+THREADS=4`` rebuilt both stages, the global routing stage then read as up
+to date (its inputs' content equal to its stamp's), so the final layout, the
+sign-off runs and the release runs were not touched.
+
+.. code-block:: text
+
+   make signoff-peak        93.114 mW, at full duty 103.935 mW, IR 0.065%
+   make signoff-peak-160   103.076 mW, at full duty 115.045 mW, IR 0.075%
+
+Release runs
+------------
+
+``signoff lock`` in the project: LOCK PASS. In the clone at e302526:
+
+.. code-block:: text
+
+   signoff run signoff/eqt_160.toml --release           SIGNOFF PASS eqt_160: 29 passed; release true, nothing unrun
+   signoff run signoff/eqt_compact_160.toml --release   SIGNOFF PASS eqt_compact_160: 29 passed; release true, nothing unrun
+   signoff run signoff/eqt.toml --release               SIGNOFF PASS eqt: 29 passed; release true, nothing unrun
+   signoff run signoff/eqt_compact.toml --release       SIGNOFF PASS eqt_compact: 29 passed; release true, nothing unrun
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 9a07be4 with an empty HOME passed its 30
+steps in 27 min 34 s, while the two release builds ran beside it on the same
+machine.
