@@ -1355,8 +1355,9 @@ for the BIST pins as it does for the functional ones.
 Cells and the compact channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis counts 61,678 cells, 1,300 more than release 2.0's and 2.1's
-60,378, under the locked ceiling of 66,000: 443 in ``u_mbist``, 21 in each
+Synthesis counts 61,938 cells, 1,560 more than release 2.0's and 2.1's
+60,378, under the locked ceiling of 66,000. Before the stations and compare
+slices took clock gates of their own it counted 61,678: 443 in ``u_mbist``, 21 in each
 station, 75 in each tap processor (two compare slices and the capture term),
 71 in the transmit history, and 311 in the register handshake, the ring node
 and the sequencer for the registers and the command, and 70 at the top level
@@ -1391,7 +1392,10 @@ the east strip (58.3%), global routing has no overflow of the derated
 capacity, and the slow-corner setup at 6.25 ns was +0.109 ns against
 +0.094 ns. The channel figure moved by 1.6 points between two nearly equal
 netlists, which is about the room that is left, so the density reports of
-every build are read against the rule.
+every build are read against the rule. The release build, with the
+stations' and slices' clock gates in, placed part of pair 1's lanes in
+channel 0 and part of pair 0's in channel 1, and channel 0 reached 76.6%
+after global routing (the run record of release 3.0).
 
 Layer revisions
 ---------------
