@@ -236,3 +236,31 @@ CI
 ``.ci/run`` on a fresh clone of 9a07be4 with an empty HOME passed its 30
 steps in 27 min 34 s, while the two release builds ran beside it on the same
 machine.
+
+ECO proofs
+----------
+
+``make eco-handoff eco-equiv`` and ``make eco-signoff SIGNOFF_ARGS=--record``
+on each outline in the clone, with the function-keeping patch
+(``flow/eqt/patches/spare_inverter_pairs.tcl``):
+
+.. code-block:: text
+
+   standard  spares in clusters 38 and 60, 8 nets routed again, 7 masks changed, equivalence PASS
+             changed paths: setup 0.949 ns (160 MHz slow), 1.643 ns (144 MHz slow); hold 0.263 ns (fast)
+             SIGNOFF PASS eqt_keep: 29 passed, frozen among them
+   compact   spares in clusters 24 and 52, 8 nets routed again, 7 masks changed, equivalence PASS
+             changed paths: setup 1.070 ns (160 MHz slow), 1.764 ns (144 MHz slow); hold 0.319 ns (fast)
+             SIGNOFF PASS eqt_compact_keep: 29 passed, frozen among them
+
+Both hand-offs of the ECO builds read their views back (PASS).
+
+Not run
+-------
+
+* The whole sign-off runs of the four test power configurations with the
+  record; only their power and IR checks ran (above).
+* The whole of ``make ci`` on the final commit; it ran on 9a07be4, and the
+  later commits change documents, run records, ``runs/signoff.csv`` and the
+  160 MHz test power configurations.
+* A bench run with ``test_mode`` 1 during a test.
