@@ -479,6 +479,7 @@ package eqt_tb_pkg;
     int early_cycles = 0;
     longint extra_strobe_edge = -1;
     bit latch_hold = 0;
+    int first_strobe_edge = 3;
 
     task transmit_driver();
       forever begin
@@ -717,7 +718,9 @@ package eqt_tb_pkg;
 
     int control_value [int];
     int ctrl_count = 0;
-    int write_latency = 200;
+    // Launch of a control write's frame to its arrival at the core: six ring cycles to the status byte
+    // and the write's hold register, then the core's synchronizer and request register, about 140 ns
+    int write_latency = 145;
 
     function int control_mask(int address);
       case (address)
@@ -889,8 +892,8 @@ package eqt_tb_pkg;
         do
           @(posedge bus.core_clk);
         while (!clear_of_edges($realtime + 0.45 * core_period));
-        // Align a strobe with edge three
-        next_strobe_edge = core_edges + 3;
+        // Align a strobe with edge three, or the edge that a test asks for
+        next_strobe_edge = core_edges + first_strobe_edge;
         #(0.45 * core_period);
       end else begin
         while (!clear_of_edges($realtime)) #(1.0);
@@ -1975,6 +1978,81 @@ package eqt_tb_pkg;
                            pair, threshold, below, magnitude, band));
         end
       end
+
+      hold_release_stops();
+    endtask
+
+    // Stop a run by ABORT, by a missing strobe or by a restart of pair 3, which holds nothing
+    task stop_run(input int way);
+      case (way)
+        0: raw_write(REG_CMD, CMD_ABORT);
+        1: omit_pass = bench_pass + 1;
+        default: begin
+          raw_write(REG_PAIR_RESTART, 1 << 3);
+          read_start_known[3] = 0;
+          stream_known[3] = 0;
+        end
+      endcase
+    endtask
+
+    // Every pair's fill within 5 to 53 and no slip
+    task expect_buffers(input string what);
+      int value;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_read(pair, PAIR_REG_BUFFER, value);
+        if (value[14] && ((value & 127) < 5 || (value & 127) > 53))
+          fail($sformatf("pair %0d fill %0d %s", pair, value & 127, what));
+        pair_read(pair, PAIR_REG_SLIPS, value);
+        expect_equal($sformatf("pair %0d SLIPS %s", pair, what), value, 0);
+      end
+    endtask
+
+    // Stops in the DESKEW hold and in the INIT release, each followed by a START without reset:
+    // the release takes back what the holds left, whatever stopped them
+    task hold_release_stops();
+      profile_t profile = quick_profile();
+      export_set_t words;
+      string stops [3] = '{"ABORT", "a missing strobe", "a restart of pair 3"};
+      int pass;
+      int code;
+      int value;
+
+      line_quiet();
+      line.center = '{13107, 1638};
+      line.ramp = 0;
+      set_skew(0, 0, 0, 12);
+      power_up();
+      profile.search_last = 0;
+      profile.search_len = 1;
+      profile.next_len = 2;
+      profile.align_timeout = 250;
+      profile.train2_len = 2;
+      profile.train16_len = 2;
+      apply_profile(profile);
+
+      foreach (stops[way]) begin
+        // In the hold's first passes
+        start_training(pass);
+        wait_phase(PHASE_DESKEW, 400, value);
+        stop_run(way);
+        wait_idle(40, code);
+        pair_read(0, PAIR_REG_BUFFER, value);
+        note($sformatf("%s in DESKEW, status %0d, pair 0 fill %0d", stops[way], code, value & 127));
+        train(0, STAT_DONE, words);
+        expect_buffers($sformatf("after %s in DESKEW and a run", stops[way]));
+
+        // In the release's first passes, after a whole run
+        search_pattern_ahead();
+        raw_write(REG_CMD, CMD_START);
+        wait_passes(1);
+        stop_run(way);
+        wait_idle(40, code);
+        pair_read(0, PAIR_REG_BUFFER, value);
+        note($sformatf("%s in INIT, status %0d, pair 0 fill %0d", stops[way], code, value & 127));
+        train(0, STAT_DONE, words);
+        expect_buffers($sformatf("after %s in INIT and a run", stops[way]));
+      end
+      model_ok = 0;
     endtask
 
     // Saved sets, set commands and readback
@@ -2119,6 +2197,69 @@ package eqt_tb_pkg;
       for (int index = 0; index < EXPORT_WORDS; index++)
         expect_equal($sformatf("word %0d of set 1 after the ABORT", index), words[index], first_words[index]);
       expect_set_valid('h000E);
+
+      readback_pairs();
+    endtask
+
+    // Two write frames with one idle ring cycle between them, and their status bytes
+    task two_frames(input int address, input int first_data, input int second_data,
+                    output int first_status, output int second_status);
+      int sent [10];
+      int back [11];
+      sent = '{NODE_ADDRESS, address, (first_data >> 8) & 255, first_data & 255, 0,
+               NODE_ADDRESS, address, (second_data >> 8) & 255, second_data & 255, 0};
+      @(posedge bus.ring_clk);
+      while (ring_lock) @(posedge bus.ring_clk);
+      ring_lock = 1;
+      for (int cycle = 0; cycle <= 11; cycle++) begin
+        if (cycle > 0) @(posedge bus.ring_clk);
+        #(RING_DELAY);
+        if (cycle >= 1) back[cycle - 1] = int'(bus.ring_out);
+        if (cycle < 5 || (cycle >= 6 && cycle < 11)) begin
+          bus.ring_in_frame = 1;
+          bus.ring_in = 8'(sent[cycle < 5 ? cycle : cycle - 1]);
+        end else begin
+          bus.ring_in_frame = 0;
+          bus.ring_in = 8'(junk.next());
+        end
+      end
+      ring_lock = 0;
+      ring_frames += 2;
+      first_status = back[4];
+      second_status = back[10];
+      if (first_status == RING_OK) ctrl_count = (ctrl_count + 1) & 255;
+      if (second_status == RING_OK) ctrl_count = (ctrl_count + 1) & 255;
+    endtask
+
+    // Two readback requests in frames one idle ring cycle apart, the first reaching the core in
+    // every slot of a pass: each accepted request gets one answer, in the order sent
+    task readback_pairs();
+      int code;
+      int unsigned first_data;
+      int unsigned second_data;
+      int unsigned data;
+      int first_status;
+      int second_status;
+      int first = rb_request(0, 0, 0, 3);
+      int second = rb_request(1, 1, 0, 7);
+      realtime aim;
+
+      readback(0, 0, 0, 3, code, first_data);
+      expect_equal("code of the first word's readback", code, RB_OK);
+      readback(1, 1, 0, 7, code, second_data);
+      expect_equal("code of the second word's readback", code, RB_OK);
+      if (first_data == second_data) fail("the two readback words are equal, so the order is not seen");
+      for (int offset = 0; offset < 2 * PASS_CYCLES; offset++) begin
+        aim = pass_time(dut_pass_now() + 2) + real'(offset) * core_period - 6.0 * RING_PERIOD;
+        if (aim > $realtime) #(aim - $realtime);
+        two_frames(REG_RB_REQ, first, second, first_status, second_status);
+        expect_equal("status byte of the first readback request", first_status, RING_OK);
+        expect_equal("status byte of the second readback request", second_status, RING_OK);
+        await_answers(2, code, data);
+        expect_equal("code of the second answer", code, RB_OK);
+        expect_equal("data of the second answer", data, second_data);
+      end
+      note($sformatf("%0d pairs of readback requests one idle ring cycle apart answered in order", 2 * PASS_CYCLES));
     endtask
 
     // rst_n and pair restarts in mid-traffic
@@ -2558,18 +2699,59 @@ package eqt_tb_pkg;
       command(CMD_ABORT, 0, pass);
       wait_idle(10, code);
       expect_equal("status after ABORT", code, STAT_ABORTED);
+
+      late_strobes();
+      first_strobe_phases();
+    endtask
+
+    // One strobe grid move of 1 to 6 cycles in INIT and in the first SEARCH trial, where every window
+    // start and the trial delay are 0, so that the strobe's history write falls on the window and
+    // search reads. The wrappers assert that the two ports never meet on one address.
+    task late_strobes();
+      int pass;
+      int value;
+      int code;
+      for (int late = 1; late <= 6; late++) begin
+        for (int phase = PHASE_INIT; phase <= PHASE_SEARCH; phase++) begin
+          start_training(pass);
+          wait_phase(phase, 80, value);
+          next_strobe_edge += late;
+          note($sformatf("strobe grid moves by %0d cycles in %s", late, phase_name(phase)));
+          wait_idle(10, code);
+          expect_equal($sformatf("status after a strobe %0d cycles late in %s", late, phase_name(phase)),
+                       code, STAT_STROBE);
+          // The pass that lacked its strobe ended at its slot 19 and the idle strobe set a new phase,
+          // which took the next symbol number, so the design counts one pass more than the bench
+          sym0--;
+        end
+      end
+    endtask
+
+    // The first strobe after rst_n in each of the 20 slots of the free-running counter, against the
+    // window reads of word 0 (the wrappers' assertions judge)
+    task first_strobe_phases();
+      for (int offset = 3; offset < 3 + PASS_CYCLES; offset++) begin
+        assert_reset(100.0);
+        first_strobe_edge = offset;
+        release_reset();
+        repeat (offset + 3 * PASS_CYCLES) @(posedge bus.core_clk);
+      end
+      note("first strobe after rst_n met in every slot");
+      first_strobe_edge = 3;
+      power_up();
     endtask
 
     // Latest arrival of a control write at the core after the ring edge that takes its status byte,
     // taken as the interface's five ring_clk cycles
     localparam real WRITE_CROSSING = 5.0 * RING_PERIOD;
 
-    // Send a command whose status byte the ring takes about lead cycles ahead of the strobe of the
-    // target pass, and move that strobe two cycles early, so that the core sees it in slot 19.
-    // A hit is a command taken after the pass before the target and sent early enough to reach the
-    // core before the strobe, so that it waited for the pass end that the strobe cancels.
-    task command_at_rephase(input int code, input int set, input int lead,
-                            output int target, output int pass, output bit hit);
+    // Send a write whose status byte the ring takes about lead cycles ahead of the strobe of the
+    // target pass, and move that strobe early by one or two cycles, so that the core sees it in
+    // slot 19 or 18 of the pass before. A hit is a write taken after the pass before the target and
+    // sent early enough to reach the core before the strobe, so that it waited for the pass end
+    // that the strobe cancels. The pass is the one whose slot-0 latch took the write.
+    task write_at_rephase(input int address, input int data, input int lead, input int early, input string what,
+                          output int target, output int pass, output bit hit);
       longint strobe_edge;
       realtime strobe_time;
       realtime launch;
@@ -2578,7 +2760,7 @@ package eqt_tb_pkg;
 
       // Move the strobe of the target pass
       target = dut_pass_now() + 5;
-      early_cycles = 2;
+      early_cycles = early;
       early_pass = target + sym0;
       strobe_edge = next_strobe_edge + longint'(early_pass - bench_pass - 1) * PASS_CYCLES - early_cycles;
       strobe_time = last_core_rise + real'(strobe_edge - core_edges) * core_period;
@@ -2586,7 +2768,7 @@ package eqt_tb_pkg;
       // Start the frame so that its status byte is taken up to one ring period before the aim
       launch = strobe_time - real'(lead) * core_period - 6.0 * RING_PERIOD;
       if (launch > $realtime) #(launch - $realtime);
-      raw_write(REG_CMD, (set << 4) | code);
+      raw_write(address, data);
       taken = $realtime - RING_PERIOD - RING_DELAY;
       settle_writes(pass);
       wait_pass(target + 2);
@@ -2594,18 +2776,24 @@ package eqt_tb_pkg;
       expect_equal("cycles from the strobe before the early one", pass_edge[target + sym0] - pass_edge[target + sym0 - 1],
                    PASS_CYCLES - early_cycles);
 
-      // Check the pass that took the command
+      // Check the pass that took the write
       if (pass == target)
-        fail($sformatf("command %0d taken at the re-phase, in the first pass of the new phase (%0d)", code, pass));
+        fail($sformatf("%s taken at the re-phase, in the strobe's own pass (%0d)", what, pass));
       else if (pass < target - 1 || pass > target + 1)
-        fail($sformatf("command %0d taken in pass %0d, the early strobe starting pass %0d", code, pass, target));
+        fail($sformatf("%s taken in pass %0d, the early strobe starting pass %0d", what, pass, target));
       hit = pass == target + 1 && taken + WRITE_CROSSING <= strobe_time;
       outcome = hit ? ", a hit" : "";
-      note($sformatf("command %0d taken by the ring %0.1f cycles before the early strobe of pass %0d, by the core in pass %0d%s",
-                     code, (strobe_time - taken) / core_period, target, pass, outcome));
+      note($sformatf("%s taken by the ring %0.1f cycles before the strobe of pass %0d (%0d early), by the core in pass %0d%s",
+                     what, (strobe_time - taken) / core_period, target, early, pass, outcome));
     endtask
 
-    // Idle strobes in slot 18 against a START or a RESTORE that waits for the pass end
+    task command_at_rephase(input int code, input int set, input int lead,
+                            output int target, output int pass, output bit hit, input int early = 2);
+      write_at_rephase(REG_CMD, (set << 4) | code, lead, early, $sformatf("command %0d", code), target, pass, hit);
+    endtask
+
+    // Idle strobes at the port in slot 18 or 19 against a START, a RESTORE or a control write that
+    // waits for the pass end
     task test_rephase();
       profile_t profile = quick_profile();
       export_set_t words;
@@ -2614,6 +2802,9 @@ package eqt_tb_pkg;
       int code;
       int start_hits = 0;
       int restore_hits = 0;
+      int early_hits = 0;
+      int write_hits = 0;
+      int mu_next;
       bit hit;
       bit exported;
 
@@ -2664,10 +2855,42 @@ package eqt_tb_pkg;
       run_command(CMD_RESTORE, 1, STAT_RESTORED, words);
       for (int pair = 0; pair < PAIRS; pair++) expect_readback(pair, pair % 2, 0, 4 * pair + 3);
 
+      // Strobes one cycle early, which the core sees in slot 19 of the pass before
+      for (int lead = 34; lead >= 14; lead -= 2) begin
+        tx.search_pattern(bench_pass + 12, bench_pass + 40 + largest_deskew() + search_passes());
+        command_at_rephase(CMD_START, 0, lead, target, pass, hit, 1);
+        if (pass < target) begin
+          wait_idle(40, code);
+          expect_equal("status of a START that met a strobe one cycle early in INIT", code, STAT_STROBE);
+        end else begin
+          wait_idle(training_passes(), code);
+          expect_equal("status code of the training after a strobe one cycle early", code, STAT_DONE);
+          if (code == STAT_DONE) take_export(4, words, exported);
+          expect_no_export("after the training");
+          read_start_registers(pass);
+          read_pair_results();
+          feed_model();
+          expect_equal("SEARCH_SYM against the model", search_sym, model.predicted_search_pass(start_sym));
+          check_training(code, control_value[REG_SAVE_SET], words, exported);
+          early_hits += hit;
+        end
+      end
+      for (int lead = 34; lead >= 14; lead -= 2) begin
+        mu_next = (control_value[REG_MU_NEXT] + 1) % 32;
+        write_at_rephase(REG_MU_NEXT, mu_next, lead, 1, "MU_NEXT", target, pass, hit);
+        if (model_ok) model.write_ctrl(REG_MU_NEXT, mu_next, pass);
+        write_hits += hit;
+      end
+
       // Count the hits
-      note($sformatf("%0d START and %0d RESTORE commands met the early strobe at the pass end", start_hits, restore_hits));
+      note($sformatf("%0d START and %0d RESTORE commands met the strobe two cycles early at the pass end",
+                     start_hits, restore_hits));
+      note($sformatf("%0d START commands and %0d MU_NEXT writes met the strobe one cycle early at the pass end",
+                     early_hits, write_hits));
       if (start_hits == 0) fail("no START met the early strobe at the pass end");
       if (restore_hits == 0) fail("no RESTORE met the early strobe at the pass end");
+      if (early_hits == 0) fail("no START met the strobe one cycle early at the pass end");
+      if (write_hits == 0) fail("no MU_NEXT write met the strobe one cycle early at the pass end");
     endtask
 
 
