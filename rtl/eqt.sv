@@ -81,6 +81,7 @@ module eqt
   logic [7:0]        rb_seq;
   logic [3:0]        rb_code;
   logic [31:0]       rb_data;
+  logic              rb_waiting;
   logic [3:0][15:0]  onset;
   logic [3:0][15:0]  energy_level;
 
@@ -203,7 +204,8 @@ module eqt
     .ring_status (ring_status),
     .ctrl        (ctrl),
     .request     (request),
-    .core_status (core_status)
+    .core_status (core_status),
+    .rb_waiting  (rb_waiting)
   );
 
   // Pair restarts are off in test mode and during a memory self-test
@@ -257,6 +259,7 @@ module eqt
     .rb_seq               (rb_seq),
     .rb_code              (rb_code),
     .rb_data              (rb_data),
+    .rb_waiting           (rb_waiting),
     .onset                (onset),
     .energy_level         (energy_level),
     .mbist_start          (mbist_start),
@@ -357,8 +360,6 @@ module eqt
     .slot          (slot),
     .symbol        (symbol),
     .phase         (cfg.phase),
-    .phase_first   (phase_first),
-    .deskew        (deskew),
     .hold          (hold),
     .restart       (restart_req | restart_hold),
     .fill          (fill),

@@ -9,8 +9,6 @@ module eqt_deskew
   input  logic [4:0]        slot,
   input  logic [15:0]       symbol,
   input  phase_t            phase,
-  input  logic              phase_first,
-  input  logic [3:0][3:0]   deskew,
   input  logic [3:0]        hold,
   input  logic [3:0]        restart,
   input  logic [3:0][6:0]   fill,
@@ -29,17 +27,15 @@ module eqt_deskew
 );
 
   logic       pass_end;
-  logic       init_begin;
   logic [3:0] slip_found;
 
   assign pass_end = (slot == 5'(SLOTS - 1));
-  assign init_begin = (phase == PHASE_INIT) && phase_first && (slot == 5'd0);
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     logic        starting;
     logic        reading_q;
     logic [15:0] read_start_q;
-    logic [3:0]  release_left;
+    logic [3:0]  owed;
     logic        read_two;
     logic        read_four;
     logic        first_take;
@@ -114,21 +110,28 @@ module eqt_deskew
     assign reading[pair] = reading_q;
     assign read_start[pair] = read_start_q;
 
-    // Release of the previous hold
-    // The release takes the old deskew at the end of slot 0 of the first INIT pass and runs in INIT passes only.
+    // Passes held and not yet released
+    // Each pass that the hold keeps from reading adds one, each INIT pass that reads four takes one
+    // back, both when slot 9 chooses the reads, so a stop in DESKEW or INIT leaves the count of what
+    // the buffer still holds extra. Only a restart, which empties the buffer, clears it.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        release_left <= '0;
-      end else if (restart[pair] || phase != PHASE_INIT) begin
-        release_left <= '0;
-      end else if (init_begin) begin
-        release_left <= deskew[pair];
-      end else if (pass_end && release_left != '0) begin
-        release_left <= release_left - 4'd1;
+        owed <= '0;
+      end else if (restart[pair]) begin
+        owed <= '0;
+      end else if (slot == 5'd9 && reading_q) begin
+        if (hold[pair]) begin
+          owed <= owed + 4'd1;
+        end else if (releasing[pair]) begin
+          owed <= owed - 4'd1;
+        end
       end
     end
 
-    assign releasing[pair] = (release_left != '0);
+    assign releasing[pair] = (phase == PHASE_INIT) && (owed != '0);
+
+    // A hold never exceeds the largest deskew
+    a_owed_range: assert property (@(posedge clk) disable iff (!rst_n) owed <= 4'(MAX_DESKEW));
 
     // choose the reads of the pass
     always_ff @(posedge clk or negedge rst_n) begin

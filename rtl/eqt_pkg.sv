@@ -117,7 +117,7 @@ package eqt_pkg;
   localparam logic [7:0] RING_READ_ONLY = 8'h05;
 
   localparam logic [7:0] NODE_ADDRESS = 8'h2C;
-  localparam logic [15:0] BLOCK_ID = 16'hE073;
+  localparam logic [15:0] BLOCK_ID = 16'hE074;
 
   // ring register addresses
   localparam logic [6:0] REG_ID            = 7'h00;

@@ -16,7 +16,8 @@ module eqt_regs_sync
   output status_t     ring_status,
   output ctrl_t       ctrl,
   output request_t    request,
-  input  status_t     core_status
+  input  status_t     core_status,
+  input  logic        rb_waiting
 );
 
   localparam ctrl_t CTRL_RESET = '{
@@ -120,12 +121,14 @@ module eqt_regs_sync
     .q     (write_toggle_core)
   );
 
-  assign write_take = write_toggle_core != write_ack_q;
+  // A readback request waits here while the core holds one that is not yet decided, and the ring
+  // refuses further writes until it is taken.
+  assign write_take = (write_toggle_core != write_ack_q) && !(hold_addr_q == REG_RB_REQ && rb_waiting);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_ack_q <= 1'b0;
-    end else begin
+    end else if (write_take) begin
       write_ack_q <= write_toggle_core;
     end
   end

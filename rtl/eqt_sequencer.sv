@@ -49,6 +49,7 @@ module eqt_sequencer
   output logic [7:0]        rb_seq,
   output logic [3:0]        rb_code,
   output logic [31:0]       rb_data,
+  output logic              rb_waiting,
   output logic [3:0][15:0]  onset,
   output logic [3:0][15:0]  energy_level,
   output logic              mbist_start,
@@ -163,9 +164,10 @@ module eqt_sequencer
   assign active = (cfg.phase != PHASE_IDLE);
 
   // Slot and symbol counters
-  // In IDLE a strobe outside slot 0 sets the phase, so the cycle after it is slot 1. Slot 19 is
-  // flagged in a register of its own, because most of the sequencer waits for it.
-  assign take_phase = tx_strobe && !active && (!phased || slot != 5'd1);
+  // The cycle in which the core sees the strobe is slot 0. In IDLE a strobe seen outside slot 0 sets
+  // the phase, so the cycle after it is slot 1. Slot 19 is flagged in a register of its own, because
+  // most of the sequencer waits for it.
+  assign take_phase = tx_strobe && !active && (!phased || slot != 5'd0);
   assign symbol_next = phased ? symbol + 16'd1 : symbol;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,7 +177,7 @@ module eqt_sequencer
       symbol <= '0;
       phased <= 1'b0;
     end else if (take_phase) begin
-      slot <= 5'd2;
+      slot <= 5'd1;
       pass_end <= 1'b0;
       phased <= 1'b1;
       if (slot != 5'd0) begin
@@ -191,11 +193,11 @@ module eqt_sequencer
   end
 
   // End a pass, unless an idle strobe takes a new phase in its last slot
-  // That cycle is slot 1 of the new phase, so a command waits for the new phase's first pass end.
+  // That cycle is slot 0 of the new phase, so a command waits for the new phase's first pass end.
   assign pass_edge = pass_end && !take_phase;
 
   // Strobe check outside IDLE
-  assign strobe_error = active && (tx_strobe != (slot == 5'd1));
+  assign strobe_error = active && (tx_strobe != (slot == 5'd0));
 
   // Stage the control registers at every slot-0 latch
   eqt_clock_gate u_ctrl_gate (
@@ -761,7 +763,7 @@ module eqt_sequencer
           deskew[pair] <= onset_latest[3:0] - onset[pair][3:0];
         end
       end
-      // The deskew unit takes the old deskew for its release at the end of slot 0, so clear it at that edge.
+      // A run starts with no deskew; the deskew unit counts the passes still to release on its own.
       if (cfg.phase == PHASE_INIT && phase_first && slot == 5'd0) begin
         deskew <= '0;
       end
@@ -939,7 +941,7 @@ module eqt_sequencer
         end
       end
 
-      // take the request, a new one replacing a waiting one
+      // take the request; the register sync holds a further one until this one is decided
       if (request.readback) begin
         rb_pending <= 1'b1;
         rb_pair <= request.rb_pair;
@@ -963,6 +965,10 @@ module eqt_sequencer
   end
 
   assign export_stop = abort_now || stop_now;
+
+  // A readback request waits for its slot 18 decision
+  assign rb_waiting = rb_pending;
+  a_readback_kept: assert property (@(posedge clk) disable iff (!rst_n) !(request.readback && rb_pending));
 
   // slot flag
   a_pass_end: assert property (@(posedge clk) disable iff (!rst_n) pass_end == (slot == LAST_SLOT));

@@ -39,6 +39,7 @@ module eqt_tx_history
 
   logic              searching;
   logic [15:0]       symbols_q;
+  logic              taken;
   logic              write_en;
   logic              read_en;
   logic [7:0]        read_addr;
@@ -55,28 +56,35 @@ module eqt_tx_history
 
   assign searching = (phase == PHASE_SEARCH);
 
-  // Take t(n) with its strobe and write it one cycle later
+  // Take t(n) with its strobe and write it two cycles later, in slot 2
   // The write follows the strobe rather than the slot, so a strobe that sets the phase in IDLE is written too.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbols_q <= '0;
+      taken <= 1'b0;
       write_en <= 1'b0;
     end else begin
       if (tx_strobe) begin
         symbols_q <= tx_symbol;
       end
-      write_en <= tx_strobe;
+      taken <= tx_strobe;
+      write_en <= taken;
     end
   end
 
   // window words in slots 3 to 6, the search word in slot 7
+  // No read is issued in the cycle after a strobe, so port A never meets the strobe's write. That
+  // drops a read only after a strobe that the core sees outside slot 0 in a phase other than IDLE,
+  // which stops the sequence.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_en <= 1'b0;
       read_addr <= '0;
     end else begin
       read_en <= 1'b0;
-      if (slot >= 5'd2 && slot <= 5'd5) begin
+      if (taken) begin
+        // no read
+      end else if (slot >= 5'd2 && slot <= 5'd5) begin
         read_en <= 1'b1;
         read_addr <= symbol - window_start[2'(slot - 5'd2)];
       end else if (slot == 5'd6 && searching) begin

@@ -307,7 +307,7 @@ package eqt_mbist_pkg;
       line.set_next(2, 11, 819);
       line.set_next(3, 5, 819);
       power_up();
-      expect_register(REG_ID, 'hE073, "ID of layer revision 3");
+      expect_register(REG_ID, 'hE074, "ID of layer revision 4");
       expect_register(ADDRESS_STATUS, 0, "MBIST_STATUS after reset");
       expect_register(ADDRESS_TIME, 0, "MBIST_TIME after reset");
       apply_profile(profile);
