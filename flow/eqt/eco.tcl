@@ -22,8 +22,17 @@ tool_hook loaded
 extract_for_timing [file join [stage_dir eco] $::design.before.spef]
 report_stage_figures eco eco_before
 
+# Sign-off reads a slew up to about 0.3% above this extraction's, against the same limit, so a slew within this share
+# of its limit counts as a miss (run 027: 0.5948 ns here, 0.5967 ns in sign-off, limit 0.5952 ns)
+set slew_margin_pct 2.0
+
 # Leave a clean layout as it is, one whose setup slack reaches the repair's aim among them
 set misses [timing_misses]
+set slew_room [sta::max_slew_check_slack_limit]
+puts [format "FIGURE slew_room_before_pct %.2f" [expr {100.0 * $slew_room}]]
+if {$slew_room >= 0 && 100.0 * $slew_room < $slew_margin_pct} {
+    lappend misses [format "slew within %.2f%% of its limit, under the margin of %.1f%%" [expr {100.0 * $slew_room}] $slew_margin_pct]
+}
 set setup_slack [worst_slack -max -scene slow]
 if {$setup_slack >= 0 && $setup_slack < $::setup_repair_margin} {
     lappend misses [format "setup %.3f ns in slow, below the repair's aim of %.2f ns" $setup_slack $::setup_repair_margin]
@@ -43,7 +52,7 @@ global_route -start_incremental
 # A hold repair of a layout without a hold miss buffers every endpoint below the margin, about 2,000 cells at 160 MHz.
 set kinds [lsort -unique [lmap miss $misses { expr {[regexp {^(setup|hold) } $miss -> kind] ? $kind : "design"} }]]
 step "repairing [join $kinds {, }]"
-if {"design" in $kinds} { repair_design }
+if {"design" in $kinds} { repair_design -slew_margin $slew_margin_pct }
 if {"setup" in $kinds} { repair_timing -setup -setup_margin $::setup_repair_margin }
 if {"hold" in $kinds || [llength [lsearch -all -inline [timing_misses] "hold *"]]} {
     repair_timing -hold -hold_margin $::hold_margin
@@ -81,6 +90,7 @@ write_final_views $dir
 # Time the result
 extract_for_timing [file join $dir $::design.spef]
 report_stage_figures eco
+puts [format "FIGURE slew_room_pct %.2f" [expr {100.0 * [sta::max_slew_check_slack_limit]}]]
 # Leave a setup miss at the slow corner to sign-off, since this extraction reads the lanes' multiply and accumulate
 # paths up to 0.11 ns slower than sign-off's; any other miss stops the flow
 set left [timing_misses]
