@@ -22,11 +22,14 @@ env DENSITY_DB="$good" DENSITY_REPORT="$work/control.rpt" "$@" scripts/density_r
     || fail "the check rejects the good layout, see $work/control.log"
 grep '^FIGURE density_channel' "$work/control.log" | sed 's/^/[density-selftest]   /'
 
-# Expect a limit just below the densest lane channel to fail on that channel
-densest=$(sed -n 's/^FIGURE density_\(channel[0-9]*\)_pct \([0-9.]*\)$/\2 \1/p' "$work/control.log" | sort -n | tail -n 1)
-[ -n "$densest" ] || fail "the control gave no lane channel figure"
-read -r top channel <<< "$densest"
-limit=$(awk -v top="$top" 'BEGIN { printf "%.1f", top - 1.0 }')
+# Expect a limit between the densest lane channel and the next to fail on that channel alone
+ranked=$(sed -n 's/^FIGURE density_\(channel[0-9]*\)_pct \([0-9.]*\)$/\2 \1/p' "$work/control.log" | sort -n)
+[ -n "$ranked" ] || fail "the control gave no lane channel figure"
+read -r top channel <<< "$(tail -n 1 <<< "$ranked")"
+read -r second _ <<< "$(tail -n 2 <<< "$ranked" | head -n 1)"
+awk -v top="$top" -v second="$second" 'BEGIN { exit !(top > second) }' \
+    || fail "the densest lane channels tie at $top%, so no limit fails one alone"
+limit=$(awk -v top="$top" -v second="$second" 'BEGIN { printf "%.2f", (top + second) / 2 }')
 echo "[density-selftest] limit: $limit% must fail on $channel"
 if env DENSITY_DB="$good" DENSITY_REPORT="$work/limit.rpt" DENSITY_LIMIT="$limit" "$@" scripts/density_report.tcl \
     > "$work/limit.log" 2>&1; then

@@ -29,6 +29,7 @@ module eqt_ring_node_tb;
   ctrl_t       ctrl;
   request_t    request;
   status_t     core_status = '0;
+  logic        rb_waiting = 1'b0;
 
   int          errors = 0;
   int          checks = 0;
@@ -101,7 +102,8 @@ module eqt_ring_node_tb;
     .ring_status (ring_status),
     .ctrl        (ctrl),
     .request     (request),
-    .core_status (core_status)
+    .core_status (core_status),
+    .rb_waiting  (rb_waiting)
   );
 
   task automatic check(bit condition, string message);
@@ -436,6 +438,24 @@ module eqt_ring_node_tb;
     check(last_request.rb_pair == 2'd2 && !last_request.rb_bank && last_request.rb_set == 4'h2
           && last_request.rb_word == 5'h05, "RB_REQ fields");
     expect_read(REG_RB_REQ, 16'h8205);
+
+    $display("ring: readback request held while the core holds one");
+    pulses = write_pulses;
+    rb_waiting = 1'b1;
+    expect_write(REG_MAIN_TAP, 16'h0007, RING_OK);
+    wait_not_busy();
+    check(write_pulses == pulses + 1 && ctrl.main_tap == 5'd7, "a control write was held behind a waiting readback");
+    expect_write(REG_RB_REQ, 16'h4A11, RING_OK);
+    repeat (40) @(posedge core_clk);
+    check(write_pulses == pulses + 1, "RB_REQ taken while the core holds a request");
+    check(write_busy, "write_busy low while an RB_REQ is held");
+    expect_write(REG_MAIN_TAP, 16'h0009, RING_BUSY);
+    @(negedge core_clk);
+    rb_waiting = 1'b0;
+    wait_not_busy();
+    check(write_pulses == pulses + 2 && last_request.readback && last_request.rb_pair == 2'd1 && !last_request.rb_bank
+          && last_request.rb_set == 4'hA && last_request.rb_word == 5'h11, "held RB_REQ not taken once the core was free");
+    expect_read(REG_MAIN_TAP, 16'h0007);
 
     $display("ring: writes in quick succession");
     pulses = write_pulses;

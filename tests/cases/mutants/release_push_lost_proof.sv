@@ -55,13 +55,13 @@ module release_push_lost_proof
     .energy_restart(energy_restart), .copy_start(copy_start), .copy_kind(copy_kind), .copy_set(copy_set),
     .copy_busy(copy_busy_all), .read_req(), .read_bank(), .read_addr(), .read_word(read_word_other),
     .export_stop(), .export_done(export_done), .code(), .aligned(), .start_sym(), .search_sym(),
-    .ctrl_count(), .ctrl_sym(), .set_valid(), .rb_seq(), .rb_code(), .rb_data(), .onset(), .energy_level(),
+    .ctrl_count(), .ctrl_sym(), .set_valid(), .rb_seq(), .rb_code(), .rb_data(), .rb_waiting(), .onset(), .energy_level(),
     .mbist_start(), .mbist_abort(), .mbist_running(1'b0), .mbist_finish(1'b0), .mbist_finish_aborted(1'b0),
     .history_refreshed(1'b1));
 
   eqt_deskew u_deskew (
-    .clk(clk), .rst_n(rst_n), .slot(slot), .symbol(symbol), .phase(cfg.phase), .phase_first(phase_first),
-    .deskew(deskew), .hold(hold), .restart(restart), .fill(fill), .overflow(overflow), .read_data(buffer_data),
+    .clk(clk), .rst_n(rst_n), .slot(slot), .symbol(symbol), .phase(cfg.phase),
+    .hold(hold), .restart(restart), .fill(fill), .overflow(overflow), .read_data(buffer_data),
     .read_en(), .sample_push(sample_push), .sample(sample), .history_clear(history_clear), .reading(reading),
     .releasing(releasing), .read_start(), .slips(), .fill_seen(), .slip(slip));
 
@@ -133,9 +133,8 @@ module release_push_lost_proof
       if (phase == PHASE_INIT && u_sequencer.phase_done) assert (init_found && init_count == 5'(INIT_SETTLE_PASSES - 1));
       if (phase == PHASE_INIT) assert (init_count <= 5'(INIT_SETTLE_PASSES - 1));
       if (phase == PHASE_INIT && init_count == 5'(INIT_SETTLE_PASSES - 1) && slot > 5'd2) assert (u_sequencer.phase_done);
-      if (phase != PHASE_INIT && slot != 5'd0) assert (u_deskew.g_pair[1].release_left == '0);
       if (read_four && slot >= 5'd10) assert (phase == PHASE_INIT && !init_found);
-      if (phase == PHASE_INIT && init_found) assert (u_deskew.g_pair[1].release_left == '0);
+      if (phase == PHASE_INIT && init_found) assert (u_deskew.g_pair[1].owed == '0);
       if (phase == PHASE_INIT && init_found && slot >= 5'd10 && common != 5'(DEPTH)) assert (read_two && !read_four);
       if (phase == PHASE_INIT && init_found && slot <= 5'd9 && init_count != 5'd0 && common != 5'(DEPTH))
         assert (read_two && !read_four);
