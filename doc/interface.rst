@@ -233,26 +233,31 @@ end of the span: ``rx_clkP`` then ``rx_sampleP[0]`` to ``[11]``;
 Symbol timing
 -------------
 
-The core runs a free-running slot counter from 0 to 19. The cycle in which
-``tx_strobe`` is high at the port is slot 0 of a pass. After reset the counter
-takes its phase from the first strobe that the port register samples while the
-core is out of reset, and that pass has symbol number 0. The 16-bit symbol
+The core runs a free-running slot counter from 0 to 19 and sees ``tx_strobe``
+through the port register, one cycle after the port. The cycle in which the
+core sees the strobe is slot 0 of a pass; slots in this document are the
+core's. After reset the counter takes its phase from the first strobe that the
+port register samples after the core's release edge (one that it samples at
+that edge is not seen), and that pass has symbol number 0. The 16-bit symbol
 number then increases by one at every slot 0 and wraps.
 
-Outside the idle phase a strobe must arrive in slot 0 of every pass. A strobe
-in any other slot, or a slot 0 without a strobe, stops the sequence with status
-``STROBE`` (6), and the counter keeps its phase until the sequence is idle
-again, when it takes its phase from the next strobe.
+Outside the idle phase the core must see a strobe in slot 0 of every pass. A
+strobe seen in any other slot, or a slot 0 without a strobe, stops the
+sequence with status ``STROBE`` (6) at the end of the pass in which it is
+seen: the pass whose slot 0 lacks its strobe, or the pass in whose slots 1 to
+19 the misplaced strobe is seen. The counter keeps its phase until the
+sequence is idle again, when it takes its phase from the next strobe.
 
-In the idle phase every strobe outside slot 0 sets a new phase, and its pass
-takes the next symbol number. A strobe that arrives at the port in slot 18 is
-seen by the core in slot 19, the cycle in which the pass would end. That cycle
-ends no pass. A command or control write that was waiting for the end of the
-pass, or that arrives in that cycle, takes effect at the end of the strobe's
-own pass, the first pass end of the new phase. The first pass of the
-command's phase therefore starts at slot 0 and is the pass after the strobe's
-pass, and ``CTRL_SYM`` (and ``START_SYM`` for START) names it. No setting or
-phase takes effect in the pass that the strobe starts.
+In the idle phase every strobe seen outside slot 0 sets a new phase: the cycle
+in which the core sees it becomes slot 0, and its pass takes the next symbol
+number. A strobe that comes to the port one cycle early is seen in slot 19,
+the cycle in which the pass would end; that cycle ends no pass. A command or
+control write that was waiting for the end of the pass, or that arrives in the
+cycle of the strobe, takes effect at the end of the strobe's own pass, the
+first pass end of the new phase. The first pass of the command's phase is
+therefore the pass after the strobe's pass, and ``CTRL_SYM`` (and
+``START_SYM`` for START) names it. No setting or phase takes effect in the
+pass that the strobe starts.
 
 The transmit symbols sampled with the strobe of pass n are t(n), the transmit
 symbols of symbol n. They are written to word n mod 256 of the transmit
@@ -275,8 +280,18 @@ of the pair. The buffer keeps a fill between 5 and 53 samples when the pair
 skew is within 8 symbols and the wander within plus or minus 4 samples, so no
 sample is lost or read twice (no slip).
 
-A slip is counted when the core sees a fill below 2 at a read or above 61,
-or when the rx side finds the buffer full at a write. The rx side's flag
+Each DESKEW pass that holds a pair leaves two samples more in its buffer, and
+INIT reads them back: while a pair has held passes that no INIT pass has yet
+released, each INIT pass reads four of its samples and releases one. A stop
+during a hold or a release (ABORT, ``STROBE``, ``EB_SLIP`` or the restart of
+another pair) leaves the passes not yet released to the next INIT, which
+releases exactly those. A restart of the pair empties its buffer and clears
+them.
+
+At each read the core takes the fill as it stands without the pass's reads,
+less the samples that the pass has already read. A slip is counted when that
+figure is below 2, when the core sees a fill above 61, or when the rx side
+finds the buffer full at a write. The rx side's flag
 stays set until the pair's next reset or restart, so of several overflows
 that the core does not see in the fill, only the first is counted. At most
 one slip is counted in a pass. Each slip increments the pair's 8-bit
@@ -303,10 +318,10 @@ the five bytes of a frame and low between frames.
      - unchanged
    * - 2
      - write data [15:8], or any value for a read
-     - read data [15:8] for a read, else unchanged
+     - read data [15:8] for an accepted read, else unchanged
    * - 3
      - write data [7:0], or any value for a read
-     - read data [7:0] for a read, else unchanged
+     - read data [7:0] for an accepted read, else unchanged
    * - 4
      - 0x00
      - status byte
@@ -325,7 +340,7 @@ status byte of 0x00 on return means that no node took the frame.
    * - 0x01
      - Accepted. A read returns the register; a write is taken.
    * - 0x02
-     - Refused: the register is a core register and the core is not ready.
+     - Refused: the address is 0x10 or above and the core is not ready.
    * - 0x03
      - Refused: no register at this address.
    * - 0x04
@@ -333,21 +348,48 @@ status byte of 0x00 on return means that no node took the frame.
    * - 0x05
      - Refused: write to a read-only register.
 
-A refused frame changes nothing. A write to a control register (0x10 to 0x22)
-is held in the ring domain and moved to the core by a toggle handshake, which
-takes about five ``ring_clk`` cycles. A second write during that time is
-refused with 0x04. Status registers (0x40 and above) are snapshots that the
-core sends to the ring continuously, each at most about 200 ns old while
-``core_clk`` runs. While it stops, they keep the last snapshot, and the first
-fresh one arrives about 200 ns after it starts again.
+When several refusals hold, the status byte is the first of 0x02, 0x03 and
+0x05 that holds. A write that passes those three gets 0x04 if the write before
+it is still crossing. A refused frame changes nothing.
+
+A write to a control register (0x10 to 0x23) is held in the ring domain and
+moved to the core by a toggle handshake. The ring launches it at the end of
+the ``ring_clk`` cycle after the status byte. The core takes it 2 to 4
+``core_clk`` cycles later (two synchronizer flops, of which the first can take
+the toggle one edge late, and the take register), and the acknowledge reaches
+the ring 1 to 3 ``ring_clk`` cycles after that (two synchronizer flops). Until
+the acknowledge arrives, every further write is refused with 0x04. At either
+grade 4 core cycles are shorter than 2 ring cycles, so the handshake ends
+within 4 ``ring_clk`` cycles of the launch. That is before the status byte of
+the next frame, which comes at least 6 ``ring_clk`` cycles after this one
+(five bytes and at least one idle cycle), so a write that follows an ordinary
+write is never refused. A write gets 0x04 in two cases only:
+
+* After an ``RB_REQ`` write that waits in the register sync for an earlier
+  request (see `Readback`_). That write is taken at most 20 ``core_clk``
+  cycles late, so its handshake ends within 11 ``ring_clk`` cycles of the
+  launch, and a frame whose status byte comes 13 ``ring_clk`` cycles or more
+  after the ``RB_REQ`` frame's is not refused.
+* While ``core_clk`` is stopped, for every write after the first.
+
+Status registers (0x40 and above) and the pair bits of ``READY`` come from
+snapshots that the core sends to the ring continuously. The ring copies a
+snapshot 2 to 4 ``ring_clk`` cycles after the core takes it (two synchronizer
+flops and the copy register), and the core takes the next one 2 to 4
+``core_clk`` cycles after the copy. A read therefore shows every change that
+the core made 8 ``ring_clk`` cycles and 4 ``core_clk`` cycles or more before
+the frame's byte 2, which is the snapshot age: 188 ns at 144 MHz and 185 ns at
+160 MHz, with ``ring_clk`` at 50 MHz. While ``core_clk`` stops, the ring keeps
+the last snapshot, and the first fresh one arrives within 3 ``core_clk`` and 4
+``ring_clk`` cycles after it starts again.
 
 Registers
 ---------
 
 All registers are 16 bits wide. Bits not listed read as 0 and are ignored on
 write. Control registers read back their last written value. Registers 0x00
-and 0x01 are ring registers and can always be read; all others are core
-registers and are refused with 0x02 while the core is not ready.
+and 0x01 are ring registers and can always be read. Every address from 0x10
+up is refused with 0x02 while the core is not ready.
 
 .. list-table:: Control registers
    :header-rows: 1
@@ -430,7 +472,8 @@ registers and are refused with 0x02 while the core is not ready.
    * - 0x21
      - ``PAM2_LEVEL``
      - 1152
-     - [11:0] magnitude of the PAM-2 decision.
+     - [11:0] magnitude of the PAM-2 decision, 0 to 2047. The decision is a
+       12-bit two's-complement value, so larger values are not allowed.
    * - 0x22
      - ``RB_REQ``
      - 0
@@ -451,14 +494,15 @@ registers and are refused with 0x02 while the core is not ready.
      - Fields
    * - 0x00
      - ``ID``
-     - 0xE073: [15:4] 0xE07, the block; [3:0] the function's revision, 3
-       (0xE071 and 0xE072 on revisions 1 and 2, see `Layer revisions`_).
+     - 0xE074: [15:4] 0xE07, the block; [3:0] the function's revision, 4
+       (0xE071 to 0xE073 on revisions 1 to 3, see `Layer revisions`_).
    * - 0x01
      - ``READY``
      - [0] core ready; [4:1] pair P ready (from the last snapshot).
    * - 0x40
      - ``PHASE``
-     - [3:0] phase, [7:4] last status code, [8] alignment valid.
+     - [3:0] phase, [7:4] last status code, [8] alignment valid. START
+       clears the code to 0 when its first INIT pass begins.
    * - 0x41
      - ``SYMBOL``
      - Symbol number of the pass when the snapshot was taken.
@@ -499,7 +543,8 @@ registers and are refused with 0x02 while the core is not ready.
        macro failed, [14:12] element, [11] background, [7:0] address.
    * - 0x4C
      - ``MBIST_TIME``
-     - Core cycles from the take of the last MBIST command to its end.
+     - Core cycles from the take of the last MBIST command to its end. While
+       a test runs, the cycles since the take.
    * - 0x50 + 8P
      - ``READ_START``
      - Symbol number of the pass in which pair P read samples 0 and 1.
@@ -508,7 +553,8 @@ registers and are refused with 0x02 while the core is not ready.
      - Onset of pair P, in symbols after the first ALIGN pass.
    * - 0x52 + 8P
      - ``ALIGN``
-     - [11:8] deskew k_P in symbols, [7:0] window start D_P.
+     - [11:8] deskew k_P in symbols, [7:0] window start in force (D_P + k_P
+       after DESKEW).
    * - 0x53 + 8P
      - ``ENERGY``
      - Error energy of pair P's last complete block (see the specification).
@@ -518,6 +564,10 @@ registers and are refused with 0x02 while the core is not ready.
    * - 0x55 + 8P
      - ``SLIPS``
      - [7:0] slips of pair P since its last reset or restart.
+
+START does not clear ``ONSET``, ``ENERGY`` or ``SEARCH_SYM``. They keep their
+values until the run sets them, and ``ONSET`` clears to 0 when the first ALIGN
+pass begins.
 
 Phases: 0 IDLE, 1 INIT, 2 SEARCH, 3 NEXT, 4 ALIGN, 5 DESKEW, 6 TRAIN2,
 7 TRAIN16, 8 SAVE, 9 RESTORE, 10 EXPORT, 11 MBIST (revision 3).
@@ -623,14 +673,21 @@ pass. A value outside 1 to 12 there stops the run with ``SET_INVALID``.
 Otherwise SAVE, the set's valid bit and EXPORT use that value, and a write
 that reaches the core after that latch does not change the run.
 
+ABORT ends the sequence with ``ABORTED`` at the end of the pass in which it
+reaches the core (a memory self-test ends as in `Memory self-test`_). In SAVE,
+an ABORT that reaches the core by slot 3 of the first SAVE pass copies
+nothing. A later one lets the copy finish, and the set's valid bit is set only
+if the copy ended before the ABORT, otherwise it keeps its value. In EXPORT,
+ABORT or a stop ends the stream at once, and the words already sent stand.
+
 Every status register is read from one snapshot. To learn the outcome of a
 command, read ``CTRL_COUNT`` before the ``CMD`` write and read it again until
 it has moved. A taken command leaves IDLE when its first pass begins, within
 one pass (about 140 ns) of the count, so read ``PHASE`` once more after that
-time and the snapshot age (about 200 ns): a taken command shows its phase,
-and a refused one shows IDLE with its status code. On revision 2 the status
-code can already be ``SET_INVALID`` before a refused START, so judge by the
-phase read after that time, not by a change of the code.
+time and the snapshot age (see `Register ring`_): a taken command shows its
+phase, and a refused one shows IDLE with its status code. On revision 2 the
+status code can already be ``SET_INVALID`` before a refused START, so judge by
+the phase read after that time, not by a change of the code.
 
 Layer revisions
 ---------------
@@ -647,6 +704,25 @@ Revision 3 (0xE073, release 3.0) adds the memory self-test (command 6, phase
 11, registers 0x23 and 0x4A to 0x4C, readback code 5) and behaves as revision
 2 in every other way, as long as no test is run.
 
+Revision 4 (0xE074, release 3.1) adds nothing and behaves as this document
+says. Revisions 1 to 3 differ from it in these cases:
+
+* The core's slot 0 is the cycle in which ``tx_strobe`` is high at the port,
+  one cycle before the core sees it, so every output moves one cycle earlier
+  against the strobe. An idle strobe one cycle early ends a pass at the
+  port's slot 19: a waiting write or command acts in the strobe's own pass,
+  ``CTRL_SYM`` and ``START_SYM`` name that pass, and START then stops with
+  ``STROBE``.
+* A strobe out of its slot outside IDLE, or the first strobe after
+  ``rst_n``, can write the transmit history on the word that port A reads in
+  the same cycle, so that word is undefined.
+* The INIT release reads back the whole deskew of the last DESKEW, however
+  many passes were held, and a stop during a release drops the rest. A stop
+  during a hold or a release, then START, can slip the buffers (``EB_SLIP``)
+  or leave them outside 5 to 53.
+* A second ``RB_REQ`` that reaches the core before the first is decided
+  replaces it, and the first gets no answer.
+
 Revision 2 first came as a change in metal on the base layers of revision 1
 (release 1.4), and from release 2.0 on it is in the RTL of new base layers.
 Both read 0xE072, because they behave alike. The next change of function
@@ -660,21 +736,36 @@ EXPORT streams one saved set on ``coef_wr_*``, one word per cycle with
 ``coef_wr_en`` high, 156 words without a gap, in this order: for pair 0 to 3,
 bank 0 words 0 to 18, bank 1 words 0 to 18, then bank 0 word 19. Word g of a
 bank is the set's word g (tap group g). Word 19 carries the alignment that the
-set was trained with: [7:0] window start D_P, [11:8] deskew k_P, other bits 0.
+set was trained with: [7:0] window start in force (D_P + k_P after DESKEW),
+[11:8] deskew k_P, other bits 0.
 
 Readback
 --------
 
-A write to ``RB_REQ`` asks for one word of one bank. The core answers in slot
-19 of a later pass. It checks the request again in that slot and refuses it
-with a code when a copy (INIT, SAVE, RESTORE or EXPORT) is running (code 2),
-when it names set 0 in a pass that adapts any tap class (code 3; NEXT, TRAIN2
-and TRAIN16 adapt from their second pass), when the set
-is above 12 or the word above 18 (code 4), or while a memory self-test runs
-(code 5, revision 3). Otherwise it reads the word and
-answers with code 1. Every answer, served or refused, increments the sequence
-count in ``RB_STATUS``, so you read ``RB_STATUS`` until the count moves and
-then the data. The answer normally arrives within about 300 ns.
+A write to ``RB_REQ`` asks for one word of one bank. The core decides the
+request in slot 18 and answers in slot 19 of the pass in which the request
+reaches the core, or of the next pass when it arrives in slot 18 or 19. It
+refuses the request with a code while a memory self-test runs (code 5,
+revision 3), while a copy (INIT, SAVE, RESTORE or EXPORT) is running (code 2),
+when it names set 0 in a pass that adapts any tap class, as NEXT, TRAIN2 and
+TRAIN16 do from their second pass (code 3), and when the set is above 12 or
+the word above 18 (code 4). When several hold, the code is the first of 5, 2,
+3 and 4 that holds. Otherwise it reads the word and answers with code 1.
+
+The core holds one undecided request at a time. A further ``RB_REQ`` write
+that reaches the register sync before that request is decided waits there and
+is taken in slot 19 of the deciding pass, so every accepted request gets one
+answer, in order. Meanwhile the ring refuses every write with 0x04, as for
+any write still crossing.
+
+Every answer, served or refused, increments the sequence count in
+``RB_STATUS``, so you read ``RB_STATUS`` until the count moves and then the
+data. The count moves at most 24 ``core_clk`` cycles after the request reaches
+the core. With the handshake and the snapshot age (see `Register ring`_), a
+read whose byte 2 comes 9 ``ring_clk`` and 32 ``core_clk`` cycles or more
+after the status byte of the ``RB_REQ`` frame sees the answer (403 ns at
+144 MHz, 380 ns at 160 MHz). A request that waited in the register sync adds
+at most 20 ``core_clk`` cycles.
 
 Memory self-test
 ----------------
@@ -838,9 +929,11 @@ Cases
 After a test, finished or aborted, every saved set is invalid
 (``SET_VALID`` reads 0) and the alignment is not valid, so SAVE stops with
 ``NOT_ALIGNED`` and RESTORE and EXPORT with ``SET_EMPTY``. START initializes
-set 0 as usual, and INIT hands over to SEARCH only once the transmit history
-holds 256 symbols written after the test (about 36 us at 144 MHz), so the
-bulk-delay search never reads a test pattern. A readback returns the stored
+set 0 as usual, and the first SEARCH pass is the later of p_r + 20 and
+m + 257, where p_r is the first INIT pass that begins with every pair reading
+and no release running (see INIT in the specification) and m is the first
+pass whose symbols the transmit history writes after the test. The bulk-delay
+search therefore never reads a test pattern. A readback returns the stored
 word, which is a test pattern until the set is written again. The transmit
 symbols of the test's symbols are not kept.
 
@@ -867,18 +960,33 @@ Resets
        clear, control registers take their reset values, buffers empty,
        ``ring_out`` and ``ring_out_frame`` are 0, ``coef_wr_en`` is 0. The
        SRAM contents are not cleared. A memory self-test stops, and its
-       results clear. Each domain leaves reset at the second
+       results clear. Every status register reads 0 (``START_SYM``,
+       ``SEARCH_SYM``, ``CTRL_SYM``, ``CTRL_COUNT``, ``ONSET``, ``ENERGY``,
+       ``READ_START`` and ``SLIPS`` among them) until the core sets it.
+       ``SYMBOL`` counts from the first strobe, and ``BUFFER`` follows each
+       pair as it leaves reset. Each domain leaves reset at the second
        rising edge of its clock after ``rst_n`` rises.
    * - Pair restart
-     - Both sides of the pair's buffer reset together. The pair's deskew, ``SLIPS``,
-       ``READ_START`` and reading flag clear, and the pair starts reading again
-       at a fill of 16. Other pairs, the ring and the core keep running. The
-       alignment is no longer valid. Outside IDLE the sequence stops with
-       ``PAIR_RESTART``. Gated off while ``test_mode`` is 1.
+     - Both sides of the pair's buffer reset together. The pair's deskew k_P
+       (``ALIGN`` [11:8]), ``SLIPS``, ``READ_START`` and reading flag clear,
+       its window start (``ALIGN`` [7:0]) keeps its value, and the pair starts
+       reading again at a fill of 16. Other pairs, the ring and the core keep
+       running. The alignment is no longer valid. Outside IDLE the sequence
+       stops with ``PAIR_RESTART``. Gated off while ``test_mode`` is 1.
    * - Clock absent
      - A domain whose clock is absent stays in reset. The ``READY`` bit of a
-       pair stays 0, START then stops with ``RX_NOT_READY``. Without
-       ``core_clk`` the ring refuses core registers with 0x02.
+       pair stays 0, START then stops with ``RX_NOT_READY``. While
+       ``core_clk`` has not run since ``rst_n`` rose, the ring refuses
+       addresses from 0x10 up with 0x02; a ``core_clk`` that stops later
+       leaves the ring answering reads from the last snapshot and refusing
+       writes after the first with 0x04. When
+       ``core_clk`` is absent as ``rst_n`` rises, or stops, while the rx
+       clocks run, each pair's buffer is still written. It fills past its
+       working range and overfills after 64 samples (4.4 us at 144 MHz), so
+       when the core runs again the pairs count slips and a START can stop
+       with ``EB_SLIP``. Restart every pair before the next START after such
+       a gap, or keep ``core_clk`` running from before ``rst_n`` rises for as
+       long as the rx clocks run.
    * - ``test_mode`` high
      - Every domain's reset is ``rst_n`` alone.
 
@@ -901,8 +1009,10 @@ Requests on one resource
      - Outcome
    * - SRAM port A and port B on one address in one cycle
      - Never happens: writes land six slots after their read, the readback
-       reads saved sets or a frozen live set, and copies read and write
-       different sets. Each SRAM wrapper asserts it.
+       reads saved sets or a frozen live set, copies read and write
+       different sets, and the transmit history reads nothing in the cycle
+       after a strobe, the cycle before it writes the strobe's word. Each
+       SRAM wrapper asserts it.
    * - Readback against a copy in slot 19
      - The copy wins; the readback is refused with code 2.
    * - Readback of set 0 while adapting
@@ -922,7 +1032,11 @@ Requests on one resource
    * - Command against a taken command that waits for its first pass
      - The second command gets ``BUSY``.
    * - Two ring writes in quick succession
-     - The second is refused with 0x04 until the first has reached the core.
+     - A write is refused with 0x04 while the one before it still crosses
+       (see `Register ring`_). A second ``RB_REQ`` write waits in the
+       register sync while the core holds an undecided request and is taken
+       when that request is decided, so every accepted request gets one
+       answer, in order.
    * - Pair restart against reading
      - The restart wins; the pair reads again from a fill of 16.
    * - A memory self-test against the transmit history

@@ -228,6 +228,10 @@ History timing
   product of pass n−1 (end of slot 2) and before the first NEXT filter
   product of pass n (end of slot 12).
 
+Which samples a pass reads when an idle strobe cuts it short (a phase change
+in IDLE) is left free, because the histories are refilled before they are
+used.
+
 Per-pass settings
 ~~~~~~~~~~~~~~~~~
 
@@ -281,9 +285,9 @@ Memories
      - word n mod 256 holds t(n), pair 0 in bits 3:0
 
 Port A of every SRAM only reads and port B only writes. The alignment of saved
-set s (window start D_P in [7:0], deskew k_P in [11:8]) is kept in bank 0 of
-its pair at word 246 + s for s = 1 to 6 and in bank 1 at word 240 + s for s = 7
-to 12.
+set s (the window start in force in [7:0], D_P + k_P after DESKEW, and the
+deskew k_P in [11:8]) is kept in bank 0 of its pair at word 246 + s for s = 1
+to 6 and in bank 1 at word 240 + s for s = 7 to 12.
 
 The SRAM read takes about 5.3 ns of the 6.944 ns period at the slow corner,
 so every read data bit is captured by a flop placed at its pin. Hold into the
@@ -353,7 +357,10 @@ Cold-start sequence
      - export done
 
 Phase changes take effect at slot 0. A phase of length L that starts in pass
-p0 covers passes p0 to p0 + L − 1.
+p0 covers passes p0 to p0 + L − 1. The slot-0 latch of every pass takes the
+length registers, so a length (or ``ALIGN_TIMEOUT``) written at or below the
+passes already done in the phase ends the phase with the pass whose slot-0
+latch takes it.
 
 INIT
 ~~~~
@@ -367,19 +374,27 @@ which the command arrives, which already holds every control write taken
 before it (control writes and commands reach the core one at a time, in ring
 order). Layer revision 1 lacks this check (see `Layer revisions`_). The first INIT pass is the first pass that
 begins after the command reaches the core, and its symbol number is
-``START_SYM``. In that pass every pair whose deskew k_P is not zero starts to
-release its hold: for k_P passes it reads four samples per pass (slots 10 to
-13) and keeps the last two, which undoes the hold of the previous training.
-The deskew and the window start of every pair are then set to zero, and the
-alignment is marked invalid. In slots 0 to 18 of the first INIT pass port B
+``START_SYM``. In that pass every pair with held passes not yet released
+starts to release them: each INIT pass reads four samples (slots 10 to 13),
+keeps the last two and releases one held pass, until none is left. The deskew
+unit keeps that count per pair: a held DESKEW pass adds one and a release pass
+takes one, both when slot 9 chooses the pass's reads, and only a restart of
+the pair clears it. A stop in DESKEW (ABORT, ``STROBE``, ``EB_SLIP`` or
+``PAIR_RESTART`` of another pair) ends the hold with the passes held so far,
+and a stop in INIT ends the release with the rest still counted, so the next
+INIT releases exactly what the buffers still hold. The deskew and the window
+start of every pair are then set to zero, and the alignment is marked
+invalid. In slots 0 to 18 of the first INIT pass port B
 writes set 0 of every bank: zero in every tap except the FFE main tap
 (``MAIN_TAP``), which gets ``MAIN_VALUE``.
 
 Let p_r be the first INIT pass that begins with every pair reading (its first
 samples read in an earlier pass) and no release running. INIT ends after pass
-p_r + 19, so the first SEARCH pass is p_r + 20. The first SEARCH pass is ``SEARCH_SYM``. If a
-pair is still not reading 64 passes after START, the sequence stops with
-``RX_NOT_READY``.
+p_r + 19, so the first SEARCH pass is p_r + 20. After a memory self-test it is
+the later of p_r + 20 and m + 257, where m is the first pass whose symbols the
+transmit history writes after the test. The first SEARCH pass is
+``SEARCH_SYM``. If a pair is still not reading 64 passes after START, the
+sequence stops with ``RX_NOT_READY``.
 
 SEARCH
 ~~~~~~
@@ -396,12 +411,19 @@ After the last trial, D_P = min(230, max(0, best_P − ``SEARCH_LEAD``)). The
 new window start is used from the first NEXT pass on. The limit of 230 leaves
 room for the 13-word window and 13 symbols of deskew in the 256-word history.
 
+The search correlates the newest sample, while the filter output sees the echo
+through the FFE main tap, ``MAIN_TAP``/2 symbols later. NEXT window word k
+therefore meets the echo k − ``SEARCH_LEAD`` − ``MAIN_TAP``/2 symbols after
+the delay that the search found, and only 3·LANES − ``SEARCH_LEAD`` −
+``MAIN_TAP``/2 window words lie at or after it (3 at the reset values).
+Choose ``SEARCH_LEAD`` and ``MAIN_TAP`` so that these words cover the echo.
+
 ALIGN and DESKEW
 ~~~~~~~~~~~~~~~~
 
 In ALIGN, pair P's onset is the first symbol n of the phase with \|y(n)\| >
 ``ONSET_THR``. ``ONSET`` holds n − p0, with p0 the first ALIGN pass. The onsets
-of y(n) are evaluated in slot 2 of pass n+1. When every pair has its onset
+of y(n) are evaluated in slot 3 of pass n+1. When every pair has its onset
 after the evaluation in pass n+1, the skew is the largest onset less the
 smallest. A skew above 13 stops the sequence with ``SKEW``. Otherwise pass
 n+2 is the first DESKEW pass: each pair gets k_P = (largest onset) − (its
@@ -1425,6 +1447,14 @@ differs.
      - The memory self-test (see Memory self-test), from release 3.0 on, in
        new base layers of both outlines. Without a test it behaves as
        revision 2.
+   * - 4
+     - 0xE074
+     - Repairs of revision 3, from release 3.1 on, in new base layers of both
+       outlines: the core's slot 0 is the cycle in which it sees the strobe,
+       the transmit history reads nothing in the cycle after a strobe, each
+       pair counts its held passes across stops, and the register sync holds a
+       second readback request until the first is decided (interface, Layer
+       revisions).
 
 The number follows the function, not the masks: every change of function,
 in metal or in new base layers, takes the next number, and new base layers
