@@ -75,6 +75,16 @@ global_route -end_incremental -congestion_report_file [file join [stage_dir eco]
 set_thread_count [setting THREADS 8]
 set drc_report [file join [stage_dir eco] $::design.eco.drc.rpt]
 set violations [route_in_detail $drc_report]
+
+# Repair every net within the antenna margin, as the route stage does, with bridges on the detailed wires or diodes,
+# and run the router once more over what changed: sign-off read 354.66 against 200 on Metal4 of a net that this repair
+# had rerouted, where this check read 195.84 (run 027)
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+puts "FIGURE eco_antenna_diodes [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+if {[catch {check_placement -verbose} result]} { fail "illegal placement after antenna repair: $result" }
+global_connect
+set violations [route_in_detail $drc_report]
 set antennas [check_antennas -report_file [file join [stage_dir eco] $::design.eco.antenna.rpt]]
 puts "FIGURE router_violations $violations"
 puts "FIGURE antenna_violations $antennas"
