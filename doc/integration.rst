@@ -124,12 +124,12 @@ it with ``make OUTLINE=compact handoff``; its hand-off lands in
      - 360.44
      - 293.36
    * - cells routed, utilization
-     - 77,489, 63.9%
-     - 77,416, 78.8%
+     - 79,300, 64.2%
+     - 77,393, 78.9%
 
 The pin positions of both outlines are in `Pins`_. The figures that differ
-from release 2.0's outline are below, from run 026, the clean-clone build of
-release 3.0, which sign-off passed at both grades in every mode. The rest of
+from release 2.0's outline are below, from run 027, the clean-clone build of
+release 3.1, which sign-off passed at both grades in every mode. The rest of
 this guide gives release 2.0's outline, and its budgets and limits hold for
 both.
 
@@ -141,63 +141,63 @@ both.
      - Release 2.0's outline
      - Compact
    * - setup slack, func, slow corner, 144 / 160 MHz
-     - 0.725 / 0.031 ns
-     - 0.694 / 0.048 ns
+     - 0.714 / 0.020 ns
+     - 0.732 / 0.038 ns
    * - hold slack, every mode, fast corner
-     - 0.036 ns
-     - 0.046 ns
+     - 0.124 ns
+     - 0.043 ns
    * - power, sign-off workload, 144 / 160 MHz
-     - 71.5 / 78.8 mW
-     - 71.0 / 78.2 mW
+     - 70.3 / 77.5 mW
+     - 71.0 / 78.3 mW
    * - power with every SRAM access at its duty, 144 / 160 MHz
-     - 86.7 / 95.8 mW
-     - 86.2 / 95.2 mW
+     - 85.6 / 94.5 mW
+     - 86.3 / 95.3 mW
    * - power over TRAIN16, 144 / 160 MHz, and at full duty
-     - 93.1 / 103.1 mW, 103.9 / 115.0 mW
-     - 92.7 / 102.6 mW, 103.5 / 114.6 mW
-   * - static IR drop, worst rail, 144 / 160 MHz
-     - 0.060% / 0.067%
-     - 0.058% / 0.066%
+     - 91.8 / 101.6 mW, 102.6 / 113.6 mW
+     - 92.6 / 102.5 mW, 103.4 / 114.5 mW
+   * - static IR drop over the self-test, worst rail, 144 / 160 MHz
+     - 0.038% / 0.042%
+     - 0.044% / 0.049%
    * - ``core_clk`` insertion and skew, slow corner
-     - 1.703 ns, 0.221 ns
-     - 1.686 ns, 0.184 ns
+     - 2.012 ns, 0.225 ns
+     - 1.761 ns, 0.244 ns
    * - rx trees, latest insertion, slow corner
-     - 1.651 ns
-     - 1.677 ns
+     - 2.024 ns
+     - 1.755 ns
    * - ``ring_clk`` insertion, slow corner
-     - 1.421 ns
-     - 1.506 ns
+     - 1.828 ns
+     - 1.538 ns
    * - skew the chip may add between the clock pins in scan capture, slow /
        typical / fast
-     - 0.879 / 0.535 / 0.346 ns
-     - 0.800 / 0.478 / 0.307 ns
+     - 1.084 / 0.684 / 0.439 ns
+     - 0.796 / 0.495 / 0.312 ns
    * - ``rst_n`` held after a capture edge, slow / fast
-     - 0.584 / 0.279 ns
-     - 0.764 / 0.353 ns
+     - 0.646 / 0.307 ns
+     - 0.868 / 0.399 ns
    * - ``scan_en`` held after a capture edge, slow / fast
-     - none (it may change 0.391 / 0.131 ns before the edge)
-     - none (it may change 0.476 / 0.167 ns before the edge)
+     - 0.061 / 0.055 ns
+     - none / 0.002 ns (at the slow corner it may change 0.113 ns before the
+       edge)
    * - Gray buses, worst bit skew / delay, slow corner
-     - 0.213 / 1.375 ns
-     - 0.311 / 1.356 ns
+     - 0.285 / 1.662 ns
+     - 0.191 / 1.338 ns
    * - timing models against the block, worst optimism / pessimism
-     - 0.001 / 0.074 ns (``rst_n``)
-     - 0.001 / 0.071 ns (``rst_n``)
+     - 0.002 / 0.089 ns (``rst_n``)
+     - 0.001 / 0.077 ns (``rst_n``)
    * - spare cells
-     - 1,344 in 84 clusters, 1.73%, 152.1 um
-     - 1,200 in 75 clusters, 1.55%, 149.1 um
+     - 1,440 in 90 clusters, 1.82%, 148.8 um
+     - 1,152 in 72 clusters, 1.49%, 151.1 um
    * - hold buffers (SRAM inputs with the BIST pins, ports, handshakes, rest)
-     - 1,439 (446 with 81, 83, 580, 330)
-     - 1,276 (411 with 81, 82, 552, 231)
+     - 3,439 (621 with 135, 153, 1,846, 819)
+     - 1,418 (481 with 99, 109, 556, 272)
 
-In release 3.0 the two outlines' trees reach their registers within 0.02 ns
-of each other at the slow corner. ``rst_n`` must still be held 0.18 ns
-longer after a capture edge on the compact outline, and ``scan_en`` may
-change before the edge on both. The timing models and SPEF of each outline
-belong to that outline alone. The sections below give release 2.1's figures
-for release 2.0's outline where release 3.0's differ (trees, the capture
-allowance and ``rst_n``'s times); the table above and the README hold release
-3.0's.
+In release 3.1 release 2.0's outline has the later trees (core insertion
+0.25 ns later than the compact one's at the slow corner), and both outlines
+now need ``scan_en`` held a little after a capture edge at the fast corner.
+The timing models and SPEF of each outline belong to that outline alone. The
+sections below give release 2.1's figures for release 2.0's outline where
+later releases differ (trees, the capture allowance and ``rst_n``'s times);
+the table above and the README hold release 3.1's.
 
 Layer revision
 --------------
@@ -209,7 +209,11 @@ which carried revision 2 as a change in metal on release 1.3's base layers.
 Release 3.0 is new base layers with revision 3 (0xE073), which adds the memory
 self-test and behaves as revision 2 while no test runs. Its bench is revision
 2's with the expected ``ID``, two unused register addresses and one run of the
-self-test changed or added.
+self-test changed or added. Release 3.1 is new base layers with revision 4
+(0xE074), which repairs revision 3 and adds nothing; the interface document
+(Layer revisions) lists the cases in which the two differ. Its outputs follow
+the strobe at the port by one cycle more, and a write that follows an
+``RB_REQ`` can be refused with 0x04 while a second request waits.
 
 Memory self-test
 ----------------
@@ -225,7 +229,7 @@ Production test
 1. Supply the chip's clocks at either grade (``core_clk``, ``ring_clk``;
    the rx clocks may be absent), hold ``test_mode`` and ``scan_en`` at 0,
    and release ``rst_n``.
-2. Read ``ID`` (0xE073) and ``CTRL_COUNT``, and check that ``PHASE`` reads
+2. Read ``ID`` (0xE074) and ``CTRL_COUNT``, and check that ``PHASE`` reads
    IDLE.
 3. Write 6 to ``CMD``, and read ``CTRL_COUNT`` until it has moved.
 4. Wait at least 36 us at 144 MHz (32.2 us at 160 MHz) and the snapshot age

@@ -261,3 +261,12 @@ table.
      - 2 (standard, derated, free tracks)
      - 0
      - 1.43
+   * - `027 <027-release-3.1.rst>`_
+     - fb153b4, then 0d091c8 and acbcd25
+     - the five faults' bench tests on release 3.0's RTL and on revision 4; clean clones of both outlines to GDS with revision 4, hand-off of both grades read back; the first build failed the compact outline's slew at 160 MHz, the second its antennas, the routed repair's margins for both; sign-off of the four configurations with the record, release bars, TRAIN16 and test power
+     - +0.020 (standard, 160 MHz), +0.038 (compact, 160 MHz)
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1.44
