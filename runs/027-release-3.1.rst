@@ -217,6 +217,15 @@ named the old release counter) and the density check's bad case (its limit,
 one point below the densest channel, also caught the next two). 1f7844b
 brings all three to the repaired RTL.
 
-Not run: the ECO stage's proof (``make eco-handoff eco-equiv eco-signoff``)
-on either new layout; the five faults' tests with the four-lane build; a
-simulation of the first SEARCH pass after a self-test on the release RTL.
+The ECO stage on both new layouts (``make eco-handoff eco-equiv eco-signoff
+SIGNOFF_ARGS=--record``, and ``OUTLINE=compact``): the function-keeping patch
+used 4 spares and routed 8 nets again with no router or antenna violation;
+the changed paths kept setup of 1.321 / 2.015 ns (160 / 144 MHz, slow) and
+hold of 0.305 ns (fast) on release 2.0's outline, 1.228 / 1.922 ns and
+0.304 ns on the compact; 5 masks changed (Metal1 to Metal3, Via1, Via2) and
+7 (Metal1 to Metal4, Via1 to Via3); every cell as in the base; the ECO
+build's views read back; ``SIGNOFF PASS eqt_keep`` and ``eqt_compact_keep``,
+30 checks each, frozen 9 of 9, with the record written.
+
+Not run: the five faults' tests with the four-lane build; a simulation of the
+first SEARCH pass after a self-test on the release RTL.

@@ -76,34 +76,34 @@ eqt_compact_keep,bench_eb_slips,0
 eqt_compact_keep,bench_mbist_cycles,5142
 eqt_compact_keep,bench_mbist_from_ns,4139.4
 eqt_compact_keep,bench_mbist_to_ns,38690.8
-eqt_compact_keep,cell_area_um2,1.42667e+06
+eqt_compact_keep,cell_area_um2,1.43148e+06
 eqt_compact_keep,core_area_um2,2.86225e+06
 eqt_compact_keep,die_area_um2,3.02152e+06
-eqt_compact_keep,excepted_endpoints,2696
+eqt_compact_keep,excepted_endpoints,2702
 eqt_compact_keep,exceptions,10
-eqt_compact_keep,hold_slack_ns,0.045894
+eqt_compact_keep,hold_slack_ns,0.042888
 eqt_compact_keep,max_delays_ns,6
 eqt_compact_keep,period_ns,6.944
-eqt_compact_keep,power_mw,70.9562
-eqt_compact_keep,setup_slack_ns,0.694439
-eqt_compact_keep,synth_cells,61938
-eqt_compact_keep,timed_endpoints,100494
-eqt_compact_keep,wire_length_um,4.1691e+06
+eqt_compact_keep,power_mw,71.0461
+eqt_compact_keep,setup_slack_ns,0.73201
+eqt_compact_keep,synth_cells,62063
+eqt_compact_keep,timed_endpoints,100502
+eqt_compact_keep,wire_length_um,4.05038e+06
 eqt_keep,bench_cycles_per_symbol,20
 eqt_keep,bench_eb_slips,0
 eqt_keep,bench_mbist_cycles,5142
 eqt_keep,bench_mbist_from_ns,4139.4
 eqt_keep,bench_mbist_to_ns,38690.8
-eqt_keep,cell_area_um2,1.43152e+06
+eqt_keep,cell_area_um2,1.44197e+06
 eqt_keep,core_area_um2,3.53527e+06
 eqt_keep,die_area_um2,3.71204e+06
-eqt_keep,excepted_endpoints,2696
+eqt_keep,excepted_endpoints,2702
 eqt_keep,exceptions,10
-eqt_keep,hold_slack_ns,0.035877
+eqt_keep,hold_slack_ns,0.124109
 eqt_keep,max_delays_ns,6
 eqt_keep,period_ns,6.944
-eqt_keep,power_mw,71.4975
-eqt_keep,setup_slack_ns,0.724612
-eqt_keep,synth_cells,61938
-eqt_keep,timed_endpoints,100494
-eqt_keep,wire_length_um,4.33829e+06
+eqt_keep,power_mw,70.3248
+eqt_keep,setup_slack_ns,0.71368
+eqt_keep,synth_cells,62063
+eqt_keep,timed_endpoints,100502
+eqt_keep,wire_length_um,4.26389e+06
