@@ -929,8 +929,10 @@ Cases
 After a test, finished or aborted, every saved set is invalid
 (``SET_VALID`` reads 0) and the alignment is not valid, so SAVE stops with
 ``NOT_ALIGNED`` and RESTORE and EXPORT with ``SET_EMPTY``. START initializes
-set 0 as usual, and the first SEARCH pass is the later of p_r + 20 and
-m + 257, where p_r is the first INIT pass that begins with every pair reading
+set 0 as usual, and the first SEARCH pass is the later of p_r + 20 and the
+second pass after the one that writes the 256th symbol after the test (m + 257
+when every pass from m on has its strobe; a pass without a strobe writes
+nothing), where p_r is the first INIT pass that begins with every pair reading
 and no release running (see INIT in the specification) and m is the first
 pass whose symbols the transmit history writes after the test. The bulk-delay
 search therefore never reads a test pattern. A readback returns the stored

@@ -391,7 +391,9 @@ writes set 0 of every bank: zero in every tap except the FFE main tap
 Let p_r be the first INIT pass that begins with every pair reading (its first
 samples read in an earlier pass) and no release running. INIT ends after pass
 p_r + 19, so the first SEARCH pass is p_r + 20. After a memory self-test it is
-the later of p_r + 20 and m + 257, where m is the first pass whose symbols the
+the later of p_r + 20 and the second pass after the one that writes the 256th
+symbol after the test (m + 257 when every pass from m on has its strobe; a pass
+without a strobe writes nothing), where m is the first pass whose symbols the
 transmit history writes after the test. The first SEARCH pass is
 ``SEARCH_SYM``. If a pair is still not reading 64 passes after START, the
 sequence stops with ``RX_NOT_READY``.
